@@ -1,0 +1,422 @@
+Breda-RTU specification
+=======================
+
+Breda-RTU is the any-hit shadow tester of a ray-tracing core.
+For each ray it answers whether any opaque triangle, or any triangle whose alpha test the shader accepts, lies on the segment from the ray origin to ``tmax``.
+Eight identical tiles test triangles, and a spine between the two tile rows holds the memories, the feeders, the hit arbiter and the alpha queue.
+Ports, formats and registers are in the interface document.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Level
+     - Function
+   * - ``rtu_top``
+     - top
+     - integration, reset synchronizers, tile instances ``u_tile0`` to ``u_tile7``
+   * - ``rtu_ray_in``
+     - top
+     - ray port, holding buffer, slot check, ray store write
+   * - ``rtu_setup``
+     - top
+     - axis permutation, shear constants, setup store write
+   * - ``rtu_pair_queue``
+     - top
+     - pair port, slot check, eight bank queues of 64 in two 256x32 macros
+   * - ``rtu_fill``
+     - top
+     - fill port and leaf bank writes
+   * - ``rtu_feeder``
+     - top
+     - one per bank: pair pop, setup and header reads, leaf cache, conversion to the leaf grid, strip steps, kill check
+   * - ``rtu_arbiter``
+     - top
+     - gathers the tile results, first opaque hit, kill broadcast, non-opaque hits to the alpha unit
+   * - ``rtu_slot_table``
+     - top
+     - slot state, generations, pair and alpha counts, END, retire, result port
+   * - ``rtu_alpha``
+     - top
+     - alpha credits, per-tile hit buffers, alpha queue, shader request and response
+   * - ``rtu_regs``
+     - top
+     - AHB-Lite registers on ``hclk`` and the crossing to ``clk``
+   * - ``rtu_tile``
+     - tile
+     - ``LANES`` lanes, the shared edge, clock gates, boundary registers
+   * - ``rtu_lane``
+     - tile
+     - vertex transform, edge functions, determinant, distance test, hit flag
+   * - ``rtu_sram_256x256``, ``rtu_sram_256x128``, ``rtu_sram_256x32``
+     - both
+     - memory wrappers
+   * - ``rtu_clock_gate``, ``rtu_sync``, ``rtu_reset_sync``
+     - both
+     - clock gate, two-flop synchronizer, reset synchronizer
+
+``LANES`` is 2.
+
+Arithmetic
+----------
+
+Numbers below are exact integers or exact fixed-point values unless a rounding is named.
+``rne(x)`` rounds a real ``x`` to the nearest integer, ties to even.
+``sat_n(x)`` clamps an integer to the ``n``-bit two's complement range.
+FP32 inputs with a zero exponent field are read as zero.
+
+Setup (once per ray)
+~~~~~~~~~~~~~~~~~~~~
+
+``kz`` is the axis of the largest direction magnitude: 2 if ``|Dz| >= |Dx|`` and ``|Dz| >= |Dy|``, else 1 if ``|Dy| >= |Dx|``, else 0.
+Then ``kx = (kz + 1) mod 3`` and ``ky = (kz + 2) mod 3``, and ``s`` is the sign bit of ``D[kz]``.
+
+The shear constants are ``sx = rne(2**10 * D[kx] / |D[kz]|)`` and ``sy = rne(2**10 * D[ky] / |D[kz]|)``, as 12-bit two's complement numbers with 10 fraction bits (rounding point 2).
+Their magnitude is at most 1024 because ``kz`` has the largest magnitude.
+
+The segment length along the dominant axis is kept exactly: ``zlen = tmax * |D[kz]|``, the exact product of the two FP32 values.
+
+A ray is degenerate when any origin, direction or tmax field has the exponent 255, when tmax is negative, or when ``D[kz]`` is zero.
+
+Conversion to the leaf grid (once per pair)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The feeder permutes the origin and the anchor with ``kx``, ``ky``, ``kz`` and converts each component ``c`` to 2\ :sup:`-8` grid units (rounding point 1):
+
+``G[c] = sat_48(rne(O[c] * 2**(8 - e)) - rne(A[c] * 2**(8 - e)))``
+
+Each product is a power-of-two scaling, so the two roundings are shifts with round to nearest even, and a value that exceeds the 48-bit range saturates.
+A field with exponent 255 saturates with its sign.
+Where the anchor is a multiple of 2\ :sup:`e-8`, ``G`` equals the rounded exact difference.
+
+The origin is then moved along the ray to the middle plane of the leaf on the dominant axis, ``z = 2048``, and the z axis is turned so that the ray runs towards positive z:
+
+``zlo_w = sat_48(s ? 2048 * 2**8 - G[z] : G[z] - 2048 * 2**8)``
+
+``ox = sat_24(rne((2**10 * G[x] - sx * zlo_w) / 2**10))`` and likewise ``oy`` with ``G[y]`` and ``sy``
+
+``zlo = sat_24(zlo_w)`` and ``zhi = sat_24(zlo_w + rne(zlen * 2**(8 - e)))``
+
+``ox``, ``oy``, ``zlo`` and ``zhi`` are 24-bit numbers with 8 fraction bits in grid units.
+``zlo`` and ``zhi`` are the ray's start and end on the turned z axis, measured from the middle plane.
+
+Vertices (once per strip row, in the feeder)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each vertex ``v`` is permuted to ``(v[kx], v[ky], v[kz])`` and its z is turned and moved to the middle plane:
+``vz = s ? 2048 - v[kz] : v[kz] - 2048``, a 13-bit two's complement integer.
+The tile receives ``(v[kx], v[ky], vz)``.
+
+Transform (once per vertex, in the lane)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``X = 2**10 * (2**8 * v[kx] - ox) - 2**8 * sx * vz`` is exact in 2\ :sup:`-18` grid units.
+The sheared coordinate is ``x = rne(X / 2**19)``, in units of two grid units, and likewise ``y`` (rounding point 3).
+When ``x`` or ``y`` lies outside -8192 to 8191 the vertex is saturated, and no triangle with a saturated vertex is hit.
+``z = vz`` needs no rounding.
+
+Triangle test (once per triangle, in the lane)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a triangle ``(A, B, C)`` of transformed vertices:
+
+* ``U = Cx * By - Cy * Bx``, ``V = Ax * Cy - Ay * Cx``, ``W = Bx * Ay - By * Ax``
+* ``det = U + V + W``
+* ``T = U * Az + V * Bz + W * Cz``
+
+The triangle is hit when it is valid, no vertex is saturated, the ray is not degenerate, ``det`` is not zero, ``U``, ``V`` and ``W`` are all at least zero or all at most zero, and the distance lies in the segment:
+``zlo * det <= 2**8 * T <= zhi * det`` for a positive ``det``, with both comparisons reversed for a negative one.
+
+Edges with a zero function count as inside, so a ray through a shared edge or vertex hits at least one of the triangles on it.
+The two triangles of a strip row share the edge ``(v[2k-1], v[2k])``: its function is ``U`` of triangle 0 and ``W`` of triangle 1, and it is computed once.
+
+Range of the sheared coordinates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``P`` be any point of the quantized ray (through ``(ox, oy, 0)`` with slopes ``sx``, ``sy``) that lies in the leaf's box, ``0 <= v < 4096`` on every axis.
+The shear is constant along the ray, so a vertex's exact sheared x is ``(v[kx] - P[x]) - sx / 1024 * (vz - P[z])``, which is at most ``4095 + 4095 = 8190`` grid units in magnitude because ``|sx| <= 1024``.
+In units of two grid units this is 4095, and the rounding adds at most one half.
+Every vertex of a leaf that the quantized ray meets is therefore at most 4096 in magnitude, half of the 14-bit range.
+A hit needs the ray to pass through the triangle within the rounding of the vertices, so every hit triangle has vertices well inside the range, and saturation never changes a result.
+For a ray that meets the box, ``ox`` and ``oy`` lie within -2048 to 6143 grid units and do not saturate, and ``zlo`` and ``zhi`` only saturate where the true value is beyond -32768 or 32767, which lies outside -2048 to 2047, the range of ``T / det`` for a hit.
+For hits ``|U|``, ``|V|`` and ``|W|`` are at most ``2 * 4097**2`` and ``|det|`` at most ``6 * 4097**2``, below 2\ :sup:`27`, so the shader fields of 28 bits hold them exactly.
+
+Tile interface
+--------------
+
+A step is one strip row for one ray.
+The feeder drives a step from its output register, and the tile registers it at its input.
+
+.. list-table:: Step inputs of ``rtu_tile``
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``step_valid``
+     - 1
+     - a step is presented
+   * - ``step_first``
+     - 1
+     - row 0 of a pair: vertices only, and the pair constants below are valid
+   * - ``step_va``, ``step_vb``
+     - 37 each
+     - ``{vz[12:0], v[ky][11:0], v[kx][11:0]}`` of vertex a and b
+   * - ``step_meta``
+     - 47
+     - ``{opaque1, valid1, opaque0, valid0, last, tag1[15:0], tag0[15:0], gen[1:0], slot[7:0]}``, carried unchanged; the valid bits gate the hits
+   * - ``ray_ox``, ``ray_oy``
+     - 24 each
+     - moved origin
+   * - ``ray_sx``, ``ray_sy``
+     - 12 each
+     - shear constants
+   * - ``ray_zlo``, ``ray_zhi``
+     - 24 each
+     - segment on the turned z axis
+   * - ``ray_degenerate``
+     - 1
+     - no hit for this ray
+
+The ray constants are read only with a step whose ``step_first`` is set, and the tile keeps them for the following steps.
+``last`` marks the last step of a pair.
+
+.. list-table:: Result outputs of ``rtu_tile``
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``res_valid``
+     - 1
+     - a step result is presented, exactly ``TILE_LATENCY`` (12) cycles after its step
+   * - ``res_first``
+     - 1
+     - the step was a row 0
+   * - ``res_meta``
+     - 47
+     - the step's ``step_meta``
+   * - ``res_hit``
+     - 2
+     - hit of triangle 0 and triangle 1
+   * - ``res_u``, ``res_v``, ``res_det``
+     - 56 each
+     - ``{triangle 1, triangle 0}`` of ``U``, ``V``, ``det`` (28 bits each)
+
+Steps may come in any cycle, with gaps.
+A row 0 step gives a result with no hits.
+Rows of one pair come in order, and the first row of the next pair may follow the last row of a pair in the next cycle.
+
+Latency
+-------
+
+Cycle 0 is the cycle in which the feeder launches a bank read of a strip row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Place
+     - Register
+   * - 0
+     - feeder
+     - bank read address and enable into the macro
+   * - 1
+     - feeder
+     - read data registered
+   * - 2
+     - feeder
+     - step formed, kill checked
+   * - 3
+     - feeder
+     - feeder output register
+   * - 4
+     - tile
+     - tile input register
+   * - 5 to 14
+     - lane
+     - ``s1`` to ``s10``
+   * - 15
+     - tile
+     - tile output register
+   * - 16
+     - spine
+     - hop register at the arbiter
+   * - 17
+     - arbiter
+     - decision register
+
+The decision is made 17 cycles after the read, inside the limit of 23.
+The kill broadcast is driven by the decision register and is seen by every feeder in cycle 18, so no step of a killed ray leaves a feeder output register after cycle 18.
+
+Slot life cycle
+---------------
+
+The slot table keeps, for every slot, the gen of its current ray, whether that ray is live, whether its END is seen, whether its result is pending or sent, and counts of outstanding pairs and alpha tests for the current ray and for the one before it.
+
+* A ray leaves the holding buffer when its slot is free (interface document). Its setup record is written ``SETUP_LATENCY`` cycles later, and in that cycle the slot's counts move from current to previous, the current counts become zero, the gen is updated and the ray becomes live.
+* A pair is outstanding from its acceptance until the arbiter has decided its last step, or until a feeder drops it.
+* A feeder drops a pair at pop when its ray is no longer live, and stops a pair at once when the kill broadcast names its ray; both count as the end of the pair.
+* A non-opaque hit adds one to the ray's alpha count in the same update that ends its pair, if it is on the pair's last step, so the clear test never sees both counts at zero in between.
+* An alpha test is outstanding from that update until its response arrives, or until its request is dropped because the ray has ended.
+* A ray ends at the decision of its first opaque hit, at an accepted alpha response, or clear when its END is seen and both of its counts are zero. Its result is pending from then on, and it is sent after the kill has reached the feeders.
+* Results of steps of a ray that is no longer live are ignored by the arbiter.
+
+Alpha path
+----------
+
+Each feeder holds two credit counters.
+A queue credit stands for one of the 32 alpha queue entries that belong to the feeder's tile (entries ``32 * tile`` to ``32 * tile + 31``).
+A buffer credit stands for one of the ``HIT_BUFFER`` (4) places in the tile's hit buffer.
+A feeder issues a step with a non-opaque valid triangle only when it has one queue credit and one buffer credit for each such triangle, and holds the step otherwise.
+Both credits come back when the triangle is decided as a miss or ignored.
+On a hit the buffer credit comes back when the hit leaves the buffer for the queue, and the queue credit when the queue entry is freed by a response or a dropped request.
+The queue takes one hit a cycle from the eight buffers in turn, and sends requests from pending entries.
+
+Resets
+------
+
+``rst_n`` is synchronized in ``rtu_top`` (asynchronous assertion, two-flop release) and drives the synchronous reset of every core register and of each tile's ``rst_n`` port.
+``hresetn`` is synchronized likewise on ``hclk``.
+Each synchronizer is bypassed by ``test_mode``.
+
+Pair end accounting
+~~~~~~~~~~~~~~~~~~~
+
+Every accepted pair with at least one strip row ends exactly once in the counts.
+Its end is the arbiter's decision of its step marked ``last``, whether or not the ray is still live.
+A feeder that drops a pair at pop, or stops a pair on a kill before it has issued the step marked ``last``, reports the end itself.
+A pair with no strip rows is never queued: an END on it is recorded at the port, and it is not counted.
+
+Spine signals
+-------------
+
+All core logic is synchronous to ``clk`` with the synchronous active-low reset ``rst_n`` (the synchronized core reset).
+Unless a row says otherwise, a signal is driven from a register of its source unit, and a request with a ``ready`` is taken in a cycle in which both are high.
+``f`` is a feeder (and its bank and tile), 0 to 7.
+
+Setup record
+~~~~~~~~~~~~
+
+Written by ``rtu_setup`` into the setup store at the ray's slot, read by the feeders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0, 63:32, 95:64
+     - ``O[kx]``, ``O[ky]``, ``O[kz]`` (FP32 as received)
+   * - 107:96, 119:108
+     - ``sx``, ``sy``
+   * - 121:120
+     - ``kz``
+   * - 122
+     - ``s``
+   * - 123
+     - degenerate
+   * - 171:124
+     - ``zlen_m``, the 48-bit product of the tmax and ``D[kz]`` significands with their hidden bits
+   * - 180:172
+     - ``zlen_e``, the sum of the two exponent fields, so that ``zlen = zlen_m * 2**(zlen_e - 300)`` (``zlen_m`` is zero when either is zero)
+   * - 188:181
+     - slot
+   * - 190:189
+     - gen
+   * - 255:191
+     - zero
+
+Signals between units
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - From, to
+     - Meaning
+   * - ``ray_acc_valid``, ``ray_acc_slot``
+     - ray_in, slot_table
+     - a ray was taken into the holding buffer (marks the slot incoming)
+   * - ``free_slot``; ``free_ok``
+     - ray_in, slot_table; back
+     - slot of the head ray; one cycle later, whether that slot is free for the next gen
+   * - ``setup_in_valid``, ``setup_in_ray``
+     - ray_in, setup
+     - the head ray leaves the holding buffer (256 bits as received)
+   * - ``ray_store`` read: ``tag_rd_valid``, ``tag_rd_slot``; ``tag_rd_ready``; ``tag_rd_data[15:0]``
+     - slot_table, ray_in; back
+     - ray tag read for a result; the data comes two cycles after the cycle in which ``tag_rd_ready`` was high
+   * - ``setup_wr_valid``, ``setup_wr_slot``, ``setup_wr_gen``
+     - setup, slot_table and feeders
+     - the setup record of a ray is written in this cycle; the ray is live from the next cycle
+   * - setup store read: ``sr_req[f]``, ``sr_slot[f]``; ``sr_grant[f]``; ``sr_data[255:0]``, ``sr_data_valid[f]``
+     - feeders, setup; back
+     - one read a cycle over all feeders, writes first; the data comes two cycles after the grant
+   * - ``pq_lk_slot``; ``pq_lk_gen``, ``pq_lk_live``, ``pq_lk_incoming``
+     - pair_queue, slot_table; back
+     - slot lookup, answered one cycle later
+   * - ``pq_acc_valid``, ``pq_acc_slot``, ``pq_acc_gen``, ``pq_acc_rows``, ``pq_acc_end``
+     - pair_queue, slot_table
+     - a pair was accepted; counts one outstanding pair when ``pq_acc_rows`` is set, records END when ``pq_acc_end`` is set
+   * - ``pq_error``
+     - pair_queue, regs
+     - a pair was dropped as a protocol error
+   * - bank queue head: ``bq_valid[f]``, ``bq_data[f][31:0]``; ``bq_pop[f]``
+     - pair_queue, feeder; back
+     - the oldest pair of bank ``f``, taken when ``bq_pop[f]`` is high
+   * - ``fill_wr_valid[f]``, ``fill_wr_row``, ``fill_wr_data[127:0]``
+     - fill, feeder
+     - write this row of bank ``f`` in the next cycle, ahead of any read; invalidates the leaf cache
+   * - ``fd_lk_slot[f]``; ``fd_lk_gen[f]``, ``fd_lk_live[f]``
+     - feeder, slot_table; back
+     - slot lookup, answered one cycle later
+   * - ``fd_end_valid[f]``, ``fd_end_slot[f]``, ``fd_end_gen[f]``
+     - feeder, slot_table
+     - a pair ended at the feeder (dropped at pop or stopped by a kill)
+   * - ``fd_tests[f][1:0]``
+     - feeder, regs
+     - valid triangles of live rays issued in this cycle
+   * - ``kill_valid[8:0]``, ``kill_slot[8:0]``, ``kill_gen[8:0]``
+     - arbiter, feeders, slot_table and alpha
+     - the decision register: rays ended by the decision of the previous cycle (entries 0 to 7 opaque hits from the tiles, entry 8 an accepted alpha test); each names a ray that was live, and no ray twice
+   * - ``buf_credit[f][1:0]``, ``queue_credit[f][1:0]``
+     - arbiter and alpha, feeder
+     - credits returned to feeder ``f`` in this cycle (0 to 2 of each)
+   * - tile results ``res_*`` of tile ``f``
+     - tile, arbiter
+     - see the tile interface
+   * - ``ar_lk_slot[f]``; ``ar_lk_gen[f]``, ``ar_lk_live[f]``
+     - arbiter, slot_table; back
+     - slot lookup, answered one cycle later
+   * - ``ar_valid[f]``, ``ar_slot[f]``, ``ar_gen[f]``, ``ar_last[f]``, ``ar_alpha[f][1:0]``
+     - arbiter, slot_table
+     - the decision of tile ``f``'s step, driven with the kill broadcast: pair ends (last), alpha tests added
+   * - ``hit_valid[f][1:0]`` and the hit fields
+     - arbiter, alpha
+     - non-opaque hits of live rays into tile ``f``'s hit buffer
+   * - ``al_lk_slot``; ``al_lk_gen``, ``al_lk_live``
+     - alpha, slot_table; back
+     - slot lookup, answered one cycle later
+   * - ``al_dec_valid[1:0]``, ``al_dec_slot[1:0]``, ``al_dec_gen[1:0]``
+     - alpha, slot_table
+     - alpha tests ended (response, or request dropped)
+   * - ``al_accept_valid``, ``al_accept_slot``, ``al_accept_gen``
+     - alpha, arbiter
+     - an accepted response; the arbiter decides it with the tile results of the same cycle and, if the ray is still live and no tile kills it, drives it as kill entry 8
+   * - ``al_error``
+     - alpha, regs
+     - a response with no outstanding request
+   * - ``result_sent``
+     - slot_table, regs
+     - a result was taken at the result port
+
+Rules for lookups and kills:
+
+* A lookup presented in cycle ``t`` is answered in cycle ``t + 1`` and reflects every kill broadcast up to and including cycle ``t`` and every other slot table event up to cycle ``t - 1``.
+* The slot table ends a ray in the cycle its kill is broadcast (entries 0 to 7 with outcome opaque, entry 8 with outcome alpha) and sends its result no earlier than the next cycle.
+* A feeder compares its active and prefetched pairs with the broadcast in every cycle after its lookup was presented, and issues no step of a named ray from the cycle after the broadcast on.
+* The arbiter ignores a tile result whose ray its lookup shows not live, or that the broadcast of the current cycle names, and names a ray at most once in one decision.
