@@ -1,0 +1,1384 @@
+#!/usr/bin/env python3
+"""Writes the bench case sets into tests/cases/."""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import rtu_model as m  # noqa: E402
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+OUT = os.path.join(HERE, "..", "tests", "cases")
+
+f32 = m.f32_bits
+
+
+def round_f32(value):
+    return m.bits_f32(m.f32_bits(value))
+
+
+# LEAVES
+
+class Leaf:
+    def __init__(self, header, strips):
+        assert 1 <= len(strips) <= 31
+        self.header = header
+        self.strips = strips
+        self.bank = None
+        self.row = None
+        self.phase = None
+        self.alive = False
+
+    @property
+    def rows(self):
+        return len(self.strips)
+
+
+def strip_leaf(header, vertices, flags):
+    """Leaf from a strip vertex list; flags(i) gives (valid, opaque, tag) of triangle i."""
+    vertices = list(vertices)
+    count = len(vertices) - 2
+    assert count >= 1
+    odd = len(vertices) % 2
+    if odd:
+        vertices.append(vertices[-1])
+    strips = []
+    for row in range(len(vertices) // 2):
+        a, b = vertices[2 * row], vertices[2 * row + 1]
+        if row == 0:
+            strips.append(m.pack_strip(a, b))
+            continue
+        fields = []
+        for index in (2 * row - 2, 2 * row - 1):
+            if index < count:
+                fields.append(flags(index))
+            else:
+                fields.append((0, 0, 0))
+        (valid0, opaque0, tag0), (valid1, opaque1, tag1) = fields
+        strips.append(m.pack_strip(a, b, tag0, valid0, opaque0, tag1, valid1, opaque1))
+    return Leaf(header, strips)
+
+
+def list_leaf(header, triangles, flags):
+    """Leaf holding separate triangles; the strip triangles between them are invalid."""
+    vertices = [vertex for triangle in triangles for vertex in triangle]
+    return strip_leaf(header, vertices,
+                      lambda index: flags(index // 3) if index % 3 == 0 else (0, 0, 0))
+
+
+# CASE SET
+
+class CaseSet:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.phase = 0
+        self.fills = []
+        self.rays = []
+        self.pairs = []
+        self.slot_uses = [0] * 256
+        self.next_row = [0] * 8
+        self.owner = [[None] * 256 for _ in range(8)]
+        self.phase_rows = set()
+
+    def new_phase(self):
+        self.phase += 1
+        self.phase_rows = set()
+
+    # Leaf placement
+
+    def place(self, leaf, bank, row=None):
+        """Writes a leaf in this phase; False when its rows are already written in this phase."""
+        size = leaf.rows + 1
+        automatic = row is None
+        if automatic:
+            row = self.next_row[bank]
+        rows = [(row + offset) & 0xFF for offset in range(size)]
+        if any((bank, target) in self.phase_rows for target in rows):
+            return False
+        for target in rows:
+            previous = self.owner[bank][target]
+            if previous is not None:
+                previous.alive = False
+            self.owner[bank][target] = leaf
+            self.phase_rows.add((bank, target))
+        leaf.bank, leaf.row, leaf.phase, leaf.alive = bank, row, self.phase, True
+        for target, word in zip(rows, [leaf.header] + leaf.strips):
+            self.fills.append((self.phase, m.pack_fill_addr(bank, target), word))
+        if automatic:
+            self.next_row[bank] = (row + size) & 0xFF
+        return True
+
+    def place_any(self, leaf, banks=range(8)):
+        order = sorted(banks, key=lambda bank: (self.used(bank), bank))
+        for bank in order:
+            if self.place(leaf, bank):
+                return True
+        return False
+
+    def used(self, bank):
+        return sum(1 for key in self.phase_rows if key[0] == bank)
+
+    # Rays and pairs in file order
+
+    def add_ray(self, origin, direction, tmax, tag, slot, reserved=0):
+        gen = self.slot_uses[slot] & 3
+        self.slot_uses[slot] += 1
+        word = m.pack_ray(origin, direction, tmax, slot, gen, tag, reserved)
+        self.rays.append({"phase": self.phase, "word": word, "slot": slot, "gen": gen})
+        return len(self.rays) - 1
+
+    def add_pair(self, ray, leaf=None, end=0, reserved=0, rows=None):
+        info = self.rays[ray]
+        if leaf is None:
+            word = m.pack_pair(info["slot"], info["gen"], self.rng.randrange(8), self.rng.randrange(256),
+                               0, end, reserved)
+        else:
+            assert leaf.alive
+            word = m.pack_pair(info["slot"], info["gen"], leaf.bank, leaf.row,
+                               leaf.rows if rows is None else rows, end, reserved)
+        self.pairs.append((ray, word))
+
+    # Single ray outcome against leaf objects (used while generating)
+
+    def outcome(self, ray_word, leaves):
+        banks = [[0] * 256 for _ in range(8)]
+        pairs = []
+        for leaf in leaves:
+            words = [leaf.header] + leaf.strips
+            for offset, word in enumerate(words):
+                banks[leaf.bank][(leaf.row + offset) & 0xFF] = word
+            pairs.append(m.pack_pair(0, 0, leaf.bank, leaf.row, leaf.rows, 0))
+        return robust_outcome(ray_word, pairs, banks)
+
+
+# OUTCOMES
+
+VARIANTS = [(True, False), (False, False), (True, True), (False, True)]
+
+
+def robust_outcome(ray_word, pairs, banks):
+    """Outcome under the model's reading; None when another reading of the open widths differs."""
+    results = []
+    for g_terms, zlen_saturate in VARIANTS:
+        m.G_TERMS_SATURATE, m.ZLEN_TERM_SATURATE = g_terms, zlen_saturate
+        results.append(m.ray_outcome(ray_word, pairs, banks))
+    m.G_TERMS_SATURATE, m.ZLEN_TERM_SATURATE = VARIANTS[0]
+    first = results[0]
+    for other in results[1:]:
+        if other["expect"] != first["expect"] or other["alpha_hits"] != first["alpha_hits"]:
+            return None
+    return first
+
+
+def evaluate(case):
+    """Expected outcomes, hit list and TESTS figures from the files' contents alone."""
+    banks = [[0] * 256 for _ in range(8)]
+    pairs_of = [[] for _ in case.rays]
+    for ray, word in case.pairs:
+        pairs_of[ray].append(word)
+    fill_index = 0
+    expect = []
+    hits = []
+    lowest = highest = 0
+    exact = True
+    phases = max([ray["phase"] for ray in case.rays] + [phase for phase, _, _ in case.fills]) + 1
+    outcomes = [None] * len(case.rays)
+    for phase in range(phases):
+        while fill_index < len(case.fills) and case.fills[fill_index][0] == phase:
+            _, addr, data = case.fills[fill_index]
+            bank, row = m.unpack_fill_addr(addr)
+            banks[bank][row] = data
+            fill_index += 1
+        for index, ray in enumerate(case.rays):
+            if ray["phase"] != phase:
+                continue
+            result = robust_outcome(ray["word"], pairs_of[index], banks)
+            if result is None:
+                raise RuntimeError("%s: ray %d depends on an open width" % (case.name, index))
+            outcomes[index] = result
+    for index, result in enumerate(outcomes):
+        expect.append(result["expect"])
+        for hit in result["alpha_hits"]:
+            hits.append((index, hit))
+        highest += result["valid"]
+        if result["expect"] == 1:
+            lowest += result["valid"]
+        exact = exact and result["exact"]
+    return {"expect": expect, "hits": hits, "lowest": lowest, "highest": highest,
+            "exact": highest if exact else 0xFFFFFFFF, "phases": phases, "outcomes": outcomes}
+
+
+# ORDER RULES
+
+def check_order(case):
+    """Sending rules of the case files, and a worst-case run of the bench's streams."""
+    seen_gen = {}
+    for index, ray in enumerate(case.rays):
+        expected = (seen_gen.get(ray["slot"], -1) + 1) & 3
+        assert ray["gen"] == expected, "%s ray %d gen" % (case.name, index)
+        seen_gen[ray["slot"]] = ray["gen"]
+    assert all(a["phase"] <= b["phase"] for a, b in zip(case.rays, case.rays[1:]))
+    assert all(a[0] <= b[0] for a, b in zip(case.fills, case.fills[1:]))
+    pairs_of = [[] for _ in case.rays]
+    for position, (ray, word) in enumerate(case.pairs):
+        pairs_of[ray].append((position, word))
+        pair = m.unpack_pair(word)
+        assert pair["slot"] == case.rays[ray]["slot"] and pair["gen"] == case.rays[ray]["gen"]
+    last_pair = {}
+    for index, ray in enumerate(case.rays):
+        pairs = pairs_of[index]
+        assert pairs, "%s ray %d has no pair" % (case.name, index)
+        ends = [m.unpack_pair(word)["end"] for _, word in pairs]
+        assert ends[-1] == 1 and sum(ends) == 1, "%s ray %d END" % (case.name, index)
+        leaves = [(m.unpack_pair(word)["bank"], m.unpack_pair(word)["row"]) for _, word in pairs
+                  if m.unpack_pair(word)["rows"]]
+        assert len(leaves) == len(set(leaves)), "%s ray %d repeats a leaf" % (case.name, index)
+        slot = ray["slot"]
+        if slot in last_pair:
+            assert pairs[0][0] > last_pair[slot], "%s ray %d pairs before its slot predecessor's" % (case.name, index)
+        last_pair[slot] = pairs[-1][0]
+    phase_of_pair = [case.rays[ray]["phase"] for ray, _ in case.pairs]
+    assert phase_of_pair == sorted(phase_of_pair)
+    simulate_streams(case, pairs_of)
+
+
+def simulate_streams(case, pairs_of):
+    """Bench streams against a design that answers a ray only at its END."""
+    end_position = {index: pairs[-1][0] for index, pairs in enumerate(pairs_of)}
+    ray_next = pair_next = 0
+    sent = [False] * len(case.rays)
+    done = [False] * len(case.rays)
+    previous = {}
+    predecessor = []
+    for index, ray in enumerate(case.rays):
+        predecessor.append(previous.get(ray["slot"]))
+        previous[ray["slot"]] = index
+    phase = 0
+    while ray_next < len(case.rays) or pair_next < len(case.pairs):
+        progress = False
+        while ray_next < len(case.rays) and case.rays[ray_next]["phase"] == phase:
+            before = predecessor[ray_next]
+            if before is not None and not done[before]:
+                break
+            sent[ray_next] = True
+            ray_next += 1
+            progress = True
+        while pair_next < len(case.pairs):
+            ray = case.pairs[pair_next][0]
+            if not sent[ray]:
+                break
+            if end_position[ray] == pair_next:
+                done[ray] = True
+            pair_next += 1
+            progress = True
+        if all(done[index] for index, ray in enumerate(case.rays) if ray["phase"] == phase) and \
+                (ray_next == len(case.rays) or case.rays[ray_next]["phase"] > phase):
+            phase += 1
+            progress = True
+        if not progress:
+            raise RuntimeError("%s: streams stall at ray %d pair %d" % (case.name, ray_next, pair_next))
+
+
+# SCHEDULER
+
+def schedule(case, jobs, max_active=256, slots=None, interleave="random", reuse_lag=0):
+    """Emits rays and pairs of jobs in an order that obeys the sending rules.
+
+    A job is a dict with the ray fields (origin, direction, tmax, tag, reserved),
+    its leaves, and optional 'bare_end' and 'slot'.  Freed slots are reused
+    oldest first, and only once reuse_lag other slots are free.
+    """
+    rng = case.rng
+    free = list(range(256)) if slots is None else list(slots)
+    pending = list(jobs)
+    active = []
+    while pending or active:
+        while pending and len(active) < max_active and len(free) > reuse_lag:
+            job = pending[0]
+            if job.get("slot") is not None:
+                if job["slot"] not in free:
+                    break
+                slot = job["slot"]
+                free.remove(slot)
+            else:
+                slot = free.pop(0)
+            pending.pop(0)
+            ray = case.add_ray(job["origin"], job["direction"], job["tmax"], job["tag"], slot,
+                               job.get("reserved", 0))
+            work = [(leaf, 0) for leaf in job["leaves"]]
+            if job.get("bare_end") or not work:
+                work.append((None, 1))
+            else:
+                work[-1] = (work[-1][0], 1)
+            active.append([ray, work, slot])
+        if not active:
+            if pending and len(free) <= reuse_lag:
+                reuse_lag = len(free) - 1
+                continue
+            break
+        if interleave == "random":
+            entry = active[rng.randrange(len(active))]
+        elif interleave == "round":
+            entry = active.pop(0)
+            active.append(entry)
+        else:
+            entry = active[0]
+        leaf, end = entry[1].pop(0)
+        case.add_pair(entry[0], leaf, end, rows=None)
+        if not entry[1]:
+            active.remove(entry)
+            free.append(entry[2])
+
+
+# GEOMETRY HELPERS
+
+def ray_fields(origin, direction, tmax):
+    return [f32(value) for value in origin], [f32(value) for value in direction], f32(tmax)
+
+
+def aim(anchor, exponent, target, direction, behind, beyond):
+    """FP32 ray through target (grid units) with origin 'behind' and end 'beyond' grid units along it."""
+    cell = 2.0 ** exponent
+    norm = math.sqrt(sum(value * value for value in direction))
+    world = [anchor[i] + target[i] * cell for i in range(3)]
+    origin = [world[i] - direction[i] / norm * behind * cell for i in range(3)]
+    tmax = (behind + beyond) * cell / norm
+    return ray_fields(origin, direction, tmax)
+
+
+def ray_constants(origin, direction, tmax, header):
+    word = m.pack_ray(origin, direction, tmax, 0, 0, 0)
+    record = m.setup(word)
+    return record, m.convert(record, header)
+
+
+def place_vertex(record, constants, x, y, vz):
+    """Grid vertex whose sheared position is within half a unit of (x, y) at depth vz."""
+    if not -2047 <= vz <= 2047:
+        return None
+    vkz = 2048 - vz if record["s"] else vz + 2048
+    vx = m.rne_div(2048 * x + 4 * constants["ox"] + constants["sx"] * vz, 1024)
+    vy = m.rne_div(2048 * y + 4 * constants["oy"] + constants["sy"] * vz, 1024)
+    if not (0 <= vx <= 4095 and 0 <= vy <= 4095 and 0 <= vkz <= 4095):
+        return None
+    vertex = [0, 0, 0]
+    vertex[record["kx"]] = vx
+    vertex[record["ky"]] = vy
+    vertex[record["kz"]] = vkz
+    return vertex
+
+
+def rounding_residue(origin, shear, vz):
+    """Position of X within its rounding step: 1024 is an exact tie."""
+    return (-4 * origin - shear * vz) % 2048
+
+
+def sensitive_depths(constants, axis, targets, low=-1800, high=1800):
+    origin = constants["ox"] if axis == 0 else constants["oy"]
+    shear = constants["sx"] if axis == 0 else constants["sy"]
+    return [vz for vz in range(low, high + 1) if rounding_residue(origin, shear, vz) in targets]
+
+
+def triangle_around(record, constants, depths, size=6, shift=(0, 0)):
+    sx, sy = shift
+    corners = [(-size + sx, -size + sy), (size + sx, -size + sy), (sx, size + sy)]
+    vertices = [place_vertex(record, constants, x, y, vz) for (x, y), vz in zip(corners, depths)]
+    return None if None in vertices else vertices
+
+
+def random_direction(rng, axis=None, sign=None, spread=1.0):
+    direction = [rng.uniform(-spread, spread) for _ in range(3)]
+    if axis is None:
+        axis = rng.randrange(3)
+    if sign is None:
+        sign = rng.choice([1.0, -1.0])
+    direction[axis] = sign * rng.uniform(1.0, 1.5) * max(1.0, spread)
+    return direction
+
+
+def random_anchor(rng, exponent, span=64.0):
+    cell = 2.0 ** exponent
+    return [round_f32(rng.uniform(-span, span) * 4096 * cell) for _ in range(3)]
+
+
+# FILE WRITING
+
+def write_hex(path, words, digits):
+    with open(path, "w") as handle:
+        for word in words:
+            assert 0 <= word < (1 << (4 * digits)), path
+            handle.write("%0*x\n" % (digits, word))
+
+
+def write_case(case, out):
+    check_order(case)
+    result = evaluate(case)
+    name = os.path.join(out, case.name)
+    write_hex(name + ".fill.hex", [(phase << 152) | (addr << 128) | data for phase, addr, data in case.fills], 40)
+    write_hex(name + ".ray.hex", [(ray["phase"] << 256) | ray["word"] for ray in case.rays], 66)
+    write_hex(name + ".pair.hex", [(ray << 32) | word for ray, word in case.pairs], 12)
+    write_hex(name + ".expect.hex", result["expect"], 2)
+    hit_words = []
+    for ray, hit in result["hits"]:
+        hit_words.append((ray << 100) | (hit["tag"] << 84) | (m.to_unsigned(hit["det"], 28) << 56)
+                         | (m.to_unsigned(hit["v"], 28) << 28) | m.to_unsigned(hit["u"], 28))
+    write_hex(name + ".hit.hex", hit_words, 30)
+    counts = [len(case.fills), len(case.rays), len(case.pairs), len(hit_words), result["phases"],
+              result["exact"], result["lowest"], result["highest"]]
+    write_hex(name + ".count.hex", counts, 8)
+    return counts, result
+
+
+class Batch:
+    """Collects the jobs of one phase; a job whose leaves do not fit flushes them and starts a new phase."""
+
+    def __init__(self, case, **schedule_args):
+        self.case = case
+        self.jobs = []
+        self.schedule_args = schedule_args
+
+    def fits(self, leaves, banks):
+        used = {bank: self.case.used(bank) for bank in range(8)}
+        for leaf in leaves:
+            if leaf.alive:
+                continue
+            choice = [bank for bank in banks if used[bank] + leaf.rows + 1 <= 256]
+            if not choice:
+                return False
+            bank = min(choice, key=lambda bank: used[bank])
+            used[bank] += leaf.rows + 1
+        return True
+
+    def add(self, job, banks=range(8)):
+        if not self.fits(job["leaves"], banks):
+            self.flush()
+            self.case.new_phase()
+        for leaf in job["leaves"]:
+            if not leaf.alive:
+                assert self.case.place_any(leaf, banks)
+        self.jobs.append(job)
+
+    def flush(self):
+        if self.jobs:
+            schedule(self.case, self.jobs, **self.schedule_args)
+        self.jobs = []
+
+
+def make_job(origin, direction, tmax, tag, leaves, **extra):
+    job = {"origin": origin, "direction": direction, "tmax": tmax, "tag": tag, "leaves": leaves}
+    job.update(extra)
+    return job
+
+
+# ARITH
+
+def arith(seed=101):
+    case = CaseSet("arith", seed)
+    rng = case.rng
+    batch = Batch(case, interleave="random")
+    tags = iter(range(2, 0x8000, 2))
+
+    def flags(_index=None):
+        return (1, 0, next(tags))
+
+    def fan(record, constants, header, extra=()):
+        """Triangles around the ray with vertices at or next to rounding ties, plus extra triangles."""
+        low = max(-1800, constants["zlo"] // 256 + 2)
+        high = min(1800, constants["zhi"] // 256 - 2)
+        triangles = list(extra)
+        for axis in (0, 1):
+            depths = []
+            for targets in ({1024}, {1022, 1026}, {1020, 1028}, set(range(1016, 1033))):
+                if low <= high:
+                    depths += sensitive_depths(constants, axis, targets, low, high)
+                if len(depths) >= 6:
+                    break
+            if len(depths) >= 3:
+                picks = [depths[0], depths[len(depths) // 2], depths[-1]]
+                for size in (3, 9):
+                    triangle = triangle_around(record, constants, picks, size)
+                    if triangle:
+                        triangles.append(triangle)
+        return triangles[:20]
+
+    def job_for(origin, direction, tmax, header, extra=(), more_leaves=(), pad=True, reserved=0):
+        record, constants = ray_constants(origin, direction, tmax, header)
+        triangles = fan(record, constants, header, extra) if pad else list(extra)
+        leaves = []
+        if triangles:
+            leaves.append(list_leaf(header, triangles, flags))
+        leaves += list(more_leaves)
+        if not leaves:
+            leaves.append(list_leaf(header, [[[0, 0, 0], [4095, 0, 0], [0, 4095, 0]]], flags))
+        job = make_job(origin, direction, tmax, next(tags), leaves, reserved=reserved)
+        batch.add(job)
+        return record, constants
+
+    def corners_leaf(header):
+        corners = [[0, 0, 0], [4095, 0, 0], [0, 4095, 0], [4095, 4095, 0],
+                   [0, 4095, 4095], [4095, 4095, 4095], [0, 0, 4095], [4095, 0, 4095],
+                   [0, 0, 0], [4095, 0, 0]]
+        return strip_leaf(header, corners, flags)
+
+    def on_grid(value, exponent, step=1):
+        return round_f32(round(value / (step * 2.0 ** exponent)) * step * 2.0 ** exponent)
+
+    # Far origins and shears of +1 and -1 and values that round to them
+    shears = [1.0, -1.0, 1.0 - 2.0 ** -12, 1.0 - 2.0 ** -11, -(1.0 - 2.0 ** -11), 1.0 - 3 * 2.0 ** -12,
+              1.0 - 2.0 ** -10, 0.5 + 2.0 ** -11]
+    for distance in (0, 1024, 4096, 8192, 16384, 65536, 1 << 20, 1 << 24):
+        for index, shear in enumerate(shears[:6] if distance in (16384, 4096) else shears[:3]):
+            exponent = rng.choice([-9, -4, 0, 5])
+            anchor = [on_grid(rng.uniform(-500, 500) * 4096 * 2.0 ** exponent, exponent, 4096) for _ in range(3)]
+            header = m.pack_header([f32(value) for value in anchor], exponent)
+            axis = rng.randrange(3)
+            direction = [0.0, 0.0, 0.0]
+            direction[axis] = rng.choice([1.0, -1.0]) * rng.choice([1.0, 3.0])
+            other = (axis + 1 + (index % 2)) % 3
+            direction[other] = shear * abs(direction[axis])
+            direction[3 - axis - other] = rng.choice([0.0, 0.25, -shear]) * abs(direction[axis])
+            corner = rng.choice([0, 4095])
+            target = [rng.choice([corner + (16 if corner == 0 else -16), 2048]) for _ in range(3)]
+            origin, direction_bits, tmax = aim(anchor, exponent, target, direction, distance,
+                                               rng.choice([3000, 100000]))
+            job_for(origin, direction_bits, tmax, header, more_leaves=[corners_leaf(header)])
+
+    # Rounding ties of the shear constants (2**10 * d / |D[kz]| = n + 0.5)
+    for numerator in (1, 3, 5, 7, -1, -3, 1023, 2047, -2047, 1001):
+        exponent = -5
+        anchor = [0.0, 0.0, 0.0]
+        header = m.pack_header([f32(value) for value in anchor], exponent)
+        scale = rng.choice([1.0, 3.0, 0.375])
+        direction = [numerator * 2.0 ** -11 * scale, rng.choice([-1, 1]) * rng.randrange(1, 2048, 2) * 2.0 ** -11 * scale, scale]
+        target = [2048 + rng.randint(-300, 300) for _ in range(3)]
+        origin, direction_bits, tmax = aim(anchor, exponent, target, direction, rng.choice([2500, 9000]), 3000)
+        job_for(origin, direction_bits, tmax, header)
+
+    # Grid conversion ties: origin and anchor at half an LSB of 2**(e-8), anchors off the grid
+    for variant in range(12):
+        exponent = rng.choice([-7, -3, 0, 2])
+        cell = 2.0 ** exponent
+        lsb = cell / 256
+        base = [rng.randrange(-64, 64) * 4096 * cell for _ in range(3)]
+        if variant % 3 == 0:
+            anchor = [value + (rng.randrange(1 << 12) + 0.5) * lsb for value in base]
+        elif variant % 3 == 1:
+            anchor = [value + rng.uniform(0, 4096) * cell for value in base]
+        else:
+            anchor = base
+        anchor = [round_f32(value) for value in anchor]
+        header = m.pack_header([f32(value) for value in anchor], exponent)
+        direction = random_direction(rng)
+        target = [rng.uniform(1000, 3000) for _ in range(3)]
+        origin, direction_bits, tmax = aim(anchor, exponent, target, direction, rng.choice([0, 3000]), 4000)
+        # snap the origin to a half LSB of the grid
+        origin = [f32(math.floor(m.bits_f32(bits) / lsb) * lsb + 0.5 * lsb) if rng.random() < 0.8 else bits
+                  for bits in origin]
+        job_for(origin, direction_bits, tmax, header)
+
+    # ox and oy ties: odd shear with zlo_w at 512 modulo 1024
+    for variant in range(6):
+        exponent = -2
+        cell = 2.0 ** exponent
+        header = m.pack_header([0, 0, 0], exponent)
+        direction = [rng.randrange(1, 1024, 2) * 2.0 ** -10, rng.randrange(-1023, 1024, 2) * 2.0 ** -10, 1.0]
+        if variant % 2:
+            direction[2] = -1.0
+        origin, direction_bits, tmax = aim([0.0] * 3, exponent, [2048, 2048, 2048], direction,
+                                           rng.choice([1000, 2400, 9000]), 4000)
+        z = m.bits_f32(origin[2]) / cell
+        origin[2] = f32((4 * round(z / 4) + 2) * cell)
+        job_for(origin, direction_bits, tmax, header)
+
+    # Clean rays along each axis and sign: exact sheared coordinates, shared edges and vertices
+    for axis in range(3):
+        for sign in (1.0, -1.0):
+            for behind in (0, 500, 30000):
+                exponent = rng.choice([-8, -3, 0, 4])
+                cell = 2.0 ** exponent
+                anchor = [rng.randrange(-20, 20) * 4096 * cell for _ in range(3)]
+                header = m.pack_header([f32(value) for value in anchor], exponent)
+                grid = [2 * rng.randrange(200, 1800) for _ in range(3)]
+                grid[axis] = 2048 - sign * (2048 + behind) if behind else 2048 - sign * 1500
+                origin = [anchor[i] + grid[i] * cell for i in range(3)]
+                direction = [0.0, 0.0, 0.0]
+                direction[axis] = sign * rng.choice([1.0, 0.75, 2.0])
+                tmax = (behind + 5000) * cell / abs(direction[axis])
+                fields = ray_fields(origin, direction, tmax)
+                record, constants = ray_constants(*fields, header)
+                z0 = rng.randrange(-1200, 1200)
+
+                def at(x, y, dz=0):
+                    return place_vertex(record, constants, x, y, z0 + dz)
+
+                extra = []
+                # shared edge through the ray: both triangles have a zero edge function
+                edge = [at(0, -6, 5), at(-6, 0, 3), at(6, 0, -2), at(0, 6, 7)]
+                vertex_fan = [at(-6, -6), at(6, -6, 4), at(0, 0, 2), at(6, 6, -3), at(-6, 6, 1)]
+                leaves = []
+                if None not in edge:
+                    leaves.append(strip_leaf(header, edge, flags))
+                if None not in vertex_fan:
+                    leaves.append(strip_leaf(header, vertex_fan, flags))
+                # zero area and edge-on triangles
+                flat = [at(-6, -6), at(0, 0, 10), at(6, 6, 20), at(0, 0, -30), at(0, 9, 3), at(0, -9, 8)]
+                if None not in flat:
+                    leaves.append(strip_leaf(header, flat, flags))
+                job_for(*fields, header, extra=extra, more_leaves=leaves)
+
+    # Distances exactly at zlo and zhi, with the rounding of zhi and of the origin at a tie
+    def depth_triangles(record, constants, z, offsets):
+        """Triangles through the ray whose hit depth is exactly 256 * z + k for each k."""
+        triangles = []
+        for k in offsets:
+            base = place_vertex(record, constants, -4, -1, z)
+            right = place_vertex(record, constants, 4, -1, z)
+            top = place_vertex(record, constants, 0, 255, z + k)
+            if None not in (base, right, top):
+                triangles.append([base, right, top])
+        return triangles
+
+    for sign in (1.0, -1.0):
+        for axis in (2, 0):
+            for mode in ("zhi0", "zhi1", "zlo0", "zlo1", "tmax0", "tmaxneg0", "tmaxsub", "zhi_exact"):
+                exponent = -4
+                cell = 2.0 ** exponent
+                header = m.pack_header([0, 0, 0], exponent)
+                direction = [0.0, 0.0, 0.0]
+                direction[axis] = sign
+                z = rng.randrange(-1000, 1000)
+                grid = [2 * rng.randrange(300, 1700) for _ in range(3)]
+                turned_start = rng.randrange(-2040, z - 5) * 256
+                if mode.startswith("zlo") or mode.startswith("tmax"):
+                    turned_start = 256 * z + (0.5 if mode == "zlo0" else 1.5 if mode == "zlo1" else 0)
+                grid[axis] = (2048 * 256 + sign * turned_start) / 256
+                origin = [grid[i] * cell for i in range(3)]
+                zlo_w = turned_start
+                if mode == "zhi0":
+                    length = 256 * z + 0.5 - zlo_w
+                elif mode == "zhi1":
+                    length = 256 * z + 1.5 - zlo_w
+                elif mode == "zhi_exact":
+                    length = 256 * z + 1 - zlo_w
+                elif mode.startswith("zlo"):
+                    length = 3000 * 256
+                else:
+                    length = 0
+                tmax = length * cell / 256
+                fields = ray_fields(origin, direction, tmax)
+                if mode == "tmaxneg0":
+                    fields = (fields[0], fields[1], 0x80000000)
+                elif mode == "tmaxsub":
+                    fields = (fields[0], fields[1], 0x00000123)
+                record, constants = ray_constants(*fields, header)
+                target_z = z
+                if mode.startswith("zlo") or mode.startswith("tmax"):
+                    target_z = constants["zlo"] // 256
+                triangles = depth_triangles(record, constants, target_z, (-2, -1, 0, 1, 2, 3))
+                job_for(*fields, header, extra=triangles, pad=False)
+
+    # Degenerate rays next to a leaf that the ray would hit
+    degenerate_edits = [
+        ("origin", 0, 0x7F800000), ("origin", 1, 0xFFC00000), ("origin", 2, 0xFF800000),
+        ("direction", 2, 0x7F800000), ("direction", 0, 0x7FC00001), ("tmax", None, 0x7F800000),
+        ("tmax", None, f32(-1.0)), ("tmax", None, 0xFF800000), ("tmax", None, 0x7FC00000),
+        ("tmax", None, 0x80800000), ("zero", None, 0), ("subnormal", None, 0),
+    ]
+    for part, axis, bits in degenerate_edits:
+        exponent = -3
+        header = m.pack_header([0, 0, 0], exponent)
+        direction = random_direction(rng, 2, spread=0.5)
+        origin, direction_bits, tmax = aim([0.0, 0.0, 0.0], exponent, [2048, 2048, 2048], direction, 1000, 3000)
+        record, constants = ray_constants(origin, direction_bits, tmax, header)
+        triangles = fan(record, constants, header)
+        origin, direction_bits = list(origin), list(direction_bits)
+        if part == "origin":
+            origin[axis] = bits
+        elif part == "direction":
+            direction_bits[axis] = bits
+        elif part == "tmax":
+            tmax = bits
+        elif part == "zero":
+            direction_bits = [0, 0x80000000, 0]
+        else:
+            direction_bits = [0x00000100, 0x80400000, 0x007FFFFF]
+        assert m.setup(m.pack_ray(origin, direction_bits, tmax, 0, 0, 0))["degenerate"]
+        job_for(origin, direction_bits, tmax, header, extra=triangles, pad=False)
+
+    # Subnormal inputs read as zero at the finest grid
+    exponent = -128
+    for variant in range(6):
+        cell = 2.0 ** exponent
+        anchor_bits = [0, 0, 0]
+        if variant in (2, 5):
+            anchor_bits = [0x00300000, 0x80100000, 0]
+        header = m.pack_header(anchor_bits, exponent)
+        origin = [rng.randrange(500, 3500) * cell for _ in range(2)] + [100 * cell]
+        direction = [rng.uniform(-0.3, 0.3), rng.uniform(-0.3, 0.3), 1.0]
+        origin_bits, direction_bits, tmax = ray_fields(origin, direction, 5000 * cell)
+        if variant in (0, 3):
+            origin_bits[0] = 0x00012345
+        if variant in (1, 4):
+            direction_bits = [0x00100000, 0, f32(2.0 ** -126)]
+            tmax = f32(5000 * cell / 2.0 ** -126)
+        if variant == 5:
+            tmax = 0x80000001
+            record, constants = ray_constants(origin_bits, direction_bits, tmax, header)
+            triangles = depth_triangles(record, constants, constants["zlo"] // 256, (-1, 0, 1))
+            job_for(origin_bits, direction_bits, tmax, header, extra=triangles, pad=False)
+            continue
+        job_for(origin_bits, direction_bits, tmax, header)
+
+    # Grid exponents over the full range
+    for exponent in (-128, -127, -120, -100, -64, -30, -12, 0, 12, 30, 64, 100, 115, 120, 126, 127):
+        for variant in range(2):
+            cell = 2.0 ** exponent
+            if exponent > 110:
+                anchor = [0.0, 0.0, 0.0]
+                limit = min(4000, int(2.0 ** (127 - exponent)) - 1)
+                target = [rng.uniform(1, max(2, limit)) for _ in range(3)]
+                direction = [rng.uniform(0.2, 1.0) for _ in range(3)]
+                direction[rng.randrange(3)] = 1.0
+                norm = math.sqrt(sum(value * value for value in direction))
+                origin = [target[i] * cell for i in range(3)]
+                origin[2] = max(origin[2] - 0.5 * cell, 0.0)
+                fields = ray_fields(origin, [value * 1e30 for value in direction], 3.0e38)
+            else:
+                anchor = [round_f32(rng.choice([0, 1, -3]) * 4096 * cell) for _ in range(3)]
+                direction = random_direction(rng)
+                target = [rng.uniform(300, 3800) for _ in range(3)]
+                fields = aim(anchor, exponent, target, direction, rng.choice([0, 2000, 8000]), 5000)
+            header = m.pack_header([f32(value) for value in anchor], exponent)
+            job_for(*fields, header, more_leaves=[corners_leaf(header)])
+
+    # Rays beside the box: vertices and the moved origin saturate
+    for offset in (9000, 20000, 40000, 1 << 22):
+        exponent = 0
+        header = m.pack_header([0, 0, 0], exponent)
+        direction = random_direction(rng, 2, 1.0, 0.3)
+        target = [2048 + rng.choice([-1, 1]) * offset, rng.uniform(0, 4095), 2048]
+        fields = aim([0.0] * 3, exponent, target, direction, 3000, 6000)
+        job_for(*fields, header, more_leaves=[corners_leaf(header)])
+
+    # Anchors of exponent 255 saturate with their sign
+    for axis, bits in ((0, 0x7F800000), (2, 0xFFC00000), (1, 0x7FC00000)):
+        exponent = -3
+        anchor_bits = [0, 0, 0]
+        anchor_bits[axis] = bits
+        header = m.pack_header(anchor_bits, exponent)
+        fields = aim([0.0] * 3, exponent, [2048, 2048, 2048], random_direction(rng), 1000, 4000)
+        job_for(*fields, header, more_leaves=[corners_leaf(header)])
+
+    # Reserved fields set everywhere they are ignored
+    for _ in range(4):
+        exponent = -6
+        header = m.pack_header([0, 0, 0], exponent, reserved=rng.getrandbits(24))
+        direction = random_direction(rng)
+        fields = aim([0.0] * 3, exponent, [2048, 2048, 2048], direction, 1000, 4000)
+        job_for(*fields, header, reserved=rng.getrandbits(6))
+
+    batch.flush()
+    return case
+
+
+# SHARED SCENE HELPERS
+
+def scene_leaf(rng, header, triangles, size, opaque_share, alpha_share, accept_share, center=None,
+               garbage=False, invalid_share=0.05):
+    """Random strip of small triangles in the box."""
+    base = center if center is not None else [rng.randrange(size, 4096 - size) for _ in range(3)]
+    vertices = []
+    point = list(base)
+    for _ in range(triangles + 2):
+        point = [min(4095, max(0, point[i] + rng.randint(-size, size))) for i in range(3)]
+        if rng.random() < 0.3:
+            point = [min(4095, max(0, base[i] + rng.randint(-4 * size, 4 * size))) for i in range(3)]
+        vertices.append(point)
+
+    def flags(_index):
+        valid = 1 if rng.random() >= invalid_share else 0
+        if rng.random() < opaque_share:
+            return (valid, 1, rng.randrange(65536) & 0x7FFF)
+        tag = rng.randrange(65536) & 0x7FFE
+        if rng.random() < accept_share:
+            tag |= 1
+        return (valid, 0, tag)
+
+    leaf = strip_leaf(header, vertices, flags)
+    if garbage:
+        leaf.strips = [word | (rng.getrandbits(20) << 108) for word in leaf.strips]
+        first = m.unpack_strip(leaf.strips[0])
+        leaf.strips[0] = m.pack_strip(first["a"], first["b"], rng.getrandbits(16), rng.getrandbits(1),
+                                      rng.getrandbits(1), rng.getrandbits(16), rng.getrandbits(1),
+                                      rng.getrandbits(1), first["reserved"])
+    return leaf
+
+
+class Cluster:
+    """Several leaves sharing one box."""
+
+    def __init__(self, rng, exponent=None):
+        self.exponent = rng.randrange(-12, 4) if exponent is None else exponent
+        self.anchor = random_anchor(rng, self.exponent, 200.0)
+        self.leaves = []
+
+    def header(self, rng=None, garbage=False):
+        reserved = rng.getrandbits(24) if garbage else 0
+        return m.pack_header([f32(value) for value in self.anchor], self.exponent, reserved)
+
+    def ray(self, rng, behind=None, beyond=None, spread=1.0, direction=None):
+        target = [rng.uniform(200, 3900) for _ in range(3)]
+        if direction is None:
+            direction = random_direction(rng, spread=spread)
+        if behind is None:
+            behind = rng.choice([0, 500, 3000, 10000])
+        if beyond is None:
+            beyond = rng.choice([200, 3000, 8000])
+        return aim(self.anchor, self.exponent, target, direction, behind, beyond)
+
+
+# RANDOM
+
+def random_set(seed=202):
+    case = CaseSet("random", seed)
+    rng = case.rng
+    for phase in range(3):
+        if phase:
+            case.new_phase()
+        clusters = [Cluster(rng) for _ in range(6)]
+        leaves = []
+        for bank in range(8):
+            while True:
+                cluster = rng.choice(clusters)
+                triangles = rng.choice([1, 2, 3, 8, 16, 16, 24, 33, 60])
+                leaf = scene_leaf(rng, cluster.header(rng, garbage=True), triangles, rng.choice([300, 900, 1500]),
+                                  0.25, 0.75, 0.3, garbage=True)
+                if case.used(bank) + leaf.rows + 1 > 140:
+                    break
+                assert case.place(leaf, bank)
+                cluster.leaves.append(leaf)
+                leaves.append(leaf)
+        # a leaf wrapping past row 255
+        if phase == 1:
+            leaf = scene_leaf(rng, clusters[0].header(), 20, 300, 0.2, 0.8, 0.5)
+            case.next_row[5] = 250
+            for offset in range(leaf.rows + 1):
+                case.phase_rows.discard((5, (250 + offset) & 0xFF))
+            assert case.place(leaf, 5)
+            clusters[0].leaves.append(leaf)
+        jobs = []
+        for _ in range(110):
+            cluster = rng.choice([cluster for cluster in clusters if cluster.leaves])
+            origin, direction, tmax = cluster.ray(rng)
+            own = [leaf for leaf in cluster.leaves if leaf.alive]
+            others = [leaf for leaf in leaves if leaf.alive and leaf not in own]
+            count = rng.randrange(1, 7)
+            chosen = rng.sample(own, min(len(own), count))
+            chosen += rng.sample(others, rng.randrange(0, 3))
+            rng.shuffle(chosen)
+            job = make_job(origin, direction, tmax, rng.getrandbits(16), chosen,
+                           reserved=rng.getrandbits(6), bare_end=rng.random() < 0.15)
+            jobs.append(job)
+        schedule(case, jobs, max_active=rng.choice([40, 256]), interleave="random", reuse_lag=rng.choice([0, 8]))
+    # pairs with no rows and END clear, and reserved pair bits
+    for index, (ray, word) in enumerate(case.pairs):
+        if rng.random() < 0.2:
+            case.pairs[index] = (ray, word | (rng.getrandbits(5) << 27))
+    extra = []
+    for ray, word in case.pairs:
+        if rng.random() < 0.03:
+            info = case.rays[ray]
+            extra.append((ray, m.pack_pair(info["slot"], info["gen"], rng.randrange(8), rng.randrange(256), 0, 0)))
+        extra.append((ray, word))
+    case.pairs = extra
+    return case
+
+
+def cover_leaf(header, depth=2048, opaque=1, tag=0):
+    """Two triangles covering the whole box face at one depth on every axis ordering used here (z)."""
+    quad = [[0, 0, depth], [4095, 0, depth], [0, 4095, depth], [4095, 4095, depth]]
+    return strip_leaf(header, quad, lambda index: (1, opaque, tag))
+
+
+def z_ray(rng, cluster, behind=3000, beyond=8000, spread=0.3, target=None, sign=None):
+    direction = random_direction(rng, 2, sign, spread)
+    if target is None:
+        target = [rng.uniform(600, 3500), rng.uniform(600, 3500), 2048]
+    return aim(cluster.anchor, cluster.exponent, target, direction, behind, beyond)
+
+
+# REUSE
+
+def reuse(seed=303):
+    case = CaseSet("reuse", seed)
+    rng = case.rng
+    near = Cluster(rng, -6)
+    far = Cluster(rng, -6)
+    far.anchor = [value + 1.0e5 * 4096 * 2.0 ** -6 for value in near.anchor]
+    covers = {}
+    for bank in (0, 1, 2, 4, 5, 6, 7):
+        covers[bank] = cover_leaf(near.header(), rng.randrange(1500, 2600))
+        assert case.place(covers[bank], bank)
+    long_leaves = []
+    for _ in range(7):
+        leaf = scene_leaf(rng, far.header(), 60, 400, 0.5, 0.5, 0.5)
+        assert case.place(leaf, 3)
+        long_leaves.append(leaf)
+    jobs = []
+    for _ in range(6 * 48):
+        origin, direction, tmax = z_ray(rng, near)
+        queued = rng.sample(long_leaves, rng.choice([1, 2, 3]))
+        if rng.random() < 0.1:
+            leaves = queued
+        else:
+            cover = covers[rng.choice(list(covers))]
+            leaves = [cover] + queued if rng.random() < 0.5 else queued + [cover]
+        jobs.append(make_job(origin, direction, tmax, rng.getrandbits(16), leaves))
+    schedule(case, jobs, max_active=48, slots=range(48), interleave="random")
+    return case
+
+
+# LASTHIT
+
+def lasthit(seed=404):
+    case = CaseSet("lasthit", seed)
+    rng = case.rng
+    batch = Batch(case, interleave="random", max_active=64)
+    variants = ["opaque", "accept", "reject", "invalid"]
+    counts = [1, 2, 3, 4, 7, 8, 15, 16, 31, 32, 59, 60]
+    for index in range(120):
+        variant = variants[index % 4]
+        triangles = counts[(index // 4) % len(counts)]
+        cluster = Cluster(rng)
+        header = cluster.header()
+        fields = z_ray(rng, cluster, behind=rng.choice([100, 3000]), beyond=5000, spread=0.6,
+                       target=[rng.uniform(1500, 2500), rng.uniform(1500, 2500), 2048],
+                       sign=rng.choice([1.0, -1.0]))
+        record, constants = ray_constants(*fields, header)
+
+        low = max(-1500, constants["zlo"] // 256 + 2)
+        high = min(1500, constants["zhi"] // 256 - 2)
+
+        def depth():
+            return rng.randrange(low, high)
+
+        def miss_vertices(count):
+            return [place_vertex(record, constants, rng.randrange(25, 70), rng.randrange(25, 70), depth())
+                    for _ in range(count)]
+
+        def miss_flags(_index):
+            return (1, rng.randrange(2), rng.randrange(0x8000))
+
+        leaves = []
+        for _ in range(rng.choice([0, 0, 1, 2])):
+            vertices = miss_vertices(rng.choice([3, 10, 18]))
+            if None not in vertices:
+                leaves.append(strip_leaf(header, vertices, miss_flags))
+        vertices = miss_vertices(triangles - 1) + [place_vertex(record, constants, 50, 30, depth()),
+                                                    place_vertex(record, constants, 30, 50, depth()),
+                                                    place_vertex(record, constants, -80, -80, depth())]
+        if triangles == 1:
+            vertices = vertices[-3:]
+        if None in vertices:
+            continue
+
+        def last_flags(position, count=triangles, variant=variant):
+            if position < count - 1:
+                return miss_flags(position)
+            tag = rng.randrange(0x8000) & ~1
+            if variant == "opaque":
+                return (1, 1, tag)
+            if variant == "accept":
+                return (1, 0, tag | 1)
+            if variant == "reject":
+                return (1, 0, tag)
+            return (0, rng.randrange(2), tag | 1)
+
+        leaves.append(strip_leaf(header, vertices, last_flags))
+        job = make_job(*fields, rng.getrandbits(16), leaves)
+        ray_word = m.pack_ray(*fields, 0, 0, 0)
+        bank = rng.randrange(8)
+        row = 0
+        for leaf in leaves:
+            leaf.bank, leaf.row = bank, row
+            row += leaf.rows + 1
+        outcome = case.outcome(ray_word, leaves)
+        if outcome is None:
+            continue
+        expected = {"opaque": 2, "accept": 4, "reject": 1, "invalid": 1}[variant]
+        if outcome["expect"] != expected:
+            continue
+        for leaf in leaves:
+            leaf.bank = leaf.row = None
+        batch.add(job, banks=[bank])
+    batch.flush()
+    return case
+
+
+# REWRITE
+
+def rewrite(seed=505):
+    case = CaseSet("rewrite", seed)
+    rng = case.rng
+    tracked = []
+    for bank in range(8):
+        for slot_row in (0, 40, 120, 200):
+            cluster = Cluster(rng, -4)
+            leaf = scene_leaf(rng, cluster.header(), rng.choice([4, 9, 16]), 1500, 0.8, 0.2, 0.5)
+            assert case.place(leaf, bank, slot_row)
+            tracked.append((cluster, leaf))
+    for phase in range(6):
+        if phase:
+            case.new_phase()
+            updated = []
+            for cluster, old in tracked:
+                mode = rng.choice(["header", "row0", "middle", "all", "keep"])
+                strips = list(old.strips)
+                header = old.header
+                if mode in ("header", "all"):
+                    shift = rng.choice([-1, 1]) * rng.randrange(300, 1500) * 2.0 ** cluster.exponent
+                    anchor = [round_f32(value + shift) for value in cluster.anchor]
+                    cluster = Cluster(rng, cluster.exponent)
+                    cluster.anchor = anchor
+                    header = cluster.header()
+                if mode in ("row0", "all"):
+                    strips[0] = m.pack_strip(*[[rng.randrange(4096) for _ in range(3)] for _ in range(2)])
+                if mode in ("middle", "all") and len(strips) > 2:
+                    row = rng.randrange(1, len(strips))
+                    fields = m.unpack_strip(strips[row])
+                    strips[row] = m.pack_strip([rng.randrange(4096) for _ in range(3)],
+                                               [rng.randrange(4096) for _ in range(3)],
+                                               fields["tag0"], fields["valid0"], 1, fields["tag1"],
+                                               fields["valid1"], 1)
+                if mode == "keep":
+                    updated.append((cluster, old))
+                    continue
+                leaf = Leaf(header, strips)
+                assert case.place(leaf, old.bank, old.row)
+                leaf.previous = old
+                updated.append((cluster, leaf))
+            tracked = updated
+        jobs = []
+        for cluster, leaf in tracked:
+            previous = getattr(leaf, "previous", None)
+            wanted = 2 if previous is not None and previous.phase == phase - 1 else 1
+            found = 0
+            for _ in range(200):
+                if found >= wanted:
+                    break
+                fields = cluster.ray(rng, behind=rng.choice([0, 2000]), beyond=6000)
+                word = m.pack_ray(*fields, 0, 0, 0)
+                now = case.outcome(word, [leaf])
+                if now is None:
+                    continue
+                if previous is not None and previous.phase == phase - 1:
+                    before = case.outcome(word, [previous])
+                    if before is None or (before["expect"] & 1) == (now["expect"] & 1):
+                        continue
+                found += 1
+                jobs.append(make_job(*fields, rng.getrandbits(16), [leaf]))
+            if found == 0:
+                fields = cluster.ray(rng)
+                jobs.append(make_job(*fields, rng.getrandbits(16), [leaf]))
+        rng.shuffle(jobs)
+        schedule(case, jobs, max_active=rng.choice([16, 64]), interleave="random")
+    return case
+
+
+# ALPHA FLOOD
+
+def alpha_flood(seed=606):
+    case = CaseSet("alpha_flood", seed)
+    rng = case.rng
+    cluster = Cluster(rng, -5)
+    footprint = [(100, 100), (3995, 100), (2048, 3995)]
+    leaves = {bank: [] for bank in range(8)}
+    for bank in range(8):
+        for _ in range(3):
+            count = rng.choice([8, 12, 16])
+            vertices = []
+            for index in range(count + 2):
+                x, y = footprint[index % 3]
+                vertices.append([x + rng.randrange(-60, 60), y + rng.randrange(-60, 60), rng.randrange(300, 3800)])
+            accept = rng.choice([0.0, 0.0, 0.0, 0.03])
+            opaque = rng.choice([0.0, 0.0, 0.0, 0.0, 0.05])
+
+            def flags(_index, accept=accept, opaque=opaque):
+                if rng.random() < opaque:
+                    return (1, 1, rng.randrange(0x8000))
+                tag = rng.randrange(0x8000) & ~1
+                if rng.random() < accept:
+                    tag |= 1
+                return (1, 0, tag)
+
+            leaf = strip_leaf(cluster.header(), vertices, flags)
+            assert case.place(leaf, bank)
+            leaves[bank].append(leaf)
+    jobs = []
+    for _ in range(48):
+        fields = z_ray(rng, cluster, behind=3000, beyond=8000, spread=0.12,
+                       target=[rng.uniform(1800, 2300), rng.uniform(1500, 2000), 2048])
+        chosen = [rng.choice(leaves[bank]) for bank in range(8)]
+        rng.shuffle(chosen)
+        jobs.append(make_job(*fields, rng.getrandbits(16), chosen))
+    schedule(case, jobs, max_active=48, interleave="round")
+    return case
+
+
+# NOHIT
+
+def nohit(seed=707):
+    case = CaseSet("nohit", seed)
+    rng = case.rng
+    clusters = [Cluster(rng) for _ in range(5)]
+    pool = []
+    for bank in range(8):
+        while True:
+            cluster = rng.choice(clusters)
+            leaf = scene_leaf(rng, cluster.header(), rng.choice([3, 8, 16, 30]), rng.choice([20, 80]), 0.5, 0.5, 0.5)
+            if case.used(bank) + leaf.rows + 1 > 120:
+                break
+            assert case.place(leaf, bank)
+            cluster.leaves.append(leaf)
+            pool.append(leaf)
+    jobs = []
+    while len(jobs) < 150:
+        cluster = rng.choice([cluster for cluster in clusters if cluster.leaves])
+        fields = cluster.ray(rng)
+        if rng.random() < 0.05:
+            fields = (fields[0], fields[1], f32(-1.0))
+        chosen = rng.sample(cluster.leaves, min(len(cluster.leaves), rng.randrange(1, 7)))
+        word = m.pack_ray(*fields, 0, 0, 0)
+        outcome = case.outcome(word, chosen)
+        if outcome is None or outcome["alpha_hits"] or outcome["expect"] != 1:
+            continue
+        jobs.append(make_job(*fields, rng.getrandbits(16), chosen, bare_end=rng.random() < 0.1))
+    schedule(case, jobs, interleave="random")
+    return case
+
+
+# WORKLOAD
+
+def workload(seed=808, groups=128, group_size=16, active_groups=8, triangle_size=380, pairs_per_turn=4):
+    case = CaseSet("workload", seed)
+    rng = case.rng
+    sizes = [8, 12, 16, 16, 20, 24, 32, 8, 12, 14, 18, 16]
+    clusters = []
+    for index in range(16):
+        cluster = Cluster(rng, -6)
+        banks = rng.sample(range(8), 8) + rng.sample(range(8), 2)
+        for bank in banks:
+            count = rng.choice(sizes)
+            leaf = scene_leaf(rng, cluster.header(), count, triangle_size, 0.95, 0.05, 0.5, invalid_share=0.0)
+            assert case.place(leaf, bank)
+            cluster.leaves.append(leaf)
+        clusters.append(cluster)
+
+    # groups of coherent rays through one cluster, each group visiting 6 to 8 of its leaves
+    pending = []
+    load = [0] * 8
+    for _ in range(groups):
+        cluster = rng.choice(clusters)
+        # lighter banks first, to keep the eight bank queues evenly loaded
+        ranked = sorted(cluster.leaves, key=lambda leaf: load[leaf.bank] + rng.uniform(0, 400))
+        leaves = []
+        for leaf in ranked:
+            if len(leaves) < rng.randrange(6, 9) or len(leaves) < 6:
+                leaves.append(leaf)
+                load[leaf.bank] += leaf.rows * group_size
+        rng.shuffle(leaves)
+        base = random_direction(rng, spread=0.7)
+        center = [rng.uniform(800, 3300) for _ in range(3)]
+        rays = []
+        for _ in range(group_size):
+            direction = [value + rng.uniform(-0.05, 0.05) for value in base]
+            target = [value + rng.uniform(-250, 250) for value in center]
+            fields = aim(cluster.anchor, cluster.exponent, target, direction, rng.choice([200, 2500]), 5000)
+            rays.append(fields)
+        pending.append((rays, leaves))
+
+    # active groups take turns pair by pair, so the banks see a mix while each
+    # bank still gets the pairs of one leaf close together
+    free = list(range(256))
+    active = []
+    while pending or active:
+        while pending and len(active) < active_groups and len(free) >= group_size:
+            rays, leaves = pending.pop(0)
+            slots = [free.pop(0) for _ in rays]
+            indices = [case.add_ray(*fields, rng.getrandbits(16), slot) for fields, slot in zip(rays, slots)]
+            active.append({"rays": indices, "leaves": list(leaves), "slots": slots, "next": 0})
+        for entry in list(active):
+            leaf = entry["leaves"][0]
+            end = int(len(entry["leaves"]) == 1)
+            for ray in entry["rays"][entry["next"]:entry["next"] + pairs_per_turn]:
+                case.add_pair(ray, leaf, end)
+            entry["next"] += pairs_per_turn
+            if entry["next"] >= len(entry["rays"]):
+                entry["next"] = 0
+                entry["leaves"].pop(0)
+                if not entry["leaves"]:
+                    active.remove(entry)
+                    free.extend(entry["slots"])
+    return case
+
+
+# REVIEW2
+
+def review2(seed=909):
+    case = CaseSet("review2", seed)
+    rng = case.rng
+    near = Cluster(rng, -6)
+    far = Cluster(rng, -6)
+    far.anchor = [value + 1.0e5 * 4096 * 2.0 ** -6 for value in near.anchor]
+
+    def ray(slot, leaves, tag=None):
+        fields = z_ray(rng, near, target=[rng.uniform(900, 3200), rng.uniform(900, 3200), 2048])
+        index = case.add_ray(*fields, rng.getrandbits(16) if tag is None else tag, slot)
+        for position, leaf in enumerate(leaves):
+            case.add_pair(index, leaf, int(position == len(leaves) - 1))
+        return index
+
+    # 1: a killed ray's pair deep in a bank queue while the slot moves on two generations
+    covers = {}
+    for bank in (0, 1, 2):
+        covers[bank] = cover_leaf(near.header(), rng.randrange(1500, 2600))
+        assert case.place(covers[bank], bank)
+    long_leaves = []
+    for _ in range(4):
+        leaf = scene_leaf(rng, far.header(), 60, 400, 0.5, 0.5, 0.5)
+        assert case.place(leaf, 5)
+        long_leaves.append(leaf)
+    plain = scene_leaf(rng, far.header(), 16, 400, 0.5, 0.5, 0.5)
+    assert case.place(plain, 4)
+    for slot in range(100, 130):
+        ray(slot, rng.sample(long_leaves, 2))
+    ray(9, [covers[0], long_leaves[0]])
+    ray(9, [covers[1]])
+    ray(9, [plain, covers[2]])
+    ray(9, [covers[2]])
+
+    # 3: a held alpha request while its slot runs through four more generations
+    case.new_phase()
+
+    def layered(first_tag, first_opaque, second_opaque):
+        quads = []
+        for depth in (1200, 2900):
+            quads += [[0, 0, depth], [4095, 0, depth], [0, 4095, depth], [4095, 4095, depth]]
+
+        def flags(index):
+            if index in (0, 1):
+                return (1, first_opaque, first_tag)
+            if index in (4, 5) and second_opaque is not None:
+                return (1, second_opaque, 0x0100)
+            return (0, 0, 0)
+        return strip_leaf(near.header(), quads, flags)
+
+    held_accept = layered(0x8001, 0, 1)
+    held_reject = layered(0x8000, 0, None)
+    assert case.place(held_accept, 6)
+    assert case.place(held_reject, 7)
+    for bank in (0, 1, 2):
+        covers[bank] = cover_leaf(near.header(), rng.randrange(1500, 2600))
+        assert case.place(covers[bank], bank)
+    while case.slot_uses[12] % 4:
+        ray(12, [covers[0]])
+    ray(12, [held_accept])
+    ray(12, [covers[1]])
+    ray(12, [covers[2]])
+    ray(12, [covers[0]])
+    ray(12, [held_reject])
+    ray(13, [held_accept])
+    ray(13, [covers[1]])
+    ray(13, [held_reject])
+
+    # 4: fills to bank 0 and to bank 1 row 0 right before a pair that reads bank 1 row 0
+    for phase in range(3):
+        case.new_phase()
+        start = len(case.fills)
+        cluster = Cluster(rng, -6)
+        target_leaf = scene_leaf(rng, cluster.header(), 12, 1500, 0.9, 0.1, 0.5)
+        streaming = scene_leaf(rng, far.header(), 60, 400, 0.5, 0.5, 0.5)
+        previous = case.owner[1][0]
+        previous_leaf = Leaf(previous.header, previous.strips)
+        previous_leaf.bank, previous_leaf.row = 1, 0
+        assert case.place(streaming, 0, 10)
+        assert case.place(target_leaf, 1, 0)
+        fills = case.fills[start:]
+        header_fill = [fill for fill in fills if fill[1] == m.pack_fill_addr(1, 0)]
+        others = [fill for fill in fills if fill[1] != m.pack_fill_addr(1, 0)]
+        case.fills[start:] = others + header_fill
+        first = case.add_ray(*z_ray(rng, near), rng.getrandbits(16), 200 + phase)
+        case.add_pair(first, streaming, 1)
+        # the ray's answer on the old leaf at bank 1 row 0 differs from the new one
+        for attempt in range(400):
+            if attempt % 2:
+                fields = cluster.ray(rng, behind=1000, beyond=6000)
+            else:
+                fields = z_ray(rng, near)
+            word = m.pack_ray(*fields, 0, 0, 0)
+            now = case.outcome(word, [target_leaf])
+            before = case.outcome(word, [previous_leaf])
+            if now is not None and before is not None and (now["expect"] & 1) != (before["expect"] & 1):
+                break
+        else:
+            raise RuntimeError("review2: no ray tells the old leaf from the new one")
+        second = case.add_ray(*fields, rng.getrandbits(16), 210 + phase)
+        case.add_pair(second, target_leaf, 1)
+
+    # 5: the same slot and gen on bank 3 four generations apart, with different rays
+    case.new_phase()
+    cluster = Cluster(rng, -4)
+    leaf = scene_leaf(rng, cluster.header(), 16, 1500, 1.0, 0.0, 0.0)
+    assert case.place(leaf, 3)
+    for bank in (0, 1, 2):
+        covers[bank] = cover_leaf(near.header(), rng.randrange(1500, 2600))
+        assert case.place(covers[bank], bank)
+    hit_rays, clear_rays = [], []
+    for _ in range(2000):
+        if len(hit_rays) >= 2 and len(clear_rays) >= 2:
+            break
+        fields = cluster.ray(rng, behind=1000, beyond=6000)
+        outcome = case.outcome(m.pack_ray(*fields, 0, 0, 0), [leaf])
+        if outcome is None:
+            continue
+        (clear_rays if outcome["expect"] == 1 else hit_rays).append(fields)
+    for slot, first, later in ((5, hit_rays[0], clear_rays[0]), (6, clear_rays[1], hit_rays[1])):
+        while case.slot_uses[slot] % 4:
+            ray(slot, [covers[0]])
+        index = case.add_ray(*first, rng.getrandbits(16), slot)
+        case.add_pair(index, leaf, 1)
+        for bank in (0, 1, 2):
+            ray(slot, [covers[bank]])
+        index = case.add_ray(*later, rng.getrandbits(16), slot)
+        case.add_pair(index, leaf, 1)
+    return case
+
+
+CASES = [arith, random_set, reuse, lasthit, rewrite, alpha_flood, nohit, workload, review2]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=OUT)
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    for build in CASES:
+        case = build()
+        if arguments.names and case.name not in arguments.names:
+            continue
+        counts, result = write_case(case, arguments.out)
+        expect = result["expect"]
+        occluded = sum(1 for value in expect if not value & 1)
+        print("%-12s fills %5d rays %5d pairs %5d hits %5d phases %2d tests %s (%d to %d) occluded %d"
+              % (case.name, counts[0], counts[1], counts[2], counts[3], counts[4],
+                 "exact %d" % counts[5] if counts[5] != 0xFFFFFFFF else "not exact",
+                 counts[6], counts[7], occluded))
+
+
+if __name__ == "__main__":
+    main()
