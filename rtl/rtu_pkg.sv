@@ -8,7 +8,7 @@ package rtu_pkg;
 
   // LATENCIES
   localparam int TILE_LATENCY = 12;      // tile step input to tile result output
-  localparam int SETUP_LATENCY = 20;     // holding buffer exit to setup store write
+  localparam int SETUP_LATENCY = 10;     // holding buffer exit to setup store write
   localparam int FILL_LATENCY = 3;
 
   // QUEUES AND CREDITS
