@@ -1,0 +1,79 @@
+{
+  "top": "rtu_tile",
+  "files": [
+    "rtl/rtu_pkg.sv",
+    "rtl/rtu_clock_gate.sv",
+    "rtl/rtu_lane.sv",
+    "rtl/rtu_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rtu_tb",
+    "files": [
+      "rtl/rtu_sram_256x256.sv",
+      "rtl/rtu_sram_256x128.sv",
+      "rtl/rtu_sram_256x32.sv",
+      "rtl/rtu_sync.sv",
+      "rtl/rtu_reset_sync.sv",
+      "rtl/rtu_setup.sv",
+      "rtl/rtu_feeder.sv",
+      "rtl/rtu_ray_in.sv",
+      "rtl/rtu_pair_queue.sv",
+      "rtl/rtu_fill.sv",
+      "rtl/rtu_slot_table.sv",
+      "rtl/rtu_arbiter.sv",
+      "rtl/rtu_alpha.sv",
+      "rtl/rtu_regs.sv",
+      "rtl/rtu_top.sv",
+      "tb/rtu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=arith",
+      "+test=random",
+      "+test=reuse",
+      "+test=lasthit",
+      "+test=rewrite",
+      "+test=alpha_flood",
+      "+test=nohit",
+      "+test=review2",
+      "+test=resets",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/rtu_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rtu_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tests_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,46 @@
+# MACROS
+# The SRAMs have a typical view only, so both corners read it and the constraints derate it.
+set srams {fakeram7_256x256 fakeram_256x128 fakeram7_256x32}
+foreach sram $srams {
+  read_lef $platform/lef/$sram.lef
+  read_liberty -corner ss $platform/lib/NLDM/$sram.lib
+  read_liberty -corner ff $platform/lib/NLDM/$sram.lib
+}
+read_lef $build/views/rtu_tile.lef
+read_liberty -corner ss $build/views/rtu_tile_SS.lib
+read_liberty -corner ff $build/views/rtu_tile_FF.lib
+
+# FLOORPLAN
+set utilization 0.62                 ;# cells, SRAMs and tile outlines over the core, on the routed top
+set growth 0.15                      ;# clock tree, SRAM hold and repair buffers over the scan netlist
+set core_margin 1.08
+set channel 5.4                      ;# between neighbouring tiles of a row
+set tile_grid 0.432                  ;# common step of the sites and the M3 and M5 tracks
+set sram_grid 2.16                   ;# common step of the rows and the M4 tracks
+set sram_pitch 2.16                  ;# between the two macros of a back-to-back pair
+set sram_gap 16.2                    ;# logic beside an SRAM pin edge
+set halo_x 2.7                       ;# rows kept away from macro sides; the channels lose all of theirs
+set halo_y 1.08
+set tap_distance 25
+
+# PINS
+set hor_pin_layers {M4 M6}
+set ver_pin_layers M7
+set fill_span 160.0                  ;# fill pins over the centre of the north edge
+set bus_span 120.0                   ;# AHB pins over the centre of the south edge
+
+# POWER GRID
+set supply_pin_layer M9
+set rail_pitch 10.8                  ;# M5, M6 and M7 straps
+set mesh_pitch 21.6                  ;# M8 and M9 straps
+
+# SCAN
+set chain_limit 500
+set scan_enable scan_en
+set fabric_clock hclk
+
+# PLACEMENT
+set place_density 0.60
+set max_fanout 32
+set signal_layers M2-M7
+set clock_layers M4-M7

@@ -1,0 +1,47 @@
+include = "signoff/rtu_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rtu_top/1_synth.v"
+def = "build/rtu_top/final.def"
+gds = "build/rtu_top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rtu_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtu_top.sdc"]
+
+# PORTS
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]    # chain ends, also timed in functional mode
+modes = ["func"]
+input_ns = [0.0, 0.284]
+output_ns = [0.0, 0.284]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "rtu_tile"
+lef = "build/rtu_top/views/rtu_tile.lef"
+gds = "build/rtu_tile/final.gds"
+lib = { slow = "build/rtu_top/views/rtu_tile_SS.lib", typical = "build/rtu_top/views/rtu_tile_TT.lib", fast = "build/rtu_top/views/rtu_tile_FF.lib" }
+report = "build/signoff/rtu_tile/report.json"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
