@@ -1,0 +1,353 @@
+// Traversal port and the eight bank queues of pairs.
+module rtu_pair_queue
+  import rtu_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // TRAVERSAL
+  input  logic                   pair_valid,
+  output logic                   pair_ready,
+  input  logic [31:0]            pair_data,
+
+  // SLOT TABLE
+  output logic [7:0]             lk_slot,
+  input  logic [1:0]             lk_gen,
+  input  logic                   lk_live,
+  input  logic                   lk_incoming,
+  output logic                   acc_valid,
+  output logic [7:0]             acc_slot,
+  output logic [1:0]             acc_gen,
+  output logic                   acc_rows,
+  output logic                   acc_end,
+  output logic                   error,
+
+  // BANK QUEUE HEADS
+  output logic [TILES-1:0]       bq_valid,
+  output logic [TILES-1:0][31:0] bq_data,
+  input  logic [TILES-1:0]       bq_pop
+);
+
+  // PORT BUFFER
+  logic [3:0][31:0]       buffer;
+  logic [2:0]             count;
+  logic [1:0]             read_pointer;
+  logic [1:0]             write_pointer;
+  logic                   take;
+  logic [2:0]             count_next;
+  logic [1:0]             read_pointer_next;
+  logic [31:0]            head;
+  logic [7:0]             head_slot_next;
+  logic [7:0]             second_slot_next;
+
+  // SLOT CHECK
+  logic                   present_valid;        // lk_slot names a buffered pair in this cycle
+  logic                   present_second;       // that pair is the one behind the head
+  logic                   asked_valid;          // lk_* answer a buffered pair in this cycle
+  logic                   asked_second;
+  logic                   asked_valid_next;
+  logic                   asked_second_next;
+  logic                   present_second_next;
+  logic                   decide;
+  logic [1:0]             distance;
+  logic                   case_accept;
+  logic                   case_hold;
+  logic                   case_error;
+  logic                   has_rows;
+  logic                   needs_push;
+  logic                   consumed;
+
+  // PUSH REGISTERS, ONE PER MACRO
+  logic [1:0]             push_valid;
+  logic [1:0][31:0]       push_data;
+  logic [1:0]             push_free;
+  logic [1:0]             push_go;
+  logic [1:0]             push_bypass;
+  logic [1:0]             push_write;
+  logic [1:0]             push_priority;        // push wins the next conflict with a refill
+
+  // BANK QUEUES IN THE MACROS
+  logic [TILES-1:0][6:0]  queue_write_pointer;
+  logic [TILES-1:0][6:0]  queue_read_pointer;
+  logic [TILES-1:0]       queue_empty;
+  logic [TILES-1:0]       queue_full;
+  logic [1:0]             refill_pending;       // a refill read is in the macro
+  logic [1:0][1:0]        refill_pending_bank;
+  logic [1:0][1:0]        refill_last;          // round-robin position of the last refill
+  logic [1:0]             refill_go;
+  logic [1:0][1:0]        refill_bank;
+  logic [1:0]             macro_enable;
+  logic [1:0][7:0]        macro_address;
+  logic [1:0][31:0]       macro_read_data;
+
+  // HEAD BUFFERS, TWO PAIRS PER BANK
+  logic [TILES-1:0]       head_valid;
+  logic [TILES-1:0]       next_valid;
+  logic [TILES-1:0][31:0] next_data;
+  logic [TILES-1:0]       refill_in_flight;
+  logic [TILES-1:0]       refill_room;
+  logic [TILES-1:0]       refill_want;
+  logic [TILES-1:0]       insert_valid;
+  logic [TILES-1:0][31:0] insert_data;
+
+  // PORT BUFFER
+  assign take = pair_valid && pair_ready;
+  assign head = buffer[read_pointer];
+
+  // DECISION
+  // distance 0 is the slot's ray, 1 the ray after it, 2 and 3 rays before it
+  assign decide = (count != 3'd0) && asked_valid && !asked_second;
+  assign distance = head[9:8] - lk_gen;
+  assign case_accept = (distance == 2'd0) && lk_live;
+  assign case_hold = (distance == 2'd1) && lk_incoming;
+  assign case_error = (distance == 2'd1) && !lk_incoming;
+  assign has_rows = head[25:21] != 5'd0;
+  assign needs_push = case_accept && has_rows;
+  assign consumed = decide && !case_hold && (!needs_push || push_free[head[12]]);
+
+  assign count_next = count + 3'(take) - 3'(consumed);
+  assign read_pointer_next = read_pointer + 2'(consumed);
+
+  // The lookup of the pair behind the head becomes the head's own when the head is consumed
+  always_comb begin
+    if (!consumed) begin
+      asked_valid_next = present_valid;
+      asked_second_next = present_second;
+    end else begin
+      asked_valid_next = present_valid && present_second;
+      asked_second_next = 1'b0;
+    end
+  end
+
+  // Look up the pair behind the head while the head has its answer, so a pair is decided
+  // in every cycle; a held head is looked up again in every other cycle.
+  assign present_second_next = asked_valid_next && !asked_second_next && (count_next >= 3'd2);
+
+  always_comb begin
+    if (take && (write_pointer == read_pointer_next)) begin
+      head_slot_next = pair_data[7:0];
+    end else begin
+      head_slot_next = buffer[read_pointer_next][7:0];
+    end
+    if (take && (write_pointer == read_pointer_next + 2'd1)) begin
+      second_slot_next = pair_data[7:0];
+    end else begin
+      second_slot_next = buffer[read_pointer_next + 2'd1][7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 3'd0;
+      read_pointer <= 2'd0;
+      write_pointer <= 2'd0;
+      pair_ready <= 1'b0;
+      present_valid <= 1'b0;
+      present_second <= 1'b0;
+      asked_valid <= 1'b0;
+      asked_second <= 1'b0;
+    end else begin
+      count <= count_next;
+      read_pointer <= read_pointer_next;
+      write_pointer <= write_pointer + 2'(take);
+      pair_ready <= count_next != 3'd4;
+      present_valid <= count_next != 3'd0;
+      present_second <= present_second_next;
+      asked_valid <= asked_valid_next;
+      asked_second <= asked_second_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      buffer[write_pointer] <= pair_data;
+    end
+    if (present_second_next) begin
+      lk_slot <= second_slot_next;
+    end else begin
+      lk_slot <= head_slot_next;
+    end
+  end
+
+  // SLOT TABLE NOTICES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acc_valid <= 1'b0;
+      error <= 1'b0;
+    end else begin
+      acc_valid <= consumed && case_accept;
+      error <= consumed && case_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (consumed) begin
+      acc_slot <= head[7:0];
+      acc_gen <= head[9:8];
+      acc_rows <= has_rows;
+      acc_end <= head[26];
+    end
+  end
+
+  // BANK STATE
+  always_comb begin
+    for (int b = 0; b < TILES; b++) begin
+      queue_empty[b] = queue_write_pointer[b] == queue_read_pointer[b];
+      queue_full[b] = (queue_write_pointer[b] - queue_read_pointer[b]) == 7'(BANK_QUEUE_DEPTH);
+      refill_in_flight[b] = refill_pending[b / 4] && (refill_pending_bank[b / 4] == 2'(b % 4));
+      refill_room[b] = !next_valid[b] && !(head_valid[b] && refill_in_flight[b]);
+      refill_want[b] = !queue_empty[b] && refill_room[b];
+    end
+  end
+
+  // MACRO ARBITRATION
+  // A push and a refill meeting on one macro take turns, so neither waits more than a cycle.
+  // A push bypasses the macro when its bank queue is empty and the head buffer has room.
+  for (genvar m = 0; m < 2; m++) begin : g_macro
+    logic [2:0] bank;
+    logic [3:0] want;
+    logic [3:0] rotated;
+    logic [1:0] offset;
+    logic       refill_any;
+    logic       conflict;
+    logic       push_wins;
+    logic       push_needs_macro;
+
+    assign bank = push_data[m][12:10];
+    assign want = refill_want[4 * m +: 4];
+    assign rotated = 4'((8'({want, want}) >> (refill_last[m] + 2'd1)));
+
+    always_comb begin
+      offset = 2'd0;
+      for (int k = 3; k >= 0; k--) begin
+        if (rotated[k]) begin
+          offset = 2'(k);
+        end
+      end
+    end
+
+    assign refill_any = |want;
+    assign refill_bank[m] = refill_last[m] + 2'd1 + offset;
+
+    assign push_bypass[m] = push_valid[m] && queue_empty[bank] && refill_room[bank] && !refill_in_flight[bank];
+    assign push_needs_macro = push_valid[m] && !push_bypass[m] && !queue_full[bank];
+    assign conflict = push_needs_macro && refill_any;
+    assign push_wins = push_needs_macro && (!refill_any || push_priority[m]);
+    assign push_write[m] = push_wins;
+    assign push_go[m] = push_bypass[m] || push_wins;
+    assign push_free[m] = !push_valid[m] || push_go[m];
+    assign refill_go[m] = refill_any && !push_wins;
+
+    assign macro_enable[m] = push_write[m] || refill_go[m];
+    assign macro_address[m] = push_write[m] ? {bank[1:0], queue_write_pointer[bank][5:0]}
+                                            : {refill_bank[m], queue_read_pointer[{1'(m), refill_bank[m]}][5:0]};
+
+    rtu_sram_256x32 u_queue (
+      .clk        (clk),
+      .enable     (macro_enable[m]),
+      .write      (push_write[m]),
+      .address    (macro_address[m]),
+      .write_data (push_data[m]),
+      .read_data  (macro_read_data[m])
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        push_valid[m] <= 1'b0;
+        push_priority[m] <= 1'b0;
+        refill_pending[m] <= 1'b0;
+        refill_last[m] <= 2'd3;
+      end else begin
+        if (consumed && needs_push && (head[12] == 1'(m))) begin
+          push_valid[m] <= 1'b1;
+        end else if (push_go[m]) begin
+          push_valid[m] <= 1'b0;
+        end
+        if (conflict) begin
+          push_priority[m] <= !push_wins;
+        end
+        refill_pending[m] <= refill_go[m];
+        if (refill_go[m]) begin
+          refill_last[m] <= refill_bank[m];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (consumed && needs_push && (head[12] == 1'(m))) begin
+        push_data[m] <= head;
+      end
+      if (refill_go[m]) begin
+        refill_pending_bank[m] <= refill_bank[m];
+      end
+    end
+  end
+
+  // BANK POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write_pointer <= '0;
+      queue_read_pointer <= '0;
+    end else begin
+      for (int b = 0; b < TILES; b++) begin
+        if (push_write[b / 4] && (push_data[b / 4][12:10] == 3'(b))) begin
+          queue_write_pointer[b] <= queue_write_pointer[b] + 7'd1;
+        end
+        if (refill_go[b / 4] && (refill_bank[b / 4] == 2'(b % 4))) begin
+          queue_read_pointer[b] <= queue_read_pointer[b] + 7'd1;
+        end
+      end
+    end
+  end
+
+  // HEAD BUFFERS
+  // Refill data is taken straight from the macro output, which holds only for one cycle.
+  always_comb begin
+    for (int b = 0; b < TILES; b++) begin
+      if (refill_pending[b / 4] && (refill_pending_bank[b / 4] == 2'(b % 4))) begin
+        insert_valid[b] = 1'b1;
+        insert_data[b] = macro_read_data[b / 4];
+      end else begin
+        insert_valid[b] = push_bypass[b / 4] && (push_data[b / 4][12:10] == 3'(b));
+        insert_data[b] = push_data[b / 4];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= '0;
+      next_valid <= '0;
+    end else begin
+      for (int b = 0; b < TILES; b++) begin
+        if (bq_pop[b] && head_valid[b]) begin
+          head_valid[b] <= next_valid[b] || insert_valid[b];
+          next_valid[b] <= next_valid[b] && insert_valid[b];
+        end else if (insert_valid[b]) begin
+          head_valid[b] <= 1'b1;
+          next_valid[b] <= head_valid[b];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < TILES; b++) begin
+      if (bq_pop[b] && head_valid[b]) begin
+        if (next_valid[b]) begin
+          bq_data[b] <= next_data[b];
+        end else begin
+          bq_data[b] <= insert_data[b];
+        end
+        next_data[b] <= insert_data[b];
+      end else if (!head_valid[b]) begin
+        bq_data[b] <= insert_data[b];
+      end else if (!next_valid[b]) begin
+        next_data[b] <= insert_data[b];
+      end
+    end
+  end
+
+  assign bq_valid = head_valid;
+
+endmodule

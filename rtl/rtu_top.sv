@@ -1,0 +1,1025 @@
+// Breda-RTU: eight triangle tiles around the memory and feeder spine.
+module rtu_top
+  import rtu_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   hclk,
+  input  logic                   hresetn,
+
+  // DISPATCHER
+  input  logic                   ray_valid,
+  output logic                   ray_ready,
+  input  logic [255:0]           ray_data,
+
+  // TRAVERSAL
+  input  logic                   pair_valid,
+  output logic                   pair_ready,
+  input  logic [31:0]            pair_data,
+
+  // L1 FILL
+  input  logic                   fill_valid,
+  output logic                   fill_ready,
+  input  logic [10:0]            fill_addr,
+  input  logic [127:0]           fill_data,
+
+  // SHADER
+  output logic                   shader_req_valid,
+  input  logic                   shader_req_ready,
+  output logic [127:0]           shader_req_data,
+  input  logic                   shader_rsp_valid,
+  output logic                   shader_rsp_ready,
+  input  logic [31:0]            shader_rsp_data,
+
+  // RESULTS
+  output logic                   result_valid,
+  input  logic                   result_ready,
+  output logic [31:0]            result_data,
+
+  // REGISTERS
+  input  logic                   ahb_hsel,
+  input  logic [11:0]            ahb_haddr,
+  input  logic [1:0]             ahb_htrans,
+  input  logic                   ahb_hwrite,
+  input  logic [2:0]             ahb_hsize,
+  input  logic [31:0]            ahb_hwdata,
+  input  logic                   ahb_hready,
+  output logic [31:0]            ahb_hrdata,
+  output logic                   ahb_hreadyout,
+  output logic                   ahb_hresp,
+
+  // TEST
+  input  logic                   scan_en,
+  input  logic                   test_mode,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
+);
+
+  // RESETS
+  logic                                       core_rst_n;
+  logic                                       fabric_rst_n;
+
+  // RAY PORT AND SETUP
+  logic                                       ray_ready_q;
+  logic                                       ray_acc_valid;
+  logic [7:0]                                 ray_acc_slot;
+  logic [7:0]                                 free_slot;
+  logic                                       free_ok;
+  logic                                       setup_in_valid;
+  logic [255:0]                               setup_in_ray;
+  logic                                       tag_rd_valid;
+  logic [7:0]                                 tag_rd_slot;
+  logic                                       tag_rd_ready;
+  logic [15:0]                                tag_rd_data;
+  logic                                       setup_wr_valid;
+  logic [7:0]                                 setup_wr_slot;
+  logic [1:0]                                 setup_wr_gen;
+  logic [TILES-1:0]                           cv_req;
+  logic [TILES-1:0][7:0]                      cv_slot;
+  logic [TILES-1:0][103:0]                    cv_header;
+  logic [TILES-1:0]                           cv_grant;
+  logic [TILES-1:0]                           cv_valid;
+  logic [123:0]                               cv_data;
+
+  // PAIR PORT
+  logic                                       pair_ready_q;
+  logic [7:0]                                 pq_lk_slot;
+  logic [1:0]                                 pq_lk_gen;
+  logic                                       pq_lk_live;
+  logic                                       pq_lk_incoming;
+  logic                                       pq_acc_valid;
+  logic [7:0]                                 pq_acc_slot;
+  logic [1:0]                                 pq_acc_gen;
+  logic                                       pq_acc_rows;
+  logic                                       pq_acc_end;
+  logic                                       pq_error;
+  logic [TILES-1:0]                           bq_valid;
+  logic [TILES-1:0][31:0]                     bq_data;
+  logic [TILES-1:0]                           bq_pop;
+
+  // FILL PORT
+  logic                                       fill_ready_q;
+  logic [TILES-1:0]                           fill_wr_valid;
+  logic [7:0]                                 fill_wr_row;
+  logic [127:0]                               fill_wr_data;
+
+  // FEEDERS
+  logic [TILES-1:0][7:0]                      fd_lk_slot;
+  logic [TILES-1:0][1:0]                      fd_lk_gen;
+  logic [TILES-1:0]                           fd_lk_live;
+  logic [TILES-1:0]                           fd_end_valid;
+  logic [TILES-1:0][7:0]                      fd_end_slot;
+  logic [TILES-1:0][1:0]                      fd_end_gen;
+  logic [TILES-1:0][1:0]                      fd_tests;
+
+  // TILE STEPS
+  logic [TILES-1:0]                           step_valid;
+  logic [TILES-1:0]                           step_first;
+  logic [TILES-1:0][VERTEX_BITS-1:0]          step_va;
+  logic [TILES-1:0][VERTEX_BITS-1:0]          step_vb;
+  logic [TILES-1:0][META_BITS-1:0]            step_meta;
+  logic [TILES-1:0][23:0]                     step_ox;
+  logic [TILES-1:0][23:0]                     step_oy;
+  logic [TILES-1:0][11:0]                     step_sx;
+  logic [TILES-1:0][11:0]                     step_sy;
+  logic [TILES-1:0][23:0]                     step_zlo;
+  logic [TILES-1:0][23:0]                     step_zhi;
+  logic [TILES-1:0]                           step_degenerate;
+
+  // TILE RESULTS
+  logic [TILES-1:0]                           res_valid;
+  logic [TILES-1:0]                           res_first;
+  logic [TILES-1:0][META_BITS-1:0]            res_meta;
+  logic [TILES-1:0][LANES-1:0]                res_hit;
+  logic [TILES-1:0][LANES*BARY_BITS-1:0]      res_u;
+  logic [TILES-1:0][LANES*BARY_BITS-1:0]      res_v;
+  logic [TILES-1:0][LANES*BARY_BITS-1:0]      res_det;
+
+  // ARBITER
+  logic [TILES:0][7:0]                        ar_lk_slot;
+  logic [TILES:0][1:0]                        ar_lk_gen;
+  logic [TILES:0]                             ar_lk_live;
+  logic [TILES-1:0]                           ar_valid;
+  logic [TILES-1:0][7:0]                      ar_slot;
+  logic [TILES-1:0][1:0]                      ar_gen;
+  logic [TILES-1:0]                           ar_last;
+  logic [TILES-1:0][1:0]                      ar_alpha;
+  logic [TILES:0]                             kill_valid;
+  logic [TILES:0][7:0]                        kill_slot;
+  logic [TILES:0][1:0]                        kill_gen;
+  logic [TILES-1:0][LANES-1:0]                hit_valid;
+  logic [TILES-1:0][7:0]                      hit_slot;
+  logic [TILES-1:0][1:0]                      hit_gen;
+  logic [TILES-1:0][LANES-1:0][15:0]          hit_tag;
+  logic [TILES-1:0][LANES-1:0][BARY_BITS-1:0] hit_u;
+  logic [TILES-1:0][LANES-1:0][BARY_BITS-1:0] hit_v;
+  logic [TILES-1:0][LANES-1:0][BARY_BITS-1:0] hit_det;
+  logic [TILES-1:0][1:0]                      ar_buf_credit;
+  logic [TILES-1:0][1:0]                      ar_queue_credit;
+
+  // ALPHA
+  logic [7:0]                                 al_lk_slot;
+  logic [1:0]                                 al_lk_gen;
+  logic                                       al_lk_live;
+  logic [1:0]                                 al_dec_valid;
+  logic [1:0][7:0]                            al_dec_slot;
+  logic [1:0][1:0]                            al_dec_gen;
+  logic                                       al_accept_valid;
+  logic [7:0]                                 al_accept_slot;
+  logic [1:0]                                 al_accept_gen;
+  logic                                       al_error;
+  logic [TILES-1:0]                           al_buf_credit;
+  logic [TILES-1:0][1:0]                      al_queue_credit;
+  logic                                       shader_req_valid_q;
+  logic                                       shader_rsp_ready_q;
+
+  // RESULTS
+  logic                                       result_valid_q;
+  logic                                       result_sent;
+
+  // REGISTERS
+  logic                                       ahb_hreadyout_q;
+  logic                                       ahb_hresp_q;
+
+  // TEST
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                                       top_scan_in;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // RESET SYNCHRONIZERS
+  rtu_reset_sync u_core_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (core_rst_n)
+  );
+
+  rtu_reset_sync u_fabric_reset_sync (
+    .clk         (hclk),
+    .async_rst_n (hresetn),
+    .test_mode   (test_mode),
+    .sync_rst_n  (fabric_rst_n)
+  );
+
+  // PORT HANDSHAKES
+  // The synchronized reset asserts without waiting for the clock, so these outputs fall as
+  // soon as rst_n falls and stay low until the registers behind them are out of reset.
+  assign ray_ready = ray_ready_q && core_rst_n;
+  assign pair_ready = pair_ready_q && core_rst_n;
+  assign fill_ready = fill_ready_q && core_rst_n;
+  assign shader_rsp_ready = shader_rsp_ready_q && core_rst_n;
+  assign shader_req_valid = shader_req_valid_q && core_rst_n;
+  assign result_valid = result_valid_q && core_rst_n;
+
+  // The bus is held ready with an OKAY response while hresetn is low. Between its release and
+  // the release of the synchronized reset, hreadyout is held low instead, so that an access in
+  // the first cycle after the reset waits for the register block and is then taken as usual.
+  assign ahb_hreadyout = (ahb_hreadyout_q && fabric_rst_n) || !hresetn;
+  assign ahb_hresp = ahb_hresp_q && fabric_rst_n;
+
+  // RAY PORT
+  rtu_ray_in u_ray_in (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .ray_valid      (ray_valid),
+    .ray_ready      (ray_ready_q),
+    .ray_data       (ray_data),
+    .ray_acc_valid  (ray_acc_valid),
+    .ray_acc_slot   (ray_acc_slot),
+    .free_slot      (free_slot),
+    .free_ok        (free_ok),
+    .setup_in_valid (setup_in_valid),
+    .setup_in_ray   (setup_in_ray),
+    .tag_rd_valid   (tag_rd_valid),
+    .tag_rd_slot    (tag_rd_slot),
+    .tag_rd_ready   (tag_rd_ready),
+    .tag_rd_data    (tag_rd_data)
+  );
+
+  // SETUP
+  rtu_setup u_setup (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .in_valid       (setup_in_valid),
+    .in_ray         (setup_in_ray),
+    .setup_wr_valid (setup_wr_valid),
+    .setup_wr_slot  (setup_wr_slot),
+    .setup_wr_gen   (setup_wr_gen),
+    .cv_req         (cv_req),
+    .cv_slot        (cv_slot),
+    .cv_header      (cv_header),
+    .cv_grant       (cv_grant),
+    .cv_valid       (cv_valid),
+    .cv_data        (cv_data)
+  );
+
+  // PAIR PORT
+  rtu_pair_queue u_pair_queue (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .pair_valid  (pair_valid),
+    .pair_ready  (pair_ready_q),
+    .pair_data   (pair_data),
+    .lk_slot     (pq_lk_slot),
+    .lk_gen      (pq_lk_gen),
+    .lk_live     (pq_lk_live),
+    .lk_incoming (pq_lk_incoming),
+    .acc_valid   (pq_acc_valid),
+    .acc_slot    (pq_acc_slot),
+    .acc_gen     (pq_acc_gen),
+    .acc_rows    (pq_acc_rows),
+    .acc_end     (pq_acc_end),
+    .error       (pq_error),
+    .bq_valid    (bq_valid),
+    .bq_data     (bq_data),
+    .bq_pop      (bq_pop)
+  );
+
+  // FILL PORT
+  rtu_fill u_fill (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .fill_valid (fill_valid),
+    .fill_ready (fill_ready_q),
+    .fill_addr  (fill_addr),
+    .fill_data  (fill_data),
+    .wr_valid   (fill_wr_valid),
+    .wr_row     (fill_wr_row),
+    .wr_data    (fill_wr_data)
+  );
+
+  // FEEDERS
+  rtu_feeder u_feeder0 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .bq_valid        (bq_valid[0]),
+    .bq_data         (bq_data[0]),
+    .bq_pop          (bq_pop[0]),
+    .lk_slot         (fd_lk_slot[0]),
+    .lk_gen          (fd_lk_gen[0]),
+    .lk_live         (fd_lk_live[0]),
+    .end_valid       (fd_end_valid[0]),
+    .end_slot        (fd_end_slot[0]),
+    .end_gen         (fd_end_gen[0]),
+    .cv_req          (cv_req[0]),
+    .cv_slot         (cv_slot[0]),
+    .cv_header       (cv_header[0]),
+    .cv_grant        (cv_grant[0]),
+    .cv_valid        (cv_valid[0]),
+    .cv_data         (cv_data),
+    .fill_wr_valid   (fill_wr_valid[0]),
+    .fill_wr_row     (fill_wr_row),
+    .fill_wr_data    (fill_wr_data),
+    .kill_valid      (kill_valid),
+    .kill_slot       (kill_slot),
+    .kill_gen        (kill_gen),
+    .ar_buf_credit   (ar_buf_credit[0]),
+    .ar_queue_credit (ar_queue_credit[0]),
+    .al_buf_credit   (al_buf_credit[0]),
+    .al_queue_credit (al_queue_credit[0]),
+    .tests           (fd_tests[0]),
+    .step_valid      (step_valid[0]),
+    .step_first      (step_first[0]),
+    .step_va         (step_va[0]),
+    .step_vb         (step_vb[0]),
+    .step_meta       (step_meta[0]),
+    .ray_ox          (step_ox[0]),
+    .ray_oy          (step_oy[0]),
+    .ray_sx          (step_sx[0]),
+    .ray_sy          (step_sy[0]),
+    .ray_zlo         (step_zlo[0]),
+    .ray_zhi         (step_zhi[0]),
+    .ray_degenerate  (step_degenerate[0])
+  );
+
+  rtu_feeder u_feeder1 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .bq_valid        (bq_valid[1]),
+    .bq_data         (bq_data[1]),
+    .bq_pop          (bq_pop[1]),
+    .lk_slot         (fd_lk_slot[1]),
+    .lk_gen          (fd_lk_gen[1]),
+    .lk_live         (fd_lk_live[1]),
+    .end_valid       (fd_end_valid[1]),
+    .end_slot        (fd_end_slot[1]),
+    .end_gen         (fd_end_gen[1]),
+    .cv_req          (cv_req[1]),
+    .cv_slot         (cv_slot[1]),
+    .cv_header       (cv_header[1]),
+    .cv_grant        (cv_grant[1]),
+    .cv_valid        (cv_valid[1]),
+    .cv_data         (cv_data),
+    .fill_wr_valid   (fill_wr_valid[1]),
+    .fill_wr_row     (fill_wr_row),
+    .fill_wr_data    (fill_wr_data),
+    .kill_valid      (kill_valid),
+    .kill_slot       (kill_slot),
+    .kill_gen        (kill_gen),
+    .ar_buf_credit   (ar_buf_credit[1]),
+    .ar_queue_credit (ar_queue_credit[1]),
+    .al_buf_credit   (al_buf_credit[1]),
+    .al_queue_credit (al_queue_credit[1]),
+    .tests           (fd_tests[1]),
+    .step_valid      (step_valid[1]),
+    .step_first      (step_first[1]),
+    .step_va         (step_va[1]),
+    .step_vb         (step_vb[1]),
+    .step_meta       (step_meta[1]),
+    .ray_ox          (step_ox[1]),
+    .ray_oy          (step_oy[1]),
+    .ray_sx          (step_sx[1]),
+    .ray_sy          (step_sy[1]),
+    .ray_zlo         (step_zlo[1]),
+    .ray_zhi         (step_zhi[1]),
+    .ray_degenerate  (step_degenerate[1])
+  );
+
+  rtu_feeder u_feeder2 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .bq_valid        (bq_valid[2]),
+    .bq_data         (bq_data[2]),
+    .bq_pop          (bq_pop[2]),
+    .lk_slot         (fd_lk_slot[2]),
+    .lk_gen          (fd_lk_gen[2]),
+    .lk_live         (fd_lk_live[2]),
+    .end_valid       (fd_end_valid[2]),
+    .end_slot        (fd_end_slot[2]),
+    .end_gen         (fd_end_gen[2]),
+    .cv_req          (cv_req[2]),
+    .cv_slot         (cv_slot[2]),
+    .cv_header       (cv_header[2]),
+    .cv_grant        (cv_grant[2]),
+    .cv_valid        (cv_valid[2]),
+    .cv_data         (cv_data),
+    .fill_wr_valid   (fill_wr_valid[2]),
+    .fill_wr_row     (fill_wr_row),
+    .fill_wr_data    (fill_wr_data),
+    .kill_valid      (kill_valid),
+    .kill_slot       (kill_slot),
+    .kill_gen        (kill_gen),
+    .ar_buf_credit   (ar_buf_credit[2]),
+    .ar_queue_credit (ar_queue_credit[2]),
+    .al_buf_credit   (al_buf_credit[2]),
+    .al_queue_credit (al_queue_credit[2]),
+    .tests           (fd_tests[2]),
+    .step_valid      (step_valid[2]),
+    .step_first      (step_first[2]),
+    .step_va         (step_va[2]),
+    .step_vb         (step_vb[2]),
+    .step_meta       (step_meta[2]),
+    .ray_ox          (step_ox[2]),
+    .ray_oy          (step_oy[2]),
+    .ray_sx          (step_sx[2]),
+    .ray_sy          (step_sy[2]),
+    .ray_zlo         (step_zlo[2]),
+    .ray_zhi         (step_zhi[2]),
+    .ray_degenerate  (step_degenerate[2])
+  );
+
+  rtu_feeder u_feeder3 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .bq_valid        (bq_valid[3]),
+    .bq_data         (bq_data[3]),
+    .bq_pop          (bq_pop[3]),
+    .lk_slot         (fd_lk_slot[3]),
+    .lk_gen          (fd_lk_gen[3]),
+    .lk_live         (fd_lk_live[3]),
+    .end_valid       (fd_end_valid[3]),
+    .end_slot        (fd_end_slot[3]),
+    .end_gen         (fd_end_gen[3]),
+    .cv_req          (cv_req[3]),
+    .cv_slot         (cv_slot[3]),
+    .cv_header       (cv_header[3]),
+    .cv_grant        (cv_grant[3]),
+    .cv_valid        (cv_valid[3]),
+    .cv_data         (cv_data),
+    .fill_wr_valid   (fill_wr_valid[3]),
+    .fill_wr_row     (fill_wr_row),
+    .fill_wr_data    (fill_wr_data),
+    .kill_valid      (kill_valid),
+    .kill_slot       (kill_slot),
+    .kill_gen        (kill_gen),
+    .ar_buf_credit   (ar_buf_credit[3]),
+    .ar_queue_credit (ar_queue_credit[3]),
+    .al_buf_credit   (al_buf_credit[3]),
+    .al_queue_credit (al_queue_credit[3]),
+    .tests           (fd_tests[3]),
+    .step_valid      (step_valid[3]),
+    .step_first      (step_first[3]),
+    .step_va         (step_va[3]),
+    .step_vb         (step_vb[3]),
+    .step_meta       (step_meta[3]),
+    .ray_ox          (step_ox[3]),
+    .ray_oy          (step_oy[3]),
+    .ray_sx          (step_sx[3]),
+    .ray_sy          (step_sy[3]),
+    .ray_zlo         (step_zlo[3]),
+    .ray_zhi         (step_zhi[3]),
+    .ray_degenerate  (step_degenerate[3])
+  );
+
+  rtu_feeder u_feeder4 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .bq_valid        (bq_valid[4]),
+    .bq_data         (bq_data[4]),
+    .bq_pop          (bq_pop[4]),
+    .lk_slot         (fd_lk_slot[4]),
+    .lk_gen          (fd_lk_gen[4]),
+    .lk_live         (fd_lk_live[4]),
+    .end_valid       (fd_end_valid[4]),
+    .end_slot        (fd_end_slot[4]),
+    .end_gen         (fd_end_gen[4]),
+    .cv_req          (cv_req[4]),
+    .cv_slot         (cv_slot[4]),
+    .cv_header       (cv_header[4]),
+    .cv_grant        (cv_grant[4]),
+    .cv_valid        (cv_valid[4]),
+    .cv_data         (cv_data),
+    .fill_wr_valid   (fill_wr_valid[4]),
+    .fill_wr_row     (fill_wr_row),
+    .fill_wr_data    (fill_wr_data),
+    .kill_valid      (kill_valid),
+    .kill_slot       (kill_slot),
+    .kill_gen        (kill_gen),
+    .ar_buf_credit   (ar_buf_credit[4]),
+    .ar_queue_credit (ar_queue_credit[4]),
+    .al_buf_credit   (al_buf_credit[4]),
+    .al_queue_credit (al_queue_credit[4]),
+    .tests           (fd_tests[4]),
+    .step_valid      (step_valid[4]),
+    .step_first      (step_first[4]),
+    .step_va         (step_va[4]),
+    .step_vb         (step_vb[4]),
+    .step_meta       (step_meta[4]),
+    .ray_ox          (step_ox[4]),
+    .ray_oy          (step_oy[4]),
+    .ray_sx          (step_sx[4]),
+    .ray_sy          (step_sy[4]),
+    .ray_zlo         (step_zlo[4]),
+    .ray_zhi         (step_zhi[4]),
+    .ray_degenerate  (step_degenerate[4])
+  );
+
+  rtu_feeder u_feeder5 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .bq_valid        (bq_valid[5]),
+    .bq_data         (bq_data[5]),
+    .bq_pop          (bq_pop[5]),
+    .lk_slot         (fd_lk_slot[5]),
+    .lk_gen          (fd_lk_gen[5]),
+    .lk_live         (fd_lk_live[5]),
+    .end_valid       (fd_end_valid[5]),
+    .end_slot        (fd_end_slot[5]),
+    .end_gen         (fd_end_gen[5]),
+    .cv_req          (cv_req[5]),
+    .cv_slot         (cv_slot[5]),
+    .cv_header       (cv_header[5]),
+    .cv_grant        (cv_grant[5]),
+    .cv_valid        (cv_valid[5]),
+    .cv_data         (cv_data),
+    .fill_wr_valid   (fill_wr_valid[5]),
+    .fill_wr_row     (fill_wr_row),
+    .fill_wr_data    (fill_wr_data),
+    .kill_valid      (kill_valid),
+    .kill_slot       (kill_slot),
+    .kill_gen        (kill_gen),
+    .ar_buf_credit   (ar_buf_credit[5]),
+    .ar_queue_credit (ar_queue_credit[5]),
+    .al_buf_credit   (al_buf_credit[5]),
+    .al_queue_credit (al_queue_credit[5]),
+    .tests           (fd_tests[5]),
+    .step_valid      (step_valid[5]),
+    .step_first      (step_first[5]),
+    .step_va         (step_va[5]),
+    .step_vb         (step_vb[5]),
+    .step_meta       (step_meta[5]),
+    .ray_ox          (step_ox[5]),
+    .ray_oy          (step_oy[5]),
+    .ray_sx          (step_sx[5]),
+    .ray_sy          (step_sy[5]),
+    .ray_zlo         (step_zlo[5]),
+    .ray_zhi         (step_zhi[5]),
+    .ray_degenerate  (step_degenerate[5])
+  );
+
+  rtu_feeder u_feeder6 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .bq_valid        (bq_valid[6]),
+    .bq_data         (bq_data[6]),
+    .bq_pop          (bq_pop[6]),
+    .lk_slot         (fd_lk_slot[6]),
+    .lk_gen          (fd_lk_gen[6]),
+    .lk_live         (fd_lk_live[6]),
+    .end_valid       (fd_end_valid[6]),
+    .end_slot        (fd_end_slot[6]),
+    .end_gen         (fd_end_gen[6]),
+    .cv_req          (cv_req[6]),
+    .cv_slot         (cv_slot[6]),
+    .cv_header       (cv_header[6]),
+    .cv_grant        (cv_grant[6]),
+    .cv_valid        (cv_valid[6]),
+    .cv_data         (cv_data),
+    .fill_wr_valid   (fill_wr_valid[6]),
+    .fill_wr_row     (fill_wr_row),
+    .fill_wr_data    (fill_wr_data),
+    .kill_valid      (kill_valid),
+    .kill_slot       (kill_slot),
+    .kill_gen        (kill_gen),
+    .ar_buf_credit   (ar_buf_credit[6]),
+    .ar_queue_credit (ar_queue_credit[6]),
+    .al_buf_credit   (al_buf_credit[6]),
+    .al_queue_credit (al_queue_credit[6]),
+    .tests           (fd_tests[6]),
+    .step_valid      (step_valid[6]),
+    .step_first      (step_first[6]),
+    .step_va         (step_va[6]),
+    .step_vb         (step_vb[6]),
+    .step_meta       (step_meta[6]),
+    .ray_ox          (step_ox[6]),
+    .ray_oy          (step_oy[6]),
+    .ray_sx          (step_sx[6]),
+    .ray_sy          (step_sy[6]),
+    .ray_zlo         (step_zlo[6]),
+    .ray_zhi         (step_zhi[6]),
+    .ray_degenerate  (step_degenerate[6])
+  );
+
+  rtu_feeder u_feeder7 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .bq_valid        (bq_valid[7]),
+    .bq_data         (bq_data[7]),
+    .bq_pop          (bq_pop[7]),
+    .lk_slot         (fd_lk_slot[7]),
+    .lk_gen          (fd_lk_gen[7]),
+    .lk_live         (fd_lk_live[7]),
+    .end_valid       (fd_end_valid[7]),
+    .end_slot        (fd_end_slot[7]),
+    .end_gen         (fd_end_gen[7]),
+    .cv_req          (cv_req[7]),
+    .cv_slot         (cv_slot[7]),
+    .cv_header       (cv_header[7]),
+    .cv_grant        (cv_grant[7]),
+    .cv_valid        (cv_valid[7]),
+    .cv_data         (cv_data),
+    .fill_wr_valid   (fill_wr_valid[7]),
+    .fill_wr_row     (fill_wr_row),
+    .fill_wr_data    (fill_wr_data),
+    .kill_valid      (kill_valid),
+    .kill_slot       (kill_slot),
+    .kill_gen        (kill_gen),
+    .ar_buf_credit   (ar_buf_credit[7]),
+    .ar_queue_credit (ar_queue_credit[7]),
+    .al_buf_credit   (al_buf_credit[7]),
+    .al_queue_credit (al_queue_credit[7]),
+    .tests           (fd_tests[7]),
+    .step_valid      (step_valid[7]),
+    .step_first      (step_first[7]),
+    .step_va         (step_va[7]),
+    .step_vb         (step_vb[7]),
+    .step_meta       (step_meta[7]),
+    .ray_ox          (step_ox[7]),
+    .ray_oy          (step_oy[7]),
+    .ray_sx          (step_sx[7]),
+    .ray_sy          (step_sy[7]),
+    .ray_zlo         (step_zlo[7]),
+    .ray_zhi         (step_zhi[7]),
+    .ray_degenerate  (step_degenerate[7])
+  );
+
+  // TILES
+  // Each tile owns TILE_SCAN_CHAINS chains of the top ports, in tile order.
+  rtu_tile u_tile0 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .step_valid     (step_valid[0]),
+    .step_first     (step_first[0]),
+    .step_va        (step_va[0]),
+    .step_vb        (step_vb[0]),
+    .step_meta      (step_meta[0]),
+    .ray_ox         (step_ox[0]),
+    .ray_oy         (step_oy[0]),
+    .ray_sx         (step_sx[0]),
+    .ray_sy         (step_sy[0]),
+    .ray_zlo        (step_zlo[0]),
+    .ray_zhi        (step_zhi[0]),
+    .ray_degenerate (step_degenerate[0]),
+    .res_valid      (res_valid[0]),
+    .res_first      (res_first[0]),
+    .res_meta       (res_meta[0]),
+    .res_hit        (res_hit[0]),
+    .res_u          (res_u[0]),
+    .res_v          (res_v[0]),
+    .res_det        (res_det[0]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[TILE_SCAN_CHAINS * 0 +: TILE_SCAN_CHAINS]),
+    .scan_out       (scan_out[TILE_SCAN_CHAINS * 0 +: TILE_SCAN_CHAINS])
+  );
+
+  rtu_tile u_tile1 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .step_valid     (step_valid[1]),
+    .step_first     (step_first[1]),
+    .step_va        (step_va[1]),
+    .step_vb        (step_vb[1]),
+    .step_meta      (step_meta[1]),
+    .ray_ox         (step_ox[1]),
+    .ray_oy         (step_oy[1]),
+    .ray_sx         (step_sx[1]),
+    .ray_sy         (step_sy[1]),
+    .ray_zlo        (step_zlo[1]),
+    .ray_zhi        (step_zhi[1]),
+    .ray_degenerate (step_degenerate[1]),
+    .res_valid      (res_valid[1]),
+    .res_first      (res_first[1]),
+    .res_meta       (res_meta[1]),
+    .res_hit        (res_hit[1]),
+    .res_u          (res_u[1]),
+    .res_v          (res_v[1]),
+    .res_det        (res_det[1]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[TILE_SCAN_CHAINS * 1 +: TILE_SCAN_CHAINS]),
+    .scan_out       (scan_out[TILE_SCAN_CHAINS * 1 +: TILE_SCAN_CHAINS])
+  );
+
+  rtu_tile u_tile2 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .step_valid     (step_valid[2]),
+    .step_first     (step_first[2]),
+    .step_va        (step_va[2]),
+    .step_vb        (step_vb[2]),
+    .step_meta      (step_meta[2]),
+    .ray_ox         (step_ox[2]),
+    .ray_oy         (step_oy[2]),
+    .ray_sx         (step_sx[2]),
+    .ray_sy         (step_sy[2]),
+    .ray_zlo        (step_zlo[2]),
+    .ray_zhi        (step_zhi[2]),
+    .ray_degenerate (step_degenerate[2]),
+    .res_valid      (res_valid[2]),
+    .res_first      (res_first[2]),
+    .res_meta       (res_meta[2]),
+    .res_hit        (res_hit[2]),
+    .res_u          (res_u[2]),
+    .res_v          (res_v[2]),
+    .res_det        (res_det[2]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[TILE_SCAN_CHAINS * 2 +: TILE_SCAN_CHAINS]),
+    .scan_out       (scan_out[TILE_SCAN_CHAINS * 2 +: TILE_SCAN_CHAINS])
+  );
+
+  rtu_tile u_tile3 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .step_valid     (step_valid[3]),
+    .step_first     (step_first[3]),
+    .step_va        (step_va[3]),
+    .step_vb        (step_vb[3]),
+    .step_meta      (step_meta[3]),
+    .ray_ox         (step_ox[3]),
+    .ray_oy         (step_oy[3]),
+    .ray_sx         (step_sx[3]),
+    .ray_sy         (step_sy[3]),
+    .ray_zlo        (step_zlo[3]),
+    .ray_zhi        (step_zhi[3]),
+    .ray_degenerate (step_degenerate[3]),
+    .res_valid      (res_valid[3]),
+    .res_first      (res_first[3]),
+    .res_meta       (res_meta[3]),
+    .res_hit        (res_hit[3]),
+    .res_u          (res_u[3]),
+    .res_v          (res_v[3]),
+    .res_det        (res_det[3]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[TILE_SCAN_CHAINS * 3 +: TILE_SCAN_CHAINS]),
+    .scan_out       (scan_out[TILE_SCAN_CHAINS * 3 +: TILE_SCAN_CHAINS])
+  );
+
+  rtu_tile u_tile4 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .step_valid     (step_valid[4]),
+    .step_first     (step_first[4]),
+    .step_va        (step_va[4]),
+    .step_vb        (step_vb[4]),
+    .step_meta      (step_meta[4]),
+    .ray_ox         (step_ox[4]),
+    .ray_oy         (step_oy[4]),
+    .ray_sx         (step_sx[4]),
+    .ray_sy         (step_sy[4]),
+    .ray_zlo        (step_zlo[4]),
+    .ray_zhi        (step_zhi[4]),
+    .ray_degenerate (step_degenerate[4]),
+    .res_valid      (res_valid[4]),
+    .res_first      (res_first[4]),
+    .res_meta       (res_meta[4]),
+    .res_hit        (res_hit[4]),
+    .res_u          (res_u[4]),
+    .res_v          (res_v[4]),
+    .res_det        (res_det[4]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[TILE_SCAN_CHAINS * 4 +: TILE_SCAN_CHAINS]),
+    .scan_out       (scan_out[TILE_SCAN_CHAINS * 4 +: TILE_SCAN_CHAINS])
+  );
+
+  rtu_tile u_tile5 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .step_valid     (step_valid[5]),
+    .step_first     (step_first[5]),
+    .step_va        (step_va[5]),
+    .step_vb        (step_vb[5]),
+    .step_meta      (step_meta[5]),
+    .ray_ox         (step_ox[5]),
+    .ray_oy         (step_oy[5]),
+    .ray_sx         (step_sx[5]),
+    .ray_sy         (step_sy[5]),
+    .ray_zlo        (step_zlo[5]),
+    .ray_zhi        (step_zhi[5]),
+    .ray_degenerate (step_degenerate[5]),
+    .res_valid      (res_valid[5]),
+    .res_first      (res_first[5]),
+    .res_meta       (res_meta[5]),
+    .res_hit        (res_hit[5]),
+    .res_u          (res_u[5]),
+    .res_v          (res_v[5]),
+    .res_det        (res_det[5]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[TILE_SCAN_CHAINS * 5 +: TILE_SCAN_CHAINS]),
+    .scan_out       (scan_out[TILE_SCAN_CHAINS * 5 +: TILE_SCAN_CHAINS])
+  );
+
+  rtu_tile u_tile6 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .step_valid     (step_valid[6]),
+    .step_first     (step_first[6]),
+    .step_va        (step_va[6]),
+    .step_vb        (step_vb[6]),
+    .step_meta      (step_meta[6]),
+    .ray_ox         (step_ox[6]),
+    .ray_oy         (step_oy[6]),
+    .ray_sx         (step_sx[6]),
+    .ray_sy         (step_sy[6]),
+    .ray_zlo        (step_zlo[6]),
+    .ray_zhi        (step_zhi[6]),
+    .ray_degenerate (step_degenerate[6]),
+    .res_valid      (res_valid[6]),
+    .res_first      (res_first[6]),
+    .res_meta       (res_meta[6]),
+    .res_hit        (res_hit[6]),
+    .res_u          (res_u[6]),
+    .res_v          (res_v[6]),
+    .res_det        (res_det[6]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[TILE_SCAN_CHAINS * 6 +: TILE_SCAN_CHAINS]),
+    .scan_out       (scan_out[TILE_SCAN_CHAINS * 6 +: TILE_SCAN_CHAINS])
+  );
+
+  rtu_tile u_tile7 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .step_valid     (step_valid[7]),
+    .step_first     (step_first[7]),
+    .step_va        (step_va[7]),
+    .step_vb        (step_vb[7]),
+    .step_meta      (step_meta[7]),
+    .ray_ox         (step_ox[7]),
+    .ray_oy         (step_oy[7]),
+    .ray_sx         (step_sx[7]),
+    .ray_sy         (step_sy[7]),
+    .ray_zlo        (step_zlo[7]),
+    .ray_zhi        (step_zhi[7]),
+    .ray_degenerate (step_degenerate[7]),
+    .res_valid      (res_valid[7]),
+    .res_first      (res_first[7]),
+    .res_meta       (res_meta[7]),
+    .res_hit        (res_hit[7]),
+    .res_u          (res_u[7]),
+    .res_v          (res_v[7]),
+    .res_det        (res_det[7]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[TILE_SCAN_CHAINS * 7 +: TILE_SCAN_CHAINS]),
+    .scan_out       (scan_out[TILE_SCAN_CHAINS * 7 +: TILE_SCAN_CHAINS])
+  );
+
+  // TOP SCAN CHAINS
+  // The top's own chains are stitched in the layout flow, so here their inputs are unused
+  // and their outputs tied low.
+  assign top_scan_in = ^scan_in[SCAN_CHAINS-1:TILES * TILE_SCAN_CHAINS];
+  assign scan_out[SCAN_CHAINS-1:TILES * TILE_SCAN_CHAINS] = '0;
+
+  // ARBITER
+  rtu_arbiter u_arbiter (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .res_valid       (res_valid),
+    .res_first       (res_first),
+    .res_meta        (res_meta),
+    .res_hit         (res_hit),
+    .res_u           (res_u),
+    .res_v           (res_v),
+    .res_det         (res_det),
+    .al_accept_valid (al_accept_valid),
+    .al_accept_slot  (al_accept_slot),
+    .al_accept_gen   (al_accept_gen),
+    .lk_slot         (ar_lk_slot),
+    .lk_gen          (ar_lk_gen),
+    .lk_live         (ar_lk_live),
+    .ar_valid        (ar_valid),
+    .ar_slot         (ar_slot),
+    .ar_gen          (ar_gen),
+    .ar_last         (ar_last),
+    .ar_alpha        (ar_alpha),
+    .kill_valid      (kill_valid),
+    .kill_slot       (kill_slot),
+    .kill_gen        (kill_gen),
+    .hit_valid       (hit_valid),
+    .hit_slot        (hit_slot),
+    .hit_gen         (hit_gen),
+    .hit_tag         (hit_tag),
+    .hit_u           (hit_u),
+    .hit_v           (hit_v),
+    .hit_det         (hit_det),
+    .buf_credit      (ar_buf_credit),
+    .queue_credit    (ar_queue_credit)
+  );
+
+  // SLOT TABLE
+  rtu_slot_table u_slot_table (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .ray_acc_valid  (ray_acc_valid),
+    .ray_acc_slot   (ray_acc_slot),
+    .free_slot      (free_slot),
+    .free_ok        (free_ok),
+    .setup_wr_valid (setup_wr_valid),
+    .setup_wr_slot  (setup_wr_slot),
+    .setup_wr_gen   (setup_wr_gen),
+    .pq_lk_slot     (pq_lk_slot),
+    .pq_lk_gen      (pq_lk_gen),
+    .pq_lk_live     (pq_lk_live),
+    .pq_lk_incoming (pq_lk_incoming),
+    .pq_acc_valid   (pq_acc_valid),
+    .pq_acc_slot    (pq_acc_slot),
+    .pq_acc_gen     (pq_acc_gen),
+    .pq_acc_rows    (pq_acc_rows),
+    .pq_acc_end     (pq_acc_end),
+    .fd_lk_slot     (fd_lk_slot),
+    .fd_lk_gen      (fd_lk_gen),
+    .fd_lk_live     (fd_lk_live),
+    .fd_end_valid   (fd_end_valid),
+    .fd_end_slot    (fd_end_slot),
+    .fd_end_gen     (fd_end_gen),
+    .ar_lk_slot     (ar_lk_slot),
+    .ar_lk_gen      (ar_lk_gen),
+    .ar_lk_live     (ar_lk_live),
+    .ar_valid       (ar_valid),
+    .ar_slot        (ar_slot),
+    .ar_gen         (ar_gen),
+    .ar_last        (ar_last),
+    .ar_alpha       (ar_alpha),
+    .kill_valid     (kill_valid),
+    .kill_slot      (kill_slot),
+    .kill_gen       (kill_gen),
+    .al_lk_slot     (al_lk_slot),
+    .al_lk_gen      (al_lk_gen),
+    .al_lk_live     (al_lk_live),
+    .al_dec_valid   (al_dec_valid),
+    .al_dec_slot    (al_dec_slot),
+    .al_dec_gen     (al_dec_gen),
+    .tag_rd_valid   (tag_rd_valid),
+    .tag_rd_slot    (tag_rd_slot),
+    .tag_rd_ready   (tag_rd_ready),
+    .tag_rd_data    (tag_rd_data),
+    .result_valid   (result_valid_q),
+    .result_ready   (result_ready),
+    .result_data    (result_data),
+    .result_sent    (result_sent)
+  );
+
+  // ALPHA PATH
+  rtu_alpha u_alpha (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .hit_valid        (hit_valid),
+    .hit_slot         (hit_slot),
+    .hit_gen          (hit_gen),
+    .hit_tag          (hit_tag),
+    .hit_u            (hit_u),
+    .hit_v            (hit_v),
+    .hit_det          (hit_det),
+    .lk_slot          (al_lk_slot),
+    .lk_gen           (al_lk_gen),
+    .lk_live          (al_lk_live),
+    .dec_valid        (al_dec_valid),
+    .dec_slot         (al_dec_slot),
+    .dec_gen          (al_dec_gen),
+    .accept_valid     (al_accept_valid),
+    .accept_slot      (al_accept_slot),
+    .accept_gen       (al_accept_gen),
+    .error            (al_error),
+    .buf_credit       (al_buf_credit),
+    .queue_credit     (al_queue_credit),
+    .shader_req_valid (shader_req_valid_q),
+    .shader_req_ready (shader_req_ready),
+    .shader_req_data  (shader_req_data),
+    .shader_rsp_valid (shader_rsp_valid),
+    .shader_rsp_ready (shader_rsp_ready_q),
+    .shader_rsp_data  (shader_rsp_data)
+  );
+
+  // REGISTERS
+  rtu_regs u_regs (
+    .hclk          (hclk),
+    .hresetn       (fabric_rst_n),
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout_q),
+    .ahb_hresp     (ahb_hresp_q),
+    .pair_error    (pq_error),
+    .alpha_error   (al_error),
+    .result_sent   (result_sent),
+    .tests         (fd_tests)
+  );
+
+  // NO BANK READ AFTER A RESULT
+  // The references into the feeders and the slot table serve these assertions only.
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (!(u_feeder0.read_active && u_slot_table.result_done[u_feeder0.read_slot] && (u_slot_table.slot_gen[u_feeder0.read_slot] == u_feeder0.read_gen)))
+        else $error("bank 0 read for slot %0d gen %0d after its result", u_feeder0.read_slot, u_feeder0.read_gen);
+      assert (!(u_feeder1.read_active && u_slot_table.result_done[u_feeder1.read_slot] && (u_slot_table.slot_gen[u_feeder1.read_slot] == u_feeder1.read_gen)))
+        else $error("bank 1 read for slot %0d gen %0d after its result", u_feeder1.read_slot, u_feeder1.read_gen);
+      assert (!(u_feeder2.read_active && u_slot_table.result_done[u_feeder2.read_slot] && (u_slot_table.slot_gen[u_feeder2.read_slot] == u_feeder2.read_gen)))
+        else $error("bank 2 read for slot %0d gen %0d after its result", u_feeder2.read_slot, u_feeder2.read_gen);
+      assert (!(u_feeder3.read_active && u_slot_table.result_done[u_feeder3.read_slot] && (u_slot_table.slot_gen[u_feeder3.read_slot] == u_feeder3.read_gen)))
+        else $error("bank 3 read for slot %0d gen %0d after its result", u_feeder3.read_slot, u_feeder3.read_gen);
+      assert (!(u_feeder4.read_active && u_slot_table.result_done[u_feeder4.read_slot] && (u_slot_table.slot_gen[u_feeder4.read_slot] == u_feeder4.read_gen)))
+        else $error("bank 4 read for slot %0d gen %0d after its result", u_feeder4.read_slot, u_feeder4.read_gen);
+      assert (!(u_feeder5.read_active && u_slot_table.result_done[u_feeder5.read_slot] && (u_slot_table.slot_gen[u_feeder5.read_slot] == u_feeder5.read_gen)))
+        else $error("bank 5 read for slot %0d gen %0d after its result", u_feeder5.read_slot, u_feeder5.read_gen);
+      assert (!(u_feeder6.read_active && u_slot_table.result_done[u_feeder6.read_slot] && (u_slot_table.slot_gen[u_feeder6.read_slot] == u_feeder6.read_gen)))
+        else $error("bank 6 read for slot %0d gen %0d after its result", u_feeder6.read_slot, u_feeder6.read_gen);
+      assert (!(u_feeder7.read_active && u_slot_table.result_done[u_feeder7.read_slot] && (u_slot_table.slot_gen[u_feeder7.read_slot] == u_feeder7.read_gen)))
+        else $error("bank 7 read for slot %0d gen %0d after its result", u_feeder7.read_slot, u_feeder7.read_gen);
+    end
+  end
+
+endmodule
