@@ -1,0 +1,469 @@
+// Alpha path: per-tile hit buffers, the alpha queue and the shader port.
+module rtu_alpha
+  import rtu_pkg::*;
+(
+  input  logic                                       clk,
+  input  logic                                       rst_n,
+
+  // HITS
+  input  logic [TILES-1:0][LANES-1:0]                hit_valid,
+  input  logic [TILES-1:0][7:0]                      hit_slot,
+  input  logic [TILES-1:0][1:0]                      hit_gen,
+  input  logic [TILES-1:0][LANES-1:0][15:0]          hit_tag,
+  input  logic [TILES-1:0][LANES-1:0][BARY_BITS-1:0] hit_u,
+  input  logic [TILES-1:0][LANES-1:0][BARY_BITS-1:0] hit_v,
+  input  logic [TILES-1:0][LANES-1:0][BARY_BITS-1:0] hit_det,
+
+  // SLOT LOOKUP
+  output logic [7:0]                                 lk_slot,
+  input  logic [1:0]                                 lk_gen,
+  input  logic                                       lk_live,
+
+  // SLOT TABLE AND ARBITER
+  output logic [1:0]                                 dec_valid,
+  output logic [1:0][7:0]                            dec_slot,
+  output logic [1:0][1:0]                            dec_gen,
+  output logic                                       accept_valid,
+  output logic [7:0]                                 accept_slot,
+  output logic [1:0]                                 accept_gen,
+  output logic                                       error,
+
+  // CREDITS
+  output logic [TILES-1:0]                           buf_credit,
+  output logic [TILES-1:0][1:0]                      queue_credit,
+
+  // SHADER
+  output logic                                       shader_req_valid,
+  input  logic                                       shader_req_ready,
+  output logic [127:0]                               shader_req_data,
+  input  logic                                       shader_rsp_valid,
+  output logic                                       shader_rsp_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]                                shader_rsp_data     // bits 31:19 are ignored
+  /* verilator lint_on UNUSEDSIGNAL */
+);
+
+  localparam int HIT_BITS = 26 + 3 * BARY_BITS;       // {det, v, u, tag, gen, slot}
+  localparam int ENTRIES = TILES * ALPHA_ENTRIES_PER_TILE;
+  localparam int REQUEST_ROOM = 2;
+
+  // HIT BUFFERS
+  logic [TILES-1:0][HIT_BUFFER-1:0][HIT_BITS-1:0] buffer_data;
+  logic [TILES-1:0][1:0]                          buffer_read;
+  logic [TILES-1:0][1:0]                          buffer_write;
+  logic [TILES-1:0][2:0]                          buffer_count;
+  logic [TILES-1:0]                               buffer_pop;
+  logic [TILES-1:0]                               buffer_ready;
+  logic [TILES-1:0][HIT_BITS-1:0]                 buffer_head;
+
+  for (genvar f = 0; f < TILES; f++) begin : g_buffer
+    logic [LANES-1:0][HIT_BITS-1:0] lane_hit;
+    logic [1:0]                     second;
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      assign lane_hit[l] = {hit_det[f][l], hit_v[f][l], hit_u[f][l], hit_tag[f][l], hit_gen[f], hit_slot[f]};
+    end
+
+    assign second = buffer_write[f] + 2'(hit_valid[f][0]);
+    assign buffer_ready[f] = buffer_count[f] != 3'd0;
+    assign buffer_head[f] = buffer_data[f][buffer_read[f]];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        buffer_read[f] <= '0;
+        buffer_write[f] <= '0;
+        buffer_count[f] <= '0;
+      end else begin
+        buffer_write[f] <= second + 2'(hit_valid[f][1]);
+        buffer_read[f] <= buffer_read[f] + 2'(buffer_pop[f]);
+        buffer_count[f] <= buffer_count[f] + 3'(hit_valid[f][0]) + 3'(hit_valid[f][1]) - 3'(buffer_pop[f]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (hit_valid[f][0]) begin
+        buffer_data[f][buffer_write[f]] <= lane_hit[0];
+      end
+      if (hit_valid[f][1]) begin
+        buffer_data[f][second] <= lane_hit[1];
+      end
+    end
+
+    // Buffer credits keep the buffer from overflowing
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (buffer_count[f] + 3'(hit_valid[f][0]) + 3'(hit_valid[f][1]) - 3'(buffer_pop[f]) <= 3'(HIT_BUFFER));
+      end
+    end
+  end
+
+  // ENTRY STATE
+  logic [ENTRIES-1:0] entry_busy;                     // allocated to a hit
+  logic [ENTRIES-1:0] entry_pending;                  // written, not yet read
+  logic [ENTRIES-1:0] entry_sent;                     // request with the shader
+
+  // QUEUE WRITE
+  // One buffer a cycle moves its oldest hit into a free entry of its own tile's 32.
+  logic [2:0]  merge_pointer;
+  logic [2:0]  merge_tile;
+  logic [4:0]  free_index;
+  logic        free_found;
+  logic [7:0]  write_index;
+  logic        want_write;
+  logic        want_read;
+  logic        do_write;
+  logic        do_read;
+  logic        read_turn;
+  logic        read_spacing;                          // a read went out last cycle
+
+  // The tile to write is chosen a cycle ahead. The tile written in this cycle is left out of that choice, so
+  // the registered free entry of the chosen tile is still free when it is used.
+  logic [TILES-1:0]      merge_ready;
+  logic [2:0]            merge_next_pointer;
+  logic [2:0]            merge_choice;
+  logic                  merge_valid;
+  logic [TILES-1:0]      merge_hot;
+  logic [HIT_BITS-1:0]   merge_head;
+  logic [TILES-1:0][4:0] tile_free;
+  logic [TILES-1:0]      tile_free_found;
+
+  always_comb begin
+    merge_ready = buffer_ready;
+    if (do_write) begin
+      merge_ready[merge_tile] = 1'b0;
+    end
+    merge_next_pointer = do_write ? merge_tile + 3'd1 : merge_pointer;
+  end
+
+  always_comb begin
+    logic [TILES-1:0] ahead;
+    logic [2:0]       skip;
+    ahead = TILES'({merge_ready, merge_ready} >> merge_next_pointer);
+    skip = '0;
+    for (int i = TILES - 1; i >= 0; i--) begin
+      if (ahead[i]) begin
+        skip = 3'(i);
+      end
+    end
+    merge_choice = merge_next_pointer + skip;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_valid <= 1'b0;
+      merge_pointer <= '0;
+    end else begin
+      merge_valid <= merge_ready != '0;
+      merge_pointer <= merge_next_pointer;
+    end
+    merge_tile <= merge_choice;
+    merge_hot <= TILES'(1) << merge_choice;
+  end
+
+  // Head of the chosen buffer, selected by the one-hot copy of the choice
+  always_comb begin
+    merge_head = '0;
+    for (int f = 0; f < TILES; f++) begin
+      if (merge_hot[f]) begin
+        merge_head = merge_head | buffer_head[f];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < TILES; f++) begin
+      tile_free[f] <= '0;
+      tile_free_found[f] <= 1'b0;
+      for (int i = ALPHA_ENTRIES_PER_TILE - 1; i >= 0; i--) begin
+        if (!entry_busy[ALPHA_ENTRIES_PER_TILE * f + i]) begin
+          tile_free[f] <= 5'(i);
+          tile_free_found[f] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // The entry that a write to each tile would take, as one bit of the 256
+  logic [ENTRIES-1:0] free_entry;
+
+  for (genvar f = 0; f < TILES; f++) begin : g_free
+    for (genvar i = 0; i < ALPHA_ENTRIES_PER_TILE; i++) begin : g_entry
+      assign free_entry[ALPHA_ENTRIES_PER_TILE * f + i] = tile_free[f] == 5'(i);
+    end
+  end
+
+  assign free_index = tile_free[merge_tile];
+  assign free_found = tile_free_found[merge_tile];
+  assign write_index = {merge_tile, free_index};
+  assign want_write = merge_valid;
+
+  always_comb begin
+    buffer_pop = do_write ? merge_hot : '0;
+  end
+
+  // PENDING PICK
+  // The pick looks at one window of 16 entries a cycle, taking the windows in turn, and the first entry looked
+  // at inside a window moves by one each time the window pointer wraps. The window is registered, rotated and
+  // with the entry read in that cycle masked out, and the pick from it is registered.
+  logic [3:0]  window_pointer;
+  logic [15:0] window_hot;
+  logic [3:0]  window_offset;
+  logic [15:0] window;                                // rotated by the offset
+  logic [15:0] window_capture;
+  logic [3:0]  window_index;
+  logic [3:0]  window_shift;
+  logic [3:0]  window_first;
+  logic [7:0]  pick_index;
+  logic        pick_found;
+
+  always_comb begin
+    window_first = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (window[i]) begin
+        window_first = 4'(i);
+      end
+    end
+  end
+
+  // The window is selected by a one-hot copy of its pointer, which keeps the pointer's fanout low
+  always_comb begin
+    window_capture = '0;
+    for (int g = 0; g < 16; g++) begin
+      if (window_hot[g]) begin
+        window_capture = window_capture | entry_pending[16 * g +: 16];
+      end
+    end
+    if (do_read && pick_index[7:4] == window_pointer) begin
+      window_capture[pick_index[3:0]] = 1'b0;
+    end
+  end
+
+  // The pick is void in the cycle after a read, which the read spacing leaves idle anyway, so that it never
+  // names the entry just read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_found <= 1'b0;
+      window_pointer <= '0;
+      window_hot <= 16'd1;
+      window_offset <= '0;
+      window <= '0;
+    end else begin
+      pick_found <= window != '0 && !do_read;
+      window_pointer <= window_pointer + 4'd1;
+      window_hot <= {window_hot[14:0], window_hot[15]};
+      if (window_pointer == 4'd15) begin
+        window_offset <= window_offset + 4'd1;
+      end
+      window <= 16'({window_capture, window_capture} >> window_offset);
+    end
+    window_index <= window_pointer;
+    window_shift <= window_offset;
+    pick_index <= {window_index, window_first + window_shift};
+  end
+
+  // PORT SHARING
+  // The single port alternates between waiting writes and reads, and reads leave at most every other cycle so
+  // that the read data register holds each entry for its lookup and its decision.
+  logic [3:0] read_stage;                             // access, data out, lookup, decision
+  logic [1:0] request_count;
+  logic [2:0] reads_in_flight;
+
+  assign reads_in_flight = 3'(read_stage[0]) + 3'(read_stage[1]) + 3'(read_stage[2]) + 3'(read_stage[3]);
+  assign want_read = pick_found && !read_spacing
+                     && reads_in_flight + 3'(request_count) < 3'(REQUEST_ROOM);
+  assign do_write = want_write && (!want_read || !read_turn);
+  assign do_read = want_read && !do_write;
+
+  logic         memory_enable;
+  logic         memory_write;
+  logic [7:0]   memory_address;
+  logic [127:0] memory_write_data;
+  logic [127:0] memory_read_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      memory_enable <= 1'b0;
+      read_turn <= 1'b0;
+      read_spacing <= 1'b0;
+    end else begin
+      memory_enable <= do_write || do_read;
+      read_spacing <= do_read;
+      if (want_write && want_read) begin
+        read_turn <= !read_turn;
+      end
+    end
+    memory_write <= do_write;
+    memory_address <= do_write ? write_index : pick_index;
+    memory_write_data <= {10'd0, merge_head[HIT_BITS-1:26], write_index, merge_head[25:0]};
+  end
+
+  rtu_sram_256x128 u_queue (
+    .clk        (clk),
+    .enable     (memory_enable),
+    .write      (memory_write),
+    .address    (memory_address),
+    .write_data (memory_write_data),
+    .read_data  (memory_read_data)
+  );
+
+  // READ CHECK
+  logic [127:0] read_data;
+  logic         read_live;
+  logic         request_push;
+  logic         request_drop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_stage <= '0;
+    end else begin
+      read_stage <= {read_stage[2:0], do_read};
+    end
+    if (read_stage[1]) begin
+      read_data <= memory_read_data;
+    end
+  end
+
+  assign lk_slot = read_data[7:0];
+  assign read_live = lk_live && lk_gen == read_data[9:8];
+  assign request_push = read_stage[3] && read_live;
+  assign request_drop = read_stage[3] && !read_live;
+
+  // REQUEST REGISTER
+  logic         skid_valid;
+  logic [127:0] skid_data;
+  logic         request_take;
+
+  assign request_take = shader_req_valid && shader_req_ready;
+  assign request_count = 2'(shader_req_valid) + 2'(skid_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shader_req_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (!shader_req_valid || shader_req_ready) begin
+        shader_req_valid <= skid_valid || request_push;
+        skid_valid <= skid_valid && request_push;
+      end else begin
+        skid_valid <= skid_valid || request_push;
+      end
+    end
+    if (!shader_req_valid || shader_req_ready) begin
+      shader_req_data <= skid_valid ? skid_data : read_data;
+      if (skid_valid) begin
+        skid_data <= read_data;
+      end
+    end else if (!skid_valid) begin
+      skid_data <= read_data;
+    end
+  end
+
+  // RESPONSES
+  logic       response_valid;
+  logic [7:0] response_slot;
+  logic [1:0] response_gen;
+  logic [7:0] response_index;
+  logic       response_accept;
+  logic       response_known;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shader_rsp_ready <= 1'b0;
+      response_valid <= 1'b0;
+    end else begin
+      shader_rsp_ready <= 1'b1;
+      response_valid <= shader_rsp_valid && shader_rsp_ready;
+    end
+    response_slot <= shader_rsp_data[7:0];
+    response_gen <= shader_rsp_data[9:8];
+    response_index <= shader_rsp_data[17:10];
+    response_accept <= shader_rsp_data[18];
+  end
+
+  // The lookup of the index is registered. A response that repeats the index of the one ahead of it finds
+  // that entry already freed.
+  logic       known_valid;
+  logic       known;
+  logic [7:0] known_slot;
+  logic [1:0] known_gen;
+  logic [7:0] known_index;
+  logic       known_accept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      known_valid <= 1'b0;
+    end else begin
+      known_valid <= response_valid;
+    end
+    known <= entry_sent[response_index] && !(response_known && known_index == response_index);
+    known_slot <= response_slot;
+    known_gen <= response_gen;
+    known_index <= response_index;
+    known_accept <= response_accept;
+  end
+
+  assign response_known = known_valid && known;
+
+  // ENTRY UPDATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_busy <= '0;
+      entry_pending <= '0;
+      entry_sent <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (do_write && merge_tile == 3'(e / ALPHA_ENTRIES_PER_TILE) && free_entry[e]) begin
+          entry_busy[e] <= 1'b1;
+          entry_pending[e] <= 1'b1;
+        end
+      end
+      if (do_read) begin
+        entry_pending[pick_index] <= 1'b0;
+      end
+      if (request_drop) begin
+        entry_busy[read_data[33:26]] <= 1'b0;
+      end
+      if (request_take) begin
+        entry_sent[shader_req_data[33:26]] <= 1'b1;
+      end
+      if (response_known) begin
+        entry_busy[known_index] <= 1'b0;
+        entry_sent[known_index] <= 1'b0;
+      end
+    end
+  end
+
+  // NOTICES AND CREDITS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dec_valid <= '0;
+      accept_valid <= 1'b0;
+      error <= 1'b0;
+      buf_credit <= '0;
+      queue_credit <= '0;
+    end else begin
+      dec_valid <= {response_known, request_drop};
+      accept_valid <= response_known && known_accept;
+      error <= known_valid && !known;
+      for (int f = 0; f < TILES; f++) begin
+        buf_credit[f] <= do_write && merge_tile == 3'(f);
+        queue_credit[f] <= 2'(request_drop && read_data[33:31] == 3'(f))
+                           + 2'(response_known && known_index[7:5] == 3'(f));
+      end
+    end
+    dec_slot[0] <= read_data[7:0];
+    dec_gen[0] <= read_data[9:8];
+    dec_slot[1] <= known_slot;
+    dec_gen[1] <= known_gen;
+    accept_slot <= known_slot;
+    accept_gen <= known_gen;
+  end
+
+  // A waiting hit always finds a free entry of its tile, because queue credits cover buffer and queue
+  always_ff @(posedge clk) begin
+    if (rst_n && want_write) begin
+      assert (free_found);
+    end
+  end
+
+endmodule
