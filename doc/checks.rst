@@ -1,0 +1,265 @@
+Breda-RTU layout checks
+=======================
+
+The tile and the top are held to the plan's floorplan, scan, threshold, fanout and stage-balance targets by four checks, which are short scripts in ``checks/``.
+They read what the layout flow writes for a level (the DEF of a stage, its database, the flow's settings in ``flow/LEVEL.tcl`` and the RTL) and judge only what the sign-off command does not measure.
+Each one prints its figures, writes them to ``build/checks/LEVEL/``, ends with a ``PASS`` or ``FAIL`` line and exits non-zero on a miss.
+A missing file, a missing DEF section, an unknown cell or a line that cannot be parsed is a failure, never a pass.
+
+Running them
+------------
+
+``CHECK_STAGE`` names the stage that is read and defaults to ``7_place``.
+CI runs the floorplan check on the placed DEF of each level.
+The fanout limit and the stage spread apply to the routed design, so those two are run on ``CHECK_STAGE=final`` as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Reads
+     - Report
+   * - ``check-floorplan-tile``, ``check-floorplan-top``
+     - ``floorplan.py``, ``layers.tcl``
+     - DEF and database of the stage, LEFs, ``flow/LEVEL.tcl``, ``rtl/``
+     - ``floorplan.rpt``
+   * - ``check-slvt-tile``, ``check-slvt-top``
+     - ``slvt.py``
+     - DEF, LEFs
+     - ``slvt.rpt``
+   * - ``check-fanout-tile``, ``check-fanout-top``
+     - ``fanout.py``
+     - DEF, LEFs
+     - ``fanout.rpt``
+   * - ``check-stages-tile``
+     - ``stages.tcl``
+     - tile database, ``constraints/rtu_tile.sdc``, SS Liberty
+     - ``stages.rpt``
+   * - ``checks-selftest``
+     - ``selftest.py``, ``top_fixture.py``
+     - placed tile, flow settings, ``rtl/``
+     - ``selftest/selftest.rpt``
+
+``checks-tile`` and ``checks-top`` run every check of a level.
+
+Floorplan and scan
+------------------
+
+The check reads the DEF and LEF text directly.
+The routing layers are the exception, because a DEF does not hold them, so a small script in the layout tool reads them from the database of the same stage first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - utilization
+     - standard cells over the core in the tile, and standard cells, SRAMs and tile outlines over the core at the top, with taps counted as cells and fill and decap cells left out
+   * - core
+     - the bounding box of the rows
+   * - utilization, routed DEF
+     - from the target to 3 points over it (tile 68% to 71%, top 62% to 65%)
+   * - utilization, placed DEF
+     - at most 3 points over the target, and at least the target once the standard cell area grows by the flow's ``growth`` allowance
+   * - keep-outs
+     - no standard cell overlaps a tile or SRAM, grown by the flow's ``halo_x`` and ``halo_y``
+   * - tiles
+     - eight, four a row, R0 in the north row and MX in the south row, channels of at most 12 um
+   * - SRAMs
+     - thirteen, R0 or MY only, and the ``sram_gap`` in front of the pin edge (taken from the macro's LEF) lies inside the core and is free of other macros, within 0.1 um for site snapping
+   * - signal pins, tile
+     - every one on the south edge
+   * - signal pins, top
+     - ``ray_*`` and ``pair_*`` west, ``shader_*`` and ``result_*`` east, ``fill_*`` north, and ``ahb_*``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` south, and none without a side
+   * - clock pin
+     - ``clk`` on the south edge, within 1 um of its middle
+   * - supply pins
+     - every power and ground pin shape on the settings' ``supply_pin_layer``, which must be M6 in the tile and M8 or M9 at the top
+   * - routing layers
+     - ``signal_layers`` and ``clock_layers`` within M1 to M6 (tile) or M1 to M7 (top), and equal to the database's own signal and clock layer range
+   * - scan chains
+     - as many ``scan_in`` and ``scan_out`` ports as ``TILE_SCAN_CHAINS`` or ``SCAN_CHAINS`` in ``rtu_pkg``, each chain traced from its ``scan_in`` port through SI and QN of the scan flops to the ``scan_out`` port of the same index, at most 500 flops, no fork, no flop twice
+   * - flops off the chains
+     - none, except the flops of the level's own ``rtu_reset_sync`` instances
+   * - synchronizers
+     - no chain ends on the first stage of an ``rtu_sync`` or ``rtu_reset_sync`` instance
+
+A chain is followed through buffers and inverters.
+At the top a chain that meets a tile's ``scan_in[j]`` pin goes on from the same tile's ``scan_out[j]``, and only the top's own flops count towards its length, because each tile chain is judged at the tile level.
+``chain_limit`` in the settings must not exceed 500 either.
+
+Before legalization (``5_global_place``) the keep-out rule fails, since global placement ignores the rows.
+Judge keep-outs on ``7_place`` or later.
+
+SLVT share
+----------
+
+At most 35% of the standard cells of a level may be SLVT (masters ending in ``_SL``).
+Taps, fill and decap cells are left out of the count, so that they cannot dilute the share.
+At the top the tiles are macros, and each tile is judged at its own level.
+
+Datapath fanout
+---------------
+
+No datapath register may drive more than 32 sinks.
+A register's output net is followed through every buffer and inverter, and each input pin reached on a cell that is neither is one sink, as is an output port.
+SI pins are not counted.
+A register whose output tree reaches a clock pin or the enable of a clock gate, or whose name contains ``rst`` or ``reset``, is a control register and is listed apart without a limit.
+The check covers every register of the tile and, at the top, the registers under ``u_feeder*``.
+
+Lane stage balance
+------------------
+
+The lane's registers are named by stage (``s1_*`` to ``s10_*``).
+The script loads the tile database with the SS libraries and the tile's constraints in the functional mode, and takes the worst setup slack of the paths that end on the D pins of each stage's registers in both lanes.
+The spread between the best and the worst stage must be at most 100 ps, and every stage must have registers and a constrained path.
+A routed database is extracted with the kit's rules and timed with propagated clocks.
+Before routing the wires are estimated from placement and the clocks are ideal, so those figures are estimates.
+
+Bad inputs
+----------
+
+``make checks-selftest`` builds each bad input in ``build/checks/selftest/`` and expects the check to fail with the message in the table.
+The tile inputs are edits of the placed tile's DEF.
+The top inputs are edits of a small placed top that ``top_fixture.py`` writes to meet the plan, with the kit's SRAM LEFs, a tile abstract of the placed tile's size and the real top settings, because the mistakes below must be seen whether or not the top has been placed.
+The unedited tile, the fixture and the tile's stage report must pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Message
+   * - upper half of the tile's rows removed
+     - utilization 129.2% is already over 71%
+   * - tile rows twice as long
+     - utilization 35.2% with the buffer allowance stays under 68%
+   * - one net marked routed
+     - utilization 64.6% is outside 68% to 71%
+   * - ``step_valid`` moved to the north edge
+     - pin step_valid is on the north edge, must be south
+   * - ``clk`` moved 20 um east
+     - clk is +19.991 um from the middle of the south edge, over 1.0 um
+   * - one VDD pin shape on M5
+     - power pins on M5, M6, settings say M6
+   * - one SI pin taken off its chain
+     - chain 5 ends at no port after 81 flops, not at scan_out[5], and 358 flops on no chain
+   * - chain 0's end joined to chain 1's first flop
+     - chain 0 holds 877 flops, over 500
+   * - ``scan_in[11]`` and ``scan_out[11]`` removed
+     - 11 scan_in and 11 scan_out ports, TILE_SCAN_CHAINS is 12
+   * - last flop of chain 0 named as an ``rtu_sync`` first stage
+     - chain 0 ends on u_ready_sync.stage1$_DFF_P_, the first stage of a synchronizer
+   * - settings with ``signal_layers`` M2-M7
+     - settings route signal nets on M2-M7, the plan allows M1-M6
+   * - tile database saved with signal layers M2-M7
+     - database routes signal nets on M2-M7, settings say M2-M6
+   * - DEF without NETS section, DEF missing
+     - has no NETS section, cannot read DEF
+   * - database missing (layer and stage scripts)
+     - FAIL no database, FAIL no design
+   * - top: setup store turned R180
+     - SRAM u_setup.u_store is S, must be N (R0) or FN (MY)
+   * - top: ray store against the west core edge
+     - has its pins on its west edge, facing the die edge
+   * - top: setup store pins against the ray store
+     - has its pins on its west edge, facing u_ray_in.u_ray_store
+   * - top: south tile in R0
+     - tile u_tile5 in the south row is N, must be FS
+   * - top: one tile moved 10 um east
+     - channel between u_tile2 and u_tile3 is 15.40 um, over 12 um
+   * - top: a cell in a tile, a cell in an SRAM halo
+     - standard cells inside u_tile0 or its halo
+   * - top: ``ray_valid`` on the east edge
+     - pin ray_valid is on the east edge, must be west
+   * - every second tile cell made SLVT
+     - SLVT share 55.4% is over 35%
+   * - the loads of ``s7_piece[26]`` joined to those of ``s7_piece[19]``
+     - 1 of 5243 datapath registers drive more than 32 sinks
+   * - tile fanout judged under ``u_feeder``
+     - no registers match u_feeder
+   * - ``s3_`` registers renamed
+     - stage s3 has no registers
+   * - lane 0's ``s5_`` registers moved to a corner
+     - stage slacks spread 244.1 ps, over 100 ps
+
+Results
+-------
+
+The tile was checked placed (``7_place``, estimated wires, ideal clocks) and routed (``final``, extracted wires, propagated clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Placed
+     - Routed
+   * - utilization
+     - 68% to 71% routed
+     - 64.6%, 70.4% with the 9% allowance
+     - 69.0%
+   * - pins, supply pins, layers
+     - plan
+     - ``clk`` 0.009 um west of the middle, 490 signal pins south, supply pins on M6, signal M2-M6, clock M4-M6
+     - same
+   * - scan chains
+     - 500 flops
+     - 12 chains of 438 and 439 flops, 5,266 flops in all
+     - same
+   * - SLVT share
+     - 35%
+     - 10.9% (3,524 of 32,342 cells)
+     - 9.7% (3,517 of 36,314 cells)
+   * - datapath fanout
+     - 32 sinks
+     - 32 (``u_lane1.s7_piece[19]``)
+     - 32, the same register
+   * - stage balance
+     - 100 ps
+     - 31.3 ps (s2) to 43.9 ps (s10), spread 12.6 ps
+     - 21.9 ps (s9) to 27.3 ps (s2), spread 5.5 ps
+
+Every tile check passes.
+The fanout check has no margin, because ``s7_piece[19]`` drives exactly 32 sinks.
+
+The top flow stops at scan stitching for now, because 39 chains of 500 flops cannot hold the top's 36,960 core flops.
+We checked its ``5_global_place`` and a trial placement to ``7_place`` that was stitched with a chain limit of 1,400.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - ``5_global_place``
+     - Trial ``7_place``
+   * - utilization
+     - 62% to 65% routed
+     - 62.7%, 65.3% with the 15% allowance
+     - 63.0%, 65.6% with the 15% allowance
+   * - tiles, channels, SRAMs, pins, layers
+     - plan
+     - channels 5.24 to 5.67 um, 13 SRAMs R0 or MY facing logic, ``clk`` 0.002 um west of the middle, supply pins on M9, signal M2-M7
+     - same
+   * - keep-outs
+     - none
+     - cells in all 21 macro halos, as expected before legalization
+     - none
+   * - scan chains
+     - 500 flops
+     - the 96 tile chains pass through their tiles, 37,008 top flops not stitched
+     - 39 chains of 947 and 948 flops fail, the fabric chain has 48
+   * - SLVT share
+     - 35%
+     - 0.2% (488 of 206,523 cells)
+     - 0.3% (535 of 213,878 cells)
+   * - feeder fanout
+     - 32 sinks
+     - 35 of 9,072 registers over, worst ``landing_cache`` with 76 sinks in every feeder and ``look_slot[4]`` with up to 72
+     - 33 of 9,072 registers over, worst ``landing_cache`` with 76 sinks
+
+Not covered
+-----------
+
+* Macros lying inside the die, overlaps and placement legality belong to the sign-off command's placement and macros checks, and wires above the top routing layer to its routing check, so these scripts do not repeat them.
+* The stage report takes the tile's own extraction in the layout tool, not the sign-off command's, so its slacks can differ slightly from the signed-off ones.
