@@ -11,7 +11,7 @@ top_stage = mkdir -p $(TOP)/logs $(TOP)/reports; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" > $(TOP)/logs/$(2).time
 
 # Writes one corner's timing model of the placed tile, and at SS its abstract too.
-tile_view = mkdir -p $(TOP_VIEWS) $(TOP)/logs; \
+top_tile_view = mkdir -p $(TOP_VIEWS) $(TOP)/logs; \
 	CORNER=$(1) VIEWS=$(TOP_VIEWS) TILE_DB=$(TILE)/7_place.odb SDC=$(TOP_VIEWS)/rtu_tile.sdc \
 	$(LAYOUT) flow/top_tile_views.tcl > $(TOP)/logs/tile_view_$(1).log 2>&1 \
 	|| { tail -n 40 $(TOP)/logs/tile_view_$(1).log; exit 1; }
@@ -35,13 +35,13 @@ $(TOP_VIEWS)/rtu_tile.sdc: $(TILE_SDC)
 	grep -v set_driving_cell $(TILE_SDC) > $@
 
 $(TOP_VIEWS)/rtu_tile.lef $(TOP_VIEWS)/rtu_tile_SS.lib &: $(TILE)/7_place.odb $(TOP_VIEWS)/rtu_tile.sdc flow/top_tile_views.tcl
-	$(call tile_view,SS)
+	$(call top_tile_view,SS)
 
 $(TOP_VIEWS)/rtu_tile_TT.lib: $(TILE)/7_place.odb $(TOP_VIEWS)/rtu_tile.sdc flow/top_tile_views.tcl
-	$(call tile_view,TT)
+	$(call top_tile_view,TT)
 
 $(TOP_VIEWS)/rtu_tile_FF.lib: $(TILE)/7_place.odb $(TOP_VIEWS)/rtu_tile.sdc flow/top_tile_views.tcl
-	$(call tile_view,FF)
+	$(call top_tile_view,FF)
 
 # STAGES
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TILE_VIEWS) flow/top_floorplan.tcl $(TOP_FLOW) $(TOP_SDC)

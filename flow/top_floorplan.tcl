@@ -82,7 +82,7 @@ proc macros_of {master prefix} {
   return [lmap pair [lsort -index 0 $found] {lindex $pair 1}]
 }
 
-proc place {inst x y orientation} {
+proc put_macro {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
   lassign [$inst getLocation] x y
@@ -113,8 +113,8 @@ for {set column 0} {$column < 4} {incr column} {
     set x [expr {$x + $tile_grid}]
   }
   set column_left($column) $x
-  place [macros_of rtu_tile u_tile[expr {2 * $column}]] $x $north_y R0
-  place [macros_of rtu_tile u_tile[expr {2 * $column + 1}]] $x $south_y MX
+  put_macro [macros_of rtu_tile u_tile[expr {2 * $column}]] $x $north_y R0
+  put_macro [macros_of rtu_tile u_tile[expr {2 * $column + 1}]] $x $south_y MX
 }
 for {set column 0} {$column < 3} {incr column} {
   set gap [expr {$column_left([expr {$column + 1}]) - $column_left($column) - $tile_width}]
@@ -139,35 +139,41 @@ set queue_height [expr {[[[lindex $queues 0] getMaster] getHeight] / double($dbu
 set bank_width [expr {[[$alpha_queue getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[$ray_store getMaster] getHeight] / double($dbu)}]
 set sram_y [snap [expr {($spine_bottom + $spine_top - $sram_height) / 2.0}] $sram_grid]
+puts [format "SPINE logic bands %.3f um below and %.3f um above the SRAM row" \
+  [expr {$sram_y - $spine_bottom}] [expr {$spine_top - $sram_y - $sram_height}]]
 
 # West end: the ray store faces the ray port, the setup store faces the setup unit's write and read registers
 # east of it, and the pair queues face the same gap.
 set x [snap [expr {$core_left + $sram_gap}] $site_width]
-place $ray_store $x $sram_y R0
+put_macro $ray_store $x $sram_y R0
 set x [snap [expr {$x + $wide + $sram_pitch}] $site_width]
-place $setup_store $x $sram_y MY
+put_macro $setup_store $x $sram_y MY
 set x [snap [expr {$x + $wide + $sram_gap}] $site_width]
-place [lindex $queues 0] $x [expr {$sram_y + $queue_height}] R0
-place [lindex $queues 1] $x $sram_y R0
+put_macro [lindex $queues 0] $x [expr {$sram_y + $queue_height}] R0
+put_macro [lindex $queues 1] $x $sram_y R0
 set west_limit [expr {$x + $narrow + $sram_gap}]
 
 # East end: the alpha queue faces the shader and result ports.
 set x [snap [expr {$core_right - $sram_gap - $bank_width}] $site_width]
-place $alpha_queue $x $sram_y MY
+put_macro $alpha_queue $x $sram_y MY
 set east_limit [expr {$x - $sram_gap}]
 
 # Columns: the two leaf banks of a column stand back to back, the north feeder's bank facing west and the south
-# feeder's bank facing east. The four pairs are spread evenly between the two ends, and each must stay under
-# its own tiles.
+# feeder's bank facing east. The four pairs are spread evenly between the two ends and then drawn under their
+# own tiles, with room for logic on both pin edges.
 set pair_width [expr {2 * $bank_width + $sram_pitch}]
+set previous_right [expr {$west_limit - $sram_gap}]
 for {set column 0} {$column < 4} {incr column} {
   set centre [expr {$west_limit + ($east_limit - $west_limit) * (2 * $column + 1) / 8.0}]
+  set centre [expr {max($centre, $column_left($column) + $pair_width / 2.0)}]
+  set centre [expr {min($centre, $column_left($column) + $tile_width - $pair_width / 2.0)}]
   set x [snap [expr {$centre - $pair_width / 2.0}] $site_width]
-  if {$x < $column_left($column) || $x + $pair_width > $column_left($column) + $tile_width} {
-    error "MACRO the leaf banks of column $column leave the span of its tiles"
+  if {$x < $previous_right + $sram_gap || $x + $pair_width > $east_limit} {
+    error "MACRO the leaf banks of column $column leave no room for logic beside them"
   }
-  place [macros_of fakeram_256x128 u_feeder[expr {2 * $column}].] $x $sram_y R0
-  place [macros_of fakeram_256x128 u_feeder[expr {2 * $column + 1}].] \
+  set previous_right [expr {$x + $pair_width}]
+  put_macro [macros_of fakeram_256x128 u_feeder[expr {2 * $column}].] $x $sram_y R0
+  put_macro [macros_of fakeram_256x128 u_feeder[expr {2 * $column + 1}].] \
     [snap [expr {$x + $bank_width + $sram_pitch}] $site_width] $sram_y MY
 }
 

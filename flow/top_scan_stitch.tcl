@@ -132,6 +132,7 @@ foreach order $orders {
     set end [lindex $members $last]
     lset members $last [lindex $members $other]
     lset members $other $end
+    puts "SCAN chain $index no longer ends on [[lindex $end 2] getName]"
   }
   lappend fixed [list $index $members]
 }
