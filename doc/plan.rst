@@ -23,7 +23,7 @@ Units
      - ray port, holding buffer, slot check, ray store write
    * - ``rtu_setup``
      - top
-     - axis permutation, shear constants, setup store write
+     - axis permutation, shear constants, setup store write, and the conversion of each pair's ray to its leaf grid, shared by the eight feeders
    * - ``rtu_pair_queue``
      - top
      - pair port, slot check, eight bank queues of 64 in two 256x32 macros
@@ -32,7 +32,7 @@ Units
      - fill port and leaf bank writes
    * - ``rtu_feeder``
      - top
-     - one per bank: pair pop, setup and header reads, leaf cache, conversion to the leaf grid, strip steps, kill check
+     - one per bank: pair pop, header read, leaf cache, conversion request, strip steps, kill check
    * - ``rtu_arbiter``
      - top
      - gathers the tile results, first opaque hit, kill broadcast, non-opaque hits to the alpha unit
@@ -84,7 +84,7 @@ A ray is degenerate when any origin, direction or tmax field has the exponent 25
 Conversion to the leaf grid (once per pair)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The feeder permutes the origin and the anchor with ``kx``, ``ky``, ``kz`` and converts each component ``c`` to 2\ :sup:`-8` grid units (rounding point 1):
+The conversion unit permutes the origin and the anchor with ``kx``, ``ky``, ``kz`` and converts each component ``c`` to 2\ :sup:`-8` grid units (rounding point 1):
 
 ``G[c] = sat_48(rne(O[c] * 2**(8 - e)) - rne(A[c] * 2**(8 - e)))``
 
@@ -351,11 +351,11 @@ Signals between units
      - slot_table, ray_in; back
      - ray tag read for a result; the data comes two cycles after the cycle in which ``tag_rd_ready`` was high
    * - ``setup_wr_valid``, ``setup_wr_slot``, ``setup_wr_gen``
-     - setup, slot_table and feeders
+     - setup, slot_table
      - the setup record of a ray is written in this cycle; the ray is live from the next cycle
-   * - setup store read: ``sr_req[f]``, ``sr_slot[f]``; ``sr_grant[f]``; ``sr_data[255:0]``, ``sr_data_valid[f]``
+   * - conversion: ``cv_req[f]``, ``cv_slot[f]``, ``cv_header[f][103:0]``; ``cv_grant[f]``; ``cv_valid[f]``, ``cv_data[123:0]``
      - feeders, setup; back
-     - one read a cycle over all feeders, writes first; the data comes two cycles after the grant
+     - one request a cycle over all feeders (setup store writes first): the setup record of the slot is read and converted with the header's bits 103:0, and the ray constants ``{degenerate, kz[1:0], s, zhi, zlo, sy, sx, oy, ox}`` come back on ``cv_data`` with ``cv_valid[f]``, ``CONVERT_LATENCY`` cycles after the grant
    * - ``pq_lk_slot``; ``pq_lk_gen``, ``pq_lk_live``, ``pq_lk_incoming``
      - pair_queue, slot_table; back
      - slot lookup, answered one cycle later
@@ -370,7 +370,7 @@ Signals between units
      - the oldest pair of bank ``f``, taken when ``bq_pop[f]`` is high
    * - ``fill_wr_valid[f]``, ``fill_wr_row``, ``fill_wr_data[127:0]``
      - fill, feeder
-     - write this row of bank ``f`` in the next cycle, ahead of any read; invalidates the leaf cache
+     - write this row of bank ``f`` in this cycle, ahead of any read; invalidates the leaf cache
    * - ``fd_lk_slot[f]``; ``fd_lk_gen[f]``, ``fd_lk_live[f]``
      - feeder, slot_table; back
      - slot lookup, answered one cycle later

@@ -1,4 +1,4 @@
-// Feeder: takes pairs of one bank, converts each ray to its leaf's grid and issues strip steps to its tile.
+// Feeder: takes pairs of one bank, has each ray converted to its leaf's grid and issues strip steps to its tile.
 module rtu_feeder
   import rtu_pkg::*;
 (
@@ -20,14 +20,13 @@ module rtu_feeder
   output logic [7:0]                 end_slot,
   output logic [1:0]                 end_gen,
 
-  // SETUP STORE
-  output logic                       sr_req,
-  output logic [7:0]                 sr_slot,
-  input  logic                       sr_grant,
-  input  logic                       sr_data_valid,
-  input  logic [255:0]               sr_data,
-  input  logic                       setup_wr_valid,
-  input  logic [7:0]                 setup_wr_slot,
+  // CONVERSION
+  output logic                       cv_req,
+  output logic [7:0]                 cv_slot,
+  output logic [103:0]               cv_header,
+  input  logic                       cv_grant,
+  input  logic                       cv_valid,
+  input  logic [123:0]               cv_data,
 
   // FILL
   input  logic                       fill_wr_valid,
@@ -44,6 +43,9 @@ module rtu_feeder
   input  logic [1:0]                 ar_queue_credit,
   input  logic                       al_buf_credit,     // hit moved from the buffer to the queue
   input  logic [1:0]                 al_queue_credit,   // queue entries freed
+
+  // EVENT BACK-PRESSURE
+  input  logic                       hold,
 
   // TEST COUNT
   output logic [1:0]                 tests,
@@ -63,7 +65,10 @@ module rtu_feeder
   output logic                       ray_degenerate
 );
 
-  localparam int READ_SLOTS = 3;               // strip reads between launch and the step stage
+  localparam int READ_SLOTS = 2;               // strip rows between the macro and the step stage
+  // A conversion is asked for this many launches before the active pair runs out, so that its
+  // constants come back about when the prefetched pair can start.
+  localparam int REQUEST_AHEAD = CONVERT_LATENCY + 1;
 
   // KILL MATCH
   function automatic logic killed(
@@ -108,80 +113,27 @@ module rtu_feeder
   assign lk_slot = look_slot;
 
   // FETCH STAGE
+  // The pair waits here for its header and its conversion.
   logic       fetch_valid;
   logic [7:0] fetch_slot;
   logic [1:0] fetch_gen;
-  logic [7:0] fetch_slot_kill;                 // copies of fetch_slot and fetch_gen for the kill compare
-  logic [1:0] fetch_gen_kill;
   logic [7:0] fetch_row;
   logic [4:0] fetch_rows;
   logic       fetch_dead;                      // killed, end not yet reported
-  logic       fetch_header_ok;
-  logic       fetch_header_busy;
+  logic       fetch_header_ok;                 // header held in cache way fetch_way
+  logic       fetch_header_busy;               // header read in flight
+  logic       fetch_way;
+  logic       fetch_converting;                // conversion granted, constants not yet back
   logic       kill_fetch;
+  logic       fetch_allowed;
   logic       fetch_report;
   logic       fetch_transfer;
   logic       fetch_free;
 
-  assign kill_fetch = fetch_valid & ~fetch_dead
-                    & killed(kill_valid, kill_slot, kill_gen, fetch_slot_kill, fetch_gen_kill);
+  assign fetch_allowed = fetch_valid & ~fetch_dead;
+  assign kill_fetch = fetch_allowed & killed(kill_valid, kill_slot, kill_gen, fetch_slot, fetch_gen);
   assign fetch_free = ~fetch_valid | fetch_transfer | fetch_report;
   assign look_move = look_valid & look_live & ~look_dead & fetch_free;
-
-  // SETUP RECORD
-  logic [190:0] record;
-  logic [11:0][1:0] record_kz;                 // copies of kz for the anchor permutation, one per byte
-  logic         record_valid;
-  logic         record_match;
-  logic         record_replaced;
-  logic         sr_wait;                       // granted read not yet returned
-  logic         sr_stale;                      // setup store rewrote the slot of that read
-  logic         fetch_allowed;
-  logic         sr_wait_next;
-  logic         sr_want;
-
-  assign record_match = record_valid & (record[188:181] == fetch_slot) & (record[190:189] == fetch_gen);
-
-  // A record of the same slot with another gen means that the ray has been replaced, so its pair is dropped.
-  assign record_replaced = fetch_valid & ~fetch_dead & sr_data_valid & ~sr_stale
-                         & (sr_data[188:181] == fetch_slot) & (sr_data[190:189] != fetch_gen);
-  assign fetch_allowed = fetch_valid & ~fetch_dead;
-  assign sr_wait_next = (sr_wait & ~sr_data_valid) | (sr_req & sr_grant);
-  assign sr_want = fetch_allowed & ~record_match & ~sr_wait_next & ~sr_data_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sr_req <= 1'b0;
-      sr_wait <= 1'b0;
-      sr_stale <= 1'b0;
-      record_valid <= 1'b0;
-    end else begin
-      sr_req <= sr_want;
-      sr_wait <= sr_wait_next;
-      if (sr_req & sr_grant) begin
-        sr_stale <= 1'b0;
-      end else if (setup_wr_valid && (setup_wr_slot == sr_slot)) begin
-        sr_stale <= 1'b1;
-      end
-      if (sr_data_valid) begin
-        record_valid <= ~sr_stale & ~(setup_wr_valid && (setup_wr_slot == sr_slot));
-      end else if (setup_wr_valid && (setup_wr_slot == record[188:181])) begin
-        record_valid <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (sr_want) begin
-      sr_slot <= fetch_slot;
-    end
-    if (sr_data_valid) begin
-      record <= sr_data[190:0];
-      for (int copy = 0; copy < 12; copy++) begin
-        record_kz[copy] <= sr_data[121:120];
-      end
-    end
-  end
 
   // LEAF CACHE
   logic [1:0]        cache_valid;
@@ -193,7 +145,6 @@ module rtu_feeder
 
   logic [1:0]        fetch_hit_way;
   logic              fetch_hit;
-  logic              fetch_hit_index;
 
   always_comb begin
     for (int way = 0; way < 2; way++) begin
@@ -202,460 +153,28 @@ module rtu_feeder
   end
 
   assign fetch_hit = |fetch_hit_way;
-  assign fetch_hit_index = fetch_hit_way[1];
 
   // HEADER
-  logic [103:0] header;
-  logic         header_copy;
-  logic         header_request;
+  logic header_copy;
+  logic header_launch;
 
   assign header_copy = fetch_allowed & ~fetch_header_ok & ~fetch_header_busy & fetch_hit;
-  assign header_request = fetch_allowed & ~fetch_header_ok & ~fetch_header_busy & ~fetch_hit & ~fill_wr_valid;
+  assign header_launch = fetch_allowed & ~fetch_header_ok & ~fetch_header_busy & ~fetch_hit & ~fill_wr_valid;
 
-  // PREFETCHED PAIR AND CONVERSION TO THE LEAF GRID
-  // Two entries in order, so that one pair is converted while the one before waits to start.
-  logic [1:0]       prefetch_valid;
-  logic [1:0]       prefetch_dead;
-  logic [1:0]       prefetch_ready;
-  logic [1:0][7:0]  prefetch_slot;
-  logic [1:0][1:0]  prefetch_gen;
-  logic [1:0][7:0]  prefetch_row;
-  logic [1:0][4:0]  prefetch_rows;
-  logic [1:0][1:0]  prefetch_kz;
-  logic [1:0]       prefetch_sign;
-  logic [1:0]       prefetch_degenerate;
-  logic [1:0][11:0] prefetch_sx;
-  logic [1:0][11:0] prefetch_sy;
-  logic [1:0][23:0] prefetch_ox;
-  logic [1:0][23:0] prefetch_oy;
-  logic [1:0][23:0] prefetch_zlo;
-  logic [1:0][23:0] prefetch_zhi;
-  logic             prefetch_head;             // next entry to start
-  logic             prefetch_tail;             // next entry to fill
-  logic [7:1]       phase;                     // conversion steps in use, one pair each
-  logic [7:1]       phase_entry;               // entry of the pair at each step
-  logic [1:0]       kill_prefetch;
-  logic             prefetch_start;
-  logic             prefetch_report;
+  // CONVERSION REQUEST
+  // The header stays in its cache way until the constants are back, which also covers the
+  // cycle after the grant in which the conversion reads it.
+  logic prefetch_valid;
+  logic prefetch_dead;
+  logic prefetch_start;
+  logic prefetch_report;
+  logic prefetch_taken;                        // the prefetched pair leaves in this cycle
+  logic request_early;
+  logic request_want;
 
-  always_comb begin
-    for (int entry = 0; entry < 2; entry++) begin
-      kill_prefetch[entry] = prefetch_valid[entry] & ~prefetch_dead[entry]
-                           & killed(kill_valid, kill_slot, kill_gen, prefetch_slot[entry], prefetch_gen[entry]);
-    end
-  end
-
-  // A kill in the transfer cycle marks the prefetched pair dead instead of holding the transfer.
-  assign fetch_transfer = fetch_valid & ~fetch_dead & record_match & ~sr_req & ~sr_wait
-                        & fetch_header_ok & ~prefetch_valid[prefetch_tail] & ~phase[1] & ~phase[2];
-
-  // STEP 0: SHIFT AMOUNTS
-  // Terms 0 to 2 are the origin on z, x and y, terms 3 to 5 the anchor on the same axes.
-  logic [5:0][31:0] term_word;
-  logic [31:0]      anchor_x;
-  logic [31:0]      anchor_y;
-  logic [31:0]      anchor_z;
-  logic [7:0]       grid_exp;
-
-  assign grid_exp = header[103:96];
-
-  // permutation of one anchor byte, each with its own copy of kz to bound the fanout
-  function automatic logic [7:0] pick_anchor(input logic [95:0] anchor, input logic [1:0] kz,
-                                             input int axis, input int part);
-    int source;
-    source = (kz == 2'd2) ? axis : ((axis + 32'(kz) + 1) % 3);
-    pick_anchor = anchor[32*source + 8*part +: 8];
-  endfunction
-
-  always_comb begin
-    for (int part = 0; part < 4; part++) begin
-      anchor_x[8*part +: 8] = pick_anchor(header[95:0], record_kz[part], 0, part);
-      anchor_y[8*part +: 8] = pick_anchor(header[95:0], record_kz[4 + part], 1, part);
-      anchor_z[8*part +: 8] = pick_anchor(header[95:0], record_kz[8 + part], 2, part);
-    end
-    term_word[0] = record[95:64];
-    term_word[1] = record[31:0];
-    term_word[2] = record[63:32];
-    term_word[3] = anchor_z;
-    term_word[4] = anchor_x;
-    term_word[5] = anchor_y;
-  end
-
-  // Terms of z go straight to step 1; those of x and y wait here for their turn.
-  logic [5:0][23:0] term_mant;                 // significand, zero for a term that reads as zero
-  logic [5:0]       term_negative;
-  logic [5:0][5:0]  term_shift;
-  logic [5:0]       term_saturate;
-  logic [3:0][23:0] c0_mant;                   // origin x, origin y, anchor x, anchor y
-  logic [3:0]       c0_negative;
-  logic [3:0][5:0]  c0_shift;
-  logic [3:0]       c0_saturate;
-  logic [47:0]      c0_zlen_mant;
-  logic [1:0]       c0_zlen_mode;              // 0 zero, 1 right shift, 2 left shift, 3 beyond range
-  logic [11:0][5:0] c0_zlen_shift;             // copies, one per four-bit slice of the shifter
-  logic [5:0]       c0_zlen_shift_sticky;      // copy for the sticky compare
-  logic [5:0]       c0_zlen_zeros;             // trailing zeros of the significand, 48 when zero
-
-  always_comb begin
-    for (int term = 0; term < 6; term++) begin
-      // left shift of the significand that puts 2**(8-e) scaling at bit 25
-      logic [9:0] amount;
-      logic [7:0] exponent;
-      logic       zero;
-      exponent = term_word[term][30:23];
-      amount = {2'b00, exponent} - {{2{grid_exp[7]}}, grid_exp} - 10'd117;
-      zero = (exponent == 8'd0) | ((exponent != 8'hff) & amount[9]);
-      term_shift[term] = amount[5:0];
-      term_mant[term] = zero ? 24'd0 : {1'b1, term_word[term][22:0]};
-      term_negative[term] = ~zero & term_word[term][31];
-      term_saturate[term] = (exponent == 8'hff) | ((exponent != 8'd0) & ~amount[9] & (amount > 10'd48));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fetch_transfer) begin
-      for (int side = 0; side < 2; side++) begin
-        for (int axis = 1; axis < 3; axis++) begin
-          c0_mant[2 * side + axis - 1] <= term_mant[3 * side + axis];
-          c0_negative[2 * side + axis - 1] <= term_negative[3 * side + axis];
-          c0_shift[2 * side + axis - 1] <= term_shift[3 * side + axis];
-          c0_saturate[2 * side + axis - 1] <= term_saturate[3 * side + axis];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fetch_transfer) begin
-      logic [10:0] zlen_amount;
-      zlen_amount = {2'b00, record[180:172]} - {{3{grid_exp[7]}}, grid_exp} - 11'd292;
-      c0_zlen_mant <= record[171:124];
-      if (record[171:124] == 48'd0) begin
-        c0_zlen_mode <= 2'd0;
-      end else if (!zlen_amount[10] && zlen_amount > 11'd2) begin
-        c0_zlen_mode <= 2'd3;
-      end else if (!zlen_amount[10]) begin
-        c0_zlen_mode <= 2'd2;
-      end else if (zlen_amount < 11'h7ce) begin
-        c0_zlen_mode <= 2'd0;
-      end else begin
-        c0_zlen_mode <= 2'd1;
-      end
-      // a right shift by d is kept as d - 1, the position of its rounding bit
-      if (!zlen_amount[10]) begin
-        c0_zlen_shift <= {12{zlen_amount[5:0]}};
-        c0_zlen_shift_sticky <= zlen_amount[5:0];
-      end else begin
-        c0_zlen_shift <= {12{6'd63 - zlen_amount[5:0]}};
-        c0_zlen_shift_sticky <= 6'd63 - zlen_amount[5:0];
-      end
-      c0_zlen_zeros <= 6'd48;
-      for (int position = 47; position >= 0; position--) begin
-        if (record[124 + position]) begin
-          c0_zlen_zeros <= 6'(position);
-        end
-      end
-    end
-  end
-
-  // STEP 1: SIGNIFICAND SHIFTS
-  // The term of each step is registered ahead, with a copy of its shift per slice of the shifter.
-  logic [1:0][30:0]      active_mant;          // origin, anchor, already moved by the low three shift bits
-  logic [1:0][4:0]       active_negative;      // copies per slice of the base and for the carry
-  logic [1:0][3:0]       active_saturate;      // copies per slice of the base
-  logic [1:0][5:0][2:0]  active_shift;         // byte shift, copies per twelve output bits
-  logic [7:0]            pick_y;               // copies of step 2, which loads the terms of y
-  logic [1:0][71:0]      term_shifted;
-
-  always_ff @(posedge clk) begin
-    for (int side = 0; side < 2; side++) begin
-      logic [23:0] mant;
-      logic [5:0]  shift;
-      if (fetch_transfer) begin
-        mant = term_mant[3 * side];
-        shift = term_shift[3 * side];
-        active_negative[side] <= {5{term_negative[3 * side]}};
-        active_saturate[side] <= {4{term_saturate[3 * side]}};
-      end else begin
-        mant[11:0] = pick_y[4 * side] ? c0_mant[2 * side + 1][11:0] : c0_mant[2 * side][11:0];
-        mant[23:12] = pick_y[4 * side + 1] ? c0_mant[2 * side + 1][23:12] : c0_mant[2 * side][23:12];
-        shift = pick_y[4 * side + 3] ? c0_shift[2 * side + 1] : c0_shift[2 * side];
-        active_negative[side] <= {5{pick_y[4 * side + 2] ? c0_negative[2 * side + 1] : c0_negative[2 * side]}};
-        active_saturate[side] <= {4{pick_y[4 * side + 2] ? c0_saturate[2 * side + 1] : c0_saturate[2 * side]}};
-      end
-      active_mant[side] <= {7'd0, mant} << shift[2:0];
-      active_shift[side] <= {6{shift[5:3]}};
-    end
-  end
-
-  always_comb begin
-    for (int side = 0; side < 2; side++) begin
-      for (int slice = 0; slice < 6; slice++) begin
-        logic [71:0] moved_left;
-        moved_left = {41'd0, active_mant[side]} << {active_shift[side][slice], 3'b000};
-        term_shifted[side][12*slice +: 12] = moved_left[12*slice +: 12];
-      end
-    end
-  end
-
-  // Each term is kept as its signed value base + carry, so that the two roundings and the
-  // difference share one three-operand sum in step 2.
-  // A term that reads as zero has a zero significand and sign, so it needs no case of its own.
-  function automatic logic [48:0] term_base(
-    input logic [46:0] whole,
-    input logic [3:0]  saturate,
-    input logic [3:0]  negative
-  );
-    for (int part = 0; part < 4; part++) begin
-      for (int position = 13 * part; position < 13 * part + 13 && position < 49; position++) begin
-        if (saturate[part]) begin
-          term_base[position] = (position >= 47) ? negative[part] : ~negative[part];
-        end else if (position >= 47) begin
-          term_base[position] = negative[part];
-        end else begin
-          term_base[position] = whole[position] ^ negative[part];
-        end
-      end
-    end
-  endfunction
-
-  function automatic logic term_carry(
-    input logic        whole_odd,
-    input logic        round,
-    input logic        sticky,
-    input logic        saturate,
-    input logic        negative
-  );
-    term_carry = ~saturate & ((round & (sticky | whole_odd)) ^ negative);
-  endfunction
-
-  logic [48:0] c1_origin_base;
-  logic        c1_origin_carry;
-  logic [48:0] c1_anchor_base;
-  logic        c1_anchor_carry;
-
-  always_ff @(posedge clk) begin
-    c1_origin_base <= term_base(term_shifted[0][71:25], active_saturate[0], active_negative[0][3:0]);
-    c1_origin_carry <= term_carry(term_shifted[0][25], term_shifted[0][24], term_shifted[0][23:0] != 24'd0,
-                                  active_saturate[0][0], active_negative[0][4]);
-    c1_anchor_base <= term_base(term_shifted[1][71:25], active_saturate[1], active_negative[1][3:0]);
-    c1_anchor_carry <= term_carry(term_shifted[1][25], term_shifted[1][24], term_shifted[1][23:0] != 24'd0,
-                                  active_saturate[1][0], active_negative[1][4]);
-  end
-
-  // segment length term, used on the z step only
-  logic [47:0] zlen_right;
-  logic [49:0] zlen_left;
-  logic        zlen_below;
-  logic [49:0] c1_zlen_whole;
-  logic        c1_zlen_increment;
-  logic [1:0]  c1_zlen_mode;
-
-  always_comb begin
-    for (int slice = 0; slice < 12; slice++) begin
-      logic [47:0] shifted;
-      logic [49:0] raised;
-      shifted = c0_zlen_mant >> c0_zlen_shift[slice];
-      raised = {2'b00, c0_zlen_mant} << c0_zlen_shift[slice][1:0];
-      zlen_right[4*slice +: 4] = shifted[4*slice +: 4];
-      zlen_left[4*slice +: 4] = raised[4*slice +: 4];
-      if (slice == 11) begin
-        zlen_left[49:48] = raised[49:48];
-      end
-    end
-    // bits below the rounding bit are nonzero when the lowest set bit lies below it
-    zlen_below = (c0_zlen_zeros < c0_zlen_shift_sticky);
-  end
-
-  always_ff @(posedge clk) begin
-    c1_zlen_mode <= c0_zlen_mode;
-    if (c0_zlen_mode == 2'd2) begin
-      c1_zlen_whole <= zlen_left;
-      c1_zlen_increment <= 1'b0;
-    end else begin
-      c1_zlen_whole <= {3'b000, zlen_right[47:1]};
-      c1_zlen_increment <= zlen_right[0] & (zlen_below | zlen_right[1]);
-    end
-  end
-
-  // STEP 2: DIFFERENCE
-  logic [48:0] c2_difference;
-  logic [50:0] c2_zlen;
-  logic        c2_zlen_beyond;
-
-  always_ff @(posedge clk) begin
-    c2_difference <= c1_origin_base + ~c1_anchor_base + {48'd0, c1_origin_carry} + {48'd0, ~c1_anchor_carry};
-    c2_zlen_beyond <= (c1_zlen_mode == 2'd3);
-    if (c1_zlen_mode == 2'd0 || c1_zlen_mode == 2'd3) begin
-      c2_zlen <= 51'd0;
-    end else begin
-      c2_zlen <= {1'b0, c1_zlen_whole} + {50'd0, c1_zlen_increment};
-    end
-  end
-
-  // STEP 3: SATURATE, MOVE TO THE MIDDLE PLANE, CARRY-SAVE SHEAR SUM
-  localparam logic [48:0] MAX48 = {2'b00, {47{1'b1}}};
-  localparam logic [48:0] MIN48 = {2'b11, 47'd0};
-  localparam logic [48:0] MIDDLE = 49'd524288;        // 2048 grid units in 2**-8
-
-  function automatic logic [47:0] saturate48(input logic [48:0] value);
-    if (!value[48] && value[47]) begin
-      saturate48 = MAX48[47:0];
-    end else if (value[48] && !value[47]) begin
-      saturate48 = MIN48[47:0];
-    end else begin
-      saturate48 = value[47:0];
-    end
-  endfunction
-
-  logic [47:0]      grid_value;
-  logic [48:0]      moved;
-  logic [47:0]      zlo_wide;                  // moved origin on the turned z axis
-  logic [50:0]      c3_zlen;
-  logic             c3_zlen_beyond;
-  logic [11:0]      shear_next;                // sx for the x step, then sy
-  logic [7:0][5:0]  digit_single;              // radix-4 digits of -shear, a copy per eighth of the products
-  logic [7:0][5:0]  digit_double;
-  logic [7:0][5:0]  digit_negative;
-  logic [7:0]       zlo_load;                  // copies of step 3 for the zlo_wide enables
-  logic [47:0]      zlo_copy;                  // zlo_wide for the segment
-  logic             zlo_sign;                  // copy of the sign of zlo_wide for the extension
-  logic [47:0]      zlo_next;
-  logic [5:0][49:0] partial;                   // radix-4 digits of -shear times zlo_wide
-  logic [5:0]       negate;
-
-  assign grid_value = saturate48(c2_difference);
-  assign shear_next = phase[3] ? prefetch_sx[phase_entry[3]] : prefetch_sy[phase_entry[4]];
-  assign zlo_next = saturate48(moved);
-  assign moved = prefetch_sign[phase_entry[3]] ? (MIDDLE - {grid_value[47], grid_value})
-                                               : ({grid_value[47], grid_value} - MIDDLE);
-
-  always_ff @(posedge clk) begin
-    for (int digit = 0; digit < 6; digit++) begin
-      logic [2:0] window;
-      window = {shear_next[2*digit + 1], shear_next[2*digit], (digit == 0) ? 1'b0 : shear_next[2*digit - 1]};
-      for (int part = 0; part < 8; part++) begin
-        digit_single[part][digit] <= (window == 3'b001) | (window == 3'b010) | (window == 3'b101) | (window == 3'b110);
-        digit_double[part][digit] <= (window == 3'b011) | (window == 3'b100);
-        // a positive shear digit gives a negative partial product
-        digit_negative[part][digit] <= ~window[2] & (window != 3'b000);
-      end
-    end
-    c3_zlen <= c2_zlen;
-    c3_zlen_beyond <= c2_zlen_beyond;
-    for (int part = 0; part < 8; part++) begin
-      if (zlo_load[part]) begin
-        zlo_wide[6*part +: 6] <= zlo_next[6*part +: 6];
-        zlo_copy[6*part +: 6] <= zlo_next[6*part +: 6];
-      end
-    end
-    if (zlo_load[7]) begin
-      zlo_sign <= zlo_next[47];
-    end
-  end
-
-  // the partial products add to -shear * zlo_wide
-  always_comb begin
-    for (int digit = 0; digit < 6; digit++) begin
-      logic [49:0] single;
-      single = {{2{zlo_sign}}, zlo_wide};
-      for (int position = 0; position < 50; position++) begin
-        logic picked;
-        picked = (digit_single[position / 7][digit] & single[position])
-               | (digit_double[position / 7][digit] & ((position == 0) ? 1'b0 : single[position - 1]));
-        partial[digit][position] = picked ^ digit_negative[position / 7][digit];
-      end
-      negate[digit] = digit_negative[0][digit];
-    end
-  end
-
-  function automatic logic [123:0] compress(input logic [61:0] a, input logic [61:0] b, input logic [61:0] c);
-    compress = {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
-  endfunction
-
-  logic [7:0][61:0] operand;
-  logic [61:0]      correction;
-  logic [123:0]     level1_a;
-  logic [123:0]     level1_b;
-  logic [123:0]     level2_a;
-  logic [123:0]     level2_b;
-  logic [123:0]     level3;
-  logic [123:0]     level4;
-  logic [61:0]      c3_sum;
-  logic [61:0]      c3_carry;
-
-  // Sign extension is replaced by an inverted top bit and a constant, which keeps the upper
-  // columns of the sum short.
-  localparam logic [61:0] SIGN_CONSTANT = 62'd0 - (62'd1 << 49) - (62'd1 << 51) - (62'd1 << 53) - (62'd1 << 55)
-                                        - (62'd1 << 57) - (62'd1 << 59) - (62'd1 << 57);
-
-  always_comb begin
-    correction = SIGN_CONSTANT | 62'd512;
-    for (int digit = 0; digit < 6; digit++) begin
-      correction[2*digit] = negate[digit];
-      operand[digit] = 62'({~partial[digit][49], partial[digit][48:0]} << (2*digit));
-    end
-    operand[6] = {4'd0, ~grid_value[47], grid_value[46:0], 10'd0};
-    operand[7] = correction;
-    level1_a = compress(operand[0], operand[1], operand[2]);
-    level1_b = compress(operand[3], operand[4], operand[5]);
-    level2_a = compress(level1_a[123:62], level1_a[61:0], level1_b[123:62]);
-    level2_b = compress(level1_b[61:0], operand[6], operand[7]);
-    level3 = compress(level2_a[123:62], level2_a[61:0], level2_b[123:62]);
-    level4 = compress(level3[123:62], level3[61:0], level2_b[61:0]);
-  end
-
-  always_ff @(posedge clk) begin
-    c3_sum <= level4[123:62];
-    c3_carry <= level4[61:0];
-  end
-
-  // SEGMENT
-  function automatic logic [23:0] saturate24(input logic [61:0] value);
-    if (value[61] && (value[60:23] != {38{1'b1}})) begin
-      saturate24 = 24'h800000;
-    end else if (!value[61] && (value[60:23] != 38'd0)) begin
-      saturate24 = 24'h7fffff;
-    end else begin
-      saturate24 = value[23:0];
-    end
-  endfunction
-
-  logic [61:0] zhi_sum;
-
-  assign zhi_sum = {{14{zlo_copy[47]}}, zlo_copy} + {11'd0, c3_zlen};
-
-  always_ff @(posedge clk) begin
-    if (phase[4]) begin
-      prefetch_zlo[phase_entry[4]] <= saturate24({{14{zlo_copy[47]}}, zlo_copy});
-      prefetch_zhi[phase_entry[4]] <= c3_zlen_beyond ? 24'h7fffff : saturate24(zhi_sum);
-    end
-  end
-
-  // STEP 4: SHEARED ORIGIN SUM
-  // The rounding half is in the correction operand, and step 5 clears the last bit on an exact tie.
-  logic [61:0] c4_sheared;
-
-  always_ff @(posedge clk) begin
-    c4_sheared <= c3_sum + c3_carry;
-  end
-
-  // STEP 5: ROUND THE SHEARED ORIGIN
-  logic [61:0] sheared_quotient;
-  logic [23:0] sheared_rounded;
-
-  assign sheared_quotient = {{10{c4_sheared[61]}}, c4_sheared[61:11],
-                             c4_sheared[10] & (c4_sheared[9:0] != 10'd0)};
-  assign sheared_rounded = saturate24(sheared_quotient);
-
-  always_ff @(posedge clk) begin
-    if (phase[6]) begin
-      prefetch_ox[phase_entry[6]] <= sheared_rounded;
-    end
-    if (phase[7]) begin
-      prefetch_oy[phase_entry[7]] <= sheared_rounded;
-    end
-  end
+  assign cv_slot = fetch_slot;
+  assign cv_header = cache_header[fetch_way];
+  assign prefetch_taken = prefetch_start | prefetch_report;
 
   // STREAM CONTEXTS
   logic [1:0]      context_valid;
@@ -671,6 +190,7 @@ module rtu_feeder
   logic            current;                    // context of the newest pair
   logic [1:0]      kill_context;
   logic [1:0]      context_report;
+  logic [4:0]      remaining;
 
   always_comb begin
     for (int index = 0; index < 2; index++) begin
@@ -678,6 +198,26 @@ module rtu_feeder
                           & killed(kill_valid, kill_slot, kill_gen, context_slot[index], context_gen[index]);
     end
   end
+
+  assign remaining = (context_valid[current] & ~context_dead[current])
+                   ? (context_rows[current] - context_next[current]) : 5'd0;
+  assign request_early = ~prefetch_valid | prefetch_dead | (remaining <= 5'(REQUEST_AHEAD));
+  assign request_want = fetch_allowed & fetch_header_ok & ~fetch_converting & ~(cv_req & cv_grant) & request_early;
+
+  // A kill in the transfer cycle marks the prefetched pair dead instead of holding the transfer.
+  // Constants that come back while the prefetched pair is still waiting are dropped and asked for again.
+  assign fetch_transfer = cv_valid & fetch_allowed & fetch_converting & (~prefetch_valid | prefetch_taken);
+
+  // PREFETCHED PAIR
+  logic [7:0]   prefetch_slot;
+  logic [1:0]   prefetch_gen;
+  logic [7:0]   prefetch_row;
+  logic [4:0]   prefetch_rows;
+  logic [123:0] prefetch_constants;            // {degenerate, kz, s, zhi, zlo, sy, sx, oy, ox}
+  logic         kill_prefetch;
+
+  assign kill_prefetch = prefetch_valid & ~prefetch_dead
+                       & killed(kill_valid, kill_slot, kill_gen, prefetch_slot, prefetch_gen);
 
   // LAUNCH
   logic        launch_able;
@@ -687,38 +227,9 @@ module rtu_feeder
   logic        first_hit;
   logic        cache_launch;
   logic        strip_launch;
-  logic        header_launch;
   logic        launch_done;
-  logic [2:0]  read_count;
+  logic [1:0]  read_count;
   logic        step_pop;
-
-  // BANK PORT
-  logic         port_enable;
-  logic         port_write;
-  logic [7:0]   port_address;
-  logic [127:0] port_write_data;
-  logic [127:0] port_read_data;
-
-  // LAUNCH TAGS
-  logic         launch_item;                   // strip row or cache row on its way to the step stage
-  logic         launch_live;
-  logic         launch_cache;
-  logic         launch_header;
-  logic         launch_context;
-  logic         launch_first;
-  logic         launch_last;
-  logic         launch_way;
-  logic         launch_fresh;                  // no fill seen since the launch decision
-  logic [7:0]   launch_row;
-
-  // bank read of a pair and its ray, watched by the top's check that no row is read after a result
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic         read_active;
-  logic [7:0]   read_slot;
-  logic [1:0]   read_gen;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign read_active = port_enable & ~port_write;
 
   always_comb begin
     for (int way = 0; way < 2; way++) begin
@@ -730,10 +241,9 @@ module rtu_feeder
   assign first_hit = |first_hit_way;
   assign launch_able = context_valid[current] & ~context_dead[current]
                      & (context_next[current] != context_rows[current])
-                     & ((read_count - {2'b00, step_pop}) < 3'(READ_SLOTS));
+                     & ((read_count - {1'b0, step_pop}) < 2'(READ_SLOTS));
   assign next_first = (context_next[current] == 5'd0);
   assign next_last = (context_next[current] == context_rows[current] - 5'd1);
-  assign header_launch = header_request;
   assign cache_launch = launch_able & next_first & first_hit;
   assign strip_launch = launch_able & ~cache_launch & ~fill_wr_valid & ~header_launch;
   assign launch_done = ~context_valid[current] | context_dead[current]
@@ -742,67 +252,60 @@ module rtu_feeder
 
   // START
   // A kill in the start cycle marks the new context dead instead of holding the start.
-  assign prefetch_start = prefetch_valid[prefetch_head] & prefetch_ready[prefetch_head]
-                        & ~prefetch_dead[prefetch_head] & launch_done
-                  & ~context_valid[~current]
-                  & ~(context_valid[current] & ~context_dead[current] & context_first_pending[current]);
+  // The ray constants are loaded at the start, so the pair before must have issued its first step.
+  assign prefetch_start = prefetch_valid & ~prefetch_dead & launch_done & ~context_valid[~current]
+                        & ~(context_valid[current] & ~context_dead[current] & context_first_pending[current]);
 
-  always_ff @(posedge clk) begin
-    port_enable <= fill_wr_valid | (header_launch & ~kill_fetch) | (strip_launch & ~kill_context[current]);
-    port_write <= fill_wr_valid;
+  // BANK PORT
+  // A fill from the fill unit's register is written in the cycle it is presented, ahead of any read.
+  logic         port_enable;
+  logic [7:0]   port_address;
+  logic [127:0] port_read_data;
+
+  // bank read of a pair and its ray, watched by the top's check that no row is read after a result
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic         read_active;
+  logic [7:0]   read_slot;
+  logic [1:0]   read_gen;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign port_enable = fill_wr_valid | header_launch | strip_launch;
+  assign read_active = port_enable & ~fill_wr_valid;
+  assign read_slot = header_launch ? fetch_slot : context_slot[current];
+  assign read_gen = header_launch ? fetch_gen : context_gen[current];
+
+  always_comb begin
     if (fill_wr_valid) begin
-      port_address <= fill_wr_row;
-      port_write_data <= fill_wr_data;
+      port_address = fill_wr_row;
     end else if (header_launch) begin
-      port_address <= fetch_row;
+      port_address = fetch_row;
     end else begin
-      port_address <= context_row[current] + 8'd1 + {3'd0, context_next[current]};
-    end
-    read_slot <= header_launch ? fetch_slot : context_slot[current];
-    read_gen <= header_launch ? fetch_gen : context_gen[current];
-    launch_context <= current;
-    launch_first <= next_first;
-    launch_last <= next_last;
-    launch_way <= first_hit_way[1];
-    launch_fresh <= ~fill_wr_valid & ~(header_launch & kill_fetch);
-    launch_row <= header_launch ? fetch_row : context_row[current];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      launch_item <= 1'b0;
-      launch_live <= 1'b0;
-      launch_cache <= 1'b0;
-      launch_header <= 1'b0;
-    end else begin
-      launch_item <= cache_launch | strip_launch;
-      launch_live <= (cache_launch | strip_launch) & ~kill_context[current];
-      launch_cache <= cache_launch;
-      launch_header <= header_launch;
+      port_address = context_row[current] + 8'd1 + {3'd0, context_next[current]};
     end
   end
 
   rtu_sram_256x128 u_bank (
     .clk        (clk),
     .enable     (port_enable),
-    .write      (port_write),
+    .write      (fill_wr_valid),
     .address    (port_address),
-    .write_data (port_write_data),
+    .write_data (fill_wr_data),
     .read_data  (port_read_data)
   );
 
   // LANDING TAGS
-  logic       landing_item;
+  logic       landing_item;                    // strip row or cache row in the macro output cycle
   logic       landing_live;
   logic       landing_cache;
   logic       landing_header;
   logic       landing_context;
   logic       landing_first;
-  logic       landing_first_clear;             // copy of landing_first for the field clearing
   logic       landing_last;
   logic       landing_way;
-  logic       landing_fresh;
   logic [7:0] landing_row;
+  logic       landing_fresh;                   // no fill since the read
+
+  assign landing_fresh = ~fill_wr_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -811,38 +314,37 @@ module rtu_feeder
       landing_cache <= 1'b0;
       landing_header <= 1'b0;
     end else begin
-      landing_item <= launch_item;
-      landing_live <= launch_live & ~kill_context[launch_context];
-      landing_cache <= launch_cache;
-      landing_header <= launch_header;
+      landing_item <= cache_launch | strip_launch;
+      landing_live <= (cache_launch | strip_launch) & ~kill_context[current];
+      landing_cache <= cache_launch;
+      landing_header <= header_launch;
     end
   end
 
   always_ff @(posedge clk) begin
-    landing_context <= launch_context;
-    landing_first <= launch_first;
-    landing_first_clear <= launch_first;
-    landing_last <= launch_last;
-    landing_way <= launch_way;
-    landing_fresh <= launch_fresh & ~fill_wr_valid;
-    landing_row <= launch_row;
+    landing_context <= current;
+    landing_first <= next_first;
+    landing_last <= next_last;
+    landing_way <= first_hit_way[1];
+    landing_row <= header_launch ? fetch_row : context_row[current];
   end
 
   // READ DATA QUEUE
   logic [READ_SLOTS-1:0][107:0] queue_data;
   logic [READ_SLOTS-1:0]        queue_live;
   logic [READ_SLOTS-1:0]        queue_context;
-  logic [READ_SLOTS-1:0]        queue_owner;   // copy of queue_context for the step fields
   logic [READ_SLOTS-1:0]        queue_first;
   logic [READ_SLOTS-1:0]        queue_last;
   logic [1:0]                   queue_count;
   logic [107:0]                 arriving;
+  logic                         first_store;   // first strip row read from the bank, kept in the cache
 
   // row 0 carries vertices only, so its triangle fields enter the queue as zero
-  assign arriving = (landing_cache | landing_first_clear)
+  assign arriving = (landing_cache | landing_first)
                   ? {36'd0, landing_cache ? cache_first[landing_way] : port_read_data[71:0]}
-                                              : port_read_data[107:0];
-  assign read_count = {2'b00, launch_item} + {2'b00, landing_item} + {1'b0, queue_count};
+                  : port_read_data[107:0];
+  assign read_count = {1'b0, landing_item} + queue_count;
+  assign first_store = landing_item & ~landing_cache & landing_first & landing_live & landing_fresh;
 
   // STEP STAGE
   logic        head_item;
@@ -858,7 +360,8 @@ module rtu_feeder
   assign head_context = queue_context[0];
   assign head_live = head_item & queue_live[0];
   assign need = {1'b0, queue_data[0][88] & ~queue_data[0][89]} + {1'b0, queue_data[0][106] & ~queue_data[0][107]};
-  assign credit_ok = ({4'd0, need} <= queue_credits) & ({1'b0, need} <= buffer_credits);
+  // A hold from the slot table stops steps like a lack of credits, so the count events in flight stay bounded.
+  assign credit_ok = ({4'd0, need} <= queue_credits) & ({1'b0, need} <= buffer_credits) & ~hold;
   assign step_form = head_live & credit_ok;
   assign step_pop = head_item & (~head_live | credit_ok);
 
@@ -870,10 +373,8 @@ module rtu_feeder
       logic [1:0] count;
       count = queue_count;
       if (step_pop) begin
-        for (int entry = 0; entry < READ_SLOTS - 1; entry++) begin
-          queue_live[entry] <= queue_live[entry + 1] & ~kill_context[queue_context[entry + 1]];
-        end
-        queue_live[READ_SLOTS - 1] <= 1'b0;
+        queue_live[0] <= queue_live[1] & ~kill_context[queue_context[1]];
+        queue_live[1] <= 1'b0;
         count = count - 2'd1;
       end else begin
         for (int entry = 0; entry < READ_SLOTS; entry++) begin
@@ -881,7 +382,7 @@ module rtu_feeder
         end
       end
       if (landing_item) begin
-        queue_live[count] <= landing_live & ~kill_context[landing_context];
+        queue_live[count[0]] <= landing_live & ~kill_context[landing_context];
         count = count + 2'd1;
       end
       queue_count <= count;
@@ -892,21 +393,17 @@ module rtu_feeder
     logic [1:0] count;
     count = queue_count;
     if (step_pop) begin
-      for (int entry = 0; entry < READ_SLOTS - 1; entry++) begin
-        queue_data[entry] <= queue_data[entry + 1];
-        queue_context[entry] <= queue_context[entry + 1];
-        queue_owner[entry] <= queue_owner[entry + 1];
-        queue_first[entry] <= queue_first[entry + 1];
-        queue_last[entry] <= queue_last[entry + 1];
-      end
+      queue_data[0] <= queue_data[1];
+      queue_context[0] <= queue_context[1];
+      queue_first[0] <= queue_first[1];
+      queue_last[0] <= queue_last[1];
       count = count - 2'd1;
     end
     if (landing_item) begin
-      queue_data[count] <= arriving;
-      queue_context[count] <= landing_context;
-      queue_owner[count] <= landing_context;
-      queue_first[count] <= landing_first;
-      queue_last[count] <= landing_last;
+      queue_data[count[0]] <= arriving;
+      queue_context[count[0]] <= landing_context;
+      queue_first[count[0]] <= landing_first;
+      queue_last[count[0]] <= landing_last;
     end
   end
 
@@ -962,16 +459,14 @@ module rtu_feeder
   end
 
   always_ff @(posedge clk) begin
-    if (step_form) begin
-      formed_context <= queue_owner[0];
-      formed_first <= queue_first[0];
-      formed_last <= queue_last[0];
-      formed_need <= need;
-      formed_va <= place_vertex(head[35:0], context_kz[head_context], context_sign[head_context]);
-      formed_vb <= place_vertex(head[71:36], context_kz[head_context], context_sign[head_context]);
-      formed_meta <= {head[107], head[106], head[89], head[88], queue_last[0], head[105:90], head[87:72],
-                 context_gen[queue_owner[0]], context_slot[queue_owner[0]]};
-    end
+    formed_context <= head_context;
+    formed_first <= queue_first[0];
+    formed_last <= queue_last[0];
+    formed_need <= need;
+    formed_va <= place_vertex(head[35:0], context_kz[head_context], context_sign[head_context]);
+    formed_vb <= place_vertex(head[71:36], context_kz[head_context], context_sign[head_context]);
+    formed_meta <= {head[107], head[106], head[89], head[88], queue_last[0], head[105:90], head[87:72],
+                    context_gen[head_context], context_slot[head_context]};
   end
 
   // OUTPUT REGISTER
@@ -991,12 +486,10 @@ module rtu_feeder
   end
 
   always_ff @(posedge clk) begin
-    if (formed_valid) begin
-      step_first <= formed_first;
-      step_va <= formed_va;
-      step_vb <= formed_vb;
-      step_meta <= formed_meta;
-    end
+    step_first <= formed_first;
+    step_va <= formed_va;
+    step_vb <= formed_vb;
+    step_meta <= formed_meta;
   end
 
   // ALPHA CREDITS
@@ -1022,19 +515,12 @@ module rtu_feeder
   // RAY CONSTANTS
   always_ff @(posedge clk) begin
     if (prefetch_start) begin
-      ray_ox <= prefetch_ox[prefetch_head];
-      ray_oy <= prefetch_oy[prefetch_head];
-      ray_sx <= prefetch_sx[prefetch_head];
-      ray_sy <= prefetch_sy[prefetch_head];
-      ray_zlo <= prefetch_zlo[prefetch_head];
-      ray_zhi <= prefetch_zhi[prefetch_head];
-      ray_degenerate <= prefetch_degenerate[prefetch_head];
+      {ray_degenerate, ray_zhi, ray_zlo, ray_sy, ray_sx, ray_oy, ray_ox} <=
+        {prefetch_constants[123], prefetch_constants[119:0]};
     end
   end
 
   // PAIR END REPORTS
-  logic [1:0] context_report_any;
-
   always_comb begin
     context_report = 2'b00;
     if (context_valid[~current] & context_dead[~current]) begin
@@ -1042,14 +528,13 @@ module rtu_feeder
     end else if (context_valid[current] & context_dead[current]) begin
       context_report[current] = 1'b1;
     end
-    context_report_any = context_report;
   end
 
-  assign prefetch_report = (context_report_any == 2'b00)
-                         & prefetch_valid[prefetch_head] & prefetch_dead[prefetch_head];
-  assign fetch_report = (context_report_any == 2'b00) & ~prefetch_report
-                      & fetch_valid & fetch_dead & ~fetch_header_busy;
-  assign look_report = (context_report_any == 2'b00) & ~prefetch_report & ~fetch_report & look_valid & look_dead;
+  // a dead pair waits for its header read or conversion to come back before it reports
+  assign prefetch_report = (context_report == 2'b00) & prefetch_valid & prefetch_dead;
+  assign fetch_report = (context_report == 2'b00) & ~prefetch_report & fetch_valid & fetch_dead
+                      & ~fetch_header_busy & ~fetch_converting & ~cv_req;
+  assign look_report = (context_report == 2'b00) & ~prefetch_report & ~fetch_report & look_valid & look_dead;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1067,8 +552,8 @@ module rtu_feeder
       end_slot <= context_slot[1];
       end_gen <= context_gen[1];
     end else if (prefetch_report) begin
-      end_slot <= prefetch_slot[prefetch_head];
-      end_gen <= prefetch_gen[prefetch_head];
+      end_slot <= prefetch_slot;
+      end_gen <= prefetch_gen;
     end else if (fetch_report) begin
       end_slot <= fetch_slot;
       end_gen <= fetch_gen;
@@ -1077,8 +562,6 @@ module rtu_feeder
       end_gen <= look_gen;
     end
   end
-
-  // CONTROL STATE
 
   // LOOKUP STATE
   always_ff @(posedge clk) begin
@@ -1104,7 +587,7 @@ module rtu_feeder
         look_live <= 1'b0;
         look_dead <= 1'b1;
       end
-      bq_pop <= look_free & ~take_rows;
+      bq_pop <= look_free & ~take_rows & ~hold;
     end
   end
 
@@ -1131,23 +614,30 @@ module rtu_feeder
       fetch_dead <= 1'b0;
       fetch_header_ok <= 1'b0;
       fetch_header_busy <= 1'b0;
+      fetch_converting <= 1'b0;
+      cv_req <= 1'b0;
     end else begin
+      cv_req <= request_want;
       if (fetch_free) begin
         fetch_valid <= look_move;
         fetch_dead <= kill_look;
         fetch_header_ok <= 1'b0;
         fetch_header_busy <= 1'b0;
+        fetch_converting <= 1'b0;
       end else begin
-        if (kill_fetch | record_replaced) begin
+        if (kill_fetch) begin
           fetch_dead <= 1'b1;
         end
-        if (header_copy) begin
-          fetch_header_ok <= 1'b1;
-        end else if (landing_header) begin
+        if (header_copy | landing_header) begin
           fetch_header_ok <= 1'b1;
           fetch_header_busy <= 1'b0;
         end else if (header_launch) begin
           fetch_header_busy <= 1'b1;
+        end
+        if (cv_req & cv_grant) begin
+          fetch_converting <= 1'b1;
+        end else if (cv_valid) begin
+          fetch_converting <= 1'b0;
         end
       end
     end
@@ -1157,15 +647,13 @@ module rtu_feeder
     if (look_move) begin
       fetch_slot <= look_slot;
       fetch_gen <= look_gen;
-      fetch_gen_kill <= look_gen;
-      fetch_slot_kill <= look_slot;
       fetch_row <= look_row;
       fetch_rows <= look_rows;
     end
     if (header_copy) begin
-      header <= cache_header[fetch_hit_index];
+      fetch_way <= fetch_hit_way[1];
     end else if (landing_header) begin
-      header <= port_read_data[103:0];
+      fetch_way <= cache_victim;
     end
   end
 
@@ -1180,13 +668,13 @@ module rtu_feeder
       cache_first_valid <= 2'b00;
     end else begin
       if (landing_header) begin
-        cache_valid[cache_victim] <= landing_fresh;
+        cache_valid[cache_victim] <= 1'b1;
         cache_first_valid[cache_victim] <= 1'b0;
         cache_victim <= ~cache_victim;
       end else if (header_copy) begin
-        cache_victim <= ~fetch_hit_index;
+        cache_victim <= ~fetch_hit_way[1];
       end
-      if (landing_item & ~landing_cache & landing_first & landing_live & landing_fresh) begin
+      if (first_store) begin
         for (int way = 0; way < 2; way++) begin
           if (cache_valid[way] && (cache_row[way] == landing_row)
               && !(landing_header && cache_victim == 1'(way))) begin
@@ -1202,7 +690,7 @@ module rtu_feeder
       cache_row[cache_victim] <= landing_row;
       cache_header[cache_victim] <= port_read_data[103:0];
     end
-    if (landing_item & ~landing_cache & landing_first & landing_live & landing_fresh) begin
+    if (first_store) begin
       for (int way = 0; way < 2; way++) begin
         if (cache_valid[way] && (cache_row[way] == landing_row)) begin
           cache_first[way] <= port_read_data[71:0];
@@ -1214,56 +702,30 @@ module rtu_feeder
   // PREFETCH STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prefetch_valid <= 2'b00;
-      prefetch_dead <= 2'b00;
-      prefetch_ready <= 2'b00;
-      prefetch_head <= 1'b0;
-      prefetch_tail <= 1'b0;
-      phase <= '0;
+      prefetch_valid <= 1'b0;
+      prefetch_dead <= 1'b0;
     end else begin
-      // a dead entry leaves the conversion at once
-      phase[1] <= fetch_transfer;
-      for (int step = 2; step <= 7; step++) begin
-        phase[step] <= phase[step - 1] & ~prefetch_dead[phase_entry[step - 1]]
-                     & ~kill_prefetch[phase_entry[step - 1]];
+      if (kill_prefetch) begin
+        prefetch_dead <= 1'b1;
       end
-      if (phase[7] & ~prefetch_dead[phase_entry[7]]) begin
-        prefetch_ready[phase_entry[7]] <= 1'b1;
-      end
-      for (int entry = 0; entry < 2; entry++) begin
-        if (kill_prefetch[entry]) begin
-          prefetch_dead[entry] <= 1'b1;
-        end
-      end
-      if (prefetch_start | prefetch_report) begin
-        prefetch_valid[prefetch_head] <= 1'b0;
-        prefetch_dead[prefetch_head] <= 1'b0;
-        prefetch_ready[prefetch_head] <= 1'b0;
-        prefetch_head <= ~prefetch_head;
+      if (prefetch_taken) begin
+        prefetch_valid <= 1'b0;
+        prefetch_dead <= 1'b0;
       end
       if (fetch_transfer) begin
-        prefetch_valid[prefetch_tail] <= 1'b1;
-        prefetch_dead[prefetch_tail] <= kill_fetch;
-        prefetch_ready[prefetch_tail] <= 1'b0;
-        prefetch_tail <= ~prefetch_tail;
+        prefetch_valid <= 1'b1;
+        prefetch_dead <= kill_fetch;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    phase_entry <= {phase_entry[6:1], prefetch_tail};
-    zlo_load <= {8{phase[2]}};
-    pick_y <= {8{phase[1]}};
     if (fetch_transfer) begin
-      prefetch_slot[prefetch_tail] <= fetch_slot;
-      prefetch_gen[prefetch_tail] <= fetch_gen;
-      prefetch_row[prefetch_tail] <= fetch_row;
-      prefetch_rows[prefetch_tail] <= fetch_rows;
-      prefetch_kz[prefetch_tail] <= record[121:120];
-      prefetch_sign[prefetch_tail] <= record[122];
-      prefetch_degenerate[prefetch_tail] <= record[123];
-      prefetch_sx[prefetch_tail] <= record[107:96];
-      prefetch_sy[prefetch_tail] <= record[119:108];
+      prefetch_slot <= fetch_slot;
+      prefetch_gen <= fetch_gen;
+      prefetch_row <= fetch_row;
+      prefetch_rows <= fetch_rows;
+      prefetch_constants <= cv_data;
     end
   end
 
@@ -1292,7 +754,7 @@ module rtu_feeder
       end
       if (prefetch_start) begin
         context_valid[~current] <= 1'b1;
-        context_dead[~current] <= kill_prefetch[prefetch_head];
+        context_dead[~current] <= kill_prefetch;
         context_first_pending[~current] <= 1'b1;
         current <= ~current;
       end
@@ -1304,26 +766,28 @@ module rtu_feeder
       context_next[current] <= context_next[current] + 5'd1;
     end
     if (prefetch_start) begin
-      context_slot[~current] <= prefetch_slot[prefetch_head];
-      context_gen[~current] <= prefetch_gen[prefetch_head];
-      context_row[~current] <= prefetch_row[prefetch_head];
-      context_rows[~current] <= prefetch_rows[prefetch_head];
+      context_slot[~current] <= prefetch_slot;
+      context_gen[~current] <= prefetch_gen;
+      context_row[~current] <= prefetch_row;
+      context_rows[~current] <= prefetch_rows;
       context_next[~current] <= 5'd0;
-      context_kz[~current] <= prefetch_kz[prefetch_head];
-      context_sign[~current] <= prefetch_sign[prefetch_head];
+      context_kz[~current] <= prefetch_constants[122:121];
+      context_sign[~current] <= prefetch_constants[120];
     end
   end
 
   // UNUSED FIELDS
-  // pair bank, END and reserved bits, the record's zero bits and the row's reserved bits
+  // pair bank, END and reserved bits, and the row's reserved bits
   logic unused_fields;
-  assign unused_fields = ^{bq_data[31:26], bq_data[12:10], sr_data[255:191], port_read_data[127:108]};
+  assign unused_fields = ^{bq_data[31:26], bq_data[12:10], port_read_data[127:108]};
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(landing_item && queue_count == 2'(READ_SLOTS) && !step_pop))
         else $error("read data queue overflow");
+      assert (!(cv_valid && !fetch_converting))
+        else $error("conversion result without a request");
       assert (queue_credits <= 6'(ALPHA_ENTRIES_PER_TILE))
         else $error("alpha queue credits above the tile's entries");
       assert (buffer_credits <= 3'(HIT_BUFFER))

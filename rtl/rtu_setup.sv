@@ -1,25 +1,26 @@
-// Ray setup: dominant axis, shear constants and segment length, written into the setup store.
+// Ray setup into the setup store, and the shared conversion of each pair's ray to its leaf grid.
 module rtu_setup
   import rtu_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                    clk,
+  input  logic                    rst_n,
 
   // RAY
-  input  logic                  in_valid,
-  input  logic [255:0]          in_ray,
+  input  logic                    in_valid,
+  input  logic [255:0]            in_ray,
 
   // WRITE NOTICE
-  output logic                  setup_wr_valid,
-  output logic [7:0]            setup_wr_slot,
-  output logic [1:0]            setup_wr_gen,
+  output logic                    setup_wr_valid,
+  output logic [7:0]              setup_wr_slot,
+  output logic [1:0]              setup_wr_gen,
 
-  // FEEDER READS
-  input  logic [TILES-1:0]      sr_req,
-  input  logic [TILES-1:0][7:0] sr_slot,
-  output logic [TILES-1:0]      sr_grant,
-  output logic [TILES-1:0]      sr_data_valid,
-  output logic [255:0]          sr_data
+  // CONVERSION REQUESTS
+  input  logic [TILES-1:0]        cv_req,
+  input  logic [TILES-1:0][7:0]   cv_slot,
+  input  logic [TILES-1:0][103:0] cv_header,
+  output logic [TILES-1:0]        cv_grant,
+  output logic [TILES-1:0]        cv_valid,
+  output logic [123:0]            cv_data
 );
 
   // Quotient steps after the first: six radix-4 digits give 13 quotient bits.
@@ -132,16 +133,11 @@ module rtu_setup
 
   logic        s2_valid;
   logic [95:0] s2_origin;
-  logic [1:0]  s2_kz;
-  logic        s2_sign;
-  logic        s2_degenerate;
-  logic [7:0]  s2_slot;
-  logic [1:0]  s2_gen;
+  logic [3:0]  s2_flags;                       // {degenerate, sign, kz}
+  logic [9:0]  s2_name;                        // {gen, slot}
   logic [8:0]  s2_zlen_exp;
   logic [23:0] s2_mant_t;
-  logic [23:0] s2_divisor_x;                   // copies of the divisor for each quotient and the product
-  logic [23:0] s2_divisor_y;
-  logic [23:0] s2_multiplier;
+  logic [23:0] s2_divisor;
   logic [25:0] s2_divisor_triple;
   logic [23:0] s2_rem_x;
   logic [23:0] s2_rem_y;
@@ -149,8 +145,8 @@ module rtu_setup
   logic        s2_quot_y;
   logic [3:0]  s2_shift_x;                     // right shift of the quotient, clamped
   logic [3:0]  s2_shift_y;
-  logic        s2_zero_x;
-  logic        s2_zero_y;
+  logic        s2_clear_x;                     // shear forced to zero
+  logic        s2_clear_y;
   logic        s2_sign_x;
   logic        s2_sign_y;
 
@@ -164,16 +160,11 @@ module rtu_setup
 
   always_ff @(posedge clk) begin
     s2_origin <= s1_origin;
-    s2_kz <= s1_kz;
-    s2_sign <= s1_sign;
-    s2_degenerate <= s1_degenerate;
-    s2_slot <= s1_slot;
-    s2_gen <= s1_gen;
+    s2_flags <= {s1_degenerate, s1_sign, s1_kz};
+    s2_name <= {s1_gen, s1_slot};
     s2_zlen_exp <= {1'b0, s1_exp_t} + {1'b0, s1_exp_z};
     s2_mant_t <= s1_mant_t;
-    s2_divisor_x <= s1_mant_z;
-    s2_divisor_y <= s1_mant_z;
-    s2_multiplier <= s1_mant_z;
+    s2_divisor <= s1_mant_z;
     s2_divisor_triple <= {2'b00, s1_mant_z} + {1'b0, s1_mant_z, 1'b0};
     s2_quot_x <= (s1_mant_x >= s1_mant_z);
     s2_quot_y <= (s1_mant_y >= s1_mant_z);
@@ -181,28 +172,21 @@ module rtu_setup
     s2_rem_y <= (s1_mant_y >= s1_mant_z) ? (s1_mant_y - s1_mant_z) : s1_mant_y;
     s2_shift_x <= (shift_x_wide > 9'd15) ? 4'd15 : shift_x_wide[3:0];
     s2_shift_y <= (shift_y_wide > 9'd15) ? 4'd15 : shift_y_wide[3:0];
-    s2_zero_x <= (s1_mant_x == 24'd0);
-    s2_zero_y <= (s1_mant_y == 24'd0);
+    s2_clear_x <= (s1_mant_x == 24'd0) | s1_degenerate;
+    s2_clear_y <= (s1_mant_y == 24'd0) | s1_degenerate;
     s2_sign_x <= s1_sign_x;
     s2_sign_y <= s1_sign_y;
   end
 
-  // STAGES 3 TO 8: RADIX-4 DIVISION AND SEGMENT LENGTH PRODUCT
+  // STAGES 3 TO 8: RADIX-4 DIVISION
+  // Fields that are only copied ride along once; the divisor also serves the segment length product.
   logic [DIVIDE_STEPS:0]             divide_valid;
   logic [DIVIDE_STEPS:0][95:0]       divide_origin;
-  logic [DIVIDE_STEPS:0][1:0]        divide_kz;
-  logic [DIVIDE_STEPS:0]             divide_sign;
-  logic [DIVIDE_STEPS:0]             divide_degenerate;
-  logic [DIVIDE_STEPS:0][7:0]        divide_slot;
-  logic [DIVIDE_STEPS:0][1:0]        divide_gen;
+  logic [DIVIDE_STEPS:0][3:0]        divide_flags;
+  logic [DIVIDE_STEPS:0][9:0]        divide_name;
   logic [DIVIDE_STEPS:0][8:0]        divide_zlen_exp;
-  // product so far in carry-save form, four multiplier bits a step
-  logic [DIVIDE_STEPS:0][47:0]       divide_zlen_sum;
-  logic [DIVIDE_STEPS:0][47:0]       divide_zlen_carry;
-  logic [DIVIDE_STEPS-1:0][23:0]     divide_mant_t;
-  logic [DIVIDE_STEPS-1:0][23:0]     divide_divisor_x;
-  logic [DIVIDE_STEPS-1:0][23:0]     divide_divisor_y;
-  logic [DIVIDE_STEPS-1:0][23:0]     divide_multiplier;
+  logic [DIVIDE_STEPS:0][23:0]       divide_mant_t;
+  logic [DIVIDE_STEPS:0][23:0]       divide_divisor;
   logic [DIVIDE_STEPS-1:0][25:0]     divide_divisor_triple;
   logic [DIVIDE_STEPS:0][23:0]       divide_rem_x;
   logic [DIVIDE_STEPS:0][23:0]       divide_rem_y;
@@ -210,27 +194,18 @@ module rtu_setup
   logic [DIVIDE_STEPS:0][12:0]       divide_quot_y;
   logic [DIVIDE_STEPS:0][3:0]        divide_shift_x;
   logic [DIVIDE_STEPS:0][3:0]        divide_shift_y;
-  logic [DIVIDE_STEPS:0]             divide_zero_x;
-  logic [DIVIDE_STEPS:0]             divide_zero_y;
-  logic [DIVIDE_STEPS:0]             divide_sign_x;
-  logic [DIVIDE_STEPS:0]             divide_sign_y;
+  logic [DIVIDE_STEPS:0][1:0]        divide_clear;
+  logic [DIVIDE_STEPS:0][1:0]        divide_sign;
 
   // entry 0 is stage 2
   always_comb begin
     divide_valid[0] = s2_valid;
     divide_origin[0] = s2_origin;
-    divide_kz[0] = s2_kz;
-    divide_sign[0] = s2_sign;
-    divide_degenerate[0] = s2_degenerate;
-    divide_slot[0] = s2_slot;
-    divide_gen[0] = s2_gen;
+    divide_flags[0] = s2_flags;
+    divide_name[0] = s2_name;
     divide_zlen_exp[0] = s2_zlen_exp;
-    divide_zlen_sum[0] = 48'd0;
-    divide_zlen_carry[0] = 48'd0;
     divide_mant_t[0] = s2_mant_t;
-    divide_divisor_x[0] = s2_divisor_x;
-    divide_divisor_y[0] = s2_divisor_y;
-    divide_multiplier[0] = s2_multiplier;
+    divide_divisor[0] = s2_divisor;
     divide_divisor_triple[0] = s2_divisor_triple;
     divide_rem_x[0] = s2_rem_x;
     divide_rem_y[0] = s2_rem_y;
@@ -238,10 +213,8 @@ module rtu_setup
     divide_quot_y[0] = {12'd0, s2_quot_y};
     divide_shift_x[0] = s2_shift_x;
     divide_shift_y[0] = s2_shift_y;
-    divide_zero_x[0] = s2_zero_x;
-    divide_zero_y[0] = s2_zero_y;
-    divide_sign_x[0] = s2_sign_x;
-    divide_sign_y[0] = s2_sign_y;
+    divide_clear[0] = {s2_clear_y, s2_clear_x};
+    divide_sign[0] = {s2_sign_y, s2_sign_x};
   end
 
   for (genvar step = 1; step <= DIVIDE_STEPS; step++) begin : g_divide
@@ -261,11 +234,11 @@ module rtu_setup
 
     assign four_x = {1'b0, divide_rem_x[step-1], 2'b00};
     assign four_y = {1'b0, divide_rem_y[step-1], 2'b00};
-    assign minus1_x = four_x - {3'd0, divide_divisor_x[step-1]};
-    assign minus2_x = four_x - {2'd0, divide_divisor_x[step-1], 1'b0};
+    assign minus1_x = four_x - {3'd0, divide_divisor[step-1]};
+    assign minus2_x = four_x - {2'd0, divide_divisor[step-1], 1'b0};
     assign minus3_x = four_x - {1'd0, divide_divisor_triple[step-1]};
-    assign minus1_y = four_y - {3'd0, divide_divisor_y[step-1]};
-    assign minus2_y = four_y - {2'd0, divide_divisor_y[step-1], 1'b0};
+    assign minus1_y = four_y - {3'd0, divide_divisor[step-1]};
+    assign minus2_y = four_y - {2'd0, divide_divisor[step-1], 1'b0};
     assign minus3_y = four_y - {1'd0, divide_divisor_triple[step-1]};
     assign unused_difference = ^{minus1_x[25:24], minus2_x[25:24], minus3_x[25:24],
                                  minus1_y[25:24], minus2_y[25:24], minus3_y[25:24]};
@@ -309,67 +282,30 @@ module rtu_setup
 
     always_ff @(posedge clk) begin
       divide_origin[step] <= divide_origin[step-1];
-      divide_kz[step] <= divide_kz[step-1];
-      divide_sign[step] <= divide_sign[step-1];
-      divide_degenerate[step] <= divide_degenerate[step-1];
-      divide_slot[step] <= divide_slot[step-1];
-      divide_gen[step] <= divide_gen[step-1];
+      divide_flags[step] <= divide_flags[step-1];
+      divide_name[step] <= divide_name[step-1];
       divide_zlen_exp[step] <= divide_zlen_exp[step-1];
+      divide_mant_t[step] <= divide_mant_t[step-1];
+      divide_divisor[step] <= divide_divisor[step-1];
       divide_rem_x[step] <= next_x;
       divide_rem_y[step] <= next_y;
       divide_quot_x[step] <= {divide_quot_x[step-1][10:0], digit_x};
       divide_quot_y[step] <= {divide_quot_y[step-1][10:0], digit_y};
       divide_shift_x[step] <= divide_shift_x[step-1];
       divide_shift_y[step] <= divide_shift_y[step-1];
-      divide_zero_x[step] <= divide_zero_x[step-1];
-      divide_zero_y[step] <= divide_zero_y[step-1];
-      divide_sign_x[step] <= divide_sign_x[step-1];
-      divide_sign_y[step] <= divide_sign_y[step-1];
+      divide_clear[step] <= divide_clear[step-1];
+      divide_sign[step] <= divide_sign[step-1];
     end
 
-    // four rows of the product and the running sum, reduced to two rows
-    logic [5:0][47:0] row;
-    logic [47:0]      first_sum;
-    logic [47:0]      first_carry;
-    logic [47:0]      second_sum;
-    logic [47:0]      second_carry;
-    logic [47:0]      third_sum;
-    logic [47:0]      third_carry;
-
-    always_comb begin
-      for (int bit_index = 0; bit_index < 4; bit_index++) begin
-        row[bit_index] = divide_multiplier[step-1][4*(step-1) + bit_index]
-                       ? ({24'd0, divide_mant_t[step-1]} << (4*(step-1) + bit_index)) : 48'd0;
-      end
-      row[4] = divide_zlen_sum[step-1];
-      row[5] = divide_zlen_carry[step-1];
-      first_sum = row[0] ^ row[1] ^ row[2];
-      first_carry = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
-      second_sum = row[3] ^ row[4] ^ row[5];
-      second_carry = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
-      third_sum = first_sum ^ first_carry ^ second_sum;
-      third_carry = ((first_sum & first_carry) | (first_sum & second_sum) | (first_carry & second_sum)) << 1;
-    end
-
-    always_ff @(posedge clk) begin
-      divide_zlen_sum[step] <= third_sum ^ third_carry ^ second_carry;
-      divide_zlen_carry[step] <= ((third_sum & third_carry) | (third_sum & second_carry)
-                                  | (third_carry & second_carry)) << 1;
-    end
-
-    // the last step keeps only the quotients and the product
-    if (step < DIVIDE_STEPS) begin : g_operands
+    // the last step keeps only the quotients
+    if (step < DIVIDE_STEPS) begin : g_triple
       always_ff @(posedge clk) begin
-        divide_mant_t[step] <= divide_mant_t[step-1];
-        divide_divisor_x[step] <= divide_divisor_x[step-1];
-        divide_divisor_y[step] <= divide_divisor_y[step-1];
-        divide_multiplier[step] <= divide_multiplier[step-1];
         divide_divisor_triple[step] <= divide_divisor_triple[step-1];
       end
     end
   end
 
-  // STAGE 9: ALIGN THE QUOTIENTS
+  // STAGE 9: ALIGN THE QUOTIENTS, SEGMENT LENGTH PARTIAL PRODUCTS
   // The quotient is scaled by 2**-(shift + 2), giving the whole part and its rounding bits.
   function automatic logic [13:0] align_quotient(
     input logic [12:0] quotient,
@@ -387,19 +323,15 @@ module rtu_setup
 
   logic        s9_valid;
   logic [95:0] s9_origin;
-  logic [1:0]  s9_kz;
-  logic        s9_sign;
-  logic        s9_degenerate;
-  logic [7:0]  s9_slot;
-  logic [1:0]  s9_gen;
+  logic [3:0]  s9_flags;
+  logic [9:0]  s9_name;
   logic [8:0]  s9_zlen_exp;
-  logic [47:0] s9_zlen_mant;
+  logic [35:0] s9_product_low;                 // tmax significand times the low half of the divisor
+  logic [35:0] s9_product_high;
   logic [13:0] s9_align_x;                     // {whole, round, sticky}
   logic [13:0] s9_align_y;
-  logic        s9_clear_x;
-  logic        s9_clear_y;
-  logic        s9_sign_x;
-  logic        s9_sign_y;
+  logic [1:0]  s9_clear;
+  logic [1:0]  s9_sign;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -411,21 +343,17 @@ module rtu_setup
 
   always_ff @(posedge clk) begin
     s9_origin <= divide_origin[DIVIDE_STEPS];
-    s9_kz <= divide_kz[DIVIDE_STEPS];
-    s9_sign <= divide_sign[DIVIDE_STEPS];
-    s9_degenerate <= divide_degenerate[DIVIDE_STEPS];
-    s9_slot <= divide_slot[DIVIDE_STEPS];
-    s9_gen <= divide_gen[DIVIDE_STEPS];
+    s9_flags <= divide_flags[DIVIDE_STEPS];
+    s9_name <= divide_name[DIVIDE_STEPS];
     s9_zlen_exp <= divide_zlen_exp[DIVIDE_STEPS];
-    s9_zlen_mant <= divide_zlen_sum[DIVIDE_STEPS] + divide_zlen_carry[DIVIDE_STEPS];
+    s9_product_low <= {12'd0, divide_mant_t[DIVIDE_STEPS]} * {24'd0, divide_divisor[DIVIDE_STEPS][11:0]};
+    s9_product_high <= {12'd0, divide_mant_t[DIVIDE_STEPS]} * {24'd0, divide_divisor[DIVIDE_STEPS][23:12]};
     s9_align_x <= align_quotient(divide_quot_x[DIVIDE_STEPS], divide_rem_x[DIVIDE_STEPS] != 24'd0,
                                  divide_shift_x[DIVIDE_STEPS]);
     s9_align_y <= align_quotient(divide_quot_y[DIVIDE_STEPS], divide_rem_y[DIVIDE_STEPS] != 24'd0,
                                  divide_shift_y[DIVIDE_STEPS]);
-    s9_clear_x <= divide_zero_x[DIVIDE_STEPS] | divide_degenerate[DIVIDE_STEPS];
-    s9_clear_y <= divide_zero_y[DIVIDE_STEPS] | divide_degenerate[DIVIDE_STEPS];
-    s9_sign_x <= divide_sign_x[DIVIDE_STEPS];
-    s9_sign_y <= divide_sign_y[DIVIDE_STEPS];
+    s9_clear <= divide_clear[DIVIDE_STEPS];
+    s9_sign <= divide_sign[DIVIDE_STEPS];
   end
 
   // STAGE 10: ROUND AND WRITE
@@ -446,7 +374,10 @@ module rtu_setup
     end
   endfunction
 
+  logic [47:0]  zlen_mant;
   logic [190:0] record;
+
+  assign zlen_mant = {12'd0, s9_product_low} + {s9_product_high, 12'd0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -457,42 +388,41 @@ module rtu_setup
   end
 
   always_ff @(posedge clk) begin
-    setup_wr_slot <= s9_slot;
-    setup_wr_gen <= s9_gen;
-    record <= {s9_gen, s9_slot, s9_zlen_exp, s9_zlen_mant, s9_degenerate, s9_sign, s9_kz,
-               round_shear(s9_align_y, s9_clear_y, s9_sign_y),
-               round_shear(s9_align_x, s9_clear_x, s9_sign_x), s9_origin};
+    setup_wr_slot <= s9_name[7:0];
+    setup_wr_gen <= s9_name[9:8];
+    record <= {s9_name, s9_zlen_exp, zlen_mant, s9_flags,
+               round_shear(s9_align_y, s9_clear[1], s9_sign[1]),
+               round_shear(s9_align_x, s9_clear[0], s9_sign[0]), s9_origin};
   end
 
-  // READ ARBITRATION
-  // Writes take the port first. A read is granted in the cycle of its request and drives the
-  // macro directly, so that the registered data comes back two cycles after the grant.
+  // CONVERSION GRANT
+  // Writes take the port first. A request is granted in the cycle it is seen and drives the
+  // macro address directly, so the record comes out in the next cycle.
   logic [2:0]       next_feeder;
   logic [2:0]       winner;
   logic             any_request;
-  logic [TILES-1:0] grant;
+  logic             granted;
 
   always_comb begin
     winner = next_feeder;
     any_request = 1'b0;
     for (int offset = TILES - 1; offset >= 0; offset--) begin
-      if (sr_req[3'(next_feeder + 3'(offset))]) begin
+      if (cv_req[3'(next_feeder + 3'(offset))]) begin
         winner = 3'(next_feeder + 3'(offset));
         any_request = 1'b1;
       end
     end
-    grant = '0;
-    if (any_request && !setup_wr_valid) begin
-      grant[winner] = 1'b1;
+    granted = any_request & ~setup_wr_valid;
+    cv_grant = '0;
+    if (granted) begin
+      cv_grant[winner] = 1'b1;
     end
   end
-
-  assign sr_grant = grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_feeder <= 3'd0;
-    end else if (any_request && !setup_wr_valid) begin
+    end else if (granted) begin
       next_feeder <= winner + 3'd1;
     end
   end
@@ -504,28 +434,398 @@ module rtu_setup
     .clk        (clk),
     .enable     (setup_wr_valid | any_request),
     .write      (setup_wr_valid),
-    .address    (setup_wr_valid ? setup_wr_slot : sr_slot[winner]),
+    .address    (setup_wr_valid ? setup_wr_slot : cv_slot[winner]),
     .write_data ({65'd0, record}),
     .read_data  (store_read)
   );
 
-  // READ DATA
-  logic [TILES-1:0] read_pending;
+  // CONVERSION STAGE 0: RECORD OUT
+  // The feeder holds its header through the cycle after the grant, so it is read here.
+  logic       c0_valid;
+  logic [2:0] c0_feeder;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pending <= '0;
-      sr_data_valid <= '0;
+      c0_valid <= 1'b0;
     end else begin
-      read_pending <= grant;
-      sr_data_valid <= read_pending;
+      c0_valid <= granted;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_pending != '0) begin
-      sr_data <= store_read;
+    c0_feeder <= winner;
+  end
+
+  logic [103:0]     header;
+  logic [1:0]       record_kz;
+  logic [7:0]       grid_exp;
+  logic [2:0][31:0] anchor_word;
+
+  assign header = cv_header[c0_feeder];
+  assign record_kz = store_read[121:120];
+  assign grid_exp = header[103:96];
+
+  // anchor permutation, the same as the one of the origin in the record
+  always_comb begin
+    for (int axis = 0; axis < 3; axis++) begin
+      int source;
+      source = (record_kz == 2'd2) ? axis : ((axis + 32'(record_kz) + 1) % 3);
+      anchor_word[axis] = header[32*source +: 32];
     end
   end
+
+  // Terms 0 to 2 are the origin on x, y and z, terms 3 to 5 the anchor on the same axes.
+  // The left shift that puts 2**(8-e) scaling at bit 25 is split: the low three bits here,
+  // the byte shift in the next stage. Each term also keeps the OR of each byte of its
+  // moved significand for the sticky bit.
+  logic [5:0][31:0] term_word;
+  logic [5:0][30:0] term_moved;
+  logic [5:0][2:0]  term_bytes;
+  logic [5:0][2:0]  term_sticky;
+  logic [5:0]       term_negative;
+  logic [5:0]       term_saturate;
+
+  always_comb begin
+    for (int axis = 0; axis < 3; axis++) begin
+      term_word[axis] = store_read[32*axis +: 32];
+      term_word[3 + axis] = anchor_word[axis];
+    end
+    for (int term = 0; term < 6; term++) begin
+      logic [9:0]  amount;
+      logic [7:0]  exponent;
+      logic        zero;
+      logic [23:0] mant;
+      exponent = term_word[term][30:23];
+      amount = {2'b00, exponent} - {{2{grid_exp[7]}}, grid_exp} - 10'd117;
+      zero = (exponent == 8'd0) | ((exponent != 8'hff) & amount[9]);
+      mant = zero ? 24'd0 : {1'b1, term_word[term][22:0]};
+      term_moved[term] = {7'd0, mant} << amount[2:0];
+      term_bytes[term] = amount[5:3];
+      for (int part = 0; part < 3; part++) begin
+        term_sticky[term][part] = (term_moved[term][8*part +: 8] != 8'd0);
+      end
+      term_negative[term] = ~zero & term_word[term][31];
+      term_saturate[term] = (exponent == 8'hff) | ((exponent != 8'd0) & ~amount[9] & (amount > 10'd48));
+    end
+  end
+
+  logic [47:0]  zlen_record;
+  logic [10:0]  zlen_amount;
+
+  assign zlen_record = store_read[171:124];
+  assign zlen_amount = {2'b00, store_read[180:172]} - {{3{grid_exp[7]}}, grid_exp} - 11'd292;
+
+  logic              c1_valid;
+  logic [2:0]        c1_feeder;
+  logic [5:0][30:0]  c1_moved;
+  logic [5:0][2:0]   c1_bytes;
+  logic [5:0][2:0]   c1_sticky;
+  logic [5:0]        c1_negative;
+  logic [5:0]        c1_saturate;
+  logic [47:0]       c1_zlen_mant;
+  logic [1:0]        c1_zlen_mode;             // 0 zero, 1 right shift, 2 left shift, 3 beyond range
+  logic [5:0]        c1_zlen_shift;
+  logic [5:0]        c1_zlen_zeros;            // trailing zeros of the significand, 48 when zero
+  logic [27:0]       c1_ray;                   // {degenerate, s, kz, sy, sx}
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c1_valid <= 1'b0;
+    end else begin
+      c1_valid <= c0_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c1_feeder <= c0_feeder;
+    c1_moved <= term_moved;
+    c1_bytes <= term_bytes;
+    c1_sticky <= term_sticky;
+    c1_negative <= term_negative;
+    c1_saturate <= term_saturate;
+    c1_ray <= {store_read[123], store_read[122], store_read[121:120], store_read[119:96]};
+    c1_zlen_mant <= zlen_record;
+    if (zlen_record == 48'd0) begin
+      c1_zlen_mode <= 2'd0;
+    end else if (!zlen_amount[10] && zlen_amount > 11'd2) begin
+      c1_zlen_mode <= 2'd3;
+    end else if (!zlen_amount[10]) begin
+      c1_zlen_mode <= 2'd2;
+    end else if (zlen_amount < 11'h7ce) begin
+      c1_zlen_mode <= 2'd0;
+    end else begin
+      c1_zlen_mode <= 2'd1;
+    end
+    // a right shift by d is kept as d - 1, the position of its rounding bit
+    if (!zlen_amount[10]) begin
+      c1_zlen_shift <= zlen_amount[5:0];
+    end else begin
+      c1_zlen_shift <= 6'd63 - zlen_amount[5:0];
+    end
+    c1_zlen_zeros <= 6'd48;
+    for (int position = 47; position >= 0; position--) begin
+      if (zlen_record[position]) begin
+        c1_zlen_zeros <= 6'(position);
+      end
+    end
+  end
+
+  // CONVERSION STAGE 2: BYTE SHIFTS AND GRID DIFFERENCES
+  // Each term is kept as its signed value base + carry, so that the two roundings and the
+  // difference share one sum. A term that reads as zero has a zero significand and sign.
+  function automatic logic [48:0] term_base(
+    input logic [46:0] whole,
+    input logic        saturate,
+    input logic        negative
+  );
+    if (saturate) begin
+      term_base = {{2{negative}}, {47{~negative}}};
+    end else begin
+      term_base = {{2{negative}}, whole ^ {47{negative}}};
+    end
+  endfunction
+
+  logic [5:0][48:0] base;
+  logic [5:0]       carry;
+
+  always_comb begin
+    for (int term = 0; term < 6; term++) begin
+      logic [47:0] shifted;                    // bits 71:24 of the moved significand
+      logic        sticky;
+      shifted = 48'(({41'd0, c1_moved[term]} << {c1_bytes[term], 3'b000}) >> 24);
+      case (c1_bytes[term])
+        3'd0: sticky = |c1_sticky[term];
+        3'd1: sticky = |c1_sticky[term][1:0];
+        3'd2: sticky = c1_sticky[term][0];
+        default: sticky = 1'b0;
+      endcase
+      base[term] = term_base(shifted[47:1], c1_saturate[term], c1_negative[term]);
+      carry[term] = ~c1_saturate[term] & ((shifted[0] & (sticky | shifted[1])) ^ c1_negative[term]);
+    end
+  end
+
+  // segment length term
+  logic [47:0] zlen_right;
+  logic [49:0] zlen_left;
+  logic        zlen_below;
+
+  assign zlen_right = c1_zlen_mant >> c1_zlen_shift;
+  assign zlen_left = {2'b00, c1_zlen_mant} << c1_zlen_shift[1:0];
+  // bits below the rounding bit are nonzero when the lowest set bit lies below it
+  assign zlen_below = (c1_zlen_zeros < c1_zlen_shift);
+
+  logic             c2_valid;
+  logic [2:0]       c2_feeder;
+  logic [2:0][48:0] c2_difference;
+  logic [50:0]      c2_zlen;
+  logic             c2_zlen_beyond;
+  logic [27:0]      c2_ray;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c2_valid <= 1'b0;
+    end else begin
+      c2_valid <= c1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c2_feeder <= c1_feeder;
+    c2_ray <= c1_ray;
+    for (int axis = 0; axis < 3; axis++) begin
+      c2_difference[axis] <= base[axis] + ~base[3 + axis] + {48'd0, carry[axis]} + {48'd0, ~carry[3 + axis]};
+    end
+    c2_zlen_beyond <= (c1_zlen_mode == 2'd3);
+    case (c1_zlen_mode)
+      2'd1: c2_zlen <= {4'd0, zlen_right[47:1]} + {50'd0, zlen_right[0] & (zlen_below | zlen_right[1])};
+      2'd2: c2_zlen <= {1'b0, zlen_left};
+      default: c2_zlen <= 51'd0;
+    endcase
+  end
+
+  // CONVERSION STAGE 3: SATURATE, MOVE TO THE MIDDLE PLANE
+  localparam logic [48:0] MIDDLE = 49'd524288;        // 2048 grid units in 2**-8
+
+  function automatic logic [47:0] saturate48(input logic [48:0] value);
+    if (!value[48] && value[47]) begin
+      saturate48 = {1'b0, {47{1'b1}}};
+    end else if (value[48] && !value[47]) begin
+      saturate48 = {1'b1, 47'd0};
+    end else begin
+      saturate48 = value[47:0];
+    end
+  endfunction
+
+  // radix-4 digits of -shear: {negative, double, single} per digit
+  function automatic logic [17:0] shear_digits(input logic [11:0] shear);
+    for (int digit = 0; digit < 6; digit++) begin
+      logic [2:0] window;
+      window = {shear[2*digit + 1], shear[2*digit], (digit == 0) ? 1'b0 : shear[2*digit - 1]};
+      shear_digits[3*digit] = (window == 3'b001) | (window == 3'b010) | (window == 3'b101) | (window == 3'b110);
+      shear_digits[3*digit + 1] = (window == 3'b011) | (window == 3'b100);
+      shear_digits[3*digit + 2] = ~window[2] & (window != 3'b000);
+    end
+  endfunction
+
+  logic [47:0] grid_z;
+  logic [48:0] moved;
+
+  assign grid_z = saturate48(c2_difference[2]);
+  assign moved = c2_ray[26] ? (MIDDLE - {grid_z[47], grid_z}) : ({grid_z[47], grid_z} - MIDDLE);
+
+  logic             c3_valid;
+  logic [2:0]       c3_feeder;
+  logic [1:0][47:0] c3_grid;                   // x and y
+  logic [47:0]      c3_zlo_wide;
+  logic [50:0]      c3_zlen;
+  logic             c3_zlen_beyond;
+  logic [1:0][17:0] c3_digits;
+  logic [27:0]      c3_ray;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c3_valid <= 1'b0;
+    end else begin
+      c3_valid <= c2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c3_feeder <= c2_feeder;
+    c3_ray <= c2_ray;
+    c3_grid[0] <= saturate48(c2_difference[0]);
+    c3_grid[1] <= saturate48(c2_difference[1]);
+    c3_zlo_wide <= saturate48(moved);
+    c3_zlen <= c2_zlen;
+    c3_zlen_beyond <= c2_zlen_beyond;
+    c3_digits[0] <= shear_digits(c2_ray[11:0]);
+    c3_digits[1] <= shear_digits(c2_ray[23:12]);
+  end
+
+  // CONVERSION STAGE 4: SHEAR PRODUCTS IN CARRY-SAVE FORM, SEGMENT
+  function automatic logic [123:0] compress(input logic [61:0] a, input logic [61:0] b, input logic [61:0] c);
+    compress = {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  // Sign extension is replaced by an inverted top bit and a constant, which keeps the upper
+  // columns of the sum short. The constant also holds the rounding half at bit 9.
+  localparam logic [61:0] SIGN_CONSTANT = 62'd0 - (62'd1 << 49) - (62'd1 << 51) - (62'd1 << 53) - (62'd1 << 55)
+                                        - (62'd1 << 57) - (62'd1 << 59) - (62'd1 << 57);
+
+  function automatic logic [61:0] saturate24_source(input logic [47:0] value);
+    saturate24_source = {{14{value[47]}}, value};
+  endfunction
+
+  function automatic logic [23:0] saturate24(input logic [61:0] value);
+    if (value[61] && (value[60:23] != {38{1'b1}})) begin
+      saturate24 = 24'h800000;
+    end else if (!value[61] && (value[60:23] != 38'd0)) begin
+      saturate24 = 24'h7fffff;
+    end else begin
+      saturate24 = value[23:0];
+    end
+  endfunction
+
+  logic [1:0][61:0] sheared_sum;
+  logic [1:0][61:0] sheared_carry;
+
+  always_comb begin
+    for (int axis = 0; axis < 2; axis++) begin
+      logic [49:0]      single;
+      logic [7:0][61:0] operand;
+      logic [61:0]      correction;
+      logic [123:0]     level1_a;
+      logic [123:0]     level1_b;
+      logic [123:0]     level2_a;
+      logic [123:0]     level2_b;
+      logic [123:0]     level3;
+      logic [123:0]     level4;
+      single = {{2{c3_zlo_wide[47]}}, c3_zlo_wide};
+      correction = SIGN_CONSTANT | 62'd512;
+      for (int digit = 0; digit < 6; digit++) begin
+        logic [49:0] partial;
+        logic        pick_single;
+        logic        pick_double;
+        logic        negative;
+        pick_single = c3_digits[axis][3*digit];
+        pick_double = c3_digits[axis][3*digit + 1];
+        negative = c3_digits[axis][3*digit + 2];
+        partial = ((pick_single ? single : 50'd0) | (pick_double ? {single[48:0], 1'b0} : 50'd0)) ^ {50{negative}};
+        correction[2*digit] = negative;
+        operand[digit] = 62'({~partial[49], partial[48:0]} << (2*digit));
+      end
+      operand[6] = {4'd0, ~c3_grid[axis][47], c3_grid[axis][46:0], 10'd0};
+      operand[7] = correction;
+      level1_a = compress(operand[0], operand[1], operand[2]);
+      level1_b = compress(operand[3], operand[4], operand[5]);
+      level2_a = compress(level1_a[123:62], level1_a[61:0], level1_b[123:62]);
+      level2_b = compress(level1_b[61:0], operand[6], operand[7]);
+      level3 = compress(level2_a[123:62], level2_a[61:0], level2_b[123:62]);
+      level4 = compress(level3[123:62], level3[61:0], level2_b[61:0]);
+      sheared_sum[axis] = level4[123:62];
+      sheared_carry[axis] = level4[61:0];
+    end
+  end
+
+  logic [61:0] zhi_sum;
+
+  assign zhi_sum = saturate24_source(c3_zlo_wide) + {11'd0, c3_zlen};
+
+  logic             c4_valid;
+  logic [2:0]       c4_feeder;
+  logic [1:0][61:0] c4_sum;
+  logic [1:0][61:0] c4_carry;
+  logic [23:0]      c4_zlo;
+  logic [23:0]      c4_zhi;
+  logic [27:0]      c4_ray;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c4_valid <= 1'b0;
+    end else begin
+      c4_valid <= c3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c4_feeder <= c3_feeder;
+    c4_ray <= c3_ray;
+    c4_sum <= sheared_sum;
+    c4_carry <= sheared_carry;
+    c4_zlo <= saturate24(saturate24_source(c3_zlo_wide));
+    c4_zhi <= c3_zlen_beyond ? 24'h7fffff : saturate24(zhi_sum);
+  end
+
+  // CONVERSION STAGE 5: ROUND THE SHEARED ORIGIN
+  // The sum holds the rounding half, so an exact tie shows as zero low bits and clears the last bit.
+  logic [1:0][23:0] sheared_rounded;
+
+  always_comb begin
+    for (int axis = 0; axis < 2; axis++) begin
+      logic [61:0] total;
+      total = c4_sum[axis] + c4_carry[axis];
+      sheared_rounded[axis] = saturate24({{10{total[61]}}, total[61:11], total[10] & (total[9:0] != 10'd0)});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cv_valid <= '0;
+    end else begin
+      cv_valid <= '0;
+      if (c4_valid) begin
+        cv_valid[c4_feeder] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cv_data <= {c4_ray[27], c4_ray[25:24], c4_ray[26], c4_zhi, c4_zlo, c4_ray[23:0], sheared_rounded[1], sheared_rounded[0]};
+  end
+
+  // UNUSED FIELDS
+  // the record's slot, gen and zero bits, and the header's reserved bits are not needed here
+  logic unused_fields;
+  assign unused_fields = ^{store_read[255:181]};
 
 endmodule
