@@ -5,7 +5,11 @@ module rtu_alpha
   input  logic                                       clk,
   input  logic                                       rst_n,
 
+  input  logic                                       scan_en,
+  input  logic                                       hold,              // slot table event queues nearly full
+
   // HITS
+  input  logic [TILES-1:0][LANES-1:0]                hit_capture,
   input  logic [TILES-1:0][LANES-1:0]                hit_valid,
   input  logic [TILES-1:0][7:0]                      hit_slot,
   input  logic [TILES-1:0][1:0]                      hit_gen,
@@ -13,6 +17,11 @@ module rtu_alpha
   input  logic [TILES-1:0][LANES-1:0][BARY_BITS-1:0] hit_u,
   input  logic [TILES-1:0][LANES-1:0][BARY_BITS-1:0] hit_v,
   input  logic [TILES-1:0][LANES-1:0][BARY_BITS-1:0] hit_det,
+
+  // KILL
+  input  logic [TILES:0]                             kill_valid,
+  input  logic [TILES:0][7:0]                        kill_slot,
+  input  logic [TILES:0][1:0]                        kill_gen,
 
   // SLOT LOOKUP
   output logic [7:0]                                 lk_slot,
@@ -45,54 +54,137 @@ module rtu_alpha
 
   localparam int HIT_BITS = 26 + 3 * BARY_BITS;       // {det, v, u, tag, gen, slot}
   localparam int ENTRIES = TILES * ALPHA_ENTRIES_PER_TILE;
-  localparam int REQUEST_ROOM = 2;
+  localparam int REQUEST_ROOM = 3;
 
   // HIT BUFFERS
-  logic [TILES-1:0][HIT_BUFFER-1:0][HIT_BITS-1:0] buffer_data;
-  logic [TILES-1:0][1:0]                          buffer_read;
-  logic [TILES-1:0][1:0]                          buffer_write;
-  logic [TILES-1:0][2:0]                          buffer_count;
+  // Each tile's buffer is a pool of HIT_BUFFER entries. Every valid non-opaque triangle is written into a free
+  // entry when its result reaches the spine, three cycles ahead of its decision, and the decision keeps the
+  // entry as a hit or frees it. The buffer credit that the feeder took for the triangle keeps an entry free.
+  localparam int STAGES = 3;                          // capture to decision
+
   logic [TILES-1:0]                               buffer_pop;
   logic [TILES-1:0]                               buffer_ready;
   logic [TILES-1:0][HIT_BITS-1:0]                 buffer_head;
 
   for (genvar f = 0; f < TILES; f++) begin : g_buffer
-    logic [LANES-1:0][HIT_BITS-1:0] lane_hit;
-    logic [1:0]                     second;
+    logic [HIT_BUFFER-1:0]                  held;     // waiting for its decision
+    logic [HIT_BUFFER-1:0]                  full;     // a hit for the queue
+    logic [HIT_BUFFER-1:0]                  free;
+    logic [HIT_BUFFER-1:0][HIT_BITS-1:0]    entry;
+    logic [LANES-1:0][HIT_BITS-1:0]         lane_hit;
+    logic [LANES-1:0][1:0]                  place;
+    logic [1:0]                             head;
+    logic [STAGES-1:0][LANES-1:0]           stage_valid;
+    logic [STAGES-1:0][LANES-1:0][1:0]      stage_place;
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
       assign lane_hit[l] = {hit_det[f][l], hit_v[f][l], hit_u[f][l], hit_tag[f][l], hit_gen[f], hit_slot[f]};
     end
 
-    assign second = buffer_write[f] + 2'(hit_valid[f][0]);
-    assign buffer_ready[f] = buffer_count[f] != 3'd0;
-    assign buffer_head[f] = buffer_data[f][buffer_read[f]];
+    // Lane 0 takes the lowest free entry and lane 1 the highest, so they differ whenever both capture
+    assign free = ~held & ~full;
+
+    always_comb begin
+      place[0] = '0;
+      place[1] = '0;
+      for (int e = HIT_BUFFER - 1; e >= 0; e--) begin
+        if (free[e]) begin
+          place[0] = 2'(e);
+        end
+      end
+      for (int e = 0; e < HIT_BUFFER; e++) begin
+        if (free[e]) begin
+          place[1] = 2'(e);
+        end
+      end
+    end
+
+    always_comb begin
+      head = '0;
+      for (int e = HIT_BUFFER - 1; e >= 0; e--) begin
+        if (full[e]) begin
+          head = 2'(e);
+        end
+      end
+    end
+
+    assign buffer_ready[f] = full != '0;
+    assign buffer_head[f] = entry[head];
+
+    // Decision pipeline of the captured places
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_valid <= '0;
+      end else begin
+        stage_valid <= {stage_valid[STAGES-2:0], hit_capture[f]};
+      end
+      stage_place <= {stage_place[STAGES-2:0], place};
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        buffer_read[f] <= '0;
-        buffer_write[f] <= '0;
-        buffer_count[f] <= '0;
+        held <= '0;
+        full <= '0;
       end else begin
-        buffer_write[f] <= second + 2'(hit_valid[f][1]);
-        buffer_read[f] <= buffer_read[f] + 2'(buffer_pop[f]);
-        buffer_count[f] <= buffer_count[f] + 3'(hit_valid[f][0]) + 3'(hit_valid[f][1]) - 3'(buffer_pop[f]);
+        for (int e = 0; e < HIT_BUFFER; e++) begin
+          for (int l = 0; l < LANES; l++) begin
+            if (stage_valid[STAGES-1][l] && stage_place[STAGES-1][l] == 2'(e)) begin
+              held[e] <= 1'b0;
+              full[e] <= hit_valid[f][l];
+            end
+            if (hit_capture[f][l] && place[l] == 2'(e)) begin
+              held[e] <= 1'b1;
+            end
+          end
+          if (buffer_pop[f] && head == 2'(e)) begin
+            full[e] <= 1'b0;
+          end
+        end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (hit_valid[f][0]) begin
-        buffer_data[f][buffer_write[f]] <= lane_hit[0];
+    // Entries are written under their own clock gate, which saves a load mux on every bit
+    for (genvar e = 0; e < HIT_BUFFER; e++) begin : g_entry
+      logic [LANES-1:0] take;
+      logic             entry_clk;
+
+      for (genvar l = 0; l < LANES; l++) begin : g_take
+        assign take[l] = hit_capture[f][l] && place[l] == 2'(e);
       end
-      if (hit_valid[f][1]) begin
-        buffer_data[f][second] <= lane_hit[1];
+
+      rtu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (take != '0),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry[e] <= take[1] ? lane_hit[1] : lane_hit[0];
       end
     end
 
-    // Buffer credits keep the buffer from overflowing
+    // Buffer credits keep a free entry for every capture
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (buffer_count[f] + 3'(hit_valid[f][0]) + 3'(hit_valid[f][1]) - 3'(buffer_pop[f]) <= 3'(HIT_BUFFER));
+        assert (!hit_capture[f][0] || free != '0)
+          else $error("hit buffer %0d has no free entry", f);
+        assert (!(hit_capture[f][0] && hit_capture[f][1]) || place[0] != place[1])
+          else $error("hit buffer %0d has one free entry for two captures", f);
+      end
+      if (rst_n && hit_capture[f][1]) begin
+        assert (free != '0)
+          else $error("hit buffer %0d has no free entry", f);
+      end
+    end
+
+    // A decision only keeps an entry that was captured for it
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        for (int l = 0; l < LANES; l++) begin
+          assert (!hit_valid[f][l] || stage_valid[STAGES-1][l])
+            else $error("hit of tile %0d lane %0d was not captured", f, l);
+        end
       end
     end
   end
@@ -269,7 +361,7 @@ module rtu_alpha
   logic [2:0] reads_in_flight;
 
   assign reads_in_flight = 3'(read_stage[0]) + 3'(read_stage[1]) + 3'(read_stage[2]) + 3'(read_stage[3]);
-  assign want_read = pick_found && !read_spacing
+  assign want_read = pick_found && !read_spacing && !hold
                      && reads_in_flight + 3'(request_count) < 3'(REQUEST_ROOM);
   assign do_write = want_write && (!want_read || !read_turn);
   assign do_read = want_read && !do_write;
@@ -323,38 +415,43 @@ module rtu_alpha
     end
   end
 
+  // The lookup answers for the cycle before, so a kill broadcast in the decision cycle is checked here.
+  logic read_killed;
+
+  always_comb begin
+    read_killed = 1'b0;
+    for (int k = 0; k <= TILES; k++) begin
+      if (kill_valid[k] && kill_slot[k] == read_data[7:0] && kill_gen[k] == read_data[9:8]) begin
+        read_killed = 1'b1;
+      end
+    end
+  end
+
   assign lk_slot = read_data[7:0];
-  assign read_live = lk_live && lk_gen == read_data[9:8];
-  assign request_push = read_stage[3] && read_live;
-  assign request_drop = read_stage[3] && !read_live;
+  assign read_live = lk_live && lk_gen == read_data[9:8] && !read_killed;
 
   // REQUEST REGISTER
-  logic         skid_valid;
-  logic [127:0] skid_data;
+  // A request is presented only straight after its check, since a valid request may not be withdrawn.
+  // When the register is still taken, the entry goes back to pending and is read again later.
+  logic         request_room;
+  logic         request_retry;
   logic         request_take;
 
+  assign request_room = !shader_req_valid || shader_req_ready;
+  assign request_push = read_stage[3] && read_live && request_room;
+  assign request_retry = read_stage[3] && read_live && !request_room;
+  assign request_drop = read_stage[3] && !read_live;
   assign request_take = shader_req_valid && shader_req_ready;
-  assign request_count = 2'(shader_req_valid) + 2'(skid_valid);
+  assign request_count = 2'(shader_req_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shader_req_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (!shader_req_valid || shader_req_ready) begin
-        shader_req_valid <= skid_valid || request_push;
-        skid_valid <= skid_valid && request_push;
-      end else begin
-        skid_valid <= skid_valid || request_push;
-      end
+    end else if (request_room) begin
+      shader_req_valid <= request_push;
     end
-    if (!shader_req_valid || shader_req_ready) begin
-      shader_req_data <= skid_valid ? skid_data : read_data;
-      if (skid_valid) begin
-        skid_data <= read_data;
-      end
-    end else if (!skid_valid) begin
-      skid_data <= read_data;
+    if (request_room) begin
+      shader_req_data <= read_data;
     end
   end
 
@@ -371,7 +468,7 @@ module rtu_alpha
       shader_rsp_ready <= 1'b0;
       response_valid <= 1'b0;
     end else begin
-      shader_rsp_ready <= 1'b1;
+      shader_rsp_ready <= !hold;
       response_valid <= shader_rsp_valid && shader_rsp_ready;
     end
     response_slot <= shader_rsp_data[7:0];
@@ -419,6 +516,9 @@ module rtu_alpha
       end
       if (do_read) begin
         entry_pending[pick_index] <= 1'b0;
+      end
+      if (request_retry) begin
+        entry_pending[read_data[33:26]] <= 1'b1;
       end
       if (request_drop) begin
         entry_busy[read_data[33:26]] <= 1'b0;

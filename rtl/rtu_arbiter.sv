@@ -38,6 +38,7 @@ module rtu_arbiter
   output logic [TILES:0][1:0]                 kill_gen,
 
   // HITS TO THE ALPHA QUEUE
+  output logic [TILES-1:0][LANES-1:0]         hit_capture,
   output logic [TILES-1:0][LANES-1:0]         hit_valid,
   output logic [TILES-1:0][7:0]               hit_slot,
   output logic [TILES-1:0][1:0]               hit_gen,
@@ -60,9 +61,6 @@ module rtu_arbiter
   logic [TILES-1:0]                      hop_valid;
   logic [TILES-1:0][META_BITS-1:0]       hop_meta;
   logic [TILES-1:0][LANES-1:0]           hop_hit;
-  logic [TILES-1:0][LANES*BARY_BITS-1:0] hop_u;
-  logic [TILES-1:0][LANES*BARY_BITS-1:0] hop_v;
-  logic [TILES-1:0][LANES*BARY_BITS-1:0] hop_det;
   logic                                  hop_accept_valid;
   logic [7:0]                            hop_accept_slot;
   logic [1:0]                            hop_accept_gen;
@@ -77,9 +75,6 @@ module rtu_arbiter
     end
     hop_meta <= res_meta;
     hop_hit <= res_hit;
-    hop_u <= res_u;
-    hop_v <= res_v;
-    hop_det <= res_det;
     hop_accept_slot <= al_accept_slot;
     hop_accept_gen <= al_accept_gen;
   end
@@ -94,9 +89,6 @@ module rtu_arbiter
   logic [TILES-1:0]                      align_valid;
   logic [TILES-1:0][META_BITS-1:0]       align_meta;
   logic [TILES-1:0][LANES-1:0]           align_hit;
-  logic [TILES-1:0][LANES*BARY_BITS-1:0] align_u;
-  logic [TILES-1:0][LANES*BARY_BITS-1:0] align_v;
-  logic [TILES-1:0][LANES*BARY_BITS-1:0] align_det;
   logic                                  align_accept_valid;
   logic [7:0]                            align_accept_slot;
   logic [1:0]                            align_accept_gen;
@@ -111,9 +103,6 @@ module rtu_arbiter
     end
     align_meta <= hop_meta;
     align_hit <= hop_hit;
-    align_u <= hop_u;
-    align_v <= hop_v;
-    align_det <= hop_det;
     align_accept_slot <= hop_accept_slot;
     align_accept_gen <= hop_accept_gen;
   end
@@ -206,22 +195,21 @@ module rtu_arbiter
       ar_gen[f] <= ray[f][9:8];
       ar_last[f] <= align_meta[f][META_LAST];
       ar_alpha[f] <= alpha_count[f];
-      hit_slot[f] <= ray[f][7:0];
-      hit_gen[f] <= ray[f][9:8];
     end
   end
 
-  // Hit fields load for every valid non-opaque triangle, which keeps the decision off their enable
+  // HIT CAPTURE
+  // The fields of every valid non-opaque triangle go straight from the tile result to a hit buffer entry of
+  // the alpha unit, which is the hop register for them. The decision register then keeps or frees the entry.
   for (genvar f = 0; f < TILES; f++) begin : g_hit
+    assign hit_slot[f] = res_meta[f][7:0];
+    assign hit_gen[f] = res_meta[f][9:8];
     for (genvar l = 0; l < LANES; l++) begin : g_lane
-      always_ff @(posedge clk) begin
-        if (align_valid[f] && align_meta[f][META_VALID + 2 * l] && !align_meta[f][META_OPAQUE + 2 * l]) begin
-          hit_tag[f][l] <= align_meta[f][10 + 16 * l +: 16];
-          hit_u[f][l] <= align_u[f][BARY_BITS * l +: BARY_BITS];
-          hit_v[f][l] <= align_v[f][BARY_BITS * l +: BARY_BITS];
-          hit_det[f][l] <= align_det[f][BARY_BITS * l +: BARY_BITS];
-        end
-      end
+      assign hit_capture[f][l] = res_valid[f] && res_meta[f][META_VALID + 2 * l] && !res_meta[f][META_OPAQUE + 2 * l];
+      assign hit_tag[f][l] = res_meta[f][10 + 16 * l +: 16];
+      assign hit_u[f][l] = res_u[f][BARY_BITS * l +: BARY_BITS];
+      assign hit_v[f][l] = res_v[f][BARY_BITS * l +: BARY_BITS];
+      assign hit_det[f][l] = res_det[f][BARY_BITS * l +: BARY_BITS];
     end
   end
 

@@ -4,6 +4,7 @@ module rtu_slot_table
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // RAY PORT
   input  logic                   ray_acc_valid,
@@ -56,6 +57,9 @@ module rtu_slot_table
   input  logic [1:0][7:0]        al_dec_slot,
   input  logic [1:0][1:0]        al_dec_gen,
 
+  // EVENT BACK-PRESSURE
+  output logic                   hold,
+
   // TAG READ
   output logic                   tag_rd_valid,
   output logic [7:0]             tag_rd_slot,
@@ -73,23 +77,26 @@ module rtu_slot_table
   // A count holds outstanding pairs plus outstanding alpha tests of one ray. Ten bits hold the 512 places of
   // the bank queues, the pairs inside the feeders and tiles, and the 256 alpha entries.
   localparam int COUNT_BITS = 10;
-  localparam int BANKS = 8;
-  localparam int BANK_BITS = 3;
-  localparam int ROW_BITS = 8 - BANK_BITS;
   localparam int SOURCES = 2 * TILES + 2;             // arbiter decisions, feeder ends, alpha decrements
   localparam int LOOKUPS = 2 * TILES + 3;             // feeders, arbiter, pair port, alpha
+
+  // Event queue sizes. Hold rises once a queue reaches its threshold, and every source may still deliver its
+  // late events after that, so each depth is the threshold plus the late events plus the one that arrives
+  // while hold is being registered.
+  localparam int ARBITER_THRESHOLD = 4;
+  localparam int ARBITER_LATE = 17;                   // step stage to decision register, with the hold register
+  localparam int FEEDER_THRESHOLD = 2;
+  localparam int FEEDER_LATE = 6;                     // pairs held in a feeder, and one pop in flight
+  localparam int ALPHA_THRESHOLD = 3;
+  localparam int ALPHA_LATE = 4;                      // alpha read and response pipelines
+  localparam int ARBITER_DEPTH = ARBITER_THRESHOLD + ARBITER_LATE + 1;
+  localparam int FEEDER_DEPTH = FEEDER_THRESHOLD + FEEDER_LATE + 1;
+  localparam int ALPHA_DEPTH = ALPHA_THRESHOLD + ALPHA_LATE + 1;
 
   localparam logic [1:0] STATE_DONE = 2'd0;
   localparam logic [1:0] STATE_LIVE = 2'd1;
   localparam logic [1:0] STATE_PENDING = 2'd2;
   localparam logic [1:0] STATE_SENDING = 2'd3;
-
-  // Bits below each set bit, for a first-one pick
-  function automatic logic [SOURCES-1:0] below_of(input logic [SOURCES-1:0] requests);
-    for (int k = 0; k < SOURCES; k++) begin
-      below_of[k] = (requests & ((SOURCES'(1) << k) - SOURCES'(1))) != '0;
-    end
-  endfunction
 
   // SLOT STATE
   logic [SLOTS-1:0][1:0]                  slot_gen;
@@ -98,6 +105,7 @@ module rtu_slot_table
   logic [SLOTS-1:0]                       slot_incoming;
   logic [SLOTS-1:0][1:0]                  slot_outcome;
   logic [SLOTS-1:0][1:0][COUNT_BITS-1:0]  slot_count;     // [slot][gen parity]
+  logic [SLOTS-1:0][1:0]                  slot_empty;     // count is zero
   logic [SLOTS-1:0]                       result_done;
   logic [SLOTS-1:0]                       slot_live;
 
@@ -168,13 +176,10 @@ module rtu_slot_table
 
   // FREE CHECK
   // The entering ray takes the parity of the ray two gens back, whose count must be empty.
-  logic [SLOTS-1:0][1:0] count_zero;
-  logic [SLOTS-1:0]      slot_free;
+  logic [SLOTS-1:0] slot_free;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_free
-    assign count_zero[s][0] = slot_count[s][0] == '0;
-    assign count_zero[s][1] = slot_count[s][1] == '0;
-    assign slot_free[s] = result_done[s] && count_zero[s][~slot_gen[s][0]];
+    assign slot_free[s] = result_done[s] && slot_empty[s][~slot_gen[s][0]];
   end
 
   always_ff @(posedge clk) begin
@@ -186,7 +191,6 @@ module rtu_slot_table
   end
 
   // PAIR ACCEPTANCE
-  // One acceptance a cycle, taken by its bank in the next cycle ahead of every queued event.
   logic       acc_valid;
   logic [7:0] acc_slot;
   logic [1:0] acc_gen;
@@ -206,493 +210,312 @@ module rtu_slot_table
   end
 
   // EVENT QUEUES
-  // Sources 0 to 7 are the arbiter's decisions, 8 to 15 the feeders' pair ends, 16 and 17 the alpha decrements.
-  // Every step of a pair is decided in its own tile, so one queue keeps an alpha addition ahead of the end of
-  // its pair. Decrements in other queues are held back by the alpha flag below.
+  // Sources 0 to 7 are the arbiter's decisions, 8 to 15 the feeders' pair ends, 16 and 17 the alpha
+  // decrements. An event is {slot, parity, last, alpha}. The feeder and alpha queues store the slot, the
+  // parity and the epoch in its place, since their events always remove exactly one.
   logic [SOURCES-1:0]       event_push;
-  logic [SOURCES-1:0][7:0]  event_slot;
-  logic [SOURCES-1:0]       event_parity;
-  logic [SOURCES-1:0]       event_last;
-  logic [SOURCES-1:0][1:0]  event_alpha;
+  logic [SOURCES-1:0][11:0] event_data;
+  logic [SOURCES-1:0]       queue_pop;
+  logic [SOURCES-1:0][4:0]  queue_level;
+  logic [SOURCES-1:0]       queue_full;
+  logic [SOURCES-1:0]       queue_near_full;
+  logic [SOURCES-1:0]       head_valid;
+  logic [SOURCES-1:0][11:0] head_data;
+  logic [SOURCES-1:0]       head_epoch;
+  logic                     epoch;                    // tag of the alpha order, below
 
-  for (genvar f = 0; f < TILES; f++) begin : g_event_tile
+  for (genvar f = 0; f < TILES; f++) begin : g_event_source
     assign event_push[f] = ar_valid[f] && (ar_last[f] || ar_alpha[f] != 2'd0);
-    assign event_slot[f] = ar_slot[f];
-    assign event_parity[f] = ar_gen[f][0];
-    assign event_last[f] = ar_last[f];
-    assign event_alpha[f] = ar_alpha[f];
+    assign event_data[f] = {ar_slot[f], ar_gen[f][0], ar_last[f], ar_alpha[f]};
     assign event_push[TILES + f] = fd_end_valid[f];
-    assign event_slot[TILES + f] = fd_end_slot[f];
-    assign event_parity[TILES + f] = fd_end_gen[f][0];
-    assign event_last[TILES + f] = 1'b1;
-    assign event_alpha[TILES + f] = 2'd0;
+    assign event_data[TILES + f] = {fd_end_slot[f], fd_end_gen[f][0], 2'b00, epoch};
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_event_alpha
     assign event_push[2 * TILES + i] = al_dec_valid[i];
-    assign event_slot[2 * TILES + i] = al_dec_slot[i];
-    assign event_parity[2 * TILES + i] = al_dec_gen[i][0];
-    assign event_last[2 * TILES + i] = 1'b1;
-    assign event_alpha[2 * TILES + i] = 2'd0;
+    assign event_data[2 * TILES + i] = {al_dec_slot[i], al_dec_gen[i][0], 2'b00, epoch};
   end
 
-  // Each queue is a head register in front of a small ring. A push goes into the ring whenever the head is
-  // valid, and the late pop only selects what the head loads, which keeps it off the ring's write enables.
-  localparam int RING = 8;                            // the feeders' rings use half of it
-
-  logic [SOURCES-1:0][RING-1:0][7:0] ring_slot;
-  logic [SOURCES-1:0][RING-1:0]      ring_parity;
-  logic [SOURCES-1:0][RING-1:0]      ring_last;
-  logic [SOURCES-1:0][RING-1:0][1:0] ring_alpha;
-  logic [SOURCES-1:0][RING-1:0]      ring_valid;
-  logic [SOURCES-1:0][2:0]           ring_read;
-  logic [SOURCES-1:0][2:0]           ring_write;
-  logic [SOURCES-1:0][3:0]           ring_count;
-  logic [SOURCES-1:0]                queue_pop;
-  logic [SOURCES-1:0]                queue_full;
-  logic [SOURCES-1:0]                head_valid;
-  logic [SOURCES-1:0][7:0]           head_slot;
-  logic [SOURCES-1:0]                head_parity;
-  logic [SOURCES-1:0]                head_last;
-  logic [SOURCES-1:0][1:0]           head_alpha;
-
+  // Each entry loads through its own clock gate from the source's event, so only the read needs a mux.
   for (genvar k = 0; k < SOURCES; k++) begin : g_queue
-    localparam int SIZE = k >= TILES && k < 2 * TILES ? RING / 2 : RING;
-    localparam logic [2:0] LAST = 3'(SIZE - 1);
+    localparam bit ARBITER = k < TILES;
+    localparam int DEPTH = ARBITER ? ARBITER_DEPTH : k < 2 * TILES ? FEEDER_DEPTH : ALPHA_DEPTH;
+    localparam int THRESHOLD = ARBITER ? ARBITER_THRESHOLD : k < 2 * TILES ? FEEDER_THRESHOLD : ALPHA_THRESHOLD;
+    localparam int WIDTH = ARBITER ? 12 : 10;
 
-    logic into_ring;
-    logic take;
-    logic [3:0] count_up;
-    logic [3:0] count_down;
+    logic [DEPTH-1:0][WIDTH-1:0] entry;
+    logic [4:0]                  read_pointer;
+    logic [4:0]                  write_pointer;
 
-    assign count_up = ring_count[k] + 4'd1;
-    assign count_down = ring_count[k] - 4'd1;
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic             entry_clk;
+      logic [WIDTH-1:0] value;
 
-    assign into_ring = event_push[k] && head_valid[k];
-    assign take = queue_pop[k] && (ring_count[k] != '0 || into_ring);
-    assign queue_full[k] = ring_count[k] == 4'(SIZE);
+      rtu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (event_push[k] && write_pointer == 5'(e)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      if (ARBITER) begin : g_full
+        always_ff @(posedge entry_clk) begin
+          value <= event_data[k];
+        end
+      end else begin : g_tagged
+        always_ff @(posedge entry_clk) begin
+          value <= {event_data[k][11:3], event_data[k][0]};
+        end
+      end
+
+      assign entry[e] = value;
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        head_valid[k] <= 1'b0;
-        ring_read[k] <= '0;
-        ring_write[k] <= '0;
-        ring_count[k] <= '0;
+        read_pointer <= '0;
+        write_pointer <= '0;
+        queue_level[k] <= '0;
       end else begin
-        if (!head_valid[k] || queue_pop[k]) begin
-          head_valid[k] <= take || (!head_valid[k] && event_push[k]);
+        if (event_push[k]) begin
+          write_pointer <= write_pointer == 5'(DEPTH - 1) ? 5'd0 : write_pointer + 5'd1;
         end
-        if (into_ring) begin
-          ring_write[k] <= ring_write[k] == LAST ? 3'd0 : ring_write[k] + 3'd1;
+        if (queue_pop[k]) begin
+          read_pointer <= read_pointer == 5'(DEPTH - 1) ? 5'd0 : read_pointer + 5'd1;
         end
-        if (take) begin
-          ring_read[k] <= ring_read[k] == LAST ? 3'd0 : ring_read[k] + 3'd1;
-        end
-        // the late take only selects among counts formed ahead of it
-        if (take) begin
-          ring_count[k] <= into_ring ? ring_count[k] : count_down;
-        end else if (into_ring) begin
-          ring_count[k] <= count_up;
-        end
+        queue_level[k] <= queue_level[k] + 5'(event_push[k]) - 5'(queue_pop[k]);
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!head_valid[k]) begin
-        head_slot[k] <= event_slot[k];
-        head_parity[k] <= event_parity[k];
-        head_last[k] <= event_last[k];
-        head_alpha[k] <= event_alpha[k];
-      end else if (queue_pop[k]) begin
-        if (ring_count[k] != '0) begin
-          head_slot[k] <= ring_slot[k][ring_read[k]];
-          head_parity[k] <= ring_parity[k][ring_read[k]];
-          head_last[k] <= ring_last[k][ring_read[k]];
-          head_alpha[k] <= ring_alpha[k][ring_read[k]];
-        end else begin
-          head_slot[k] <= event_slot[k];
-          head_parity[k] <= event_parity[k];
-          head_last[k] <= event_last[k];
-          head_alpha[k] <= event_alpha[k];
-        end
-      end
-    end
+    assign head_valid[k] = queue_level[k] != '0;
+    assign queue_full[k] = queue_level[k] == 5'(DEPTH);
+    assign queue_near_full[k] = queue_level[k] >= 5'(THRESHOLD);
 
-    for (genvar e = 0; e < RING; e++) begin : g_entry
-      if (e >= SIZE) begin : g_unused
-        assign ring_slot[k][e] = '0;
-        assign ring_parity[k][e] = 1'b0;
-        assign ring_last[k][e] = 1'b0;
-        assign ring_alpha[k][e] = '0;
-        assign ring_valid[k][e] = 1'b0;
-      end else begin : g_used
-        always_ff @(posedge clk) begin
-          if (into_ring && ring_write[k] == 3'(e)) begin
-            ring_slot[k][e] <= event_slot[k];
-            ring_parity[k][e] <= event_parity[k];
-            ring_last[k][e] <= event_last[k];
-            ring_alpha[k][e] <= event_alpha[k];
-          end
-        end
-
-        // Entry e holds an event when it lies within the count from the read pointer
-        assign ring_valid[k][e] = 4'((3'(e) - ring_read[k]) & LAST) < ring_count[k];
-      end
+    if (ARBITER) begin : g_full_event
+      assign head_data[k] = entry[read_pointer];
+      assign head_epoch[k] = 1'b0;
+    end else begin : g_end_event
+      assign head_data[k] = {entry[read_pointer][9:1], 3'b100};
+      assign head_epoch[k] = entry[read_pointer][0];
     end
   end
-
-  // Alpha additions still queued in a bank hold back that bank's feeder and alpha decrements, so that a
-  // decrement never reaches a count before an addition that came ahead of it. The flag is registered from
-  // the entries and the arriving events, so it may hold them one cycle longer than needed.
-  logic [BANKS-1:0] alpha_queued;
-  logic [BANKS-1:0] alpha_arriving;
-  logic [BANKS-1:0] alpha_waiting;
-
-  always_comb begin
-    alpha_waiting = '0;
-    alpha_arriving = '0;
-    for (int k = 0; k < TILES; k++) begin
-      if (head_valid[k] && head_alpha[k] != 2'd0) begin
-        alpha_waiting[head_slot[k][BANK_BITS-1:0]] = 1'b1;
-      end
-      for (int e = 0; e < RING; e++) begin
-        if (ring_valid[k][e] && ring_alpha[k][e] != 2'd0) begin
-          alpha_waiting[ring_slot[k][e][BANK_BITS-1:0]] = 1'b1;
-        end
-      end
-      if (event_push[k] && event_alpha[k] != 2'd0) begin
-        alpha_arriving[event_slot[k][BANK_BITS-1:0]] = 1'b1;
-      end
-    end
-  end
-
-  // The merge stage keeps the flag that its pick saw, since a later alpha addition cannot be older than the
-  // events picked under it. This keeps a stream of additions from cancelling picks at the merge.
-  logic [BANKS-1:0] alpha_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alpha_queued <= '0;
-      alpha_held <= '0;
+      hold <= 1'b0;
     end else begin
-      alpha_queued <= alpha_waiting | alpha_arriving;
-      alpha_held <= alpha_queued;
+      hold <= queue_near_full != '0;
     end
   end
 
-  // BANK ENGINES
-  // Each bank owns the slots whose three low bits equal its index and applies one count update a cycle. The
-  // first stage picks a counter, the second takes every queued event on it, the third reads the counter, the
-  // fourth adds and the fifth writes back and makes the clear test.
-  logic [BANKS-1:0]                 bank_write;
-  logic [BANKS-1:0][7:0]            bank_slot;
-  logic [BANKS-1:0]                 bank_parity;
-  logic [BANKS-1:0][COUNT_BITS-1:0] bank_count;
-  logic [BANKS-1:0]                 bank_end;
-  logic [BANKS-1:0]                 bank_clear;
-  logic [BANKS-1:0][SOURCES-1:0]    bank_take;
-  logic [BANKS-1:0][SOURCES-1:0]    bank_served;
+  // ALPHA ORDER
+  // A decrement may never reach a count ahead of an alpha addition that the arbiter queued before it, or the
+  // count could pass through zero early. Additions and decrements are therefore tagged with an epoch bit as
+  // they are queued. The epoch turns once no addition of the older epoch is queued, and a decrement waits
+  // while its own epoch, or an older one, still holds additions. Additions of one arbiter queue leave in
+  // order, so an addition taken from a queue belongs to the older epoch while that epoch has any there.
+  logic [TILES-1:0][1:0][4:0] adding_queued;          // [arbiter queue][epoch]
+  logic [1:0]                 epoch_adding;
+  logic [1:0]                 epoch_blocked;
+  logic [TILES-1:0]           older_adding;
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [SOURCES-1:0]    eligible;
-    logic [SOURCES-1:0]    chosen;
-    logic [SOURCES-1:0]    candidate;
-    logic [SOURCES-1:0]    last_pick;
-    logic [SOURCES-1:0]    adding;
-    logic [SOURCES-1:0]    upper;
-    logic                  acc_here;
-    logic [SOURCES-1:0]    pick_hot;
-    logic                  picked;
-    logic [ROW_BITS-1:0]   pick_row;
-    logic                  pick_parity;
-    logic                  merge_valid;           // second stage
-    logic [ROW_BITS-1:0]   merge_row;
-    logic                  merge_parity;
-    logic                  merge_rows;
-    logic                  merge_end;
-    logic [1:0]            merge_gen;
-    logic                  apply_valid;           // third stage
-    logic [ROW_BITS-1:0]   apply_row;
-    logic                  apply_parity;
-    logic                  apply_rows;
-    logic [SOURCES-1:0]    apply_chosen;
-    logic [SOURCES-1:0]    apply_last;
-    logic [TILES-1:0][1:0] apply_alpha;
-    logic [4:0]            apply_added;
-    logic [4:0]            apply_removed;
-    logic                  apply_end;
-    logic [1:0]            apply_gen;
-    logic [7:0]            slot;
-    logic [COUNT_BITS-1:0] early_count;
-    logic [COUNT_BITS-1:0] apply_count;
-    logic [COUNT_BITS-1:0] read_count;
-    logic                  add_valid;             // fourth stage
-    logic [ROW_BITS-1:0]   add_row;
-    logic                  add_parity;
-    logic                  add_end;
-    logic [1:0]            add_gen;
-    logic [4:0]            add_added;
-    logic [4:0]            add_removed;
-    logic [COUNT_BITS-1:0] old_count;
-    logic [COUNT_BITS-1:0] new_count;
-    logic [7:0]            add_slot;
-    logic                  end_now;
-    logic                  end_seen;
-    logic                  live_current;
-    logic                  write_valid;           // fifth stage
-    logic [ROW_BITS-1:0]   write_row;
-    logic                  write_parity;
-    logic                  write_end;
-    logic                  write_clear;
-    logic [COUNT_BITS-1:0] write_count;
+  for (genvar f = 0; f < TILES; f++) begin : g_adding
+    logic push_adds;
+    logic pop_adds;
+    logic pop_older;
 
-    assign acc_here = acc_valid && acc_slot[BANK_BITS-1:0] == BANK_BITS'(b);
+    assign push_adds = event_push[f] && ar_alpha[f] != 2'd0;
+    assign pop_adds = queue_pop[f] && head_data[f][1:0] != 2'd0;
+    assign pop_older = adding_queued[f][~epoch] != '0;
+    assign older_adding[f] = pop_older;
 
-    // The head picked last cycle is taken by the merge stage now, so the pick passes over it. Another head on
-    // the same counter may still be picked, and the merge stage then finds nothing left for it.
-    always_comb begin
-      for (int k = 0; k < SOURCES; k++) begin
-        eligible[k] = head_valid[k] && head_slot[k][BANK_BITS-1:0] == BANK_BITS'(b)
-                      && (k < TILES || !alpha_queued[b]);
-        chosen[k] = merge_valid && head_valid[k] && head_slot[k][BANK_BITS-1:0] == BANK_BITS'(b)
-                    && (k < TILES || !alpha_held[b])
-                    && head_slot[k][7:BANK_BITS] == merge_row && head_parity[k] == merge_parity;
-        candidate[k] = eligible[k] && !last_pick[k];
-        upper[k] = candidate[k] && !bank_served[b][k];
-        adding[k] = k < TILES && candidate[k] && head_alpha[k] != 2'd0;
-      end
-    end
-
-    // Round robin over the source heads, as a one-hot pick. A source is served once a round, and the round
-    // ends when every waiting source has been served. Alpha additions go first, since they hold back the
-    // feeder and alpha decrements of the bank. The three choices are formed side by side and selected last.
-    always_comb begin
-      logic [2:0][SOURCES-1:0] hot;
-      logic [2:0][ROW_BITS-1:0] row;
-      logic [2:0]              parity;
-      hot[0] = adding & ~below_of(adding);
-      hot[1] = upper & ~below_of(upper);
-      hot[2] = candidate & ~below_of(candidate);
-      for (int c = 0; c < 3; c++) begin
-        row[c] = '0;
-        parity[c] = 1'b0;
-        for (int k = 0; k < SOURCES; k++) begin
-          if (hot[c][k]) begin
-            row[c] = row[c] | head_slot[k][7:BANK_BITS];
-            parity[c] = parity[c] | head_parity[k];
-          end
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        adding_queued[f] <= '0;
+      end else begin
+        for (int e = 0; e < 2; e++) begin
+          adding_queued[f][e] <= adding_queued[f][e]
+                               + 5'(push_adds && epoch == 1'(e))
+                               - 5'(pop_adds && (pop_older ? ~epoch : epoch) == 1'(e));
         end
-      end
-      if (adding != '0) begin
-        pick_hot = hot[0];
-        pick_row = row[0];
-        pick_parity = parity[0];
-      end else if (upper != '0) begin
-        pick_hot = hot[1];
-        pick_row = row[1];
-        pick_parity = parity[1];
-      end else begin
-        pick_hot = hot[2];
-        pick_row = row[2];
-        pick_parity = parity[2];
-      end
-      picked = candidate != '0;
-    end
-
-    assign bank_take[b] = chosen;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        bank_served[b] <= '0;
-        merge_valid <= 1'b0;
-        apply_valid <= 1'b0;
-      end else begin
-        merge_valid <= acc_here || picked;
-        apply_valid <= merge_valid && (merge_rows || merge_end || chosen != '0);
-        last_pick <= acc_here ? '0 : pick_hot;
-        if (!acc_here && picked) begin
-          bank_served[b] <= (upper != '0 || adding != '0 ? bank_served[b] : '0) | pick_hot;
-        end
-      end
-      merge_row <= acc_here ? acc_slot[7:BANK_BITS] : pick_row;
-      merge_parity <= acc_here ? acc_gen[0] : pick_parity;
-      merge_rows <= acc_here && acc_rows;
-      merge_end <= acc_here && acc_end;
-      merge_gen <= acc_gen;
-      apply_row <= merge_row;
-      apply_parity <= merge_parity;
-      apply_rows <= merge_rows;
-      apply_end <= merge_end;
-      apply_gen <= merge_gen;
-      apply_chosen <= chosen;
-      for (int k = 0; k < SOURCES; k++) begin
-        apply_last[k] <= head_last[k];
-      end
-      for (int k = 0; k < TILES; k++) begin
-        apply_alpha[k] <= head_alpha[k];
-      end
-    end
-
-    // Sums over the taken events, in a tree
-    always_comb begin
-      logic [SOURCES-1:0]        ends;
-      logic [SOURCES/3-1:0][1:0] ends_by_three;
-      logic [TILES/2-1:0][2:0]   alpha_by_two;
-      ends = apply_chosen & apply_last;
-      for (int g = 0; g < SOURCES / 3; g++) begin
-        ends_by_three[g] = 2'(ends[3 * g]) + 2'(ends[3 * g + 1]) + 2'(ends[3 * g + 2]);
-      end
-      for (int g = 0; g < TILES / 2; g++) begin
-        alpha_by_two[g] = (apply_chosen[2 * g] ? 3'(apply_alpha[2 * g]) : 3'd0)
-                        + (apply_chosen[2 * g + 1] ? 3'(apply_alpha[2 * g + 1]) : 3'd0);
-      end
-      apply_removed = (5'(ends_by_three[0]) + 5'(ends_by_three[1]) + 5'(ends_by_three[2]))
-                    + (5'(ends_by_three[3]) + 5'(ends_by_three[4]) + 5'(ends_by_three[5]));
-      apply_added = (5'(alpha_by_two[0]) + 5'(alpha_by_two[1])) + (5'(alpha_by_two[2]) + 5'(alpha_by_two[3]))
-                  + 5'(apply_rows);
-    end
-
-    // Read the counter during the merge stage, taking the values that the later stages have not yet written.
-    // The update ahead of it is still being added when it reaches the third stage and is taken there.
-    assign slot = {merge_row, BANK_BITS'(b)};
-
-    always_comb begin
-      if (add_valid && add_row == merge_row && add_parity == merge_parity) begin
-        early_count = new_count;
-      end else if (write_valid && write_row == merge_row && write_parity == merge_parity) begin
-        early_count = write_count;
-      end else begin
-        early_count = slot_count[slot][merge_parity];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      apply_count <= early_count;
-    end
-
-    assign read_count = add_valid && add_row == apply_row && add_parity == apply_parity ? new_count : apply_count;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        add_valid <= 1'b0;
-      end else begin
-        add_valid <= apply_valid;
-      end
-      add_row <= apply_row;
-      add_parity <= apply_parity;
-      add_end <= apply_end;
-      add_gen <= apply_gen;
-      add_added <= apply_added;
-      add_removed <= apply_removed;
-      old_count <= read_count;
-    end
-
-    // Add, and read the slot for the clear test. END written by the fourth stage in this cycle is taken too.
-    assign new_count = old_count + COUNT_BITS'(add_added) - COUNT_BITS'(add_removed);
-    assign add_slot = {add_row, BANK_BITS'(b)};
-    assign end_now = add_end && add_gen == slot_gen[add_slot];
-    assign end_seen = slot_end[add_slot] || (bank_end[b] && write_row == add_row) || end_now;
-    assign live_current = slot_live[add_slot] && add_parity == slot_gen[add_slot][0];
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        write_valid <= 1'b0;
-      end else begin
-        write_valid <= add_valid;
-      end
-      write_row <= add_row;
-      write_parity <= add_parity;
-      write_count <= new_count;
-      write_end <= end_now;
-      write_clear <= live_current && end_seen && new_count == '0;
-    end
-
-    // Write back. A kill or a new ray in between leaves the slot not live, which ignores the clear.
-    assign bank_write[b] = write_valid;
-    assign bank_slot[b] = {write_row, BANK_BITS'(b)};
-    assign bank_parity[b] = write_parity;
-    assign bank_count[b] = write_count;
-    assign bank_end[b] = write_valid && write_end;
-    assign bank_clear[b] = write_valid && write_clear;
-
-    // Counts stay within range and never run below zero
-    always_ff @(posedge clk) begin
-      if (rst_n && add_valid) begin
-        assert ({1'b0, old_count} + 11'(add_added) >= 11'(add_removed))
-          else $error("count of slot %0d parity %0d runs below zero", {add_row, BANK_BITS'(b)}, add_parity);
-        assert ({1'b0, old_count} + 11'(add_added) - 11'(add_removed) < 11'(1 << COUNT_BITS));
       end
     end
   end
 
-  // A head can only be taken by the bank of its own slot
+  always_comb begin
+    epoch_adding = '0;
+    for (int f = 0; f < TILES; f++) begin
+      for (int e = 0; e < 2; e++) begin
+        epoch_adding[e] = epoch_adding[e] || adding_queued[f][e] != '0;
+      end
+    end
+    for (int e = 0; e < 2; e++) begin
+      epoch_blocked[e] = epoch_adding[e] || (epoch == 1'(e) && epoch_adding[1 - e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch <= 1'b0;
+    end else if (!epoch_adding[~epoch]) begin
+      epoch <= ~epoch;
+    end
+  end
+
+  // EVENT PICK
+  // Round robin over the queue heads, one event a cycle into the pick register.
+  logic [SOURCES-1:0] eligible;
+  logic [SOURCES-1:0] eligible_upper;
+  logic [SOURCES-1:0] older_first;
+  logic [SOURCES-1:0] candidates;
+  logic [SOURCES-1:0] grant;
+  logic [SOURCES-1:0] upper_mask;
+  logic [11:0]        grant_data;
+  logic               pick_load;
+  logic               pick_stall;
+  logic               pick_valid;
+  logic [7:0]         pick_slot;
+  logic               pick_parity;
+  logic               pick_last;
+  logic [1:0]         pick_alpha;
+
+  // Arbiter queues that hold additions of the older epoch go first, so that the epoch drains soon
   always_comb begin
     for (int k = 0; k < SOURCES; k++) begin
-      queue_pop[k] = bank_take[head_slot[k][BANK_BITS-1:0]][k];
+      eligible[k] = head_valid[k] && (k < TILES || !epoch_blocked[head_epoch[k]]);
+      older_first[k] = k < TILES && head_valid[k] && older_adding[k];
+    end
+    candidates = older_first != '0 ? older_first : eligible;
+    eligible_upper = candidates & upper_mask;
+    if (eligible_upper != '0) begin
+      grant = eligible_upper & (~eligible_upper + SOURCES'(1));
+    end else begin
+      grant = candidates & (~candidates + SOURCES'(1));
+    end
+    grant_data = '0;
+    for (int k = 0; k < SOURCES; k++) begin
+      grant_data = grant_data | (grant[k] ? head_data[k] : 12'd0);
     end
   end
 
-  // RESULT PICK
-  // The pick looks at one window of 16 slots and moves to the next window once this one has nothing pending.
-  // It is registered, and a slot taken from the register is masked out of the window in that cycle.
-  logic [SLOTS-1:0] result_pending;
-  logic [15:0]      window;
-  logic [3:0]       window_index;
-  logic [3:0]       window_first;
-  logic             window_any;
-  logic [7:0]       pick_slot;
-  logic             pick_found;
-  logic             pick_fire;
-  logic [SLOTS-1:0] pick_hit;
-  logic [SLOTS-1:0] sent_hit;
-
-  for (genvar s = 0; s < SLOTS; s++) begin : g_pending
-    assign result_pending[s] = slot_state[s] == STATE_PENDING;
-  end
-
-  always_comb begin
-    window = result_pending[16 * window_index +: 16];
-    if (pick_fire && pick_slot[7:4] == window_index) begin
-      window[pick_slot[3:0]] = 1'b0;
-    end
-  end
-
-  assign window_any = window != '0;
-
-  always_comb begin
-    window_first = '0;
-    for (int i = 15; i >= 0; i--) begin
-      if (window[i]) begin
-        window_first = 4'(i);
-      end
-    end
-  end
+  assign pick_load = !(pick_valid && pick_stall);
+  assign queue_pop = pick_load ? grant : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window_index <= '0;
-      pick_found <= 1'b0;
-    end else begin
-      pick_found <= window_any;
-      if (!window_any) begin
-        window_index <= window_index + 4'd1;
+      pick_valid <= 1'b0;
+      upper_mask <= '0;
+    end else if (pick_load) begin
+      pick_valid <= eligible != '0;
+      if (eligible != '0) begin
+        upper_mask <= ~((grant << 1) - SOURCES'(1));
       end
     end
-    pick_slot <= {window_index, window_first};
+    if (pick_load) begin
+      {pick_slot, pick_parity, pick_last, pick_alpha} <= grant_data;
+    end
   end
+
+  // COUNT UPDATE
+  // Port A applies the pair acceptance and port B the picked event. Each reads and adds in one cycle and
+  // writes back from a register in the next, and a read of a count still being written takes the register.
+  // Both ports on one count merge into port A. Both on one slot but different parities would need the
+  // slot's one write bus twice, so port B then waits a cycle.
+  logic                  same_slot;
+  logic                  merge;
+  logic                  pick_write;
+  logic [2:0]            pick_delta;                    // two's complement, -1 to 2
+  logic [2:0]            acc_delta;                     // two's complement, -1 to 3
+  logic [COUNT_BITS-1:0] count_a;
+  logic [COUNT_BITS-1:0] count_b;
+  logic [COUNT_BITS-1:0] new_a;
+  logic [COUNT_BITS-1:0] new_b;
+  logic                  empty_a;
+  logic                  empty_b;
+  logic                  write_a;
+  logic [7:0]            write_a_slot;
+  logic [1:0]            write_a_gen;
+  logic                  write_a_end;
+  logic [COUNT_BITS:0]   write_a_data;                  // {empty, count}
+  logic                  write_b;
+  logic [7:0]            write_b_slot;
+  logic                  write_b_parity;
+  logic [COUNT_BITS:0]   write_b_data;
+  logic [COUNT_BITS:0]   bus_b;
+
+  assign same_slot = acc_valid && pick_valid && acc_slot == pick_slot;
+  assign merge = same_slot && acc_gen[0] == pick_parity;
+  assign pick_stall = same_slot && acc_gen[0] != pick_parity;
+  assign pick_write = pick_valid && !same_slot;
+
+  assign pick_delta = 3'(pick_alpha) - 3'(pick_last);
+  assign acc_delta = 3'(acc_rows) + (merge ? pick_delta : 3'd0);
+
+  // Read with bypass of the write stage
+  always_comb begin
+    if (write_a && write_a_slot == acc_slot && write_a_gen[0] == acc_gen[0]) begin
+      count_a = write_a_data[COUNT_BITS-1:0];
+    end else if (write_b && write_b_slot == acc_slot && write_b_parity == acc_gen[0]) begin
+      count_a = write_b_data[COUNT_BITS-1:0];
+    end else begin
+      count_a = slot_count[acc_slot][acc_gen[0]];
+    end
+    if (write_a && write_a_slot == pick_slot && write_a_gen[0] == pick_parity) begin
+      count_b = write_a_data[COUNT_BITS-1:0];
+    end else if (write_b && write_b_slot == pick_slot && write_b_parity == pick_parity) begin
+      count_b = write_b_data[COUNT_BITS-1:0];
+    end else begin
+      count_b = slot_count[pick_slot][pick_parity];
+    end
+  end
+
+  assign new_a = count_a + {{(COUNT_BITS - 3){acc_delta[2]}}, acc_delta};
+  assign new_b = count_b + {{(COUNT_BITS - 3){pick_delta[2]}}, pick_delta};
+
+  // The empty test compares the old count with the negated change, beside the adder
+  assign empty_a = count_a == -{{(COUNT_BITS - 3){acc_delta[2]}}, acc_delta};
+  assign empty_b = count_b == -{{(COUNT_BITS - 3){pick_delta[2]}}, pick_delta};
+
+  // Write stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_a <= 1'b0;
+      write_b <= 1'b0;
+    end else begin
+      write_a <= acc_valid;
+      write_b <= pick_write;
+    end
+    write_a_slot <= acc_slot;
+    write_a_gen <= acc_gen;
+    write_a_end <= acc_end;
+    write_a_data <= {empty_a, new_a};
+    write_b_slot <= pick_slot;
+    write_b_parity <= pick_parity;
+    write_b_data <= {empty_b, new_b};
+  end
+
+  // Reset writes every count to zero through port B's bus
+  assign bus_b = rst_n ? write_b_data : {1'b1, COUNT_BITS'(0)};
 
   // PER SLOT UPDATE
   logic [SLOTS-1:0] setup_hit;
   logic [SLOTS-1:0] incoming_hit;
+  logic [SLOTS-1:0] write_a_hit;
+  logic [SLOTS-1:0] write_b_hit;
+  logic [SLOTS-1:0] result_pick_hit;
+  logic [SLOTS-1:0] sent_hit;
   logic [SLOTS-1:0] clear_hit;
   logic [SLOTS-1:0] end_hit;
+  logic [1:0]       gen_bus;
+  logic             result_pick_fire;
+  logic [7:0]       result_pick_slot;
 
   always_comb begin
     setup_hit = '0;
     incoming_hit = '0;
-    clear_hit = '0;
-    end_hit = '0;
-    pick_hit = '0;
+    write_a_hit = '0;
+    write_b_hit = '0;
+    result_pick_hit = '0;
     sent_hit = '0;
     if (setup_wr_valid) begin
       setup_hit[setup_wr_slot] = 1'b1;
@@ -700,34 +523,77 @@ module rtu_slot_table
     if (ray_acc_valid) begin
       incoming_hit[ray_acc_slot] = 1'b1;
     end
-    for (int b = 0; b < BANKS; b++) begin
-      for (int r = 0; r < SLOTS / BANKS; r++) begin
-        if (bank_slot[b][7:BANK_BITS] == ROW_BITS'(r)) begin
-          clear_hit[BANKS * r + b] = bank_clear[b];
-          end_hit[BANKS * r + b] = bank_end[b];
-        end
-      end
+    if (write_a) begin
+      write_a_hit[write_a_slot] = 1'b1;
     end
-    if (pick_fire) begin
-      pick_hit[pick_slot] = 1'b1;
+    if (write_b) begin
+      write_b_hit[write_b_slot] = 1'b1;
+    end
+    if (result_pick_fire) begin
+      result_pick_hit[result_pick_slot] = 1'b1;
     end
     if (result_valid && result_ready) begin
       sent_hit[result_data[7:0]] = 1'b1;
     end
   end
 
+  assign gen_bus = rst_n ? setup_wr_gen : 2'd3;
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    localparam logic [BANK_BITS-1:0] BANK = BANK_BITS'(s % BANKS);
+    logic [COUNT_BITS:0] count_data;
+    logic                gen_clk;
+    logic [1:0]          gen_value;
+    logic                clear_a;
+    logic                clear_b;
+
+    // A ray ends clear when a write leaves its own count empty after its END
+    assign clear_a = write_a_hit[s] && write_a_data[COUNT_BITS] && write_a_gen == slot_gen[s]
+                     && (slot_end[s] || write_a_end);
+    assign clear_b = write_b_hit[s] && write_b_data[COUNT_BITS] && write_b_parity == slot_gen[s][0] && slot_end[s];
+    assign clear_hit[s] = slot_live[s] && (clear_a || clear_b);
+    assign end_hit[s] = write_a_hit[s] && write_a_end && write_a_gen == slot_gen[s];
+
+    assign count_data = write_a_hit[s] ? write_a_data : bus_b;
+
+    for (genvar p = 0; p < 2; p++) begin : g_count
+      logic count_clk;
+
+      rtu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (write_a_hit[s] && write_a_gen[0] == 1'(p)) || (write_b_hit[s] && write_b_parity == 1'(p))),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+      );
+
+      logic [COUNT_BITS:0] value;
+
+      always_ff @(posedge count_clk) begin
+        value <= count_data;
+      end
+
+      assign {slot_empty[s][p], slot_count[s][p]} = value;
+    end
+
+    rtu_clock_gate u_gen_gate (
+      .clk         (clk),
+      .enable      (!rst_n || setup_hit[s]),
+      .test_enable (scan_en),
+      .gated_clk   (gen_clk)
+    );
+
+    always_ff @(posedge gen_clk) begin
+      gen_value <= gen_bus;
+    end
+
+    assign slot_gen[s] = gen_value;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        slot_gen[s] <= 2'd3;
         slot_state[s] <= STATE_DONE;
         slot_end[s] <= 1'b0;
         slot_incoming[s] <= 1'b0;
       end else begin
         if (setup_hit[s]) begin
-          slot_gen[s] <= setup_wr_gen;
           slot_state[s] <= STATE_LIVE;
           slot_end[s] <= 1'b0;
           slot_incoming[s] <= 1'b0;
@@ -745,7 +611,7 @@ module rtu_slot_table
               end
             end
             STATE_PENDING: begin
-              if (pick_hit[s]) begin
+              if (result_pick_hit[s]) begin
                 slot_state[s] <= STATE_SENDING;
               end
             end
@@ -774,21 +640,11 @@ module rtu_slot_table
       end
     end
 
-    for (genvar p = 0; p < 2; p++) begin : g_count
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          slot_count[s][p] <= '0;
-        end else if (bank_write[BANK] && bank_slot[BANK] == 8'(s) && bank_parity[BANK] == 1'(p)) begin
-          slot_count[s][p] <= bank_count[BANK];
-        end
-      end
-    end
-
     // A new ray starts with an empty count
     always_ff @(posedge clk) begin
       if (rst_n && setup_hit[s]) begin
         assert (slot_state[s] == STATE_DONE);
-        assert (slot_count[s][setup_wr_gen[0]] == '0);
+        assert (slot_count[s][setup_wr_gen[0]] == '0 && slot_empty[s][setup_wr_gen[0]]);
       end
     end
 
@@ -800,6 +656,67 @@ module rtu_slot_table
         end
       end
     end
+  end
+
+  // Counts stay within range and never run below zero
+  always_ff @(posedge clk) begin
+    if (rst_n && acc_valid) begin
+      assert ({1'b0, count_a} + 11'(acc_rows) + (merge ? 11'(pick_alpha) : 11'd0)
+              >= (merge ? 11'(pick_last) : 11'd0))
+        else $error("count of slot %0d parity %0d runs below zero", acc_slot, acc_gen[0]);
+      assert ({1'b0, count_a} + 11'(acc_rows) + (merge ? 11'(pick_alpha) : 11'd0)
+              - (merge ? 11'(pick_last) : 11'd0) < 11'(1 << COUNT_BITS));
+    end
+    if (rst_n && pick_write) begin
+      assert ({1'b0, count_b} + 11'(pick_alpha) >= 11'(pick_last))
+        else $error("count of slot %0d parity %0d runs below zero", pick_slot, pick_parity);
+      assert ({1'b0, count_b} + 11'(pick_alpha) - 11'(pick_last) < 11'(1 << COUNT_BITS));
+    end
+  end
+
+  // RESULT PICK
+  // The pick looks at one window of 16 slots and moves to the next window once this one has nothing pending.
+  // It is registered, and a slot taken from the register is masked out of the window in that cycle.
+  logic [SLOTS-1:0] result_pending;
+  logic [15:0]      window;
+  logic [3:0]       window_index;
+  logic [3:0]       window_first;
+  logic             window_any;
+  logic             result_pick_found;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_pending
+    assign result_pending[s] = slot_state[s] == STATE_PENDING;
+  end
+
+  always_comb begin
+    window = result_pending[16 * window_index +: 16];
+    if (result_pick_fire && result_pick_slot[7:4] == window_index) begin
+      window[result_pick_slot[3:0]] = 1'b0;
+    end
+  end
+
+  assign window_any = window != '0;
+
+  always_comb begin
+    window_first = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (window[i]) begin
+        window_first = 4'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_index <= '0;
+      result_pick_found <= 1'b0;
+    end else begin
+      result_pick_found <= window_any;
+      if (!window_any) begin
+        window_index <= window_index + 4'd1;
+      end
+    end
+    result_pick_slot <= {window_index, window_first};
   end
 
   // TAG READ
@@ -819,23 +736,23 @@ module rtu_slot_table
   assign tag_rd_valid = request_valid;
   assign tag_rd_slot = request_slot;
   assign in_flight = 3'(request_valid) + 3'(tag_stage_valid[0]) + 3'(tag_stage_valid[1]);
-  assign pick_fire = pick_found && (!request_valid || tag_fire)
-                     && (in_flight + buffer_count) < 3'(RESULT_ROOM);
+  assign result_pick_fire = result_pick_found && (!request_valid || tag_fire)
+                            && (in_flight + buffer_count) < 3'(RESULT_ROOM);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
       tag_stage_valid <= '0;
     end else begin
-      if (pick_fire) begin
+      if (result_pick_fire) begin
         request_valid <= 1'b1;
       end else if (tag_fire) begin
         request_valid <= 1'b0;
       end
       tag_stage_valid <= {tag_stage_valid[0], tag_fire};
     end
-    if (pick_fire) begin
-      request_slot <= pick_slot;
+    if (result_pick_fire) begin
+      request_slot <= result_pick_slot;
     end
     // Gen and outcome hold while the result is being sent. They are read in two steps of 16.
     for (int i = 0; i < 16; i++) begin
@@ -898,7 +815,7 @@ module rtu_slot_table
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int k = 0; k < SOURCES; k++) begin
-        assert (!(event_push[k] && head_valid[k] && queue_full[k] && !(queue_pop[k] && ring_count[k] != '0)))
+        assert (!(event_push[k] && queue_full[k] && !queue_pop[k]))
           else $error("event queue %0d overflows", k);
       end
       assert (!(push && spare_count == 2'd3));

@@ -57,6 +57,9 @@ module rtu_top
 
   // RESETS
   logic                                       core_rst_n;
+  logic                                       port_rst_n;
+  logic                                       event_hold;
+  logic [TILES-1:0][LANES-1:0]                hit_capture;
   logic                                       fabric_rst_n;
 
   // RAY PORT AND SETUP
@@ -201,15 +204,24 @@ module rtu_top
     .sync_rst_n  (fabric_rst_n)
   );
 
+  // A second synchronizer gates the port handshakes, so that their path from the reset does not
+  // pass through the tree of the core reset.
+  rtu_reset_sync u_port_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (port_rst_n)
+  );
+
   // PORT HANDSHAKES
   // The synchronized reset asserts without waiting for the clock, so these outputs fall as
   // soon as rst_n falls and stay low until the registers behind them are out of reset.
-  assign ray_ready = ray_ready_q && core_rst_n;
-  assign pair_ready = pair_ready_q && core_rst_n;
-  assign fill_ready = fill_ready_q && core_rst_n;
-  assign shader_rsp_ready = shader_rsp_ready_q && core_rst_n;
-  assign shader_req_valid = shader_req_valid_q && core_rst_n;
-  assign result_valid = result_valid_q && core_rst_n;
+  assign ray_ready = ray_ready_q && port_rst_n;
+  assign pair_ready = pair_ready_q && port_rst_n;
+  assign fill_ready = fill_ready_q && port_rst_n;
+  assign shader_rsp_ready = shader_rsp_ready_q && port_rst_n;
+  assign shader_req_valid = shader_req_valid_q && port_rst_n;
+  assign result_valid = result_valid_q && port_rst_n;
 
   // The bus is held ready with an OKAY response while hresetn is low. Between its release and
   // the release of the synchronized reset, hreadyout is held low instead, so that an access in
@@ -292,6 +304,7 @@ module rtu_top
   rtu_feeder u_feeder0 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .hold            (event_hold),
     .bq_valid        (bq_valid[0]),
     .bq_data         (bq_data[0]),
     .bq_pop          (bq_pop[0]),
@@ -335,6 +348,7 @@ module rtu_top
   rtu_feeder u_feeder1 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .hold            (event_hold),
     .bq_valid        (bq_valid[1]),
     .bq_data         (bq_data[1]),
     .bq_pop          (bq_pop[1]),
@@ -378,6 +392,7 @@ module rtu_top
   rtu_feeder u_feeder2 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .hold            (event_hold),
     .bq_valid        (bq_valid[2]),
     .bq_data         (bq_data[2]),
     .bq_pop          (bq_pop[2]),
@@ -421,6 +436,7 @@ module rtu_top
   rtu_feeder u_feeder3 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .hold            (event_hold),
     .bq_valid        (bq_valid[3]),
     .bq_data         (bq_data[3]),
     .bq_pop          (bq_pop[3]),
@@ -464,6 +480,7 @@ module rtu_top
   rtu_feeder u_feeder4 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .hold            (event_hold),
     .bq_valid        (bq_valid[4]),
     .bq_data         (bq_data[4]),
     .bq_pop          (bq_pop[4]),
@@ -507,6 +524,7 @@ module rtu_top
   rtu_feeder u_feeder5 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .hold            (event_hold),
     .bq_valid        (bq_valid[5]),
     .bq_data         (bq_data[5]),
     .bq_pop          (bq_pop[5]),
@@ -550,6 +568,7 @@ module rtu_top
   rtu_feeder u_feeder6 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .hold            (event_hold),
     .bq_valid        (bq_valid[6]),
     .bq_data         (bq_data[6]),
     .bq_pop          (bq_pop[6]),
@@ -593,6 +612,7 @@ module rtu_top
   rtu_feeder u_feeder7 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .hold            (event_hold),
     .bq_valid        (bq_valid[7]),
     .bq_data         (bq_data[7]),
     .bq_pop          (bq_pop[7]),
@@ -861,6 +881,7 @@ module rtu_top
   rtu_arbiter u_arbiter (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .hit_capture     (hit_capture),
     .res_valid       (res_valid),
     .res_first       (res_first),
     .res_meta        (res_meta),
@@ -897,6 +918,8 @@ module rtu_top
   rtu_slot_table u_slot_table (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .hold           (event_hold),
     .ray_acc_valid  (ray_acc_valid),
     .ray_acc_slot   (ray_acc_slot),
     .free_slot      (free_slot),
@@ -950,6 +973,12 @@ module rtu_top
   rtu_alpha u_alpha (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .hold             (event_hold),
+    .hit_capture      (hit_capture),
+    .kill_valid       (kill_valid),
+    .kill_slot        (kill_slot),
+    .kill_gen         (kill_gen),
     .hit_valid        (hit_valid),
     .hit_slot         (hit_slot),
     .hit_gen          (hit_gen),
