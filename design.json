@@ -65,8 +65,9 @@
       "+test=alpha_flood",
       "+test=nohit",
       "+test=review2",
-      "+test=resets",
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_traffic +cases=random",
+      "+test=reset_min +cases=lasthit +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",
