@@ -66,9 +66,6 @@ module rtu_feeder
 );
 
   localparam int READ_SLOTS = 2;               // strip rows between the macro and the step stage
-  // A conversion is asked for this many launches before the active pair runs out, so that its
-  // constants come back about when the prefetched pair can start.
-  localparam int REQUEST_AHEAD = CONVERT_LATENCY + 1;
 
   // KILL MATCH
   function automatic logic killed(
@@ -113,7 +110,7 @@ module rtu_feeder
   assign lk_slot = look_slot;
 
   // FETCH STAGE
-  // The pair waits here for its header and its conversion.
+  // The pair waits here for its header and its conversion grant.
   logic       fetch_valid;
   logic [7:0] fetch_slot;
   logic [1:0] fetch_gen;
@@ -123,16 +120,16 @@ module rtu_feeder
   logic       fetch_header_ok;                 // header held in cache way fetch_way
   logic       fetch_header_busy;               // header read in flight
   logic       fetch_way;
-  logic       fetch_converting;                // conversion granted, constants not yet back
   logic       kill_fetch;
   logic       fetch_allowed;
   logic       fetch_report;
-  logic       fetch_transfer;
+  logic       fetch_granted;
   logic       fetch_free;
 
   assign fetch_allowed = fetch_valid & ~fetch_dead;
   assign kill_fetch = fetch_allowed & killed(kill_valid, kill_slot, kill_gen, fetch_slot, fetch_gen);
-  assign fetch_free = ~fetch_valid | fetch_transfer | fetch_report;
+  assign fetch_granted = cv_req & cv_grant;
+  assign fetch_free = ~fetch_valid | fetch_granted | fetch_report;
   assign look_move = look_valid & look_live & ~look_dead & fetch_free;
 
   // LEAF CACHE
@@ -162,15 +159,15 @@ module rtu_feeder
   assign header_launch = fetch_allowed & ~fetch_header_ok & ~fetch_header_busy & ~fetch_hit & ~fill_wr_valid;
 
   // CONVERSION REQUEST
-  // The header stays in its cache way until the constants are back, which also covers the
-  // cycle after the grant in which the conversion reads it.
-  logic prefetch_valid;
-  logic prefetch_dead;
-  logic prefetch_start;
-  logic prefetch_report;
-  logic prefetch_taken;                        // the prefetched pair leaves in this cycle
-  logic request_early;
-  logic request_want;
+  // The conversion reads the header in the cycle after the grant. The next pair enters the
+  // fetch stage in that cycle, and its own header read lands in the cache a cycle later.
+  logic [1:0] prefetch_valid;                  // entry 0 starts next
+  logic [1:0] prefetch_dead;
+  logic [1:0] prefetch_loaded;                 // constants back
+  logic       prefetch_start;
+  logic       prefetch_report;
+  logic       prefetch_taken;                  // entry 0 leaves in this cycle
+  logic       request_want;
 
   assign cv_slot = fetch_slot;
   assign cv_header = cache_header[fetch_way];
@@ -190,7 +187,6 @@ module rtu_feeder
   logic            current;                    // context of the newest pair
   logic [1:0]      kill_context;
   logic [1:0]      context_report;
-  logic [4:0]      remaining;
 
   always_comb begin
     for (int index = 0; index < 2; index++) begin
@@ -199,25 +195,24 @@ module rtu_feeder
     end
   end
 
-  assign remaining = (context_valid[current] & ~context_dead[current])
-                   ? (context_rows[current] - context_next[current]) : 5'd0;
-  assign request_early = ~prefetch_valid | prefetch_dead | (remaining <= 5'(REQUEST_AHEAD));
-  assign request_want = fetch_allowed & fetch_header_ok & ~fetch_converting & ~(cv_req & cv_grant) & request_early;
+  // A pair is granted only while a prefetch entry is free, so its constants always find room.
+  assign request_want = fetch_allowed & fetch_header_ok & ~fetch_granted & ~prefetch_valid[1];
 
-  // A kill in the transfer cycle marks the prefetched pair dead instead of holding the transfer.
-  // Constants that come back while the prefetched pair is still waiting are dropped and asked for again.
-  assign fetch_transfer = cv_valid & fetch_allowed & fetch_converting & (~prefetch_valid | prefetch_taken);
+  // PREFETCHED PAIRS
+  // Granted pairs wait here in order for their constants and for the start.
+  logic [1:0][7:0]   prefetch_slot;
+  logic [1:0][1:0]   prefetch_gen;
+  logic [1:0][7:0]   prefetch_row;
+  logic [1:0][4:0]   prefetch_rows;
+  logic [1:0][123:0] prefetch_constants;       // {degenerate, kz, s, zhi, zlo, sy, sx, oy, ox}
+  logic [1:0]        kill_prefetch;
 
-  // PREFETCHED PAIR
-  logic [7:0]   prefetch_slot;
-  logic [1:0]   prefetch_gen;
-  logic [7:0]   prefetch_row;
-  logic [4:0]   prefetch_rows;
-  logic [123:0] prefetch_constants;            // {degenerate, kz, s, zhi, zlo, sy, sx, oy, ox}
-  logic         kill_prefetch;
-
-  assign kill_prefetch = prefetch_valid & ~prefetch_dead
-                       & killed(kill_valid, kill_slot, kill_gen, prefetch_slot, prefetch_gen);
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      kill_prefetch[index] = prefetch_valid[index] & ~prefetch_dead[index]
+                           & killed(kill_valid, kill_slot, kill_gen, prefetch_slot[index], prefetch_gen[index]);
+    end
+  end
 
   // LAUNCH
   logic        launch_able;
@@ -253,7 +248,7 @@ module rtu_feeder
   // START
   // A kill in the start cycle marks the new context dead instead of holding the start.
   // The ray constants are loaded at the start, so the pair before must have issued its first step.
-  assign prefetch_start = prefetch_valid & ~prefetch_dead & launch_done & ~context_valid[~current]
+  assign prefetch_start = prefetch_valid[0] & prefetch_loaded[0] & ~prefetch_dead[0] & launch_done & ~context_valid[~current]
                         & ~(context_valid[current] & ~context_dead[current] & context_first_pending[current]);
 
   // BANK PORT
@@ -516,7 +511,7 @@ module rtu_feeder
   always_ff @(posedge clk) begin
     if (prefetch_start) begin
       {ray_degenerate, ray_zhi, ray_zlo, ray_sy, ray_sx, ray_oy, ray_ox} <=
-        {prefetch_constants[123], prefetch_constants[119:0]};
+        {prefetch_constants[0][123], prefetch_constants[0][119:0]};
     end
   end
 
@@ -531,9 +526,9 @@ module rtu_feeder
   end
 
   // a dead pair waits for its header read or conversion to come back before it reports
-  assign prefetch_report = (context_report == 2'b00) & prefetch_valid & prefetch_dead;
+  assign prefetch_report = (context_report == 2'b00) & prefetch_valid[0] & prefetch_loaded[0] & prefetch_dead[0];
   assign fetch_report = (context_report == 2'b00) & ~prefetch_report & fetch_valid & fetch_dead
-                      & ~fetch_header_busy & ~fetch_converting & ~cv_req;
+                      & ~fetch_header_busy & ~cv_req;
   assign look_report = (context_report == 2'b00) & ~prefetch_report & ~fetch_report & look_valid & look_dead;
 
   always_ff @(posedge clk) begin
@@ -552,8 +547,8 @@ module rtu_feeder
       end_slot <= context_slot[1];
       end_gen <= context_gen[1];
     end else if (prefetch_report) begin
-      end_slot <= prefetch_slot;
-      end_gen <= prefetch_gen;
+      end_slot <= prefetch_slot[0];
+      end_gen <= prefetch_gen[0];
     end else if (fetch_report) begin
       end_slot <= fetch_slot;
       end_gen <= fetch_gen;
@@ -614,7 +609,6 @@ module rtu_feeder
       fetch_dead <= 1'b0;
       fetch_header_ok <= 1'b0;
       fetch_header_busy <= 1'b0;
-      fetch_converting <= 1'b0;
       cv_req <= 1'b0;
     end else begin
       cv_req <= request_want;
@@ -623,7 +617,6 @@ module rtu_feeder
         fetch_dead <= kill_look;
         fetch_header_ok <= 1'b0;
         fetch_header_busy <= 1'b0;
-        fetch_converting <= 1'b0;
       end else begin
         if (kill_fetch) begin
           fetch_dead <= 1'b1;
@@ -633,11 +626,6 @@ module rtu_feeder
           fetch_header_busy <= 1'b0;
         end else if (header_launch) begin
           fetch_header_busy <= 1'b1;
-        end
-        if (cv_req & cv_grant) begin
-          fetch_converting <= 1'b1;
-        end else if (cv_valid) begin
-          fetch_converting <= 1'b0;
         end
       end
     end
@@ -700,32 +688,70 @@ module rtu_feeder
   end
 
   // PREFETCH STATE
+  // Entries shift down as entry 0 leaves. Constants come back in grant order, so they belong
+  // to the oldest entry still without them.
+  logic [1:0] shifted_valid;
+  logic [1:0] shifted_dead;
+  logic [1:0] shifted_loaded;
+  logic       load_index;
+  logic       grant_index;
+
+  always_comb begin
+    if (prefetch_taken) begin
+      shifted_valid = {1'b0, prefetch_valid[1]};
+      shifted_dead = {1'b0, prefetch_dead[1] | kill_prefetch[1]};
+      shifted_loaded = {1'b0, prefetch_loaded[1]};
+    end else begin
+      shifted_valid = prefetch_valid;
+      shifted_dead = prefetch_dead | kill_prefetch;
+      shifted_loaded = prefetch_loaded;
+    end
+    load_index = shifted_valid[0] & shifted_loaded[0];
+    grant_index = shifted_valid[0];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prefetch_valid <= 1'b0;
-      prefetch_dead <= 1'b0;
+      prefetch_valid <= 2'b00;
+      prefetch_dead <= 2'b00;
+      prefetch_loaded <= 2'b00;
     end else begin
-      if (kill_prefetch) begin
-        prefetch_dead <= 1'b1;
+      logic [1:0] valid;
+      logic [1:0] dead;
+      logic [1:0] loaded;
+      valid = shifted_valid;
+      dead = shifted_dead;
+      loaded = shifted_loaded;
+      if (cv_valid) begin
+        loaded[load_index] = 1'b1;
       end
-      if (prefetch_taken) begin
-        prefetch_valid <= 1'b0;
-        prefetch_dead <= 1'b0;
+      if (fetch_granted) begin
+        valid[grant_index] = 1'b1;
+        dead[grant_index] = fetch_dead | kill_fetch;
+        loaded[grant_index] = 1'b0;
       end
-      if (fetch_transfer) begin
-        prefetch_valid <= 1'b1;
-        prefetch_dead <= kill_fetch;
-      end
+      prefetch_valid <= valid;
+      prefetch_dead <= dead;
+      prefetch_loaded <= loaded;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_transfer) begin
-      prefetch_slot <= fetch_slot;
-      prefetch_gen <= fetch_gen;
-      prefetch_row <= fetch_row;
-      prefetch_rows <= fetch_rows;
-      prefetch_constants <= cv_data;
+    if (prefetch_taken) begin
+      prefetch_slot[0] <= prefetch_slot[1];
+      prefetch_gen[0] <= prefetch_gen[1];
+      prefetch_row[0] <= prefetch_row[1];
+      prefetch_rows[0] <= prefetch_rows[1];
+      prefetch_constants[0] <= prefetch_constants[1];
+    end
+    if (cv_valid) begin
+      prefetch_constants[load_index] <= cv_data;
+    end
+    if (fetch_granted) begin
+      prefetch_slot[grant_index] <= fetch_slot;
+      prefetch_gen[grant_index] <= fetch_gen;
+      prefetch_row[grant_index] <= fetch_row;
+      prefetch_rows[grant_index] <= fetch_rows;
     end
   end
 
@@ -754,7 +780,7 @@ module rtu_feeder
       end
       if (prefetch_start) begin
         context_valid[~current] <= 1'b1;
-        context_dead[~current] <= kill_prefetch;
+        context_dead[~current] <= kill_prefetch[0];
         context_first_pending[~current] <= 1'b1;
         current <= ~current;
       end
@@ -766,13 +792,13 @@ module rtu_feeder
       context_next[current] <= context_next[current] + 5'd1;
     end
     if (prefetch_start) begin
-      context_slot[~current] <= prefetch_slot;
-      context_gen[~current] <= prefetch_gen;
-      context_row[~current] <= prefetch_row;
-      context_rows[~current] <= prefetch_rows;
+      context_slot[~current] <= prefetch_slot[0];
+      context_gen[~current] <= prefetch_gen[0];
+      context_row[~current] <= prefetch_row[0];
+      context_rows[~current] <= prefetch_rows[0];
       context_next[~current] <= 5'd0;
-      context_kz[~current] <= prefetch_constants[122:121];
-      context_sign[~current] <= prefetch_constants[120];
+      context_kz[~current] <= prefetch_constants[0][122:121];
+      context_sign[~current] <= prefetch_constants[0][120];
     end
   end
 
@@ -786,7 +812,7 @@ module rtu_feeder
     if (rst_n) begin
       assert (!(landing_item && queue_count == 2'(READ_SLOTS) && !step_pop))
         else $error("read data queue overflow");
-      assert (!(cv_valid && !fetch_converting))
+      assert (!(cv_valid && (shifted_valid & ~shifted_loaded) == 2'b00))
         else $error("conversion result without a request");
       assert (queue_credits <= 6'(ALPHA_ENTRIES_PER_TILE))
         else $error("alpha queue credits above the tile's entries");

@@ -57,9 +57,14 @@ module rtu_pair_queue
   logic                   needs_push;
   logic                   consumed;
 
-  // PUSH REGISTERS, ONE PER MACRO
+  // PUSH REGISTERS, TWO PER MACRO
+  // The spare register takes a pair while the first one waits for its macro, so that a
+  // push that loses a cycle to a refill does not stop the traversal port.
   logic [1:0]             push_valid;
   logic [1:0][31:0]       push_data;
+  logic [1:0]             spare_valid;
+  logic [1:0][31:0]       spare_data;
+  logic [1:0]             push_enter;
   logic [1:0]             push_free;
   logic [1:0]             push_go;
   logic [1:0]             push_bypass;
@@ -201,11 +206,15 @@ module rtu_pair_queue
   end
 
   // MACRO ARBITRATION
-  // A push and a refill meeting on one macro take turns, so neither waits more than a cycle.
+  // A push goes ahead of a refill whose bank still holds a pair at its head, because a push
+  // that waits stops the traversal port for two cycles. Against a refill for an empty head
+  // the two take turns, so neither waits more than a cycle.
   // A push bypasses the macro when its bank queue is empty and the head buffer has room.
   for (genvar m = 0; m < 2; m++) begin : g_macro
     logic [2:0] bank;
     logic [3:0] want;
+    logic [3:0] urgent;                         // refill for a bank with an empty head
+    logic [3:0] choice;
     logic [3:0] rotated;
     logic [1:0] offset;
     logic       refill_any;
@@ -215,7 +224,9 @@ module rtu_pair_queue
 
     assign bank = push_data[m][12:10];
     assign want = refill_want[4 * m +: 4];
-    assign rotated = 4'((8'({want, want}) >> (refill_last[m] + 2'd1)));
+    assign urgent = want & ~head_valid[4 * m +: 4] & ~refill_in_flight[4 * m +: 4];
+    assign choice = (urgent != 4'd0) ? urgent : want;
+    assign rotated = 4'((8'({choice, choice}) >> (refill_last[m] + 2'd1)));
 
     always_comb begin
       offset = 2'd0;
@@ -231,11 +242,12 @@ module rtu_pair_queue
 
     assign push_bypass[m] = push_valid[m] && queue_empty[bank] && refill_room[bank] && !refill_in_flight[bank];
     assign push_needs_macro = push_valid[m] && !push_bypass[m] && !queue_full[bank];
-    assign conflict = push_needs_macro && refill_any;
-    assign push_wins = push_needs_macro && (!refill_any || push_priority[m]);
+    assign conflict = push_needs_macro && (urgent != 4'd0);
+    assign push_wins = push_needs_macro && ((urgent == 4'd0) || push_priority[m]);
     assign push_write[m] = push_wins;
     assign push_go[m] = push_bypass[m] || push_wins;
-    assign push_free[m] = !push_valid[m] || push_go[m];
+    assign push_free[m] = !spare_valid[m] || push_go[m];
+    assign push_enter[m] = consumed && needs_push && (head[12] == 1'(m));
     assign refill_go[m] = refill_any && !push_wins;
 
     assign macro_enable[m] = push_write[m] || refill_go[m];
@@ -254,14 +266,17 @@ module rtu_pair_queue
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         push_valid[m] <= 1'b0;
+        spare_valid[m] <= 1'b0;
         push_priority[m] <= 1'b0;
         refill_pending[m] <= 1'b0;
         refill_last[m] <= 2'd3;
       end else begin
-        if (consumed && needs_push && (head[12] == 1'(m))) begin
+        if (push_go[m]) begin
+          push_valid[m] <= spare_valid[m] || push_enter[m];
+          spare_valid[m] <= spare_valid[m] && push_enter[m];
+        end else if (push_enter[m]) begin
           push_valid[m] <= 1'b1;
-        end else if (push_go[m]) begin
-          push_valid[m] <= 1'b0;
+          spare_valid[m] <= push_valid[m];
         end
         if (conflict) begin
           push_priority[m] <= !push_wins;
@@ -274,8 +289,15 @@ module rtu_pair_queue
     end
 
     always_ff @(posedge clk) begin
-      if (consumed && needs_push && (head[12] == 1'(m))) begin
-        push_data[m] <= head;
+      if (push_go[m] || !push_valid[m]) begin
+        if (spare_valid[m]) begin
+          push_data[m] <= spare_data[m];
+        end else begin
+          push_data[m] <= head;
+        end
+      end
+      if (push_enter[m]) begin
+        spare_data[m] <= head;
       end
       if (refill_go[m]) begin
         refill_pending_bank[m] <= refill_bank[m];
