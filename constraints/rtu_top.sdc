@@ -135,6 +135,11 @@ set_input_delay {*}$fabric -max $scan_budget $fabric_scan_in
 set_input_delay {*}$fabric -min 0 $fabric_scan_in
 set_output_delay {*}$fabric -max $scan_budget $fabric_scan_out
 set_output_delay {*}$fabric -min 0 $fabric_scan_out
+if {$mode eq "flow"} {
+  # In the flow scan_en stays free for hold repair of the shift paths. It only changes at the shift period,
+  # so its setup paths are held to that period and not to the core clock.
+  set_max_delay 10000 -from [get_ports scan_en]
+}
 
 # CLOCK CROSSINGS
 # Every signal from clk to hclk passes a two-flop synchronizer or is held under a synchronized handshake, so the

@@ -441,6 +441,23 @@ module rtu_alpha
   assign request_push = read_stage[3] && read_live && request_room;
   assign request_retry = read_stage[3] && read_live && !request_room;
   assign request_drop = read_stage[3] && !read_live;
+
+  // A dropped or retried entry is written back one cycle later, from a register, to keep the kill check
+  // off the entry decode. The drop's queue credit waits for the same cycle, so credits still cover the entries.
+  logic       drop_late;
+  logic       retry_late;
+  logic [7:0] late_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_late <= 1'b0;
+      retry_late <= 1'b0;
+    end else begin
+      drop_late <= request_drop;
+      retry_late <= request_retry;
+    end
+    late_index <= read_data[33:26];
+  end
   assign request_take = shader_req_valid && shader_req_ready;
   assign request_count = 2'(shader_req_valid);
 
@@ -517,11 +534,11 @@ module rtu_alpha
       if (do_read) begin
         entry_pending[pick_index] <= 1'b0;
       end
-      if (request_retry) begin
-        entry_pending[read_data[33:26]] <= 1'b1;
+      if (retry_late) begin
+        entry_pending[late_index] <= 1'b1;
       end
-      if (request_drop) begin
-        entry_busy[read_data[33:26]] <= 1'b0;
+      if (drop_late) begin
+        entry_busy[late_index] <= 1'b0;
       end
       if (request_take) begin
         entry_sent[shader_req_data[33:26]] <= 1'b1;
@@ -547,7 +564,7 @@ module rtu_alpha
       error <= known_valid && !known;
       for (int f = 0; f < TILES; f++) begin
         buf_credit[f] <= do_write && merge_tile == 3'(f);
-        queue_credit[f] <= 2'(request_drop && read_data[33:31] == 3'(f))
+        queue_credit[f] <= 2'(drop_late && late_index[7:5] == 3'(f))
                            + 2'(response_known && known_index[7:5] == 3'(f));
       end
     end

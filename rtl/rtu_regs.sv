@@ -79,6 +79,13 @@ module rtu_regs
   logic [31:0] pair_errors;
   logic [31:0] test_count;
   logic [31:0] result_count;
+  logic [3:0]  pair_ones;                 // per byte, the byte is all ones
+  logic [3:0]  test_ones;
+  logic [3:0]  result_ones;
+  logic        pair_saturated;
+  logic [35:0] pair_next;                 // {ones, count}
+  logic [35:0] test_next;
+  logic [35:0] result_next;
 
   // RESET VIEWS ACROSS THE DOMAINS
   // Either reset clears both halves of the crossing, and the fabric answers core accesses
@@ -237,6 +244,30 @@ module rtu_regs
   end
 
   // CORE COUNTERS AND STATUS
+  // The counts are kept in bytes, each with a registered flag that it is all ones. A carry into an upper byte
+  // is then the low byte's carry ANDed with flags, which avoids a 32-bit carry chain on every count.
+  function automatic logic [35:0] count_step(input logic [31:0] value, input logic [3:0] ones, input logic [4:0] step);
+    logic [8:0]  low;
+    logic        carry;
+    logic [31:0] next;
+    logic [3:0]  next_ones;
+    low = {1'b0, value[7:0]} + 9'(step);
+    next[7:0] = low[7:0];
+    next_ones[0] = low[7:0] == 8'hFF;
+    carry = low[8];
+    for (int b = 1; b < 4; b++) begin
+      next[8 * b +: 8] = value[8 * b +: 8] + 8'(carry);
+      next_ones[b] = carry ? value[8 * b +: 8] == 8'hFE : ones[b];
+      carry = carry && ones[b];
+    end
+    return {next_ones, next};
+  endfunction
+
+  assign pair_saturated = pair_ones == 4'hF;
+  assign pair_next = count_step(pair_errors, pair_ones, 5'(pair_error_event && !pair_saturated));
+  assign test_next = count_step(test_count, test_ones, tests_event);
+  assign result_next = count_step(result_count, result_ones, 5'(result_event));
+
   // An event in the cycle of a clear is kept, and a flag raised in the cycle of its clear stays set.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -244,18 +275,33 @@ module rtu_regs
       pair_errors <= '0;
       test_count <= '0;
       result_count <= '0;
+      pair_ones <= '0;
+      test_ones <= '0;
+      result_ones <= '0;
     end else begin
       status <= (status & ~status_clear) | {alpha_error_event, pair_error_event};
       if (clear) begin
         pair_errors <= 32'(pair_error_event);
         test_count <= 32'(tests_event);
         result_count <= 32'(result_event);
+        pair_ones <= '0;
+        test_ones <= '0;
+        result_ones <= '0;
       end else begin
-        if (pair_error_event && (pair_errors != '1)) begin
-          pair_errors <= pair_errors + 32'd1;
-        end
-        test_count <= test_count + 32'(tests_event);
-        result_count <= result_count + 32'(result_event);
+        {pair_ones, pair_errors} <= pair_next;
+        {test_ones, test_count} <= test_next;
+        {result_ones, result_count} <= result_next;
+      end
+    end
+  end
+
+  // The byte flags follow their counts
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int b = 0; b < 4; b++) begin
+        assert (pair_ones[b] == (pair_errors[8 * b +: 8] == 8'hFF));
+        assert (test_ones[b] == (test_count[8 * b +: 8] == 8'hFF));
+        assert (result_ones[b] == (result_count[8 * b +: 8] == 8'hFF));
       end
     end
   end

@@ -118,7 +118,6 @@ module rtu_slot_table
   logic [SLOTS-1:0] kill_opaque;
   logic [SLOTS-1:0] kill_alpha;
   logic [SLOTS-1:0] kill_any;
-  logic [SLOTS-1:0] live_now;                           // live after this cycle's kills
 
   always_comb begin
     kill_opaque = '0;
@@ -134,7 +133,6 @@ module rtu_slot_table
   end
 
   assign kill_any = kill_opaque | kill_alpha;
-  assign live_now = slot_live & ~kill_any;
 
   // LOOKUPS
   logic [LOOKUPS-1:0][7:0] lookup_slot;
@@ -160,6 +158,19 @@ module rtu_slot_table
   assign al_lk_gen = lookup_gen[2 * TILES + 2];
   assign al_lk_live = lookup_live[2 * TILES + 2];
 
+  // Each lookup compares its slot with the kill broadcast itself, beside the read of the live flag, to
+  // keep the kill decode off the lookup path.
+  logic [LOOKUPS-1:0] lookup_killed;
+
+  always_comb begin
+    for (int l = 0; l < LOOKUPS; l++) begin
+      lookup_killed[l] = 1'b0;
+      for (int k = 0; k <= TILES; k++) begin
+        lookup_killed[l] = lookup_killed[l] || (kill_valid[k] && kill_slot[k] == lookup_slot[l]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_gen <= '1;
@@ -168,7 +179,7 @@ module rtu_slot_table
     end else begin
       for (int l = 0; l < LOOKUPS; l++) begin
         lookup_gen[l] <= slot_gen[lookup_slot[l]];
-        lookup_live[l] <= live_now[lookup_slot[l]];
+        lookup_live[l] <= slot_live[lookup_slot[l]] && !lookup_killed[l];
       end
       pq_lk_incoming <= slot_incoming[pq_lk_slot];
     end
@@ -223,17 +234,18 @@ module rtu_slot_table
   logic [SOURCES-1:0][11:0] head_data;
   logic [SOURCES-1:0]       head_epoch;
   logic                     epoch;                    // tag of the alpha order, below
+  logic                     epoch_tag;                // copy of epoch for the queue entries
 
   for (genvar f = 0; f < TILES; f++) begin : g_event_source
     assign event_push[f] = ar_valid[f] && (ar_last[f] || ar_alpha[f] != 2'd0);
     assign event_data[f] = {ar_slot[f], ar_gen[f][0], ar_last[f], ar_alpha[f]};
     assign event_push[TILES + f] = fd_end_valid[f];
-    assign event_data[TILES + f] = {fd_end_slot[f], fd_end_gen[f][0], 2'b00, epoch};
+    assign event_data[TILES + f] = {fd_end_slot[f], fd_end_gen[f][0], 2'b00, epoch_tag};
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_event_alpha
     assign event_push[2 * TILES + i] = al_dec_valid[i];
-    assign event_data[2 * TILES + i] = {al_dec_slot[i], al_dec_gen[i][0], 2'b00, epoch};
+    assign event_data[2 * TILES + i] = {al_dec_slot[i], al_dec_gen[i][0], 2'b00, epoch_tag};
   end
 
   // Each entry loads through its own clock gate from the source's event, so only the read needs a mux.
@@ -246,6 +258,11 @@ module rtu_slot_table
     logic [DEPTH-1:0][WIDTH-1:0] entry;
     logic [4:0]                  read_pointer;
     logic [4:0]                  write_pointer;
+    logic [4:0]                  push_count;          // modulo 32, above any depth
+    logic [4:0]                  pop_count;
+
+    // The level is the difference of two counts, so a pop only enables its own count
+    assign queue_level[k] = push_count - pop_count;
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
       logic             entry_clk;
@@ -275,19 +292,21 @@ module rtu_slot_table
       if (!rst_n) begin
         read_pointer <= '0;
         write_pointer <= '0;
-        queue_level[k] <= '0;
+        push_count <= '0;
+        pop_count <= '0;
       end else begin
         if (event_push[k]) begin
           write_pointer <= write_pointer == 5'(DEPTH - 1) ? 5'd0 : write_pointer + 5'd1;
+          push_count <= push_count + 5'd1;
         end
         if (queue_pop[k]) begin
           read_pointer <= read_pointer == 5'(DEPTH - 1) ? 5'd0 : read_pointer + 5'd1;
+          pop_count <= pop_count + 5'd1;
         end
-        queue_level[k] <= queue_level[k] + 5'(event_push[k]) - 5'(queue_pop[k]);
       end
     end
 
-    assign head_valid[k] = queue_level[k] != '0;
+    assign head_valid[k] = push_count != pop_count;
     assign queue_full[k] = queue_level[k] == 5'(DEPTH);
     assign queue_near_full[k] = queue_level[k] >= 5'(THRESHOLD);
 
@@ -314,7 +333,12 @@ module rtu_slot_table
   // they are queued. The epoch turns once no addition of the older epoch is queued, and a decrement waits
   // while its own epoch, or an older one, still holds additions. Additions of one arbiter queue leave in
   // order, so an addition taken from a queue belongs to the older epoch while that epoch has any there.
+  // An addition leaves its count one cycle after its pop, from a register, so the pick does not wait for the
+  // count's adder. The count less that pending decrement is the number still queued.
   logic [TILES-1:0][1:0][4:0] adding_queued;          // [arbiter queue][epoch]
+  logic [TILES-1:0][1:0]      adding_left;            // some addition of the epoch is still queued
+  logic [TILES-1:0]           popped_adds;            // pending decrement
+  logic [TILES-1:0]           popped_epoch;
   logic [1:0]                 epoch_adding;
   logic [1:0]                 epoch_blocked;
   logic [TILES-1:0]           older_adding;
@@ -326,19 +350,26 @@ module rtu_slot_table
 
     assign push_adds = event_push[f] && ar_alpha[f] != 2'd0;
     assign pop_adds = queue_pop[f] && head_data[f][1:0] != 2'd0;
-    assign pop_older = adding_queued[f][~epoch] != '0;
+    assign pop_older = adding_left[f][~epoch];
     assign older_adding[f] = pop_older;
+
+    for (genvar e = 0; e < 2; e++) begin : g_left
+      assign adding_left[f][e] = adding_queued[f][e] > 5'(popped_adds[f] && popped_epoch[f] == 1'(e));
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         adding_queued[f] <= '0;
+        popped_adds[f] <= 1'b0;
       end else begin
         for (int e = 0; e < 2; e++) begin
           adding_queued[f][e] <= adding_queued[f][e]
                                + 5'(push_adds && epoch == 1'(e))
-                               - 5'(pop_adds && (pop_older ? ~epoch : epoch) == 1'(e));
+                               - 5'(popped_adds[f] && popped_epoch[f] == 1'(e));
         end
+        popped_adds[f] <= pop_adds;
       end
+      popped_epoch[f] <= pop_older ? ~epoch : epoch;
     end
   end
 
@@ -346,7 +377,7 @@ module rtu_slot_table
     epoch_adding = '0;
     for (int f = 0; f < TILES; f++) begin
       for (int e = 0; e < 2; e++) begin
-        epoch_adding[e] = epoch_adding[e] || adding_queued[f][e] != '0;
+        epoch_adding[e] = epoch_adding[e] || adding_left[f][e];
       end
     end
     for (int e = 0; e < 2; e++) begin
@@ -354,11 +385,14 @@ module rtu_slot_table
     end
   end
 
+  // The copy spares the pick logic the load of every queue entry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       epoch <= 1'b0;
+      epoch_tag <= 1'b0;
     end else if (!epoch_adding[~epoch]) begin
       epoch <= ~epoch;
+      epoch_tag <= ~epoch;
     end
   end
 
@@ -370,6 +404,9 @@ module rtu_slot_table
   logic [SOURCES-1:0] candidates;
   logic [SOURCES-1:0] grant;
   logic [SOURCES-1:0] upper_mask;
+  logic [SOURCES-1:0] upper_before;                   // some candidate below, in the masked set
+  logic [SOURCES-1:0] all_before;
+  logic [SOURCES-1:0] grant_before;                   // the grant lies below
   logic [11:0]        grant_data;
   logic               pick_load;
   logic               pick_stall;
@@ -387,11 +424,20 @@ module rtu_slot_table
     end
     candidates = older_first != '0 ? older_first : eligible;
     eligible_upper = candidates & upper_mask;
-    if (eligible_upper != '0) begin
-      grant = eligible_upper & (~eligible_upper + SOURCES'(1));
-    end else begin
-      grant = candidates & (~candidates + SOURCES'(1));
+
+    // Lowest candidate by prefix ORs of logarithmic depth
+    upper_before = eligible_upper << 1;
+    all_before = candidates << 1;
+    for (int step = 1; step < SOURCES; step = step * 2) begin
+      upper_before = upper_before | (upper_before << step);
+      all_before = all_before | (all_before << step);
     end
+    if (eligible_upper != '0) begin
+      grant = eligible_upper & ~upper_before;
+    end else begin
+      grant = candidates & ~all_before;
+    end
+    grant_before = eligible_upper != '0 ? upper_before : all_before;
     grant_data = '0;
     for (int k = 0; k < SOURCES; k++) begin
       grant_data = grant_data | (grant[k] ? head_data[k] : 12'd0);
@@ -408,7 +454,7 @@ module rtu_slot_table
     end else if (pick_load) begin
       pick_valid <= eligible != '0;
       if (eligible != '0) begin
-        upper_mask <= ~((grant << 1) - SOURCES'(1));
+        upper_mask <= grant_before;
       end
     end
     if (pick_load) begin
@@ -507,6 +553,7 @@ module rtu_slot_table
   logic [SLOTS-1:0] clear_hit;
   logic [SLOTS-1:0] end_hit;
   logic [1:0]       gen_bus;
+  logic [7:0]       sent_slot;                          // slot of the result taken in the cycle before
   logic             result_pick_fire;
   logic [7:0]       result_pick_slot;
 
@@ -532,8 +579,8 @@ module rtu_slot_table
     if (result_pick_fire) begin
       result_pick_hit[result_pick_slot] = 1'b1;
     end
-    if (result_valid && result_ready) begin
-      sent_hit[result_data[7:0]] = 1'b1;
+    if (result_sent) begin
+      sent_hit[sent_slot] = 1'b1;
     end
   end
 
@@ -799,6 +846,8 @@ module rtu_slot_table
       end
       spare_count <= spare_count + 2'(push && !(out_free && spare_count == 2'd0)) - 2'(out_free && spare_count != 2'd0);
     end
+    // A slot leaves SENDING one cycle after its result is taken, so that result_ready only meets a register
+    sent_slot <= result_data[7:0];
     if (out_free) begin
       if (spare_count != 2'd0) begin
         result_data <= spare[spare_read];

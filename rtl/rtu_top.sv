@@ -150,6 +150,12 @@ module rtu_top
   logic [TILES:0]                             kill_valid;
   logic [TILES:0][7:0]                        kill_slot;
   logic [TILES:0][1:0]                        kill_gen;
+  logic [TILES-1:0][TILES:0]                  feeder_kill_valid;
+  logic [TILES-1:0][TILES:0][7:0]             feeder_kill_slot;
+  logic [TILES-1:0][TILES:0][1:0]             feeder_kill_gen;
+  logic [TILES:0]                             alpha_kill_valid;
+  logic [TILES:0][7:0]                        alpha_kill_slot;
+  logic [TILES:0][1:0]                        alpha_kill_gen;
   logic [TILES-1:0][LANES-1:0]                hit_valid;
   logic [TILES-1:0][7:0]                      hit_slot;
   logic [TILES-1:0][1:0]                      hit_gen;
@@ -214,14 +220,14 @@ module rtu_top
   );
 
   // PORT HANDSHAKES
-  // The synchronized reset asserts without waiting for the clock, so these outputs fall as
-  // soon as rst_n falls and stay low until the registers behind them are out of reset.
-  assign ray_ready = ray_ready_q && port_rst_n;
-  assign pair_ready = pair_ready_q && port_rst_n;
-  assign fill_ready = fill_ready_q && port_rst_n;
-  assign shader_rsp_ready = shader_rsp_ready_q && port_rst_n;
-  assign shader_req_valid = shader_req_valid_q && port_rst_n;
-  assign result_valid = result_valid_q && port_rst_n;
+  // rst_n itself gates these outputs, so they fall as soon as it falls without a path through the
+  // synchronizer, and the synchronized reset holds them low until the registers behind them are out of reset.
+  assign ray_ready = ray_ready_q && rst_n && port_rst_n;
+  assign pair_ready = pair_ready_q && rst_n && port_rst_n;
+  assign fill_ready = fill_ready_q && rst_n && port_rst_n;
+  assign shader_rsp_ready = shader_rsp_ready_q && rst_n && port_rst_n;
+  assign shader_req_valid = shader_req_valid_q && rst_n && port_rst_n;
+  assign result_valid = result_valid_q && rst_n && port_rst_n;
 
   // The bus is held ready with an OKAY response while hresetn is low. Between its release and
   // the release of the synchronized reset, hreadyout is held low instead, so that an access in
@@ -323,9 +329,9 @@ module rtu_top
     .fill_wr_valid   (fill_wr_valid[0]),
     .fill_wr_row     (fill_wr_row),
     .fill_wr_data    (fill_wr_data),
-    .kill_valid      (kill_valid),
-    .kill_slot       (kill_slot),
-    .kill_gen        (kill_gen),
+    .kill_valid      (feeder_kill_valid[0]),
+    .kill_slot       (feeder_kill_slot[0]),
+    .kill_gen        (feeder_kill_gen[0]),
     .ar_buf_credit   (ar_buf_credit[0]),
     .ar_queue_credit (ar_queue_credit[0]),
     .al_buf_credit   (al_buf_credit[0]),
@@ -367,9 +373,9 @@ module rtu_top
     .fill_wr_valid   (fill_wr_valid[1]),
     .fill_wr_row     (fill_wr_row),
     .fill_wr_data    (fill_wr_data),
-    .kill_valid      (kill_valid),
-    .kill_slot       (kill_slot),
-    .kill_gen        (kill_gen),
+    .kill_valid      (feeder_kill_valid[1]),
+    .kill_slot       (feeder_kill_slot[1]),
+    .kill_gen        (feeder_kill_gen[1]),
     .ar_buf_credit   (ar_buf_credit[1]),
     .ar_queue_credit (ar_queue_credit[1]),
     .al_buf_credit   (al_buf_credit[1]),
@@ -411,9 +417,9 @@ module rtu_top
     .fill_wr_valid   (fill_wr_valid[2]),
     .fill_wr_row     (fill_wr_row),
     .fill_wr_data    (fill_wr_data),
-    .kill_valid      (kill_valid),
-    .kill_slot       (kill_slot),
-    .kill_gen        (kill_gen),
+    .kill_valid      (feeder_kill_valid[2]),
+    .kill_slot       (feeder_kill_slot[2]),
+    .kill_gen        (feeder_kill_gen[2]),
     .ar_buf_credit   (ar_buf_credit[2]),
     .ar_queue_credit (ar_queue_credit[2]),
     .al_buf_credit   (al_buf_credit[2]),
@@ -455,9 +461,9 @@ module rtu_top
     .fill_wr_valid   (fill_wr_valid[3]),
     .fill_wr_row     (fill_wr_row),
     .fill_wr_data    (fill_wr_data),
-    .kill_valid      (kill_valid),
-    .kill_slot       (kill_slot),
-    .kill_gen        (kill_gen),
+    .kill_valid      (feeder_kill_valid[3]),
+    .kill_slot       (feeder_kill_slot[3]),
+    .kill_gen        (feeder_kill_gen[3]),
     .ar_buf_credit   (ar_buf_credit[3]),
     .ar_queue_credit (ar_queue_credit[3]),
     .al_buf_credit   (al_buf_credit[3]),
@@ -499,9 +505,9 @@ module rtu_top
     .fill_wr_valid   (fill_wr_valid[4]),
     .fill_wr_row     (fill_wr_row),
     .fill_wr_data    (fill_wr_data),
-    .kill_valid      (kill_valid),
-    .kill_slot       (kill_slot),
-    .kill_gen        (kill_gen),
+    .kill_valid      (feeder_kill_valid[4]),
+    .kill_slot       (feeder_kill_slot[4]),
+    .kill_gen        (feeder_kill_gen[4]),
     .ar_buf_credit   (ar_buf_credit[4]),
     .ar_queue_credit (ar_queue_credit[4]),
     .al_buf_credit   (al_buf_credit[4]),
@@ -543,9 +549,9 @@ module rtu_top
     .fill_wr_valid   (fill_wr_valid[5]),
     .fill_wr_row     (fill_wr_row),
     .fill_wr_data    (fill_wr_data),
-    .kill_valid      (kill_valid),
-    .kill_slot       (kill_slot),
-    .kill_gen        (kill_gen),
+    .kill_valid      (feeder_kill_valid[5]),
+    .kill_slot       (feeder_kill_slot[5]),
+    .kill_gen        (feeder_kill_gen[5]),
     .ar_buf_credit   (ar_buf_credit[5]),
     .ar_queue_credit (ar_queue_credit[5]),
     .al_buf_credit   (al_buf_credit[5]),
@@ -587,9 +593,9 @@ module rtu_top
     .fill_wr_valid   (fill_wr_valid[6]),
     .fill_wr_row     (fill_wr_row),
     .fill_wr_data    (fill_wr_data),
-    .kill_valid      (kill_valid),
-    .kill_slot       (kill_slot),
-    .kill_gen        (kill_gen),
+    .kill_valid      (feeder_kill_valid[6]),
+    .kill_slot       (feeder_kill_slot[6]),
+    .kill_gen        (feeder_kill_gen[6]),
     .ar_buf_credit   (ar_buf_credit[6]),
     .ar_queue_credit (ar_queue_credit[6]),
     .al_buf_credit   (al_buf_credit[6]),
@@ -631,9 +637,9 @@ module rtu_top
     .fill_wr_valid   (fill_wr_valid[7]),
     .fill_wr_row     (fill_wr_row),
     .fill_wr_data    (fill_wr_data),
-    .kill_valid      (kill_valid),
-    .kill_slot       (kill_slot),
-    .kill_gen        (kill_gen),
+    .kill_valid      (feeder_kill_valid[7]),
+    .kill_slot       (feeder_kill_slot[7]),
+    .kill_gen        (feeder_kill_gen[7]),
     .ar_buf_credit   (ar_buf_credit[7]),
     .ar_queue_credit (ar_queue_credit[7]),
     .al_buf_credit   (al_buf_credit[7]),
@@ -903,6 +909,12 @@ module rtu_top
     .kill_valid      (kill_valid),
     .kill_slot       (kill_slot),
     .kill_gen        (kill_gen),
+    .feeder_kill_valid (feeder_kill_valid),
+    .feeder_kill_slot  (feeder_kill_slot),
+    .feeder_kill_gen   (feeder_kill_gen),
+    .alpha_kill_valid  (alpha_kill_valid),
+    .alpha_kill_slot   (alpha_kill_slot),
+    .alpha_kill_gen    (alpha_kill_gen),
     .hit_valid       (hit_valid),
     .hit_slot        (hit_slot),
     .hit_gen         (hit_gen),
@@ -976,9 +988,9 @@ module rtu_top
     .scan_en          (scan_en),
     .hold             (event_hold),
     .hit_capture      (hit_capture),
-    .kill_valid       (kill_valid),
-    .kill_slot        (kill_slot),
-    .kill_gen         (kill_gen),
+    .kill_valid       (alpha_kill_valid),
+    .kill_slot        (alpha_kill_slot),
+    .kill_gen         (alpha_kill_gen),
     .hit_valid        (hit_valid),
     .hit_slot         (hit_slot),
     .hit_gen          (hit_gen),
