@@ -68,7 +68,8 @@
       "+test=workload",
       "+test=reset_traffic +cases=random",
       "+test=reset_min +cases=lasthit +verilator+rand+reset+2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/rtu_model.py",

@@ -54,9 +54,11 @@
       "+test=alpha_flood",
       "+test=nohit",
       "+test=review2",
-      "+test=resets",
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=reset_traffic +cases=random",
+      "+test=reset_min +cases=lasthit +verilator+rand+reset+2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/rtu_model.py",
