@@ -17,6 +17,7 @@ tile_stage = mkdir -p $(TILE)/logs $(TILE)/reports; \
 
 .PHONY: tile-synth tile-floorplan tile-power-grid tile-scan-swap tile-global-place tile-scan-stitch tile-place
 .PHONY: tile-picture tile-equiv tile-early
+.PHONY: tile tile-cts tile-route tile-final tile-views
 
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
@@ -55,6 +56,66 @@ $(TILE)/7_place.odb: $(TILE)/6_scan_stitch.odb flow/place.tcl $(TILE_FLOW) $(TIL
 $(TILE)/7_place.png: $(TILE)/7_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE)/7_place.def PICTURE=$@ FLOW_HOME=$(FLOW_HOME) \
 	openroad -no_init -no_splash -exit flow/picture.tcl > $(TILE)/logs/picture.log 2>&1
+
+# TILE FROM CLOCK TREE TO GDS
+TILE_HANDOFF = $(TILE)/views/rtu_tile.lef $(TILE)/views/rtu_tile_SS.lib $(TILE)/views/rtu_tile_TT.lib \
+	$(TILE)/views/rtu_tile_FF.lib
+
+tile: tile-final tile-views $(TILE)/final.png
+tile-cts: $(TILE)/8_cts.odb
+tile-route: $(TILE)/10_route.odb
+tile-final: $(TILE)/final.odb $(TILE)/final.gds
+tile-views: $(TILE_HANDOFF)
+
+$(TILE)/8_cts.odb: $(TILE)/7_place.odb flow/clock_tree.tcl $(TILE_FLOW) $(TILE_SDC)
+	$(call tile_stage,clock_tree,8_cts)
+
+# Global routing saves its own database before detailed routing starts.
+$(TILE)/9_global_route.odb $(TILE)/10_route.odb &: $(TILE)/8_cts.odb flow/route.tcl $(TILE_FLOW) $(TILE_SDC)
+	$(call tile_stage,route,10_route)
+
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v &: $(TILE)/10_route.odb flow/finish.tcl $(TILE_FLOW)
+	$(call tile_stage,finish,final)
+
+$(TILE)/final.png: $(TILE)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE)/final.def PICTURE=$@ FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_init -no_splash -exit flow/picture.tcl > $(TILE)/logs/final_picture.log 2>&1
+
+# GDS
+KIT = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+KIT_GDS = $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# KLayout finds the LEFs relative to the DEF's folder, or the GDS loses its vias with only a warning.
+$(TILE)/klayout.lyt: $(KIT)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(KIT_LEFS) \
+	--reference-dir $(TILE)
+
+$(TILE)/final.gds: $(TILE)/final.def $(TILE)/klayout.lyt
+	klayout -zz -rd design_name=rtu_tile -rd in_def=$(TILE)/final.def -rd in_files="$(KIT_GDS)" -rd seal_file= \
+	-rd out_file=$@ -rd tech_file=$(TILE)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	> $(TILE)/logs/gds.log 2>&1 || { tail -n 20 $(TILE)/logs/gds.log; exit 1; }
+
+# VIEWS
+# Writes one corner's timing model of the routed tile, and at SS its abstract too.
+tile_view = DESIGN=rtu_tile BUILD=$(TILE) CORNER=$(1) SDC=$(TILE)/views/rtu_tile.sdc \
+	$(LAYOUT) flow/views.tcl > $(TILE)/logs/views_$(1).log 2>&1 \
+	|| { tail -n 40 $(TILE)/logs/views_$(1).log; exit 1; }
+
+# The views are timed without the ports' driving cell, which the top's own drivers replace.
+$(TILE)/views/rtu_tile.sdc: $(TILE_SDC)
+	mkdir -p $(TILE)/views
+	grep -v set_driving_cell $(TILE_SDC) > $@
+
+$(TILE)/views/rtu_tile.lef $(TILE)/views/rtu_tile_SS.lib &: $(TILE)/final.odb $(TILE)/views/rtu_tile.sdc flow/views.tcl
+	$(call tile_view,SS)
+
+$(TILE)/views/rtu_tile_TT.lib: $(TILE)/final.odb $(TILE)/views/rtu_tile.sdc flow/views.tcl
+	$(call tile_view,TT)
+
+$(TILE)/views/rtu_tile_FF.lib: $(TILE)/final.odb $(TILE)/views/rtu_tile.sdc flow/views.tcl
+	$(call tile_view,FF)
 
 tile-equiv: $(TILE)/7_place.odb tools/equiv_netlist.tcl
 	$(call equivalence,rtu_tile,$(TILE),7_place,$(TILE_SDC),$(TILE_RTL))
@@ -95,3 +156,5 @@ top-early: $(TOP)/1_synth.v
 .PHONY: ci
 ci: tile-early tile-equiv checks-tile top-early
 	signoff run signoff/rtu_top.toml --only lock,design,bench
+
+include flow/top.mk

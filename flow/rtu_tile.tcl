@@ -18,3 +18,19 @@ set place_density 0.72
 set max_fanout 32
 set signal_layers M2-M6
 set clock_layers M4-M6
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_skew_limit 20              ;# ps, inside the port skew limit of 30 ps
+set hold_margin 10                   ;# ps at FF, for the top's flat timing
+
+# ROUTING
+# Pin access may use M1. Nothing is routed above M6, which carries the supply pins.
+set route_bottom M1
+set route_top M6
+
+# FINISH
+# Decap cells are left out, because they can break spacing to wires that are already routed.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
