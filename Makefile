@@ -151,10 +151,63 @@ top-early: $(TOP)/1_synth.v
 	signoff run signoff/rtu_top.toml --early $(TOP)/1_synth.v --out build/signoff-early-top
 
 # CI
-# CI takes the tile through placement and the top through synthesis, each with its early sign-off, and proves the
-# placed tile equal to its RTL.
-.PHONY: ci
-ci: tile-early tile-equiv checks-tile top-early
-	signoff run signoff/rtu_top.toml --only lock,design,bench
+# The function checks at both levels, the tile through routing to GDS and views, the top through placement, each
+# level's last stage held to its slack and routing, the early sign-off on the placed layouts, the floorplan and scan
+# checks, and the routed tile proved equal to its RTL.
+CI = build/ci
+
+.PHONY: ci ci-function ci-flow ci-results ci-early ci-checks
+
+ci: ci-function ci-flow ci-results ci-early ci-checks tile-final-equiv
+
+ci-function:
+	signoff run signoff/rtu_tile.toml --only lock,design,bench --out $(CI)/tile-function
+	signoff run signoff/rtu_top.toml --only lock,design,bench --out $(CI)/top-function
+
+ci-flow: tile top-place top-picture
+
+ci-results: ci-flow
+	python3 -B checks/flow_result.py rtu_tile $(TILE)/reports route
+	python3 -B checks/flow_result.py rtu_top $(TOP)/reports place
+
+ci-early: ci-flow
+	signoff run signoff/rtu_tile.toml --early $(TILE)/7_place.def --out $(CI)/tile-early
+	signoff run signoff/rtu_top.toml --early $(TOP)/7_place.def --out $(CI)/top-early
+
+ci-checks: ci-flow
+	$(MAKE) check-floorplan-tile check-floorplan-top check-slvt-tile check-slvt-top check-stages-tile CHECK_STAGE=7_place
+	$(MAKE) check-floorplan-tile check-slvt-tile check-stages-tile CHECK_STAGE=final
+
+tile-final-equiv: $(TILE)/final.odb tools/equiv_netlist.tcl
+	$(call equivalence,rtu_tile,$(TILE),final,$(TILE_SDC),$(TILE_RTL))
+
+# CASES AND MODELS
+.PHONY: cases model
+
+cases:
+	python3 -B model/gen_cases.py
+	python3 -B model/check_model.py --cases tests/cases
+
+model:
+	mkdir -p build/model
+	sed -e 's/^  SLOTS: 2;/  SLOTS: 1;/' -e 's/^  RAYS: 3;.*$$/  RAYS: 5;/' model/protocol/slot_messages.m \
+	> build/model/slot_messages_wrap.m
+	for m in model/protocol/slot_messages.m build/model/slot_messages_wrap.m model/protocol/slot_pipeline.m; do \
+	  n=build/model/$$(basename $$m .m); \
+	  rumur --threads 4 --deadlock-detection stuck --output $$n.c $$m || exit 1; \
+	  gcc -std=c11 -O2 -mcx16 -o $$n $$n.c -lpthread || exit 1; \
+	  timeout 300 $$n > $$n.log 2>&1; \
+	  grep -q "No error found" $$n.log || { tail -20 $$n.log; exit 1; }; \
+	  grep "states, " $$n.log | tail -1; \
+	done
 
 include flow/top.mk
+
+# PICTURES
+# The small layout pictures of the documents are reduced from the flow's own.
+.PHONY: pictures
+
+pictures: $(TOP)/7_place.png $(TILE)/final.png
+	mkdir -p doc/images
+	convert $(TOP)/7_place.png -resize 900x -colors 64 PNG8:doc/images/rtu_top_placed.png
+	convert $(TILE)/final.png -resize 600x -colors 64 PNG8:doc/images/rtu_tile_routed.png

@@ -39,6 +39,23 @@ save_stage 9_global_route
 detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $route_bottom -top_routing_layer $route_top
 check_antennas -report_file $build/reports/route_antennas.rpt
 
+# UNROUTED NETS
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+set result [open $build/reports/route_result.rpt w]
+puts $result "unrouted nets $unrouted"
+close $result
+
 # ROUTED REPORTS
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
