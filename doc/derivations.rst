@@ -169,7 +169,7 @@ Other limits that do not bind:
 
 * The alpha queue takes at most 0.5 non-opaque hits a cycle.
   With at most 2 hits a ray on any triangle and 5% of them non-opaque, the workload sends ``0.144 x 2 x 0.05 = 0.014`` hits a cycle.
-* A buffer credit is held from the step's issue (cycle 3) until the arbiter returns it (cycle 18), so a feeder keeps at most ``HIT_BUFFER = 4`` non-opaque triangles in flight and issues at most 0.25 a cycle.
+* A buffer credit is held from the step's issue (cycle 3) until the arbiter returns it (cycle 19), so a feeder keeps at most ``HIT_BUFFER = 4`` non-opaque triangles in flight and issues at most 0.25 a cycle.
   The workload issues ``0.05 x 1.73 = 0.09`` a cycle on every feeder when the non-opaque triangles are spread evenly.
   A leaf made only of non-opaque triangles streams at 0.25 triangles a cycle instead of 1.73.
 * A feeder asks for the next pair's conversion while the current pair streams, about 9 cycles ahead of its first step, and the constants come back ``CONVERT_LATENCY`` (6) cycles after the grant.
@@ -180,22 +180,21 @@ Other limits that do not bind:
 Kill window
 -----------
 
-The latency table places the decision of a step in cycle 17, counted from its bank read in cycle 0, inside the limit of 23.
+The latency table places the decision of a step in cycle 18, counted from its bank read in cycle 0, inside the limit of 23.
 A ray stops before its remaining steps leave the feeders for these reasons:
 
-* The decision register drives the kill broadcast, which every feeder sees in cycle 18.
+* The decision register drives the kill broadcast, which every feeder sees in cycle 19.
 * A feeder compares the broadcast with its active and prefetched pairs and with every step register between the bank read and the step stage.
-  A step of the ray that is still inside the feeder in cycle 18 is dropped there, so no step of the ray leaves a feeder output register after cycle 18.
-* The read enable of a bank read launched in cycle 19 is formed in cycle 18 with the broadcast in view, so no leaf row is read for the ray from cycle 19 on.
-* The slot table ends the ray in cycle 18 and sends its result in cycle 19 at the earliest.
+  A step of the ray that is still inside the feeder in cycle 19 is dropped there, so no step of the ray leaves a feeder output register after cycle 19.
+* The read enable of a bank read launched in cycle 20 is formed in cycle 19 with the broadcast in view, so no leaf row is read for the ray from cycle 20 on.
+* The slot table ends the ray in cycle 19 and sends its result in cycle 20 at the earliest.
   No row is therefore read for a ray after its result leaves.
 
-On the hit's own feeder the steps read in cycles 1 to 15 are issued in cycles 4 to 18, so at most 15 steps follow the hit step.
-A second feeder streaming the same ray issues at most 16 (cycles 3 to 18).
-The plan's bound of 18 steps a feeder, counted from the hit step's read, covers both.
+On the hit's own feeder the steps read in cycles 1 to 16 are issued in cycles 4 to 19, so at most 16 steps follow the hit step.
+A second feeder streaming the same ray issues at most 17 (cycles 3 to 19).
 These steps are tested, and those issued before the broadcast count in ``TESTS`` because their ray was still live at issue.
 
-The 6 spare cycles between 17 and 23 are reserved for timing closure.
+The align register took one of the six spare cycles, and the 5 left between 18 and 23 are reserved for timing closure.
 Each may add one register on a path that the first layout shows to be too long, for example a second hop from the end tiles to the arbiter, a repeat of the kill broadcast towards the far feeders, or one more lane stage if the stage balance needs it.
 Every cycle added before the decision widens the kill window by one step a feeder and holds buffer credits one cycle longer.
 

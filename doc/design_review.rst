@@ -102,20 +102,28 @@ These cases came up while the plan was turned into the specification.
    * - Pairs of a ray still in the holding buffer or the setup pipeline would be dropped as protocol errors.
      - The pair port holds such a pair (``pq_lk_incoming``) until its ray is live.
      - review2
-     - open until the bench run passes
+     - handled, the review2 run passes
    * - Alpha credits alone do not protect the per-tile hit buffers, which overflow when several lanes of one tile hit in a row.
      - A buffer credit is also taken at the feeder for each non-opaque triangle.
      - alpha_flood, review2
-     - open until the bench run passes
+     - handled, the review2 run passes
    * - A late shader response could end a newer ray of the slot once the 2-bit gen wraps.
      - Alpha counts are kept for the current and the previous ray, and a ray enters its slot only when no alpha test of the ray two gens back is outstanding.
      - review2
-     - open until the bench run passes
+     - handled, the review2 run passes
    * - A feeder could read a leaf row before a fill accepted ahead of its pair is written.
      - Fills are written within 3 cycles and ahead of any feeder read of their bank.
      - review2
-     - open until the bench run passes
+     - handled, the review2 run passes
    * - A feeder could reuse a kept setup record when the same slot and gen come back.
      - The feeder keeps no setup record. Every pair's ray constants come from the shared conversion unit, which reads the slot's current record when the pair starts.
      - review2
-     - open until the bench run passes
+     - handled, the review2 run passes
+   * - Count events from 18 sources could overflow the slot table's queues in a burst, and a lost event leaves a slot that never frees.
+     - The slot table raises ``hold``, which stops the feeders' steps and pops and the alpha unit's reads, with queues deep enough for the events in flight.
+     - arith, alpha_flood
+     - handled, both runs pass
+   * - An alpha request waiting at the port could be sent after its ray had ended, yet a presented request may not be withdrawn.
+     - A request is checked against the slot table and the kill broadcast straight before it is presented, and goes back to pending when the port is busy.
+     - alpha_flood
+     - handled, the run passes

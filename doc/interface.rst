@@ -308,7 +308,8 @@ A response echoes the slot, gen and index of its request.
 Responses may come back in any order, and the shader may hold any number of requests.
 A response for an index with no request outstanding is dropped and flagged in ``STATUS``.
 A response for a ray that has already ended is dropped without error.
-A request for a ray that has ended before the request leaves is not sent.
+A request whose ray has ended before the request is presented on the port is not sent.
+A request already presented is never withdrawn, so it may still be taken after its ray's result, and its response is then dropped.
 An accepted test ends a live ray with outcome 2.
 
 Registers

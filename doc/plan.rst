@@ -244,13 +244,18 @@ Cycle 0 is the cycle in which the feeder launches a bank read of a strip row.
      - tile output register
    * - 16
      - spine
-     - hop register at the arbiter
+     - hop register at the arbiter, slot lookups presented
    * - 17
      - arbiter
-     - decision register
+     - align register, lookup answers
+   * - 18
+     - arbiter
+     - decision register, one copy of the kill broadcast for each feeder
 
-The decision is made 17 cycles after the read, inside the limit of 23.
-The kill broadcast is driven by the decision register and is seen by every feeder in cycle 18, so no step of a killed ray leaves a feeder output register after cycle 18.
+The decision is made 18 cycles after the read, inside the limit of 23.
+The align register is there because a lookup is answered one cycle after it is presented.
+The kill broadcast is driven by the decision register and is seen by every feeder in cycle 19, so no step of a killed ray leaves a feeder output register after cycle 19.
+The bench's ``lasthit`` and ``review2`` runs and the top's assertion that no leaf row is read for a ray after its result exercise this bound.
 
 Slot life cycle
 ---------------
@@ -420,3 +425,13 @@ Rules for lookups and kills:
 * The slot table ends a ray in the cycle its kill is broadcast (entries 0 to 7 with outcome opaque, entry 8 with outcome alpha) and sends its result no earlier than the next cycle.
 * A feeder compares its active and prefetched pairs with the broadcast in every cycle after its lookup was presented, and issues no step of a named ray from the cycle after the broadcast on.
 * The arbiter ignores a tile result whose ray its lookup shows not live, or that the broadcast of the current cycle names, and names a ray at most once in one decision.
+
+Event back-pressure
+~~~~~~~~~~~~~~~~~~~
+
+The slot table takes pair acceptances on one update port and every other count event (feeder pair ends, arbiter decisions, alpha decrements) through small queues, one event a cycle, on a second port.
+Its registered output ``hold`` rises when any queue reaches its threshold.
+While a feeder sees ``hold`` it forms no new step and pops no pair, and the alpha unit starts no queue read and lowers ``shader_rsp_ready``.
+Each queue is deep enough for the events still in flight when ``hold`` rises: 17 decisions a tile, 6 pair ends a feeder and 4 decrements a channel.
+An alpha decrement never overtakes a queued decision of the same ray that adds alpha tests.
+The alpha unit also reads the kill broadcast, so that a request whose ray a kill names between its lookup and its presentation is dropped.

@@ -1,0 +1,89 @@
+Runs
+====
+
+Every run below was made on this machine at 8 threads, with the RTL of commit ``aba794b`` unless its record says otherwise.
+Slacks are the flow's own at SS for setup and FF for hold, except for sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - tile-place-1
+     - rtu_tile
+     - placement
+     - +31.3
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 33,274
+     - ``tile_place_1.rst``
+   * - tile-route-1
+     - rtu_tile
+     - GDS and views
+     - +21.9
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 37,246
+     - ``tile_route_1.rst``
+   * - tile-signoff-1
+     - rtu_tile
+     - whole sign-off
+     - +27.0
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 37,246
+     - ``tile_route_1.rst``
+   * - top-place-1
+     - rtu_top
+     - placement
+     - -358.2
+     - -361,521
+     - not timed
+     - not routed
+     - not routed
+     - 194,475
+     - ``top_place.rst``
+   * - top-place-2
+     - rtu_top
+     - placement
+     - -215.2
+     - -51,490
+     - not timed
+     - not routed
+     - not routed
+     - 207,352
+     - ``top_place.rst``
+   * - workload-1
+     - bench
+     - RTL
+     - 9.375 tests a cycle
+     -
+     -
+     -
+     -
+     -
+     - ``workload.rst``
+   * - workload-2
+     - bench
+     - RTL
+     - 10.941 tests a cycle
+     -
+     -
+     -
+     -
+     -
+     - ``workload.rst``
