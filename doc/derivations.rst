@@ -316,33 +316,35 @@ The derivation is:
 The free-area reading of the top (top cells over the core less tiles and SRAMs) would be about ``11,550 / (168,704 - 74,120 - 18,929) = 15%``.
 No 2:1 outline can raise it to 62%, because the 84 um SRAMs fix the spine's height and the tile rows fix its length.
 
-.. list-table:: Measured inputs from the trial netlists (filled in from the utilization script)
+.. list-table:: Measured inputs from the trial netlists
    :header-rows: 1
 
    * - Input or result
      - Value
      - Source
    * - ``A_t`` after scan
-     - to be measured
-     - tile trial netlist
+     - 4,492 + 384 = 4,876 um2
+     - tile synthesis and scan swap, run tile-place-1
    * - ``A_p`` after scan
-     - to be measured
-     - top trial netlist
+     - 23,784 + 2,698 = 26,482 um2, on the first top netlist
+     - top synthesis and scan swap, run top-place-1
    * - ``a`` at the tile
-     - to be measured
-     - routed tile, buffer cells over cells after scan
+     - 9%, from a trial through routing (69.0% routed, run tile-route-1)
+     - routed tile
    * - ``a`` at the top
-     - to be measured
-     - routed top
+     - 15%, not yet confirmed by a routed top
+     - placed top
    * - ``A_T``, ``w_T x h_T``
-     - to be derived
-     -
+     - 8,227 um2, 127.0 x 64.8 um
+     - run tile-place-1
    * - ``A``, ``W x H``
-     - to be derived
-     -
-   * - Gap height left
-     - to be derived
-     -
+     - 187,800 um2, 612.9 x 306.5 um
+     - run top-place-2
+   * - Spine and channels
+     - spine 174.7 um high, channels 5.2 to 5.7 um, no gap between the tile rows and the spine
+     - run top-place-2
+
+The top's logic came out more than four times the plan's estimate, so the die is 8% wider and 8% taller than the first estimate of 569 x 284 um, and the corners west of the tile rows hold only spine logic.
 
 Clocking
 --------

@@ -60,6 +60,15 @@ Units
 
 ``LANES`` is 2.
 
+Size
+~~~~
+
+The planned size was about 334,000 placed cells: 38,000 in each tile and 30,000 of the top's own logic.
+The first syntheses gave 32,138 cells in the tile (37,246 placed and routed) and 152,476 in the top (207,352 placed), so the block holds about 505,000 placed cells.
+The top is far over its estimate because its state is in flops: 256 slots with two outstanding counts each and 19 lookups in the slot table, the per-tile hit buffers and 256-entry state of the alpha queue, the setup and conversion pipeline and the feeders' prefetch and leaf cache hold about 35,000 registers.
+One lane a tile would bring the total near 334,000, but only by halving the peak to 8 tests a cycle, which cannot reach the throughput goal of 12.
+``LANES`` therefore stays at 2, and the planned size of the block is corrected to about 505,000 placed cells, of which 207,000 are the top's.
+
 Arithmetic
 ----------
 
