@@ -56,3 +56,6 @@ It failed on the static drop (2.69% against the tile's 1.0% share) and on the re
 The bench, coverage, mutant and gate-level items failed with it because the spine RTL did not yet pass every bench run, and they pass on the function run of this commit.
 The drop is spread over the middle of the tile, fed from the 36 M6 pin shapes, so the grid needs denser M5 and M6 straps; that change is not made yet.
 The sign-off run was made before the last script edits, which rebuilt a byte-identical final DEF and views.
+
+A first try at the drop made the M3 straps four times as dense (2.7 um pitch) and the M4 straps twice (5.4 um), in a scratch copy.
+Routing then left 5 DRC violations after 3 overflowing gcell edges, and the setup slack fell to +7.5 ps, so the change was not kept and the drop was not measured on it.
