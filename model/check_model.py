@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Self-check of the reference model; exits non-zero on any mismatch."""
 
 import argparse
 import math

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the bench case sets into tests/cases/."""
 
 import argparse
 import math

@@ -1,5 +1,3 @@
-"""Bit-exact reference model of the Breda-RTU arithmetic and formats."""
-
 import struct
 
 # VARIANT SWITCHES
