@@ -57,7 +57,9 @@ module rtu_top
 
   // RESETS
   logic                                       core_rst_n;
-  logic                                       port_rst_n;
+  logic                                       west_rst_n;
+  logic                                       north_rst_n;
+  logic                                       east_rst_n;
   logic                                       event_hold;
   logic [TILES-1:0][LANES-1:0]                hit_capture;
   logic                                       fabric_rst_n;
@@ -210,24 +212,37 @@ module rtu_top
     .sync_rst_n  (fabric_rst_n)
   );
 
-  // A second synchronizer gates the port handshakes, so that their path from the reset does not
-  // pass through the tree of the core reset.
-  rtu_reset_sync u_port_reset_sync (
+  // PORT RESET SYNCHRONIZERS
+  // Each port edge has its own synchronizer beside its pins, so that the gated handshakes stay short.
+  // Their asynchronous clear drops the handshakes as soon as rst_n falls.
+  rtu_reset_sync u_west_reset_sync (
     .clk         (clk),
     .async_rst_n (rst_n),
     .test_mode   (test_mode),
-    .sync_rst_n  (port_rst_n)
+    .sync_rst_n  (west_rst_n)
+  );
+
+  rtu_reset_sync u_north_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (north_rst_n)
+  );
+
+  rtu_reset_sync u_east_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (east_rst_n)
   );
 
   // PORT HANDSHAKES
-  // rst_n itself gates these outputs, so they fall as soon as it falls without a path through the
-  // synchronizer, and the synchronized reset holds them low until the registers behind them are out of reset.
-  assign ray_ready = ray_ready_q && rst_n && port_rst_n;
-  assign pair_ready = pair_ready_q && rst_n && port_rst_n;
-  assign fill_ready = fill_ready_q && rst_n && port_rst_n;
-  assign shader_rsp_ready = shader_rsp_ready_q && rst_n && port_rst_n;
-  assign shader_req_valid = shader_req_valid_q && rst_n && port_rst_n;
-  assign result_valid = result_valid_q && rst_n && port_rst_n;
+  assign ray_ready = ray_ready_q && west_rst_n;
+  assign pair_ready = pair_ready_q && west_rst_n;
+  assign fill_ready = fill_ready_q && north_rst_n;
+  assign shader_rsp_ready = shader_rsp_ready_q && east_rst_n;
+  assign shader_req_valid = shader_req_valid_q && east_rst_n;
+  assign result_valid = result_valid_q && east_rst_n;
 
   // The bus is held ready with an OKAY response while hresetn is low. Between its release and
   // the release of the synchronized reset, hreadyout is held low instead, so that an access in
