@@ -57,7 +57,10 @@ if {$mode eq "shift"} {
   set north_budget 355
   set east_budget 320
   set bus_budget 1250
-  set scan_budget 284
+  # The chain ends carry nothing in functional mode: scan_in reaches only scan inputs, which scan_en holds
+  # off, and scan_out shows a functional flop that nothing outside samples. They stay constrained, at no
+  # outside delay, and shift mode times them at the shift period.
+  set scan_budget 0
 }
 set crossing_bound 709
 source /opt/signoff/sdc.tcl

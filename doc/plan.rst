@@ -295,6 +295,9 @@ Resets
 
 ``rst_n`` is synchronized in ``rtu_top`` (asynchronous assertion, two-flop release) and drives the synchronous reset of every core register and of each tile's ``rst_n`` port.
 ``hresetn`` is synchronized likewise on ``hclk``.
+Three more synchronizers of ``rst_n``, one beside each port edge (west, north and east), gate that edge's handshake outputs.
+Their asynchronous clear drops the handshakes as soon as ``rst_n`` falls, and their release holds them low for two more ``clk`` cycles.
+A synchronizer near its pins keeps the gated outputs off the die-wide reset wire.
 Each synchronizer is bypassed by ``test_mode``.
 
 Pair end accounting

@@ -15,13 +15,6 @@ sdc = ["constraints/rtu_top.sdc"]
 name = "shift"
 sdc = ["constraints/rtu_top.sdc"]
 
-# PORTS
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]    # chain ends, also timed in functional mode
-modes = ["func"]
-input_ns = [0.0, 0.284]
-output_ns = [0.0, 0.284]
-
 # MACROS
 [[macro]]
 name = "fakeram7_256x256"
