@@ -36,12 +36,32 @@ The fanout limit and the stage spread apply to the routed design, so those two a
      - ``stages.tcl``
      - tile database, ``constraints/rtu_tile.sdc``, SS Liberty
      - ``stages.rpt``
+   * - ``check-scan-shift-tile``, ``check-scan-shift-top``
+     - ``scan_shift.py``, ``tb/scan_shift_*.sv``
+     - the level's netlist (the top's with the tile's), the chain records, SS Liberty
+     - ``scan_shift.rpt``
+   * - ``check-flat-timing``
+     - ``flat_session.tcl``, ``flat_timing.tcl``
+     - both netlists and SPEF files, ``constraints/rtu_top.sdc``, ``signoff/pending``
+     - ``rtu_top/flat_timing.rpt``
+   * - ``check-clock-tree``, ``check-clock-tree-tile``
+     - ``flat_session.tcl``, ``clock_tree.tcl``
+     - as flat timing, SS only
+     - ``clock_tree.rpt``
    * - ``checks-selftest``
      - ``selftest.py``, ``top_fixture.py``
      - placed tile, flow settings, ``rtl/``
      - ``selftest/selftest.rpt``
+   * - ``checks-selftest-dft``
+     - ``selftest_dft.py``
+     - routed tile and its SPEF, a top netlist
+     - ``selftest_dft/selftest.rpt``
 
 ``checks-tile`` and ``checks-top`` run every check of a level.
+The scan, flat timing and clock tree checks read the routed level (``final.v``) by default.
+Their inputs are make variables (``SCAN_*`` and ``FLAT_*`` in ``checks/checks.mk``), so an earlier stage or another build can be checked too.
+No check target runs the flow.
+``make check-netlist-top CHECK_STAGE=7_place`` writes the netlist of a top stage for the scan check.
 
 Floorplan and scan
 ------------------
@@ -117,6 +137,84 @@ The spread between the best and the worst stage must be at most 100 ps, and ever
 A routed database is extracted with the kit's rules and timed with propagated clocks.
 Before routing the wires are estimated from placement and the clocks are ideal, so those figures are estimates.
 
+Scan shift
+----------
+
+The netlist of a level is simulated at gate level in four states from X, with ``scan_en`` high and, at the top, ``test_mode`` high.
+``clk`` and ``hclk`` run together at the shift frequency of 100 MHz.
+The bench (``tb/scan_shift_checker.sv``) drives a pseudo-random stream into every ``scan_in``, each chain from its own seed, and samples every ``scan_out`` on the falling edge.
+A bit must come out exactly the chain's length later, and the comparison runs for 128 cycles past the longest chain.
+An X counts as a wrong bit.
+
+The chain lengths and end cells come from the records that the stitch scripts write (``scan_chains.txt`` of each level).
+At the top, scan port ``i`` below 96 leads through tile ``i / 12`` and its chain ``i mod 12``, so the top's simulation also needs the tile's netlist.
+An SDFH flop stores the complement of SI on QN, and the stitch ends a chain of odd length with an inverter.
+Every chain should therefore give back its input unchanged.
+The bench expects the polarity that the record implies, so a wrong end cell shows as wrong bits.
+
+The cells are modelled from the functions in the kit's SS Liberty.
+The kit's Verilog models are RVT only and are built on primitives with zero delay, which race behind a clock tree.
+Liberty has no function for the clock gates, so each gate size gets a renamed copy of ``tb/models/ICGx1_ASAP7_75t_L.sv``.
+Taps get empty modules and the SRAMs the models of ``tb/sim_models.sh``.
+Any other cell without a model fails the check.
+
+A chain fails when any compared bit is wrong, when no bit could be compared, or when its record gives more than 500 flops.
+The tile takes about 2 s and the top about 8 s.
+
+Flat timing
+-----------
+
+The session links both netlists from Liberty alone, so each of the eight tile instances holds the tile's routed netlist.
+The tile's SPEF is read under every instance (``read_spef -path``) and the top's own SPEF at the top, once for each corner.
+The top's constraints are applied in the functional mode with propagated clocks.
+Setup is checked at SS, and hold at SS and FF.
+The report gives the worst slack, the total negative slack and the failing endpoints for each check, and the ten worst endpoints of any check with negative slack.
+Negative slack fails unless ``signoff/pending`` has a row under the key ``check-flat-timing``.
+
+A driver that has loads but no parasitics fails the session, because it shows a SPEF of another netlist.
+Outputs that drive nothing, such as unused carry outputs, are allowed.
+
+We take the parasitics from the sign-off command's own extraction (``parasitics/SS.spef`` of its output folder, one file for all corners).
+On the tile alone they reproduce its figures, while the router's extraction of the same layout reads 1 to 2 ps worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile, previous routed layout
+     - Setup SS
+     - Hold SS
+     - Hold FF
+   * - sign-off report
+     - 27.0 ps
+     - 15.3 ps
+     - 4.0 ps
+   * - this session, sign-off's SPEF
+     - 27.0 ps
+     - 15.3 ps
+     - 4.1 ps
+   * - this session, router's extraction
+     - 24.9 ps
+     - 13.3 ps
+     - 2.9 ps
+
+Sign-off keeps a copy of the DEF that it extracted, and make compares it with the level's ``final.def`` before the session starts.
+A level that has changed since its sign-off run therefore fails until sign-off runs again.
+For such a layout the router's extraction can stand in, written by ``make build/checks/extract/LEVEL/parasitics/SS.spef`` beside a copy of the DEF and given as ``FLAT_TILE_SPEF`` or ``FLAT_TOP_SPEF``.
+Its figures are then 1 to 2 ps pessimistic.
+
+Clock tree
+----------
+
+The clock tree check loads the same session at SS only.
+For every flop clocked by ``clk`` in both levels it takes the arrival of the rising edge at the clock pin, midway between the early and the late arrival, which takes the constraints' 5% derate back out.
+The insertion delay is the latest arrival and the skew is the latest less the earliest, across the top's own flops and the flops of all eight tile instances.
+They must be at most 640 ps and 120 ps.
+SRAM clock pins and the ``hclk`` flops are not counted.
+The report also lists the first and last arrival of each group (the top's own flops and each tile instance), which shows where the skew comes from.
+
+``check-clock-tree-tile`` measures the tile alone from its ``clk`` port.
+With sign-off's parasitics its mean arrival (181.7 ps) and skew (12.1 ps) equal the sign-off command's figures.
+
 Bad inputs
 ----------
 
@@ -182,6 +280,36 @@ The unedited tile, the fixture and the tile's stage report must pass.
      - stage s3 has no registers
    * - lane 0's ``s5_`` registers moved to a corner
      - stage slacks spread 244.1 ps, over 100 ps
+
+``make checks-selftest-dft`` tries the scan, flat timing and clock tree checks in the same way.
+The inputs are edits of the routed tile's netlist, chain record, constraints and SPEF, and one edit of a top netlist.
+The unedited tile and top, and the tile's timing with a listed miss, must pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Message
+   * - SI of a flop in chain 4 tied low
+     - chain 4 (tile) gave 66 of 129 bits wrong
+   * - SE of a flop in chain 7 tied low
+     - chain 7 (tile) gave 128 of 128 bits wrong
+   * - end inverter of chain 5 turned into a buffer
+     - chain 5 (tile) gave 128 of 128 bits wrong
+   * - record of chain 3 one flop longer
+     - chain 3 (tile) gave 68 of 128 bits wrong
+   * - a cell with no model, netlist missing
+     - no simulation model for NAND2xq9, cannot read
+   * - top: ``scan_out[3]`` of ``u_tile2`` left open
+     - chain 27 (u_tile2 chain 3) gave 187 of 187 bits wrong
+   * - tile timed at a 600 ps clock, miss not listed
+     - negative slack not listed in pending
+   * - one loaded net taken out of the SPEF, SPEF missing
+     - loaded drivers have no parasitics, FAIL no file
+   * - clock root net 400 times heavier
+     - insertion delay 81770.4 ps is over 640 ps
+   * - one clock leaf net 60 times heavier
+     - skew 3212.7 ps is over 120 ps
 
 Results
 -------
@@ -258,8 +386,50 @@ We checked its ``5_global_place`` and a trial placement to ``7_place`` that was 
      - 35 of 9,072 registers over, worst ``landing_cache`` with 76 sinks in every feeder and ``look_slot[4]`` with up to 72
      - 33 of 9,072 registers over, worst ``landing_cache`` with 76 sinks
 
+Scan, flat timing and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile was checked on the routed layout of its last sign-off run, with that run's netlist and parasitics.
+The top has no final netlist yet, so its scan shift was run on ``7_place`` and on a trial routing of the top (``10_route``, with its clock tree and repair buffers).
+Flat timing and the clock tree were measured on that trial routing, with the router's extraction of the top and the same tile netlist and parasitics under every instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Tile
+     - Top
+   * - scan shift
+     - every chain, 500 flops
+     - 12 of 12 chains, 438 and 439 flops
+     - 168 of 168 chains on ``7_place`` and on the trial routing, up to 498 flops
+   * - setup at SS
+     - no negative slack
+     - 27.0 ps (alone)
+     - -274.4 ps, TNS -133,275 ps on 2,918 endpoints, worst ``u_slot_table.write_b_data[7]``
+   * - hold at SS and FF
+     - no negative slack
+     - 15.3 ps and 4.1 ps (alone)
+     - 21.2 ps and 4.0 ps
+   * - insertion delay
+     - 640 ps
+     - 188.0 ps
+     - 485.1 ps (``u_feeder0``)
+   * - skew
+     - 120 ps
+     - 12.1 ps
+     - 50.4 ps, from 434.8 ps (``u_setup``) to 485.1 ps
+
+The top's setup misses are its own paths (slot table write data, fill data), which ``rtu_top:slack`` already lists for the top alone.
+Flat timing therefore fails until the top meets timing or the miss gets a pending row of its own.
+Flat hold at FF is 4.0 ps at worst, on a top register, and 4.4 ps on a tile register (the first flop of a chain), against 4.1 ps for the tile alone.
+The tiles' flops arrive at 442 to 479 ps, within the spread of the top's own flops.
+
 Not covered
 -----------
 
 * Macros lying inside the die, overlaps and placement legality belong to the sign-off command's placement and macros checks, and wires above the top routing layer to its routing check, so these scripts do not repeat them.
 * The stage report takes the tile's own extraction in the layout tool, not the sign-off command's, so its slacks can differ slightly from the signed-off ones.
+* The top's figures above come from a trial routing and the router's extraction. They hold only once the checks are run on the final top with sign-off's parasitics.
+* The scan shift checks that every chain shifts. Capture, the ``scan_en`` tree's timing and fault coverage are left to sign-off's timing in the shift mode and are not simulated.
