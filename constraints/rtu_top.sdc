@@ -58,9 +58,9 @@ if {$mode eq "shift"} {
   set east_budget 320
   set bus_budget 1250
   # The chain ends carry nothing in functional mode: scan_in reaches only scan inputs, which scan_en holds
-  # off, and scan_out shows a functional flop that nothing outside samples. They stay constrained, at no
-  # outside delay, and shift mode times them at the shift period.
-  set scan_budget 0
+  # off, and scan_out shows a functional flop that nothing outside samples. They keep a nominal tenth of the
+  # period outside, and shift mode times them at the shift period.
+  set scan_budget 71
 }
 set crossing_bound 709
 source /opt/signoff/sdc.tcl

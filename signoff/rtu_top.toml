@@ -15,6 +15,15 @@ sdc = ["constraints/rtu_top.sdc"]
 name = "shift"
 sdc = ["constraints/rtu_top.sdc"]
 
+# PORTS
+# The scan ports serve only scan. In functional mode scan_en holds the scan inputs off and nothing outside
+# samples scan_out, so they keep a nominal tenth of the period outside; shift mode times them at the shift period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.071]
+output_ns = [0.0, 0.071]
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x256"
