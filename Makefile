@@ -1,5 +1,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
+
+# Every source file takes back the date of its last change of content, so that a stage is redone only when the
+# content of its inputs changes, and a checkout or an unchanged save leaves the results in place.
+$(shell python3 -B flow/content_dates.py build/content_dates.json rtl constraints flow tools checks tb tests model \
+	signoff designs design.json)
 -include checks/checks.mk
 
 # TILE
