@@ -1,7 +1,7 @@
 source flow/setup.tcl
 load_stage 6_scan_stitch
 set_max_fanout $max_fanout [current_design]
-set_opt_config -keep_sizing_vt 1
+set_opt_config -keep_sizing_vt $keep_vt
 
 # GLOBAL PLACEMENT
 global_placement -incremental -density $place_density -timing_driven

@@ -16,6 +16,7 @@ set scan_enable scan_en
 # PLACEMENT
 set place_density 0.72
 set max_fanout 32
+set keep_vt 1                        ;# synthesis alone picks the SLVT cells
 set signal_layers M2-M6
 set clock_layers M4-M6
 

@@ -42,5 +42,8 @@ set fabric_clock hclk
 # PLACEMENT
 set place_density 0.60
 set max_fanout 32
+# Repair may move a cell on a failing path to SLVT. The spine's logic came from synthesis at 1% SLVT, and the
+# swap took placed slack from -161 to -149 ps at a 5.6% share.
+set keep_vt 0
 set signal_layers M2-M7
 set clock_layers M4-M7
