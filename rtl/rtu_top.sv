@@ -185,7 +185,19 @@ module rtu_top
   logic                                       shader_rsp_ready_q;
 
   // RESULTS
+  logic                                       st_result_valid;
+  logic                                       st_result_ready;
+  logic [31:0]                                st_result_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                                       st_result_sent;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                                       result_valid_q;
+  logic [1:0]                                 result_count;
+  logic                                       result_head;
+  logic                                       result_tail;
+  logic [1:0][31:0]                           result_entry;
+  logic                                       result_push;
+  logic                                       result_pop;
   logic                                       result_sent;
 
   // REGISTERS
@@ -214,25 +226,26 @@ module rtu_top
 
   // PORT RESET SYNCHRONIZERS
   // Each port edge has its own synchronizer beside its pins, so that the gated handshakes stay short.
-  // Their asynchronous clear drops the handshakes as soon as rst_n falls.
+  // Their asynchronous clear drops the handshakes as soon as rst_n falls. They reset no register, so scan
+  // needs no bypass, and without its mux the gating has no input from the south pins.
   rtu_reset_sync u_west_reset_sync (
     .clk         (clk),
     .async_rst_n (rst_n),
-    .test_mode   (test_mode),
+    .test_mode   (1'b0),
     .sync_rst_n  (west_rst_n)
   );
 
   rtu_reset_sync u_north_reset_sync (
     .clk         (clk),
     .async_rst_n (rst_n),
-    .test_mode   (test_mode),
+    .test_mode   (1'b0),
     .sync_rst_n  (north_rst_n)
   );
 
   rtu_reset_sync u_east_reset_sync (
     .clk         (clk),
     .async_rst_n (rst_n),
-    .test_mode   (test_mode),
+    .test_mode   (1'b0),
     .sync_rst_n  (east_rst_n)
   );
 
@@ -990,11 +1003,41 @@ module rtu_top
     .tag_rd_slot    (tag_rd_slot),
     .tag_rd_ready   (tag_rd_ready),
     .tag_rd_data    (tag_rd_data),
-    .result_valid   (result_valid_q),
-    .result_ready   (result_ready),
-    .result_data    (result_data),
-    .result_sent    (result_sent)
+    .result_valid   (st_result_valid),
+    .result_ready   (st_result_ready),
+    .result_data    (st_result_data),
+    .result_sent    (st_result_sent)
   );
+
+  // RESULT PORT
+  // Two entries beside the east pins drive the port from registers there, and result_ready reaches only
+  // them. The slot table counts a result as sent when it enters, which the outside cannot tell apart, because
+  // it may reuse a slot only after taking the result.
+  assign st_result_ready = !result_count[1];
+  assign result_push = st_result_valid && st_result_ready;
+  assign result_pop = result_valid && result_ready;
+  assign result_valid_q = result_count != 2'd0;
+  assign result_data = result_entry[result_head];
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      result_count <= 2'd0;
+      result_head <= 1'b0;
+      result_tail <= 1'b0;
+      result_sent <= 1'b0;
+    end else begin
+      result_count <= result_count + 2'(result_push) - 2'(result_pop);
+      result_head <= result_head ^ result_pop;
+      result_tail <= result_tail ^ result_push;
+      result_sent <= result_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_push) begin
+      result_entry[result_tail] <= st_result_data;
+    end
+  end
 
   // ALPHA PATH
   rtu_alpha u_alpha (
@@ -1077,5 +1120,159 @@ module rtu_top
         else $error("bank 7 read for slot %0d gen %0d after its result", u_feeder7.read_slot, u_feeder7.read_gen);
     end
   end
+
+  // CHECKS
+  // The references into the feeders serve these assertions only. A core reset lasts at least eight
+  // cycles, so samples of core_rst_n eight cycles apart find any reset inside a window.
+  /* verilator lint_off TICKCOUNT */
+  localparam int DECISION_DELAY = TILE_LATENCY + 3;  // feeder output register to decision register
+  localparam int READ_LIMIT = 23;                    // bank read to decision
+  localparam int KILL_WATCH = 32;                    // cycles after a kill in which its ray is watched
+
+  let bank_rows = {u_feeder7.u_bank.read_data[107:72], u_feeder6.u_bank.read_data[107:72],
+                   u_feeder5.u_bank.read_data[107:72], u_feeder4.u_bank.read_data[107:72],
+                   u_feeder3.u_bank.read_data[107:72], u_feeder2.u_bank.read_data[107:72],
+                   u_feeder1.u_bank.read_data[107:72], u_feeder0.u_bank.read_data[107:72]};
+  let feeder_holds = {u_feeder7.hold, u_feeder6.hold, u_feeder5.hold, u_feeder4.hold,
+                      u_feeder3.hold, u_feeder2.hold, u_feeder1.hold, u_feeder0.hold};
+  let step_flags = {step_meta[7][46:43], step_meta[6][46:43], step_meta[5][46:43], step_meta[4][46:43],
+                    step_meta[3][46:43], step_meta[2][46:43], step_meta[1][46:43], step_meta[0][46:43]};
+
+  // Triangle fields of a step in the bit order of its strip row
+  function automatic logic [35:0] step_row(input logic [3:0] flags, input logic [31:0] tags);
+    step_row = {flags[3:2], tags[31:16], flags[1:0], tags[15:0]};
+  endfunction
+
+  // flags are {opaque1, valid1, opaque0, valid0}
+  function automatic logic needs_credit(input logic [3:0] flags);
+    needs_credit = (flags[0] & ~flags[1]) | (flags[2] & ~flags[3]);
+  endfunction
+
+  function automatic logic row_seen(
+    input logic [5:0][TILES-1:0][35:0] rows,
+    input int                          bank,
+    input logic [35:0]                 row
+  );
+    row_seen = 1'b0;
+    for (int age = 0; age < 6; age++) begin
+      row_seen = row_seen | (rows[age][bank] == row);
+    end
+  endfunction
+
+  // Steps that waited for alpha credits, for a hold or behind a row that a kill removed are not timed
+  function automatic logic timed(
+    input int                    bank,
+    input logic [TILES-1:0]      valid,
+    input logic [TILES-1:0]      first,
+    input logic [TILES-1:0][3:0] flags,
+    input logic [TILES-1:0]      previous_valid,
+    input logic [TILES-1:0][3:0] previous_flags,
+    input logic [5:0][TILES-1:0] holds,
+    input logic [4:0][TILES:0]   kills
+  );
+    timed = valid[bank] & ~first[bank] & ~needs_credit(flags[bank])
+          & ~(previous_valid[bank] & needs_credit(previous_flags[bank]));
+    for (int age = 0; age < 6; age++) begin
+      timed = timed & ~holds[age][bank];
+    end
+    for (int age = 0; age < 5; age++) begin
+      timed = timed & ~(|kills[age]);
+    end
+  endfunction
+
+  function automatic logic named(
+    input logic [TILES:0]      valid,
+    input logic [TILES:0][7:0] slot,
+    input logic [TILES:0][1:0] gen,
+    input logic [9:0]          ray
+  );
+    named = 1'b0;
+    for (int entry = 0; entry <= TILES; entry++) begin
+      named = named | (valid[entry] & ({gen[entry], slot[entry]} == ray));
+    end
+  endfunction
+
+  function automatic logic same_kills(
+    input logic [TILES:0]      valid,
+    input logic [TILES:0][7:0] slot,
+    input logic [TILES:0][1:0] gen,
+    input logic [TILES:0]      copy_valid,
+    input logic [TILES:0][7:0] copy_slot,
+    input logic [TILES:0][1:0] copy_gen
+  );
+    same_kills = (valid == copy_valid);
+    for (int entry = 0; entry <= TILES; entry++) begin
+      if (valid[entry] && {gen[entry], slot[entry]} != {copy_gen[entry], copy_slot[entry]}) begin
+        same_kills = 1'b0;
+      end
+    end
+  endfunction
+
+  // STEP TO DECISION
+  for (genvar f = 0; f < TILES; f++) begin : g_decision
+    always_ff @(posedge clk) begin
+      if (core_rst_n && $past(core_rst_n, 8) && $past(core_rst_n, DECISION_DELAY)) begin
+        assert (ar_valid[f] == $past(step_valid[f], DECISION_DELAY))
+          else $error("tile %0d: decision valid %b, step valid %b %0d cycles before", f, ar_valid[f], $past(step_valid[f], DECISION_DELAY), DECISION_DELAY);
+        assert (!ar_valid[f] || {ar_last[f], ar_gen[f], ar_slot[f]} == $past({step_meta[f][42], step_meta[f][9:0]}, DECISION_DELAY))
+          else $error("tile %0d: decision of slot %0d gen %0d last %b is not that of the step %0d cycles before", f, ar_slot[f], ar_gen[f], ar_last[f], DECISION_DELAY);
+      end
+    end
+  end
+
+  // BANK READ TO FEEDER OUTPUT
+  // A row read in cycle 0 is on the bank output in cycle 1 and leaves the feeder no earlier than cycle 3.
+  // To be decided by READ_LIMIT it must leave by READ_LIMIT - DECISION_DELAY, so a step finds its row on
+  // the bank output 2 to 7 cycles before it leaves.
+  always_ff @(posedge clk) begin
+    if (core_rst_n && $past(core_rst_n, 8)) begin
+      for (int f = 0; f < TILES; f++) begin
+        assert (!timed(f, step_valid, step_first, step_flags, $past(step_valid), $past(step_flags),
+                       {$past(feeder_holds, 5), $past(feeder_holds, 4), $past(feeder_holds, 3), $past(feeder_holds, 2),
+                        $past(feeder_holds, 1), feeder_holds},
+                       {$past(kill_valid, 5), $past(kill_valid, 4), $past(kill_valid, 3), $past(kill_valid, 2),
+                        $past(kill_valid, 1)})
+                || row_seen({$past(bank_rows, 7), $past(bank_rows, 6), $past(bank_rows, 5), $past(bank_rows, 4),
+                             $past(bank_rows, 3), $past(bank_rows, 2)}, f, step_row(step_meta[f][46:43], step_meta[f][41:10])))
+          else $error("feeder %0d: step of slot %0d gen %0d leaves more than %0d cycles after its bank read", f, step_meta[f][7:0], step_meta[f][9:8], READ_LIMIT - DECISION_DELAY);
+      end
+    end
+  end
+
+  // KILL BROADCAST
+  // Every feeder sees the decision register in the cycle it is loaded.
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (same_kills(kill_valid, kill_slot, kill_gen, u_feeder0.kill_valid, u_feeder0.kill_slot, u_feeder0.kill_gen))
+        else $error("feeder 0 kill inputs differ from the decision register");
+      assert (same_kills(kill_valid, kill_slot, kill_gen, u_feeder1.kill_valid, u_feeder1.kill_slot, u_feeder1.kill_gen))
+        else $error("feeder 1 kill inputs differ from the decision register");
+      assert (same_kills(kill_valid, kill_slot, kill_gen, u_feeder2.kill_valid, u_feeder2.kill_slot, u_feeder2.kill_gen))
+        else $error("feeder 2 kill inputs differ from the decision register");
+      assert (same_kills(kill_valid, kill_slot, kill_gen, u_feeder3.kill_valid, u_feeder3.kill_slot, u_feeder3.kill_gen))
+        else $error("feeder 3 kill inputs differ from the decision register");
+      assert (same_kills(kill_valid, kill_slot, kill_gen, u_feeder4.kill_valid, u_feeder4.kill_slot, u_feeder4.kill_gen))
+        else $error("feeder 4 kill inputs differ from the decision register");
+      assert (same_kills(kill_valid, kill_slot, kill_gen, u_feeder5.kill_valid, u_feeder5.kill_slot, u_feeder5.kill_gen))
+        else $error("feeder 5 kill inputs differ from the decision register");
+      assert (same_kills(kill_valid, kill_slot, kill_gen, u_feeder6.kill_valid, u_feeder6.kill_slot, u_feeder6.kill_gen))
+        else $error("feeder 6 kill inputs differ from the decision register");
+      assert (same_kills(kill_valid, kill_slot, kill_gen, u_feeder7.kill_valid, u_feeder7.kill_slot, u_feeder7.kill_gen))
+        else $error("feeder 7 kill inputs differ from the decision register");
+    end
+  end
+
+  // NO STEP AFTER A KILL
+  for (genvar age = 1; age <= KILL_WATCH; age++) begin : g_killed
+    always_ff @(posedge clk) begin
+      if (core_rst_n && $past(core_rst_n, 8) && $past(core_rst_n, 16) && $past(core_rst_n, 24) && $past(core_rst_n, KILL_WATCH)) begin
+        for (int f = 0; f < TILES; f++) begin
+          assert (!(step_valid[f] && named($past(kill_valid, age), $past(kill_slot, age), $past(kill_gen, age), step_meta[f][9:0])))
+            else $error("feeder %0d: step of slot %0d gen %0d %0d cycles after its kill", f, step_meta[f][7:0], step_meta[f][9:8], age);
+        end
+      end
+    end
+  end
+  /* verilator lint_on TICKCOUNT */
 
 endmodule
