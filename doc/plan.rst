@@ -17,7 +17,7 @@ Units
      - Function
    * - ``rtu_top``
      - top
-     - integration, reset synchronizers, tile instances ``u_tile0`` to ``u_tile7``
+     - integration, reset synchronizers, result port buffer, tile instances ``u_tile0`` to ``u_tile7``
    * - ``rtu_ray_in``
      - top
      - ray port, holding buffer, slot check, ray store write
@@ -298,7 +298,16 @@ Resets
 Three more synchronizers of ``rst_n``, one beside each port edge (west, north and east), gate that edge's handshake outputs.
 Their asynchronous clear drops the handshakes as soon as ``rst_n`` falls, and their release holds them low for two more ``clk`` cycles.
 A synchronizer near its pins keeps the gated outputs off the die-wide reset wire.
-Each synchronizer is bypassed by ``test_mode``.
+The core and fabric synchronizers are bypassed by ``test_mode``.
+The port synchronizers reset no register, so they have no bypass.
+
+Result port
+-----------
+
+Results leave through a two-entry buffer in ``rtu_top`` beside the east pins, so that ``result_valid`` and ``result_data`` come from registers there and ``result_ready`` reaches only the buffer.
+The slot table sends a result into the buffer whenever an entry is free, and counts it as sent then.
+The outside cannot tell this apart from the port transfer, because it reuses a slot only after taking its result.
+``RESULTS`` counts port transfers.
 
 Pair end accounting
 ~~~~~~~~~~~~~~~~~~~
