@@ -304,8 +304,8 @@ The port synchronizers reset no register, so they have no bypass.
 Result port
 -----------
 
-Results leave through a two-entry buffer in ``rtu_top`` beside the east pins, so that ``result_valid`` and ``result_data`` come from registers there and ``result_ready`` reaches only the buffer.
-The slot table sends a result into the buffer whenever an entry is free, and counts it as sent then.
+Results leave through an output register and a spare register in ``rtu_top`` beside the east pins, so that ``result_valid`` and ``result_data`` come from registers there and ``result_ready`` reaches only them.
+The slot table sends a result whenever the spare is empty, and counts it as sent then.
 The outside cannot tell this apart from the port transfer, because it reuses a slot only after taking its result.
 ``RESULTS`` counts port transfers.
 

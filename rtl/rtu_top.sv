@@ -192,10 +192,8 @@ module rtu_top
   logic                                       st_result_sent;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                                       result_valid_q;
-  logic [1:0]                                 result_count;
-  logic                                       result_head;
-  logic                                       result_tail;
-  logic [1:0][31:0]                           result_entry;
+  logic                                       result_spare_valid;
+  logic [31:0]                                result_spare;
   logic                                       result_push;
   logic                                       result_pop;
   logic                                       result_sent;
@@ -1010,32 +1008,35 @@ module rtu_top
   );
 
   // RESULT PORT
-  // Two entries beside the east pins drive the port from registers there, and result_ready reaches only
-  // them. The slot table counts a result as sent when it enters, which the outside cannot tell apart, because
-  // it may reuse a slot only after taking the result.
-  assign st_result_ready = !result_count[1];
+  // An output register and a spare beside the east pins drive the port from registers there, and
+  // result_ready reaches only them. The slot table counts a result as sent when it enters, which the outside
+  // cannot tell apart, because it may reuse a slot only after taking the result.
+  assign st_result_ready = !result_spare_valid;
   assign result_push = st_result_valid && st_result_ready;
   assign result_pop = result_valid && result_ready;
-  assign result_valid_q = result_count != 2'd0;
-  assign result_data = result_entry[result_head];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      result_count <= 2'd0;
-      result_head <= 1'b0;
-      result_tail <= 1'b0;
+      result_valid_q <= 1'b0;
+      result_spare_valid <= 1'b0;
       result_sent <= 1'b0;
     end else begin
-      result_count <= result_count + 2'(result_push) - 2'(result_pop);
-      result_head <= result_head ^ result_pop;
-      result_tail <= result_tail ^ result_push;
+      if (!result_valid_q || result_pop) begin
+        result_valid_q <= result_spare_valid || result_push;
+        result_spare_valid <= 1'b0;
+      end else if (result_push) begin
+        result_spare_valid <= 1'b1;
+      end
       result_sent <= result_pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (result_push) begin
-      result_entry[result_tail] <= st_result_data;
+    if ((!result_valid_q || result_pop) && (result_spare_valid || result_push)) begin
+      result_data <= result_spare_valid ? result_spare : st_result_data;
+    end
+    if (result_push && result_valid_q && !result_pop) begin
+      result_spare <= st_result_data;
     end
   end
 
@@ -1127,7 +1128,7 @@ module rtu_top
   /* verilator lint_off TICKCOUNT */
   localparam int DECISION_DELAY = TILE_LATENCY + 3;  // feeder output register to decision register
   localparam int READ_LIMIT = 23;                    // bank read to decision
-  localparam int KILL_WATCH = 32;                    // cycles after a kill in which its ray is watched
+  localparam int KILL_WATCH = READ_LIMIT + 1;        // cycles after a kill in which its ray is watched
 
   let bank_rows = {u_feeder7.u_bank.read_data[107:72], u_feeder6.u_bank.read_data[107:72],
                    u_feeder5.u_bank.read_data[107:72], u_feeder4.u_bank.read_data[107:72],
@@ -1180,12 +1181,16 @@ module rtu_top
     end
   endfunction
 
-  function automatic logic named(
-    input logic [TILES:0]      valid,
-    input logic [TILES:0][7:0] slot,
-    input logic [TILES:0][1:0] gen,
-    input logic [9:0]          ray
-  );
+  // {last, gen, slot} of the step of one tile
+  function automatic logic [10:0] step_ray(input logic [TILES-1:0][META_BITS-1:0] meta, input int tile);
+    step_ray = {meta[tile][42], meta[tile][9:0]};
+  endfunction
+
+  function automatic logic named(input logic [11*(TILES+1)-1:0] kills, input logic [9:0] ray);
+    logic [TILES:0][1:0] gen;
+    logic [TILES:0][7:0] slot;
+    logic [TILES:0]      valid;
+    {gen, slot, valid} = kills;
     named = 1'b0;
     for (int entry = 0; entry <= TILES; entry++) begin
       named = named | (valid[entry] & ({gen[entry], slot[entry]} == ray));
@@ -1209,12 +1214,12 @@ module rtu_top
   endfunction
 
   // STEP TO DECISION
-  for (genvar f = 0; f < TILES; f++) begin : g_decision
-    always_ff @(posedge clk) begin
-      if (core_rst_n && $past(core_rst_n, 8) && $past(core_rst_n, DECISION_DELAY)) begin
-        assert (ar_valid[f] == $past(step_valid[f], DECISION_DELAY))
-          else $error("tile %0d: decision valid %b, step valid %b %0d cycles before", f, ar_valid[f], $past(step_valid[f], DECISION_DELAY), DECISION_DELAY);
-        assert (!ar_valid[f] || {ar_last[f], ar_gen[f], ar_slot[f]} == $past({step_meta[f][42], step_meta[f][9:0]}, DECISION_DELAY))
+  always_ff @(posedge clk) begin
+    if (core_rst_n && $past(core_rst_n, 8) && $past(core_rst_n, DECISION_DELAY)) begin
+      assert (ar_valid == $past(step_valid, DECISION_DELAY))
+        else $error("decisions %b, steps %0d cycles before %b", ar_valid, DECISION_DELAY, $past(step_valid, DECISION_DELAY));
+      for (int f = 0; f < TILES; f++) begin
+        assert (!ar_valid[f] || {ar_last[f], ar_gen[f], ar_slot[f]} == step_ray($past(step_meta, DECISION_DELAY), f))
           else $error("tile %0d: decision of slot %0d gen %0d last %b is not that of the step %0d cycles before", f, ar_slot[f], ar_gen[f], ar_last[f], DECISION_DELAY);
       end
     end
@@ -1263,11 +1268,13 @@ module rtu_top
   end
 
   // NO STEP AFTER A KILL
+  // A ray accepted after a core reset takes longer than KILL_WATCH cycles to its first step, so a kill from
+  // before the reset cannot name it.
   for (genvar age = 1; age <= KILL_WATCH; age++) begin : g_killed
     always_ff @(posedge clk) begin
-      if (core_rst_n && $past(core_rst_n, 8) && $past(core_rst_n, 16) && $past(core_rst_n, 24) && $past(core_rst_n, KILL_WATCH)) begin
+      if (core_rst_n && step_valid != '0) begin
         for (int f = 0; f < TILES; f++) begin
-          assert (!(step_valid[f] && named($past(kill_valid, age), $past(kill_slot, age), $past(kill_gen, age), step_meta[f][9:0])))
+          assert (!(step_valid[f] && named($past({kill_gen, kill_slot, kill_valid}, age), step_meta[f][9:0])))
             else $error("feeder %0d: step of slot %0d gen %0d %0d cycles after its kill", f, step_meta[f][7:0], step_meta[f][9:8], age);
         end
       end
