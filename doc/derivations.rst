@@ -172,9 +172,10 @@ Other limits that do not bind:
 * A buffer credit is held from the step's issue (cycle 3) until the arbiter returns it (cycle 19), so a feeder keeps at most ``HIT_BUFFER = 4`` non-opaque triangles in flight and issues at most 0.25 a cycle.
   The workload issues ``0.05 x 1.73 = 0.09`` a cycle on every feeder when the non-opaque triangles are spread evenly.
   A leaf made only of non-opaque triangles streams at 0.25 triangles a cycle instead of 1.73.
-* A feeder asks for the next pair's conversion while the current pair streams, about 9 cycles ahead of its first step, and the constants come back ``CONVERT_LATENCY`` (6) cycles after the grant.
+* A feeder asks for a pair's conversion as soon as its header is in the leaf cache, and keeps up to three granted pairs ahead of the one that streams.
+  The constants come back ``CONVERT_LATENCY`` (8) cycles after the grant, because the setup store's address and read data are registered on both sides of the macro.
   The conversion unit is then 94% busy (``0.144 x 6.5``), and with grants in turn a feeder waits at most 7 requests and the setup writes of that time.
-  The wait plus the latency can exceed the 9 cycles, so the conversion unit is the first resource to check if the workload figure falls short.
+  The wait plus the latency can exceed the time in which the pairs ahead stream, so the conversion unit is the first resource to check if the workload figure falls short.
   A burst of setup writes stalls the conversions for its length.
 
 Kill window

@@ -259,7 +259,7 @@ Cycle 0 is the cycle in which the feeder launches a bank read of a strip row.
      - align register, lookup answers
    * - 18
      - arbiter
-     - decision register, one copy of the kill broadcast for each feeder
+     - decision register, one copy of the kill broadcast for each half of the spine (four feeders)
 
 The decision is made 18 cycles after the read, inside the limit of 23.
 The align register is there because a lookup is answered one cycle after it is presented.

@@ -400,6 +400,7 @@ module rtu_alpha
 
   // READ CHECK
   logic [127:0] read_data;
+  logic [9:0]   read_ray;                             // copy of the {gen, slot} of read_data
   logic         read_live;
   logic         request_push;
   logic         request_drop;
@@ -412,16 +413,19 @@ module rtu_alpha
     end
     if (read_stage[1]) begin
       read_data <= memory_read_data;
+      read_ray <= memory_read_data[9:0];
     end
   end
 
   // The lookup answers for the cycle before, so a kill broadcast in the decision cycle is checked here.
+  // The check and the drop notice take the ray from their own copy, because read_data also drives the lookup
+  // and the request register on the far side of the spine.
   logic read_killed;
 
   always_comb begin
     read_killed = 1'b0;
     for (int k = 0; k <= TILES; k++) begin
-      if (kill_valid[k] && kill_slot[k] == read_data[7:0] && kill_gen[k] == read_data[9:8]) begin
+      if (kill_valid[k] && kill_slot[k] == read_ray[7:0] && kill_gen[k] == read_ray[9:8]) begin
         read_killed = 1'b1;
       end
     end
@@ -568,8 +572,8 @@ module rtu_alpha
                            + 2'(response_known && known_index[7:5] == 3'(f));
       end
     end
-    dec_slot[0] <= read_data[7:0];
-    dec_gen[0] <= read_data[9:8];
+    dec_slot[0] <= read_ray[7:0];
+    dec_gen[0] <= read_ray[9:8];
     dec_slot[1] <= known_slot;
     dec_gen[1] <= known_gen;
     accept_slot <= known_slot;

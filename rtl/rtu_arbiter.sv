@@ -36,9 +36,9 @@ module rtu_arbiter
   output logic [TILES:0]                      kill_valid,
   output logic [TILES:0][7:0]                 kill_slot,
   output logic [TILES:0][1:0]                 kill_gen,
-  output logic [TILES-1:0][TILES:0]           feeder_kill_valid,    // one copy for each feeder
-  output logic [TILES-1:0][TILES:0][7:0]      feeder_kill_slot,
-  output logic [TILES-1:0][TILES:0][1:0]      feeder_kill_gen,
+  output logic [1:0][TILES:0]                 feeder_kill_valid,    // one copy for each half of the spine
+  output logic [1:0][TILES:0][7:0]            feeder_kill_slot,
+  output logic [1:0][TILES:0][1:0]            feeder_kill_gen,
   output logic [TILES:0]                      alpha_kill_valid,     // copy for the alpha queue
   output logic [TILES:0][7:0]                 alpha_kill_slot,
   output logic [TILES:0][1:0]                 alpha_kill_gen,
@@ -179,21 +179,22 @@ module rtu_arbiter
 
   // DECISION REGISTER
   // The kill broadcast is registered once for each far receiver, so each copy can stand beside its
-  // receiver along the spine. Every copy loads the same decision.
+  // receiver along the spine. Feeders 0 to 3 and 4 to 7 share a copy on their half of the spine, which
+  // keeps the top's flops within its scan chains. Every copy loads the same decision.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       feeder_kill_valid <= '0;
       alpha_kill_valid <= '0;
     end else begin
-      for (int f = 0; f < TILES; f++) begin
-        feeder_kill_valid[f] <= kill_next;
+      for (int half = 0; half < 2; half++) begin
+        feeder_kill_valid[half] <= kill_next;
       end
       alpha_kill_valid <= kill_next;
     end
     for (int c = 0; c <= TILES; c++) begin
-      for (int f = 0; f < TILES; f++) begin
-        feeder_kill_slot[f][c] <= ray[c][7:0];
-        feeder_kill_gen[f][c] <= ray[c][9:8];
+      for (int half = 0; half < 2; half++) begin
+        feeder_kill_slot[half][c] <= ray[c][7:0];
+        feeder_kill_gen[half][c] <= ray[c][9:8];
       end
       alpha_kill_slot[c] <= ray[c][7:0];
       alpha_kill_gen[c] <= ray[c][9:8];

@@ -66,6 +66,7 @@ module rtu_feeder
 );
 
   localparam int READ_SLOTS = 2;               // strip rows between the macro and the step stage
+  localparam int PREFETCH = 3;                 // granted pairs waiting for their constants or their start
 
   // KILL MATCH
   function automatic logic killed(
@@ -84,6 +85,7 @@ module rtu_feeder
   // LOOKUP STAGE
   logic       look_valid;
   logic [7:0] look_slot;
+  logic [7:0] look_slot_local;                 // copy of look_slot for the feeder's own use
   logic [1:0] look_gen;
   logic [7:0] look_row;
   logic [4:0] look_rows;
@@ -104,7 +106,7 @@ module rtu_feeder
   assign take_rows = take & (bq_data[25:21] != 5'd0);
   assign answer_live = lk_live & (lk_gen == look_gen);
   assign kill_look = look_valid & (look_answer | look_live) & ~look_dead
-                   & killed(kill_valid, kill_slot, kill_gen, look_slot, look_gen);
+                   & killed(kill_valid, kill_slot, kill_gen, look_slot_local, look_gen);
   assign look_free = ~look_valid | look_move | look_report;
 
   assign lk_slot = look_slot;
@@ -159,18 +161,24 @@ module rtu_feeder
   assign header_launch = fetch_allowed & ~fetch_header_ok & ~fetch_header_busy & ~fetch_hit & ~fill_wr_valid;
 
   // CONVERSION REQUEST
-  // The conversion reads the header in the cycle after the grant. The next pair enters the
-  // fetch stage in that cycle, and its own header read lands in the cache a cycle later.
-  logic [1:0] prefetch_valid;                  // entry 0 starts next
-  logic [1:0] prefetch_dead;
-  logic [1:0] prefetch_loaded;                 // constants back
+  // The conversion reads the header in the second cycle after the grant, from the way kept for
+  // it. The next pair enters the fetch stage in the cycle after the grant, and no header read
+  // of a later pair lands in that way before the conversion has read it. A request goes out as
+  // the header reaches the cache, since it is read two cycles on.
+  logic [PREFETCH-1:0] prefetch_valid;         // entry 0 starts next
+  logic [PREFETCH-1:0] prefetch_dead;
+  logic [PREFETCH-1:0] prefetch_loaded;        // constants back
   logic       prefetch_start;
   logic       prefetch_report;
   logic       prefetch_taken;                  // entry 0 leaves in this cycle
+  logic       ray_holds_next;                  // the ray registers hold the constants of entry 0
   logic       request_want;
 
+  logic fetch_way_next;
+  logic conversion_way;
+
   assign cv_slot = fetch_slot;
-  assign cv_header = cache_header[fetch_way];
+  assign cv_header = cache_header[conversion_way];
   assign prefetch_taken = prefetch_start | prefetch_report;
 
   // STREAM CONTEXTS
@@ -185,6 +193,10 @@ module rtu_feeder
   logic [1:0][1:0] context_kz;
   logic [1:0]      context_sign;
   logic            current;                    // context of the newest pair
+  logic            launch_context;             // copies of current for the launch and the bank port
+  logic            row_context;
+  logic            count_context;
+  logic            read_context;
   logic [1:0]      kill_context;
   logic [1:0]      context_report;
 
@@ -195,20 +207,35 @@ module rtu_feeder
     end
   end
 
-  // A pair is granted only while a prefetch entry is free, so its constants always find room.
-  assign request_want = fetch_allowed & fetch_header_ok & ~fetch_granted & ~prefetch_valid[1];
+  // A pair is granted only while a prefetch entry is free and the constants store has room for every
+  // entry whose constants are not yet in the ray registers. The grant comes a cycle after the request
+  // at the earliest, so an entry or a stored constant that leaves in this cycle already counts as room.
+  logic [1:0] prefetch_count;
+  logic       store_leaving;                   // constants leave the store in this cycle
+  logic       store_room;
+
+  always_comb begin
+    prefetch_count = 2'd0;
+    for (int index = 0; index < PREFETCH; index++) begin
+      prefetch_count = prefetch_count + 2'(prefetch_valid[index]);
+    end
+  end
+
+  assign store_leaving = ray_load | (prefetch_report & ~ray_holds_next);
+  assign store_room = (prefetch_count - 2'(ray_holds_next) - 2'(store_leaving)) < 2'd2;
+  assign request_want = fetch_allowed & (fetch_header_ok | header_copy | landing_header) & ~fetch_granted
+                      & (~prefetch_valid[PREFETCH-1] | prefetch_taken) & store_room;
 
   // PREFETCHED PAIRS
   // Granted pairs wait here in order for their constants and for the start.
-  logic [1:0][7:0]   prefetch_slot;
-  logic [1:0][1:0]   prefetch_gen;
-  logic [1:0][7:0]   prefetch_row;
-  logic [1:0][4:0]   prefetch_rows;
-  logic [1:0][123:0] prefetch_constants;       // {degenerate, kz, s, zhi, zlo, sy, sx, oy, ox}
-  logic [1:0]        kill_prefetch;
+  logic [PREFETCH-1:0][7:0]   prefetch_slot;
+  logic [PREFETCH-1:0][1:0]   prefetch_gen;
+  logic [PREFETCH-1:0][7:0]   prefetch_row;
+  logic [PREFETCH-1:0][4:0]   prefetch_rows;
+  logic [PREFETCH-1:0]        kill_prefetch;
 
   always_comb begin
-    for (int index = 0; index < 2; index++) begin
+    for (int index = 0; index < PREFETCH; index++) begin
       kill_prefetch[index] = prefetch_valid[index] & ~prefetch_dead[index]
                            & killed(kill_valid, kill_slot, kill_gen, prefetch_slot[index], prefetch_gen[index]);
     end
@@ -229,27 +256,27 @@ module rtu_feeder
   always_comb begin
     for (int way = 0; way < 2; way++) begin
       first_hit_way[way] = cache_valid[way] & cache_first_valid[way]
-                         & (cache_row[way] == context_row[current]) & ~fill_wr_valid;
+                         & (cache_row[way] == context_row[row_context]) & ~fill_wr_valid;
     end
   end
 
   assign first_hit = |first_hit_way;
-  assign launch_able = context_valid[current] & ~context_dead[current]
-                     & (context_next[current] != context_rows[current])
+  assign launch_able = context_valid[launch_context] & ~context_dead[launch_context]
+                     & (context_next[launch_context] != context_rows[launch_context])
                      & ((read_count - {1'b0, step_pop}) < 2'(READ_SLOTS));
-  assign next_first = (context_next[current] == 5'd0);
-  assign next_last = (context_next[current] == context_rows[current] - 5'd1);
+  assign next_first = (context_next[count_context] == 5'd0);
+  assign next_last = (context_next[count_context] == context_rows[count_context] - 5'd1);
   assign cache_launch = launch_able & next_first & first_hit;
   assign strip_launch = launch_able & ~cache_launch & ~fill_wr_valid & ~header_launch;
-  assign launch_done = ~context_valid[current] | context_dead[current]
-                     | (context_next[current] == context_rows[current])
+  assign launch_done = ~context_valid[launch_context] | context_dead[launch_context]
+                     | (context_next[launch_context] == context_rows[launch_context])
                      | ((cache_launch | strip_launch) & next_last);
 
   // START
   // A kill in the start cycle marks the new context dead instead of holding the start.
-  // The ray constants are loaded at the start, so the pair before must have issued its first step.
+  // The ray registers must be free at the start, so the pair before must have issued its first step.
   assign prefetch_start = prefetch_valid[0] & prefetch_loaded[0] & ~prefetch_dead[0] & launch_done & ~context_valid[~current]
-                        & ~(context_valid[current] & ~context_dead[current] & context_first_pending[current]);
+                        & ray_free;
 
   // BANK PORT
   // A fill from the fill unit's register is written in the cycle it is presented, ahead of any read.
@@ -266,8 +293,8 @@ module rtu_feeder
 
   assign port_enable = fill_wr_valid | header_launch | strip_launch;
   assign read_active = port_enable & ~fill_wr_valid;
-  assign read_slot = header_launch ? fetch_slot : context_slot[current];
-  assign read_gen = header_launch ? fetch_gen : context_gen[current];
+  assign read_slot = header_launch ? fetch_slot : context_slot[read_context];
+  assign read_gen = header_launch ? fetch_gen : context_gen[read_context];
 
   always_comb begin
     if (fill_wr_valid) begin
@@ -275,7 +302,7 @@ module rtu_feeder
     end else if (header_launch) begin
       port_address = fetch_row;
     end else begin
-      port_address = context_row[current] + 8'd1 + {3'd0, context_next[current]};
+      port_address = context_row[read_context] + 8'd1 + {3'd0, context_next[read_context]};
     end
   end
 
@@ -299,6 +326,8 @@ module rtu_feeder
   logic       landing_way;
   logic [7:0] landing_row;
   logic       landing_fresh;                   // no fill since the read
+  logic [2:0] landing_vertices_only;           // copies of landing_cache | landing_first
+  logic [4:0] landing_from_cache;              // copies of landing_cache
 
   assign landing_fresh = ~fill_wr_valid;
 
@@ -310,24 +339,32 @@ module rtu_feeder
       landing_header <= 1'b0;
     end else begin
       landing_item <= cache_launch | strip_launch;
-      landing_live <= (cache_launch | strip_launch) & ~kill_context[current];
+      landing_live <= (cache_launch | strip_launch) & ~kill_context[read_context];
       landing_cache <= cache_launch;
       landing_header <= header_launch;
     end
   end
 
+  // The row selects drive the whole read data width, so each copy takes one part of it.
   always_ff @(posedge clk) begin
-    landing_context <= current;
+    landing_vertices_only <= {3{cache_launch | next_first}};
+    landing_from_cache <= {5{cache_launch}};
+  end
+
+  always_ff @(posedge clk) begin
+    landing_context <= read_context;
     landing_first <= next_first;
     landing_last <= next_last;
     landing_way <= first_hit_way[1];
-    landing_row <= header_launch ? fetch_row : context_row[current];
+    landing_row <= header_launch ? fetch_row : context_row[read_context];
   end
 
   // READ DATA QUEUE
   logic [READ_SLOTS-1:0][107:0] queue_data;
   logic [READ_SLOTS-1:0]        queue_live;
   logic [READ_SLOTS-1:0]        queue_context;
+  logic [READ_SLOTS-1:0]        queue_vertex_context;  // copies of queue_context for the step fields
+  logic [READ_SLOTS-1:0]        queue_meta_context;
   logic [READ_SLOTS-1:0]        queue_first;
   logic [READ_SLOTS-1:0]        queue_last;
   logic [1:0]                   queue_count;
@@ -335,9 +372,17 @@ module rtu_feeder
   logic                         first_store;   // first strip row read from the bank, kept in the cache
 
   // row 0 carries vertices only, so its triangle fields enter the queue as zero
-  assign arriving = (landing_cache | landing_first)
-                  ? {36'd0, landing_cache ? cache_first[landing_way] : port_read_data[71:0]}
-                  : port_read_data[107:0];
+  always_comb begin
+    arriving[71:0] = port_read_data[71:0];
+    for (int bit_index = 0; bit_index < 72; bit_index++) begin
+      if (landing_from_cache[bit_index / 15]) begin
+        arriving[bit_index] = cache_first[landing_way][bit_index];
+      end
+    end
+    for (int part = 0; part < 3; part++) begin
+      arriving[72 + 12*part +: 12] = landing_vertices_only[part] ? 12'd0 : port_read_data[72 + 12*part +: 12];
+    end
+  end
   assign read_count = {1'b0, landing_item} + queue_count;
   assign first_store = landing_item & ~landing_cache & landing_first & landing_live & landing_fresh;
 
@@ -390,6 +435,8 @@ module rtu_feeder
     if (step_pop) begin
       queue_data[0] <= queue_data[1];
       queue_context[0] <= queue_context[1];
+      queue_vertex_context[0] <= queue_vertex_context[1];
+      queue_meta_context[0] <= queue_meta_context[1];
       queue_first[0] <= queue_first[1];
       queue_last[0] <= queue_last[1];
       count = count - 2'd1;
@@ -397,6 +444,8 @@ module rtu_feeder
     if (landing_item) begin
       queue_data[count[0]] <= arriving;
       queue_context[count[0]] <= landing_context;
+      queue_vertex_context[count[0]] <= landing_context;
+      queue_meta_context[count[0]] <= landing_context;
       queue_first[count[0]] <= landing_first;
       queue_last[count[0]] <= landing_last;
     end
@@ -442,8 +491,12 @@ module rtu_feeder
   logic [VERTEX_BITS-1:0] formed_vb;
   logic [META_BITS-1:0]   formed_meta;
   logic [107:0]           head;
+  logic                   vertex_context;
+  logic                   meta_context;
 
   assign head = queue_data[0];
+  assign vertex_context = queue_vertex_context[0];
+  assign meta_context = queue_meta_context[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -458,10 +511,10 @@ module rtu_feeder
     formed_first <= queue_first[0];
     formed_last <= queue_last[0];
     formed_need <= need;
-    formed_va <= place_vertex(head[35:0], context_kz[head_context], context_sign[head_context]);
-    formed_vb <= place_vertex(head[71:36], context_kz[head_context], context_sign[head_context]);
+    formed_va <= place_vertex(head[35:0], context_kz[vertex_context], context_sign[vertex_context]);
+    formed_vb <= place_vertex(head[71:36], context_kz[vertex_context], context_sign[vertex_context]);
     formed_meta <= {head[107], head[106], head[89], head[88], queue_last[0], head[105:90], head[87:72],
-                    context_gen[head_context], context_slot[head_context]};
+                    context_gen[meta_context], context_slot[meta_context]};
   end
 
   // OUTPUT REGISTER
@@ -473,10 +526,8 @@ module rtu_feeder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
-      tests <= 2'd0;
     end else begin
       step_valid <= issue;
-      tests <= issue ? ({1'b0, formed_meta[43]} + {1'b0, formed_meta[45]}) : 2'd0;
     end
   end
 
@@ -487,9 +538,33 @@ module rtu_feeder
     step_meta <= formed_meta;
   end
 
+  // The count is taken from the output register, a cycle after the step, to keep the kill check
+  // off the long way to the registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tests <= 2'd0;
+    end else begin
+      tests <= step_valid ? ({1'b0, step_meta[43]} + {1'b0, step_meta[45]}) : 2'd0;
+    end
+  end
+
   // ALPHA CREDITS
   // Credits are taken as a step is formed, before the kill check, and a step that a kill then
   // stops gives them back one cycle later. This keeps the kill compare out of the credit sums.
+  // Credits from the alpha unit come from across the spine, so they are registered here first.
+  logic       alpha_buf_return;
+  logic [1:0] alpha_queue_return;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alpha_buf_return <= 1'b0;
+      alpha_queue_return <= 2'd0;
+    end else begin
+      alpha_buf_return <= al_buf_credit;
+      alpha_queue_return <= al_queue_credit;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_credits <= 6'(ALPHA_ENTRIES_PER_TILE);
@@ -501,17 +576,49 @@ module rtu_feeder
       refund <= ((step_form & kill_context[head_context]) ? {1'b0, need} : 3'd0)
               + ((formed_valid & kill_context[formed_context]) ? {1'b0, formed_need} : 3'd0);
       queue_credits <= queue_credits - {4'd0, spent} + {3'd0, refund}
-                     + {4'd0, ar_queue_credit} + {4'd0, al_queue_credit};
+                     + {4'd0, ar_queue_credit} + {4'd0, alpha_queue_return};
       buffer_credits <= buffer_credits - {1'b0, spent} + refund
-                      + {1'b0, ar_buf_credit} + {2'b00, al_buf_credit};
+                      + {1'b0, ar_buf_credit} + {2'b00, alpha_buf_return};
     end
   end
 
   // RAY CONSTANTS
+  // Constants wait in a store of two, oldest in entry 0. The tile takes the ray registers with the
+  // first step of a pair, so from then on they are free, and the constants of prefetch entry 0 are
+  // moved into them ahead of its start. This keeps three pairs in prefetch with the storage of two.
+  logic [1:0][123:0] constants;                // {degenerate, kz, s, zhi, zlo, sy, sx, oy, ox}
+  logic [1:0]        constants_count;
+  logic [1:0]        constants_kept;           // left after this cycle's move to the ray registers
+  logic              ray_free;                 // no pair waits for its first step
+  logic              ray_load;
+
+  assign ray_free = ~(context_valid[current] & ~context_dead[current] & context_first_pending[current]);
+  assign ray_load = prefetch_valid[0] & prefetch_loaded[0] & ~prefetch_dead[0] & ~ray_holds_next & ray_free;
+  assign constants_kept = constants_count - 2'(store_leaving);
+
   always_ff @(posedge clk) begin
-    if (prefetch_start) begin
+    if (!rst_n) begin
+      constants_count <= 2'd0;
+      ray_holds_next <= 1'b0;
+    end else begin
+      constants_count <= constants_kept + 2'(cv_valid);
+      ray_holds_next <= ~prefetch_taken & (ray_holds_next | ray_load);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_leaving) begin
+      constants[0] <= constants[1];
+    end
+    if (cv_valid) begin
+      constants[constants_kept[0]] <= cv_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ray_load) begin
       {ray_degenerate, ray_zhi, ray_zlo, ray_sy, ray_sx, ray_oy, ray_ox} <=
-        {prefetch_constants[0][123], prefetch_constants[0][119:0]};
+        {constants[0][123], constants[0][119:0]};
     end
   end
 
@@ -553,7 +660,7 @@ module rtu_feeder
       end_slot <= fetch_slot;
       end_gen <= fetch_gen;
     end else begin
-      end_slot <= look_slot;
+      end_slot <= look_slot_local;
       end_gen <= look_gen;
     end
   end
@@ -596,6 +703,7 @@ module rtu_feeder
 
   always_ff @(posedge clk) begin
     if (look_free & take) begin
+      look_slot_local <= bq_data[7:0];
       look_gen <= bq_data[9:8];
       look_row <= bq_data[20:13];
       look_rows <= bq_data[25:21];
@@ -633,15 +741,24 @@ module rtu_feeder
 
   always_ff @(posedge clk) begin
     if (look_move) begin
-      fetch_slot <= look_slot;
+      fetch_slot <= look_slot_local;
       fetch_gen <= look_gen;
       fetch_row <= look_row;
       fetch_rows <= look_rows;
     end
+    fetch_way <= fetch_way_next;
+    if (fetch_granted) begin
+      conversion_way <= fetch_way_next;
+    end
+  end
+
+  always_comb begin
     if (header_copy) begin
-      fetch_way <= fetch_hit_way[1];
+      fetch_way_next = fetch_hit_way[1];
     end else if (landing_header) begin
-      fetch_way <= cache_victim;
+      fetch_way_next = cache_victim;
+    end else begin
+      fetch_way_next = fetch_way;
     end
   end
 
@@ -689,36 +806,40 @@ module rtu_feeder
 
   // PREFETCH STATE
   // Entries shift down as entry 0 leaves. Constants come back in grant order, so they belong
-  // to the oldest entry still without them.
-  logic [1:0] shifted_valid;
-  logic [1:0] shifted_dead;
-  logic [1:0] shifted_loaded;
-  logic       load_index;
-  logic       grant_index;
+  // to the oldest entry still without them. Valid and loaded entries each form a run from entry 0.
+  logic [PREFETCH-1:0] shifted_valid;
+  logic [PREFETCH-1:0] shifted_dead;
+  logic [PREFETCH-1:0] shifted_loaded;
+  logic [1:0]          load_index;
+  logic [1:0]          grant_index;
 
   always_comb begin
     if (prefetch_taken) begin
-      shifted_valid = {1'b0, prefetch_valid[1]};
-      shifted_dead = {1'b0, prefetch_dead[1] | kill_prefetch[1]};
-      shifted_loaded = {1'b0, prefetch_loaded[1]};
+      shifted_valid = {1'b0, prefetch_valid[PREFETCH-1:1]};
+      shifted_dead = {1'b0, prefetch_dead[PREFETCH-1:1] | kill_prefetch[PREFETCH-1:1]};
+      shifted_loaded = {1'b0, prefetch_loaded[PREFETCH-1:1]};
     end else begin
       shifted_valid = prefetch_valid;
       shifted_dead = prefetch_dead | kill_prefetch;
       shifted_loaded = prefetch_loaded;
     end
-    load_index = shifted_valid[0] & shifted_loaded[0];
-    grant_index = shifted_valid[0];
+    load_index = 2'd0;
+    grant_index = 2'd0;
+    for (int index = 0; index < PREFETCH; index++) begin
+      load_index = load_index + 2'(shifted_valid[index] & shifted_loaded[index]);
+      grant_index = grant_index + 2'(shifted_valid[index]);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prefetch_valid <= 2'b00;
-      prefetch_dead <= 2'b00;
-      prefetch_loaded <= 2'b00;
+      prefetch_valid <= '0;
+      prefetch_dead <= '0;
+      prefetch_loaded <= '0;
     end else begin
-      logic [1:0] valid;
-      logic [1:0] dead;
-      logic [1:0] loaded;
+      logic [PREFETCH-1:0] valid;
+      logic [PREFETCH-1:0] dead;
+      logic [PREFETCH-1:0] loaded;
       valid = shifted_valid;
       dead = shifted_dead;
       loaded = shifted_loaded;
@@ -738,14 +859,12 @@ module rtu_feeder
 
   always_ff @(posedge clk) begin
     if (prefetch_taken) begin
-      prefetch_slot[0] <= prefetch_slot[1];
-      prefetch_gen[0] <= prefetch_gen[1];
-      prefetch_row[0] <= prefetch_row[1];
-      prefetch_rows[0] <= prefetch_rows[1];
-      prefetch_constants[0] <= prefetch_constants[1];
-    end
-    if (cv_valid) begin
-      prefetch_constants[load_index] <= cv_data;
+      for (int index = 0; index < PREFETCH - 1; index++) begin
+        prefetch_slot[index] <= prefetch_slot[index + 1];
+        prefetch_gen[index] <= prefetch_gen[index + 1];
+        prefetch_row[index] <= prefetch_row[index + 1];
+        prefetch_rows[index] <= prefetch_rows[index + 1];
+      end
     end
     if (fetch_granted) begin
       prefetch_slot[grant_index] <= fetch_slot;
@@ -762,6 +881,10 @@ module rtu_feeder
       context_dead <= 2'b00;
       context_first_pending <= 2'b00;
       current <= 1'b0;
+      launch_context <= 1'b0;
+      row_context <= 1'b0;
+      count_context <= 1'b0;
+      read_context <= 1'b0;
     end else begin
       for (int index = 0; index < 2; index++) begin
         if (kill_context[index]) begin
@@ -783,13 +906,23 @@ module rtu_feeder
         context_dead[~current] <= kill_prefetch[0];
         context_first_pending[~current] <= 1'b1;
         current <= ~current;
+        launch_context <= ~current;
+        row_context <= ~current;
+        count_context <= ~current;
+        read_context <= ~current;
       end
     end
   end
 
+  // The context that the next pair takes has formed all its steps, so its kz and sign are written with
+  // the ray registers.
   always_ff @(posedge clk) begin
+    if (ray_load) begin
+      context_kz[~current] <= constants[0][122:121];
+      context_sign[~current] <= constants[0][120];
+    end
     if (cache_launch | strip_launch) begin
-      context_next[current] <= context_next[current] + 5'd1;
+      context_next[launch_context] <= context_next[launch_context] + 5'd1;
     end
     if (prefetch_start) begin
       context_slot[~current] <= prefetch_slot[0];
@@ -797,8 +930,6 @@ module rtu_feeder
       context_row[~current] <= prefetch_row[0];
       context_rows[~current] <= prefetch_rows[0];
       context_next[~current] <= 5'd0;
-      context_kz[~current] <= prefetch_constants[0][122:121];
-      context_sign[~current] <= prefetch_constants[0][120];
     end
   end
 
@@ -812,8 +943,10 @@ module rtu_feeder
     if (rst_n) begin
       assert (!(landing_item && queue_count == 2'(READ_SLOTS) && !step_pop))
         else $error("read data queue overflow");
-      assert (!(cv_valid && (shifted_valid & ~shifted_loaded) == 2'b00))
+      assert (!(cv_valid && (shifted_valid & ~shifted_loaded) == '0))
         else $error("conversion result without a request");
+      assert (!(cv_valid && constants_kept == 2'd2))
+        else $error("ray constants with the constants store full");
       assert (queue_credits <= 6'(ALPHA_ENTRIES_PER_TILE))
         else $error("alpha queue credits above the tile's entries");
       assert (buffer_credits <= 3'(HIT_BUFFER))

@@ -10,7 +10,7 @@ package rtu_pkg;
   localparam int TILE_LATENCY = 12;      // tile step input to tile result output
   localparam int SETUP_LATENCY = 10;     // holding buffer exit to setup store write
   localparam int FILL_LATENCY = 3;
-  localparam int CONVERT_LATENCY = 6;    // conversion grant to ray constants
+  localparam int CONVERT_LATENCY = 8;    // conversion grant to ray constants
 
   // QUEUES AND CREDITS
   localparam int BANK_QUEUE_DEPTH = 64;

@@ -396,81 +396,126 @@ module rtu_setup
   end
 
   // CONVERSION GRANT
-  // Writes take the port first. A request is granted in the cycle it is seen and drives the
-  // macro address directly, so the record comes out in the next cycle.
-  logic [2:0]       next_feeder;
+  // The macro inputs are registered and writes take the port first, so no request is granted in the cycle
+  // before a write. Feeders take turns: the mask holds the feeders after the last one granted, and the
+  // lowest requester within it wins, or else the lowest requester of all.
+  logic [TILES-1:0] turn_mask;
+  logic [TILES-1:0] candidates;
+  logic [TILES-1:0] winner_hot;
   logic [2:0]       winner;
   logic             any_request;
   logic             granted;
+  logic [7:0]       request_slot;
 
   always_comb begin
-    winner = next_feeder;
-    any_request = 1'b0;
-    for (int offset = TILES - 1; offset >= 0; offset--) begin
-      if (cv_req[3'(next_feeder + 3'(offset))]) begin
-        winner = 3'(next_feeder + 3'(offset));
-        any_request = 1'b1;
+    candidates = ((cv_req & turn_mask) != '0) ? (cv_req & turn_mask) : cv_req;
+    winner_hot = candidates & (~candidates + TILES'(1));
+    any_request = (cv_req != '0);
+    granted = any_request & ~s9_valid;
+    cv_grant = granted ? winner_hot : '0;
+    winner = 3'd0;
+    request_slot = 8'd0;
+    for (int f = 0; f < TILES; f++) begin
+      if (winner_hot[f]) begin
+        winner = 3'(f);
+        request_slot = request_slot | cv_slot[f];
       end
-    end
-    granted = any_request & ~setup_wr_valid;
-    cv_grant = '0;
-    if (granted) begin
-      cv_grant[winner] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_feeder <= 3'd0;
+      turn_mask <= '1;
     end else if (granted) begin
-      next_feeder <= winner + 3'd1;
+      turn_mask <= ~((winner_hot << 1) - TILES'(1));
     end
   end
 
   // SETUP STORE
+  // The address register is placed beside the macro. The read data arrives late, so it is registered before
+  // any logic.
+  logic         store_enable;
+  logic         store_write;
+  logic [7:0]   store_address;
   logic [255:0] store_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_enable <= 1'b0;
+      store_write <= 1'b0;
+    end else begin
+      store_enable <= s9_valid | granted;
+      store_write <= s9_valid;
+    end
+    store_address <= s9_valid ? s9_name[7:0] : request_slot;
+  end
 
   rtu_sram_256x256 u_store (
     .clk        (clk),
-    .enable     (setup_wr_valid | any_request),
-    .write      (setup_wr_valid),
-    .address    (setup_wr_valid ? setup_wr_slot : cv_slot[winner]),
+    .enable     (store_enable),
+    .write      (store_write),
+    .address    (store_address),
     .write_data ({65'd0, record}),
     .read_data  (store_read)
   );
 
-  // CONVERSION STAGE 0: RECORD OUT
-  // The feeder holds its header through the cycle after the grant, so it is read here.
-  logic       c0_valid;
-  logic [2:0] c0_feeder;
+  // STORE ACCESS
+  logic         c0_valid;
+  logic [2:0]   c0_feeder;
+  logic         read_valid;
+  logic [2:0]   read_feeder;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c0_valid <= 1'b0;
+      read_valid <= 1'b0;
     end else begin
       c0_valid <= granted;
+      read_valid <= c0_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     c0_feeder <= winner;
+    read_feeder <= c0_feeder;
   end
 
-  logic [103:0]     header;
+  // RECORD AND HEADER
+  // The feeder holds its header through the second cycle after the grant, so it is taken here with the
+  // record.
+  logic              stored_valid;
+  logic [2:0]        stored_feeder;
+  logic [180:0]      stored_record;
+  logic [103:0]      stored_header;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stored_valid <= 1'b0;
+    end else begin
+      stored_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stored_feeder <= read_feeder;
+    stored_record <= store_read[180:0];
+    stored_header <= cv_header[read_feeder];
+  end
+
+  // CONVERSION STAGE 1: TERMS
   logic [1:0]       record_kz;
   logic [7:0]       grid_exp;
   logic [2:0][31:0] anchor_word;
 
-  assign header = cv_header[c0_feeder];
-  assign record_kz = store_read[121:120];
-  assign grid_exp = header[103:96];
+  assign record_kz = stored_record[121:120];
+  assign grid_exp = stored_header[103:96];
 
   // anchor permutation, the same as the one of the origin in the record
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
       int source;
       source = (record_kz == 2'd2) ? axis : ((axis + 32'(record_kz) + 1) % 3);
-      anchor_word[axis] = header[32*source +: 32];
+      anchor_word[axis] = stored_header[32*source +: 32];
     end
   end
 
@@ -487,7 +532,7 @@ module rtu_setup
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
-      term_word[axis] = store_read[32*axis +: 32];
+      term_word[axis] = stored_record[32*axis +: 32];
       term_word[3 + axis] = anchor_word[axis];
     end
     for (int term = 0; term < 6; term++) begin
@@ -512,8 +557,8 @@ module rtu_setup
   logic [47:0]  zlen_record;
   logic [10:0]  zlen_amount;
 
-  assign zlen_record = store_read[171:124];
-  assign zlen_amount = {2'b00, store_read[180:172]} - {{3{grid_exp[7]}}, grid_exp} - 11'd292;
+  assign zlen_record = stored_record[171:124];
+  assign zlen_amount = {2'b00, stored_record[180:172]} - {{3{grid_exp[7]}}, grid_exp} - 11'd292;
 
   logic              c1_valid;
   logic [2:0]        c1_feeder;
@@ -532,18 +577,18 @@ module rtu_setup
     if (!rst_n) begin
       c1_valid <= 1'b0;
     end else begin
-      c1_valid <= c0_valid;
+      c1_valid <= stored_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    c1_feeder <= c0_feeder;
+    c1_feeder <= stored_feeder;
     c1_moved <= term_moved;
     c1_bytes <= term_bytes;
     c1_sticky <= term_sticky;
     c1_negative <= term_negative;
     c1_saturate <= term_saturate;
-    c1_ray <= {store_read[123], store_read[122], store_read[121:120], store_read[119:96]};
+    c1_ray <= stored_record[123:96];
     c1_zlen_mant <= zlen_record;
     if (zlen_record == 48'd0) begin
       c1_zlen_mode <= 2'd0;

@@ -152,9 +152,9 @@ module rtu_top
   logic [TILES:0]                             kill_valid;
   logic [TILES:0][7:0]                        kill_slot;
   logic [TILES:0][1:0]                        kill_gen;
-  logic [TILES-1:0][TILES:0]                  feeder_kill_valid;
-  logic [TILES-1:0][TILES:0][7:0]             feeder_kill_slot;
-  logic [TILES-1:0][TILES:0][1:0]             feeder_kill_gen;
+  logic [1:0][TILES:0]                        feeder_kill_valid;    // one copy for each half of the spine
+  logic [1:0][TILES:0][7:0]                   feeder_kill_slot;
+  logic [1:0][TILES:0][1:0]                   feeder_kill_gen;
   logic [TILES:0]                             alpha_kill_valid;
   logic [TILES:0][7:0]                        alpha_kill_slot;
   logic [TILES:0][1:0]                        alpha_kill_gen;
@@ -388,9 +388,9 @@ module rtu_top
     .fill_wr_valid   (fill_wr_valid[1]),
     .fill_wr_row     (fill_wr_row),
     .fill_wr_data    (fill_wr_data),
-    .kill_valid      (feeder_kill_valid[1]),
-    .kill_slot       (feeder_kill_slot[1]),
-    .kill_gen        (feeder_kill_gen[1]),
+    .kill_valid      (feeder_kill_valid[0]),
+    .kill_slot       (feeder_kill_slot[0]),
+    .kill_gen        (feeder_kill_gen[0]),
     .ar_buf_credit   (ar_buf_credit[1]),
     .ar_queue_credit (ar_queue_credit[1]),
     .al_buf_credit   (al_buf_credit[1]),
@@ -432,9 +432,9 @@ module rtu_top
     .fill_wr_valid   (fill_wr_valid[2]),
     .fill_wr_row     (fill_wr_row),
     .fill_wr_data    (fill_wr_data),
-    .kill_valid      (feeder_kill_valid[2]),
-    .kill_slot       (feeder_kill_slot[2]),
-    .kill_gen        (feeder_kill_gen[2]),
+    .kill_valid      (feeder_kill_valid[0]),
+    .kill_slot       (feeder_kill_slot[0]),
+    .kill_gen        (feeder_kill_gen[0]),
     .ar_buf_credit   (ar_buf_credit[2]),
     .ar_queue_credit (ar_queue_credit[2]),
     .al_buf_credit   (al_buf_credit[2]),
@@ -476,9 +476,9 @@ module rtu_top
     .fill_wr_valid   (fill_wr_valid[3]),
     .fill_wr_row     (fill_wr_row),
     .fill_wr_data    (fill_wr_data),
-    .kill_valid      (feeder_kill_valid[3]),
-    .kill_slot       (feeder_kill_slot[3]),
-    .kill_gen        (feeder_kill_gen[3]),
+    .kill_valid      (feeder_kill_valid[0]),
+    .kill_slot       (feeder_kill_slot[0]),
+    .kill_gen        (feeder_kill_gen[0]),
     .ar_buf_credit   (ar_buf_credit[3]),
     .ar_queue_credit (ar_queue_credit[3]),
     .al_buf_credit   (al_buf_credit[3]),
@@ -520,9 +520,9 @@ module rtu_top
     .fill_wr_valid   (fill_wr_valid[4]),
     .fill_wr_row     (fill_wr_row),
     .fill_wr_data    (fill_wr_data),
-    .kill_valid      (feeder_kill_valid[4]),
-    .kill_slot       (feeder_kill_slot[4]),
-    .kill_gen        (feeder_kill_gen[4]),
+    .kill_valid      (feeder_kill_valid[1]),
+    .kill_slot       (feeder_kill_slot[1]),
+    .kill_gen        (feeder_kill_gen[1]),
     .ar_buf_credit   (ar_buf_credit[4]),
     .ar_queue_credit (ar_queue_credit[4]),
     .al_buf_credit   (al_buf_credit[4]),
@@ -564,9 +564,9 @@ module rtu_top
     .fill_wr_valid   (fill_wr_valid[5]),
     .fill_wr_row     (fill_wr_row),
     .fill_wr_data    (fill_wr_data),
-    .kill_valid      (feeder_kill_valid[5]),
-    .kill_slot       (feeder_kill_slot[5]),
-    .kill_gen        (feeder_kill_gen[5]),
+    .kill_valid      (feeder_kill_valid[1]),
+    .kill_slot       (feeder_kill_slot[1]),
+    .kill_gen        (feeder_kill_gen[1]),
     .ar_buf_credit   (ar_buf_credit[5]),
     .ar_queue_credit (ar_queue_credit[5]),
     .al_buf_credit   (al_buf_credit[5]),
@@ -608,9 +608,9 @@ module rtu_top
     .fill_wr_valid   (fill_wr_valid[6]),
     .fill_wr_row     (fill_wr_row),
     .fill_wr_data    (fill_wr_data),
-    .kill_valid      (feeder_kill_valid[6]),
-    .kill_slot       (feeder_kill_slot[6]),
-    .kill_gen        (feeder_kill_gen[6]),
+    .kill_valid      (feeder_kill_valid[1]),
+    .kill_slot       (feeder_kill_slot[1]),
+    .kill_gen        (feeder_kill_gen[1]),
     .ar_buf_credit   (ar_buf_credit[6]),
     .ar_queue_credit (ar_queue_credit[6]),
     .al_buf_credit   (al_buf_credit[6]),
@@ -652,9 +652,9 @@ module rtu_top
     .fill_wr_valid   (fill_wr_valid[7]),
     .fill_wr_row     (fill_wr_row),
     .fill_wr_data    (fill_wr_data),
-    .kill_valid      (feeder_kill_valid[7]),
-    .kill_slot       (feeder_kill_slot[7]),
-    .kill_gen        (feeder_kill_gen[7]),
+    .kill_valid      (feeder_kill_valid[1]),
+    .kill_slot       (feeder_kill_slot[1]),
+    .kill_gen        (feeder_kill_gen[1]),
     .ar_buf_credit   (ar_buf_credit[7]),
     .ar_queue_credit (ar_queue_credit[7]),
     .al_buf_credit   (al_buf_credit[7]),
