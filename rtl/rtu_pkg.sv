@@ -19,7 +19,7 @@ package rtu_pkg;
 
   // SCAN
   localparam int TILE_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 72;
+  localparam int TOP_SCAN_CHAINS = 80;
   localparam int SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // STEP FIELDS
