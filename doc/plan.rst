@@ -439,8 +439,10 @@ Event back-pressure
 ~~~~~~~~~~~~~~~~~~~
 
 The slot table takes pair acceptances on one update port and every other count event (feeder pair ends, arbiter decisions, alpha decrements) through small queues, one event a cycle, on a second port.
-Its registered output ``hold`` rises when any queue reaches its threshold.
-While a feeder sees ``hold`` it forms no new step and pops no pair, and the alpha unit starts no queue read and lowers ``shader_rsp_ready``.
-Each queue is deep enough for the events still in flight when ``hold`` rises: 17 decisions a tile, 6 pair ends a feeder and 4 decrements a channel.
+Its registered output ``hold[8:0]`` has one bit for each feeder and one for the alpha unit.
+Bit ``f`` rises when the decision queue of tile ``f`` or the pair end queue of feeder ``f`` reaches its threshold, and bit 8 when either decrement queue does.
+While a feeder sees its bit it forms no new step and pops no pair, and while the alpha unit sees bit 8 it starts no queue read and lowers ``shader_rsp_ready``.
+Each hold bit passes two registers, one beside the queues and one beside its unit.
+Each queue is deep enough for the events still in flight when its hold bit rises: 18 decisions a tile, 7 pair ends a feeder and 5 decrements a channel.
 An alpha decrement never overtakes a queued decision of the same ray that adds alpha tests.
 The alpha unit also reads the kill broadcast, so that a request whose ray a kill names between its lookup and its presentation is dropped.

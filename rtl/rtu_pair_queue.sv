@@ -37,8 +37,7 @@ module rtu_pair_queue
   logic [2:0]             count_next;
   logic [1:0]             read_pointer_next;
   logic [31:0]            head;
-  logic [7:0]             head_slot_next;
-  logic [7:0]             second_slot_next;
+  logic [1:0][1:0][7:0]   look_choice;          // next lookup slot [consumed][taken]
 
   // SLOT CHECK
   logic                   present_valid;        // lk_slot names a buffered pair in this cycle
@@ -76,6 +75,12 @@ module rtu_pair_queue
   logic [TILES-1:0][6:0]  queue_read_pointer;
   logic [TILES-1:0]       queue_empty;
   logic [TILES-1:0]       queue_full;
+  logic [TILES-1:0]       queue_one;            // exactly one pair queued
+  logic [TILES-1:0]       queue_one_short;      // one place left
+  logic [TILES-1:0]       queue_push;
+  logic [TILES-1:0]       queue_refill;
+  logic [1:0]             refill_issued;        // a refill read waits in the macro input registers
+  logic [1:0][1:0]        refill_issued_bank;
   logic [1:0]             refill_pending;       // a refill read is in the macro
   logic [1:0][1:0]        refill_pending_bank;
   logic [1:0][1:0]        refill_last;          // round-robin position of the last refill
@@ -83,6 +88,10 @@ module rtu_pair_queue
   logic [1:0][1:0]        refill_bank;
   logic [1:0]             macro_enable;
   logic [1:0][7:0]        macro_address;
+  logic [1:0]             memory_enable;        // macro input registers
+  logic [1:0]             memory_write;
+  logic [1:0][7:0]        memory_address;
+  logic [1:0][31:0]       memory_data;
   logic [1:0][31:0]       macro_read_data;
 
   // HEAD BUFFERS, TWO PAIRS PER BANK
@@ -128,16 +137,29 @@ module rtu_pair_queue
   // in every cycle; a held head is looked up again in every other cycle.
   assign present_second_next = asked_valid_next && !asked_second_next && (count_next >= 3'd2);
 
+  // The next lookup slot is formed for either decision and for a pair taken or not, because both arrive
+  // late, and they only choose between the four.
   always_comb begin
-    if (take && (write_pointer == read_pointer_next)) begin
-      head_slot_next = pair_data[7:0];
-    end else begin
-      head_slot_next = buffer[read_pointer_next][7:0];
-    end
-    if (take && (write_pointer == read_pointer_next + 2'd1)) begin
-      second_slot_next = pair_data[7:0];
-    end else begin
-      second_slot_next = buffer[read_pointer_next + 2'd1][7:0];
+    logic [1:0] pointer;
+    logic [2:0] level;
+    logic       asked;
+    logic       asked_behind;
+
+    for (int c = 0; c < 2; c++) begin
+      for (int t = 0; t < 2; t++) begin
+        pointer = read_pointer + 2'(c);
+        level = count + 3'(t) - 3'(c);
+        asked = c == 1 ? present_valid && present_second : present_valid;
+        asked_behind = c == 1 ? 1'b0 : present_second;
+        if (asked && !asked_behind && level >= 3'd2) begin
+          pointer = pointer + 2'd1;
+        end
+        if (t == 1 && write_pointer == pointer) begin
+          look_choice[c][t] = pair_data[7:0];
+        end else begin
+          look_choice[c][t] = buffer[pointer][7:0];
+        end
+      end
     end
   end
 
@@ -167,11 +189,7 @@ module rtu_pair_queue
     if (take) begin
       buffer[write_pointer] <= pair_data;
     end
-    if (present_second_next) begin
-      lk_slot <= second_slot_next;
-    end else begin
-      lk_slot <= head_slot_next;
-    end
+    lk_slot <= look_choice[consumed][take];
   end
 
   // SLOT TABLE NOTICES
@@ -197,10 +215,15 @@ module rtu_pair_queue
   // BANK STATE
   always_comb begin
     for (int b = 0; b < TILES; b++) begin
-      queue_empty[b] = queue_write_pointer[b] == queue_read_pointer[b];
-      queue_full[b] = (queue_write_pointer[b] - queue_read_pointer[b]) == 7'(BANK_QUEUE_DEPTH);
-      refill_in_flight[b] = refill_pending[b / 4] && (refill_pending_bank[b / 4] == 2'(b % 4));
-      refill_room[b] = !next_valid[b] && !(head_valid[b] && refill_in_flight[b]);
+      queue_one[b] = (queue_write_pointer[b] - queue_read_pointer[b]) == 7'd1;
+      queue_one_short[b] = (queue_write_pointer[b] - queue_read_pointer[b]) == 7'(BANK_QUEUE_DEPTH - 1);
+      refill_in_flight[b] = (refill_issued[b / 4] && (refill_issued_bank[b / 4] == 2'(b % 4)))
+                            || (refill_pending[b / 4] && (refill_pending_bank[b / 4] == 2'(b % 4)));
+      // A bank with an empty head may have two refills in flight, one in the macro input registers and one
+      // in the macro.
+      refill_room[b] = !next_valid[b] && !(head_valid[b] && refill_in_flight[b])
+                       && !(refill_issued[b / 4] && (refill_issued_bank[b / 4] == 2'(b % 4))
+                            && refill_pending[b / 4] && (refill_pending_bank[b / 4] == 2'(b % 4)));
       refill_want[b] = !queue_empty[b] && refill_room[b];
     end
   end
@@ -254,12 +277,25 @@ module rtu_pair_queue
     assign macro_address[m] = push_write[m] ? {bank[1:0], queue_write_pointer[bank][5:0]}
                                             : {refill_bank[m], queue_read_pointer[{1'(m), refill_bank[m]}][5:0]};
 
+    // The macro sits at the west edge, away from the queue logic, so its inputs leave from registers
+    // beside it. A write still reaches the macro before any refill that reads its entry.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        memory_enable[m] <= 1'b0;
+      end else begin
+        memory_enable[m] <= macro_enable[m];
+      end
+      memory_write[m] <= push_write[m];
+      memory_address[m] <= macro_address[m];
+      memory_data[m] <= push_data[m];
+    end
+
     rtu_sram_256x32 u_queue (
       .clk        (clk),
-      .enable     (macro_enable[m]),
-      .write      (push_write[m]),
-      .address    (macro_address[m]),
-      .write_data (push_data[m]),
+      .enable     (memory_enable[m]),
+      .write      (memory_write[m]),
+      .address    (memory_address[m]),
+      .write_data (memory_data[m]),
       .read_data  (macro_read_data[m])
     );
 
@@ -268,6 +304,7 @@ module rtu_pair_queue
         push_valid[m] <= 1'b0;
         spare_valid[m] <= 1'b0;
         push_priority[m] <= 1'b0;
+        refill_issued[m] <= 1'b0;
         refill_pending[m] <= 1'b0;
         refill_last[m] <= 2'd3;
       end else begin
@@ -281,7 +318,8 @@ module rtu_pair_queue
         if (conflict) begin
           push_priority[m] <= !push_wins;
         end
-        refill_pending[m] <= refill_go[m];
+        refill_issued[m] <= refill_go[m];
+        refill_pending[m] <= refill_issued[m];
         if (refill_go[m]) begin
           refill_last[m] <= refill_bank[m];
         end
@@ -300,23 +338,40 @@ module rtu_pair_queue
         spare_data[m] <= head;
       end
       if (refill_go[m]) begin
-        refill_pending_bank[m] <= refill_bank[m];
+        refill_issued_bank[m] <= refill_bank[m];
+      end
+      if (refill_issued[m]) begin
+        refill_pending_bank[m] <= refill_issued_bank[m];
       end
     end
   end
 
   // BANK POINTERS
+  // Empty and full are registers, and the push and refill of a cycle only choose between their cases.
+  always_comb begin
+    for (int b = 0; b < TILES; b++) begin
+      queue_push[b] = push_write[b / 4] && (push_data[b / 4][12:10] == 3'(b));
+      queue_refill[b] = refill_go[b / 4] && (refill_bank[b / 4] == 2'(b % 4));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_write_pointer <= '0;
       queue_read_pointer <= '0;
+      queue_empty <= '1;
+      queue_full <= '0;
     end else begin
       for (int b = 0; b < TILES; b++) begin
-        if (push_write[b / 4] && (push_data[b / 4][12:10] == 3'(b))) begin
+        if (queue_push[b]) begin
           queue_write_pointer[b] <= queue_write_pointer[b] + 7'd1;
         end
-        if (refill_go[b / 4] && (refill_bank[b / 4] == 2'(b % 4))) begin
+        if (queue_refill[b]) begin
           queue_read_pointer[b] <= queue_read_pointer[b] + 7'd1;
+        end
+        if (queue_push[b] != queue_refill[b]) begin
+          queue_empty[b] <= queue_refill[b] && queue_one[b];
+          queue_full[b] <= queue_push[b] && queue_one_short[b];
         end
       end
     end

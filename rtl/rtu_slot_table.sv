@@ -58,7 +58,7 @@ module rtu_slot_table
   input  logic [1:0][1:0]        al_dec_gen,
 
   // EVENT BACK-PRESSURE
-  output logic                   hold,
+  output logic [TILES:0]         hold,             // entry TILES holds the alpha unit
 
   // TAG READ
   output logic                   tag_rd_valid,
@@ -82,13 +82,14 @@ module rtu_slot_table
 
   // Event queue sizes. Hold rises once a queue reaches its threshold, and every source may still deliver its
   // late events after that, so each depth is the threshold plus the late events plus the one that arrives
-  // while hold is being registered.
-  localparam int ARBITER_THRESHOLD = 4;
-  localparam int ARBITER_LATE = 17;                   // step stage to decision register, with the hold register
+  // while hold is being registered. Hold passes two registers, one beside the queues and one beside its
+  // unit, and the late events include the cycle of the second.
+  localparam int ARBITER_THRESHOLD = 3;
+  localparam int ARBITER_LATE = 18;                   // step stage to decision register, with the hold registers
   localparam int FEEDER_THRESHOLD = 2;
-  localparam int FEEDER_LATE = 6;                     // pairs held in a feeder, and one pop in flight
-  localparam int ALPHA_THRESHOLD = 3;
-  localparam int ALPHA_LATE = 4;                      // alpha read and response pipelines
+  localparam int FEEDER_LATE = 7;                     // pairs held in a feeder, one pop in flight, hold register
+  localparam int ALPHA_THRESHOLD = 2;
+  localparam int ALPHA_LATE = 5;                      // alpha read and response pipelines, hold register
   localparam int ARBITER_DEPTH = ARBITER_THRESHOLD + ARBITER_LATE + 1;
   localparam int FEEDER_DEPTH = FEEDER_THRESHOLD + FEEDER_LATE + 1;
   localparam int ALPHA_DEPTH = ALPHA_THRESHOLD + ALPHA_LATE + 1;
@@ -173,15 +174,16 @@ module rtu_slot_table
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lookup_gen <= '1;
       lookup_live <= '0;
       pq_lk_incoming <= 1'b0;
     end else begin
       for (int l = 0; l < LOOKUPS; l++) begin
-        lookup_gen[l] <= slot_gen[lookup_slot[l]];
         lookup_live[l] <= slot_live[lookup_slot[l]] && !lookup_killed[l];
       end
       pq_lk_incoming <= slot_incoming[pq_lk_slot];
+    end
+    for (int l = 0; l < LOOKUPS; l++) begin
+      lookup_gen[l] <= slot_gen[lookup_slot[l]];
     end
   end
 
@@ -227,7 +229,6 @@ module rtu_slot_table
   logic [SOURCES-1:0]       event_push;
   logic [SOURCES-1:0][11:0] event_data;
   logic [SOURCES-1:0]       queue_pop;
-  logic [SOURCES-1:0][4:0]  queue_level;
   logic [SOURCES-1:0]       queue_full;
   logic [SOURCES-1:0]       queue_near_full;
   logic [SOURCES-1:0]       head_valid;
@@ -248,7 +249,9 @@ module rtu_slot_table
     assign event_data[2 * TILES + i] = {al_dec_slot[i], al_dec_gen[i][0], 2'b00, epoch_tag};
   end
 
-  // Each entry loads through its own clock gate from the source's event, so only the read needs a mux.
+  // Each entry loads through its own clock gate from the source's event, so only the read needs a mux. The
+  // pick's choice uses registers only: a filled flag for each queue and, for the tagged queues, a copy of
+  // the head's epoch bit, which a pop reloads from the entry behind.
   for (genvar k = 0; k < SOURCES; k++) begin : g_queue
     localparam bit ARBITER = k < TILES;
     localparam int DEPTH = ARBITER ? ARBITER_DEPTH : k < 2 * TILES ? FEEDER_DEPTH : ALPHA_DEPTH;
@@ -256,13 +259,20 @@ module rtu_slot_table
     localparam int WIDTH = ARBITER ? 12 : 10;
 
     logic [DEPTH-1:0][WIDTH-1:0] entry;
+    logic [WIDTH-1:0]            arriving;
+    logic                        filled;              // some event is queued
+    logic [4:0]                  level;
+    logic [4:0]                  level_kept;
+    logic [4:0]                  level_popped;
     logic [4:0]                  read_pointer;
+    logic [4:0]                  read_after;          // entry behind the head
     logic [4:0]                  write_pointer;
-    logic [4:0]                  push_count;          // modulo 32, above any depth
-    logic [4:0]                  pop_count;
 
-    // The level is the difference of two counts, so a pop only enables its own count
-    assign queue_level[k] = push_count - pop_count;
+    if (ARBITER) begin : g_full
+      assign arriving = event_data[k];
+    end else begin : g_tagged
+      assign arriving = {event_data[k][11:3], event_data[k][0]};
+    end
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
       logic             entry_clk;
@@ -275,55 +285,71 @@ module rtu_slot_table
         .gated_clk   (entry_clk)
       );
 
-      if (ARBITER) begin : g_full
-        always_ff @(posedge entry_clk) begin
-          value <= event_data[k];
-        end
-      end else begin : g_tagged
-        always_ff @(posedge entry_clk) begin
-          value <= {event_data[k][11:3], event_data[k][0]};
-        end
+      always_ff @(posedge entry_clk) begin
+        value <= arriving;
       end
 
       assign entry[e] = value;
     end
 
+    assign read_after = read_pointer == 5'(DEPTH - 1) ? 5'd0 : read_pointer + 5'd1;
+
+    // Both next levels are formed ahead of the pop, which arrives late from the pick
+    assign level_kept = level + 5'(event_push[k]);
+    assign level_popped = event_push[k] ? level : level - 5'd1;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_pointer <= '0;
         write_pointer <= '0;
-        push_count <= '0;
-        pop_count <= '0;
+        level <= '0;
+        filled <= 1'b0;
       end else begin
         if (event_push[k]) begin
           write_pointer <= write_pointer == 5'(DEPTH - 1) ? 5'd0 : write_pointer + 5'd1;
-          push_count <= push_count + 5'd1;
         end
         if (queue_pop[k]) begin
-          read_pointer <= read_pointer == 5'(DEPTH - 1) ? 5'd0 : read_pointer + 5'd1;
-          pop_count <= pop_count + 5'd1;
+          read_pointer <= read_after;
         end
+        level <= queue_pop[k] ? level_popped : level_kept;
+        filled <= queue_pop[k] ? level > 5'd1 || event_push[k] : filled || event_push[k];
       end
     end
 
-    assign head_valid[k] = push_count != pop_count;
-    assign queue_full[k] = queue_level[k] == 5'(DEPTH);
-    assign queue_near_full[k] = queue_level[k] >= 5'(THRESHOLD);
+    assign head_valid[k] = filled;
+    assign queue_full[k] = level == 5'(DEPTH);
+    assign queue_near_full[k] = level >= 5'(THRESHOLD);
 
     if (ARBITER) begin : g_full_event
       assign head_data[k] = entry[read_pointer];
       assign head_epoch[k] = 1'b0;
     end else begin : g_end_event
+      logic epoch_copy;
+
+      always_ff @(posedge clk) begin
+        if (queue_pop[k] || !filled) begin
+          epoch_copy <= queue_pop[k] && level > 5'd1 ? entry[read_after][0] : arriving[0];
+        end
+      end
+
       assign head_data[k] = {entry[read_pointer][9:1], 3'b100};
-      assign head_epoch[k] = entry[read_pointer][0];
+      assign head_epoch[k] = epoch_copy;
     end
   end
 
+  // Each feeder is held by its own decision and pair end queues, and the alpha unit by the decrement queues
+  logic [TILES:0] hold_near;                          // first hold register, beside the queues
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold <= 1'b0;
+      hold_near <= '0;
+      hold <= '0;
     end else begin
-      hold <= queue_near_full != '0;
+      for (int f = 0; f < TILES; f++) begin
+        hold_near[f] <= queue_near_full[f] || queue_near_full[TILES + f];
+      end
+      hold_near[TILES] <= queue_near_full[2 * TILES] || queue_near_full[2 * TILES + 1];
+      hold <= hold_near;
     end
   end
 
@@ -333,55 +359,78 @@ module rtu_slot_table
   // they are queued. The epoch turns once no addition of the older epoch is queued, and a decrement waits
   // while its own epoch, or an older one, still holds additions. Additions of one arbiter queue leave in
   // order, so an addition taken from a queue belongs to the older epoch while that epoch has any there.
-  // An addition leaves its count one cycle after its pop, from a register, so the pick does not wait for the
-  // count's adder. The count less that pending decrement is the number still queued.
+  // The flag of a remaining addition is a register, and a pop only chooses between its precomputed cases.
   logic [TILES-1:0][1:0][4:0] adding_queued;          // [arbiter queue][epoch]
   logic [TILES-1:0][1:0]      adding_left;            // some addition of the epoch is still queued
-  logic [TILES-1:0]           popped_adds;            // pending decrement
-  logic [TILES-1:0]           popped_epoch;
-  logic [1:0]                 epoch_adding;
+  logic [TILES-1:0][1:0]      adding_left_next;
+  logic [1:0]                 epoch_adding;           // some arbiter queue holds additions of the epoch
+  logic [1:0]                 epoch_adding_next;
   logic [1:0]                 epoch_blocked;
   logic [TILES-1:0]           older_adding;
 
   for (genvar f = 0; f < TILES; f++) begin : g_adding
     logic push_adds;
     logic pop_adds;
-    logic pop_older;
+    logic pop_epoch;
 
     assign push_adds = event_push[f] && ar_alpha[f] != 2'd0;
     assign pop_adds = queue_pop[f] && head_data[f][1:0] != 2'd0;
-    assign pop_older = adding_left[f][~epoch];
-    assign older_adding[f] = pop_older;
+    assign older_adding[f] = adding_left[f][~epoch];
+    assign pop_epoch = older_adding[f] ? ~epoch : epoch;
 
-    for (genvar e = 0; e < 2; e++) begin : g_left
-      assign adding_left[f][e] = adding_queued[f][e] > 5'(popped_adds[f] && popped_epoch[f] == 1'(e));
-    end
+    for (genvar e = 0; e < 2; e++) begin : g_epoch
+      logic add;
+      logic remove;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        adding_queued[f] <= '0;
-        popped_adds[f] <= 1'b0;
-      end else begin
-        for (int e = 0; e < 2; e++) begin
-          adding_queued[f][e] <= adding_queued[f][e]
-                               + 5'(push_adds && epoch == 1'(e))
-                               - 5'(popped_adds[f] && popped_epoch[f] == 1'(e));
+      assign add = push_adds && epoch == 1'(e);
+      assign remove = pop_adds && pop_epoch == 1'(e);
+      assign adding_left_next[f][e] = add || (remove ? adding_queued[f][e] > 5'd1 : adding_left[f][e]);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          adding_queued[f][e] <= '0;
+          adding_left[f][e] <= 1'b0;
+        end else begin
+          if (remove) begin
+            adding_queued[f][e] <= add ? adding_queued[f][e] : adding_queued[f][e] - 5'd1;
+          end else begin
+            adding_queued[f][e] <= add ? adding_queued[f][e] + 5'd1 : adding_queued[f][e];
+          end
+          adding_left[f][e] <= adding_left_next[f][e];
         end
-        popped_adds[f] <= pop_adds;
       end
-      popped_epoch[f] <= pop_older ? ~epoch : epoch;
+    end
+  end
+
+  // The OR over the queues is registered from the flags' next values, to keep it out of the pick
+  always_comb begin
+    epoch_adding_next = '0;
+    for (int f = 0; f < TILES; f++) begin
+      for (int e = 0; e < 2; e++) begin
+        epoch_adding_next[e] = epoch_adding_next[e] || adding_left_next[f][e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch_adding <= '0;
+    end else begin
+      epoch_adding <= epoch_adding_next;
     end
   end
 
   always_comb begin
-    epoch_adding = '0;
-    for (int f = 0; f < TILES; f++) begin
-      for (int e = 0; e < 2; e++) begin
-        epoch_adding[e] = epoch_adding[e] || adding_left[f][e];
-      end
-    end
     for (int e = 0; e < 2; e++) begin
       epoch_blocked[e] = epoch_adding[e] || (epoch == 1'(e) && epoch_adding[1 - e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int e = 0; e < 2; e++) begin
+        assert (epoch_adding[e] == ((adding_left & {TILES{2'(1 << e)}}) != '0));
+      end
     end
   end
 
@@ -397,54 +446,67 @@ module rtu_slot_table
   end
 
   // EVENT PICK
-  // Round robin over the queue heads, one event a cycle into the pick register.
-  logic [SOURCES-1:0] eligible;
-  logic [SOURCES-1:0] eligible_upper;
-  logic [SOURCES-1:0] older_first;
-  logic [SOURCES-1:0] candidates;
-  logic [SOURCES-1:0] grant;
-  logic [SOURCES-1:0] upper_mask;
-  logic [SOURCES-1:0] upper_before;                   // some candidate below, in the masked set
-  logic [SOURCES-1:0] all_before;
-  logic [SOURCES-1:0] grant_before;                   // the grant lies below
-  logic [11:0]        grant_data;
-  logic               pick_load;
-  logic               pick_stall;
-  logic               pick_valid;
-  logic [7:0]         pick_slot;
-  logic               pick_parity;
-  logic               pick_last;
-  logic [1:0]         pick_alpha;
+  // Round robin over the queue heads, one event a cycle into the pick register. Arbiter queues that hold
+  // additions of the older epoch go first, so that the epoch drains soon. Both choices are made side by
+  // side and the older one wins when it has a candidate.
+  logic [SOURCES-1:0]      eligible;
+  logic [SOURCES-1:0]      older_first;
+  logic [1:0][SOURCES-1:0] choice_set;                // [0] eligible, [1] older first
+  logic [1:0][SOURCES-1:0] choice_grant;
+  logic [1:0][SOURCES-1:0] choice_before;             // the grant lies below
+  logic [SOURCES-1:0]      grant;
+  logic [SOURCES-1:0]      grant_before;
+  logic [SOURCES-1:0]      upper_mask;
+  logic [SOURCES-1:0]      upper_set;
+  logic [SOURCES-1:0]      upper_before;              // some candidate below, in the masked set
+  logic [SOURCES-1:0]      all_before;
+  logic                    older_any;
+  logic [11:0]             grant_data;
+  logic                    pick_load;
+  logic                    apply_load;                // the apply stage takes the pick register
+  logic                    apply_stall;
+  logic                    pick_valid;
+  logic [7:0]              pick_slot;
+  logic                    pick_parity;
+  logic                    pick_last;
+  logic [1:0]              pick_alpha;
 
-  // Arbiter queues that hold additions of the older epoch go first, so that the epoch drains soon
   always_comb begin
     for (int k = 0; k < SOURCES; k++) begin
       eligible[k] = head_valid[k] && (k < TILES || !epoch_blocked[head_epoch[k]]);
       older_first[k] = k < TILES && head_valid[k] && older_adding[k];
     end
-    candidates = older_first != '0 ? older_first : eligible;
-    eligible_upper = candidates & upper_mask;
+    choice_set[0] = eligible;
+    choice_set[1] = older_first;
+    older_any = older_first != '0;
 
-    // Lowest candidate by prefix ORs of logarithmic depth
-    upper_before = eligible_upper << 1;
-    all_before = candidates << 1;
-    for (int step = 1; step < SOURCES; step = step * 2) begin
-      upper_before = upper_before | (upper_before << step);
-      all_before = all_before | (all_before << step);
+    // Lowest candidate above the mask, else lowest of all, by prefix ORs of logarithmic depth
+    for (int c = 0; c < 2; c++) begin
+      upper_set = choice_set[c] & upper_mask;
+      upper_before = upper_set << 1;
+      all_before = choice_set[c] << 1;
+      for (int step = 1; step < SOURCES; step = step * 2) begin
+        upper_before = upper_before | (upper_before << step);
+        all_before = all_before | (all_before << step);
+      end
+      if (upper_set != '0) begin
+        choice_grant[c] = upper_set & ~upper_before;
+        choice_before[c] = upper_before;
+      end else begin
+        choice_grant[c] = choice_set[c] & ~all_before;
+        choice_before[c] = all_before;
+      end
     end
-    if (eligible_upper != '0) begin
-      grant = eligible_upper & ~upper_before;
-    end else begin
-      grant = candidates & ~all_before;
-    end
-    grant_before = eligible_upper != '0 ? upper_before : all_before;
+    grant = older_any ? choice_grant[1] : choice_grant[0];
+    grant_before = older_any ? choice_before[1] : choice_before[0];
+
     grant_data = '0;
     for (int k = 0; k < SOURCES; k++) begin
       grant_data = grant_data | (grant[k] ? head_data[k] : 12'd0);
     end
   end
 
-  assign pick_load = !(pick_valid && pick_stall);
+  assign pick_load = !pick_valid || apply_load;
   assign queue_pop = pick_load ? grant : '0;
 
   always_ff @(posedge clk) begin
@@ -462,65 +524,239 @@ module rtu_slot_table
     end
   end
 
-  // COUNT UPDATE
-  // Port A applies the pair acceptance and port B the picked event. Each reads and adds in one cycle and
-  // writes back from a register in the next, and a read of a count still being written takes the register.
-  // Both ports on one count merge into port A. Both on one slot but different parities would need the
-  // slot's one write bus twice, so port B then waits a cycle.
-  logic                  same_slot;
-  logic                  merge;
-  logic                  pick_write;
-  logic [2:0]            pick_delta;                    // two's complement, -1 to 2
-  logic [2:0]            acc_delta;                     // two's complement, -1 to 3
-  logic [COUNT_BITS-1:0] count_a;
-  logic [COUNT_BITS-1:0] count_b;
-  logic [COUNT_BITS-1:0] new_a;
-  logic [COUNT_BITS-1:0] new_b;
-  logic                  empty_a;
-  logic                  empty_b;
-  logic                  write_a;
-  logic [7:0]            write_a_slot;
-  logic [1:0]            write_a_gen;
-  logic                  write_a_end;
-  logic [COUNT_BITS:0]   write_a_data;                  // {empty, count}
-  logic                  write_b;
-  logic [7:0]            write_b_slot;
-  logic                  write_b_parity;
-  logic [COUNT_BITS:0]   write_b_data;
-  logic [COUNT_BITS:0]   bus_b;
+  // APPLY STAGE
+  // The picked event enters the count update from a register of its own, beside the pair acceptance. Its
+  // slot is compared with the next acceptance one cycle ahead, so the wait below comes from registers.
+  logic       apply_valid;
+  logic [7:0] apply_slot;
+  logic       apply_parity;
+  logic       apply_last;
+  logic [1:0] apply_alpha;
+  logic       slot_match;                               // acc_slot equals apply_slot
 
-  assign same_slot = acc_valid && pick_valid && acc_slot == pick_slot;
-  assign merge = same_slot && acc_gen[0] == pick_parity;
-  assign pick_stall = same_slot && acc_gen[0] != pick_parity;
-  assign pick_write = pick_valid && !same_slot;
+  assign apply_load = !(apply_valid && apply_stall);
 
-  assign pick_delta = 3'(pick_alpha) - 3'(pick_last);
-  assign acc_delta = 3'(acc_rows) + (merge ? pick_delta : 3'd0);
-
-  // Read with bypass of the write stage
-  always_comb begin
-    if (write_a && write_a_slot == acc_slot && write_a_gen[0] == acc_gen[0]) begin
-      count_a = write_a_data[COUNT_BITS-1:0];
-    end else if (write_b && write_b_slot == acc_slot && write_b_parity == acc_gen[0]) begin
-      count_a = write_b_data[COUNT_BITS-1:0];
-    end else begin
-      count_a = slot_count[acc_slot][acc_gen[0]];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_valid <= 1'b0;
+    end else if (apply_load) begin
+      apply_valid <= pick_valid;
     end
-    if (write_a && write_a_slot == pick_slot && write_a_gen[0] == pick_parity) begin
-      count_b = write_a_data[COUNT_BITS-1:0];
-    end else if (write_b && write_b_slot == pick_slot && write_b_parity == pick_parity) begin
-      count_b = write_b_data[COUNT_BITS-1:0];
-    end else begin
-      count_b = slot_count[pick_slot][pick_parity];
+    if (apply_load) begin
+      apply_slot <= pick_slot;
+      apply_parity <= pick_parity;
+      apply_last <= pick_last;
+      apply_alpha <= pick_alpha;
+    end
+    slot_match <= pq_acc_slot == (apply_load ? pick_slot : apply_slot);
+  end
+
+  // COUNT UPDATE
+  // Port A takes the pair acceptance and port B the applied event. A count is read in two steps, first
+  // within its group of 32 slots and then across the groups, added in a third cycle and written back from a
+  // register in a fourth. A count still being written is taken from the write register at each step. Both
+  // ports on one count merge into port A. Both on one slot but different parities would need the slot's one
+  // write bus twice, so port B then waits.
+  localparam int GROUPS = 8;
+
+  logic                              same_slot;
+  logic                              merge;
+  logic                              apply_write;
+  logic [2:0]                        apply_delta;     // two's complement, -1 to 2
+  logic [GROUPS-1:0][COUNT_BITS-1:0] group_a;
+  logic [GROUPS-1:0][COUNT_BITS-1:0] group_b;
+  logic                              caught_a;        // written while its group was read
+  logic                              caught_b;
+  logic [COUNT_BITS-1:0]             caught_a_count;
+  logic [COUNT_BITS-1:0]             caught_b_count;
+  logic                              read_a;
+  logic [7:0]                        read_a_slot;
+  logic [1:0]                        read_a_gen;
+  logic                              read_a_end;
+  logic [2:0]                        read_a_delta;    // two's complement, -1 to 3
+  logic                              read_b;
+  logic [7:0]                        read_b_slot;
+  logic                              read_b_parity;
+  logic [2:0]                        read_b_delta;
+  logic [COUNT_BITS-1:0]             stored_a;
+  logic [COUNT_BITS-1:0]             stored_b;
+  logic                              add_a;
+  logic [7:0]                        add_a_slot;
+  logic [1:0]                        add_a_gen;
+  logic                              add_a_end;
+  logic [2:0]                        add_a_delta;
+  logic [COUNT_BITS-1:0]             add_a_count;
+  logic                              add_b;
+  logic [7:0]                        add_b_slot;
+  logic                              add_b_parity;
+  logic [2:0]                        add_b_delta;
+  logic [COUNT_BITS-1:0]             add_b_count;
+  logic [COUNT_BITS-1:0]             count_a;
+  logic [COUNT_BITS-1:0]             count_b;
+  logic [COUNT_BITS-1:0]             new_a;
+  logic [COUNT_BITS-1:0]             new_b;
+  logic                              empty_a;
+  logic                              empty_b;
+  logic                              write_a;
+  logic [7:0]                        write_a_slot;
+  logic [1:0]                        write_a_gen;
+  logic                              write_a_end;
+  logic [COUNT_BITS:0]               write_a_data;    // {empty, count}
+  logic                              write_b;
+  logic [7:0]                        write_b_slot;
+  logic                              write_b_parity;
+  logic [COUNT_BITS:0]               write_b_data;
+  logic [COUNT_BITS-1:0]             bus_b;
+
+  assign same_slot = acc_valid && apply_valid && slot_match;
+  assign merge = same_slot && acc_gen[0] == apply_parity;
+  assign apply_stall = same_slot && acc_gen[0] != apply_parity;
+  assign apply_write = apply_valid && !same_slot;
+  assign apply_delta = 3'(apply_alpha) - 3'(apply_last);
+
+  // Each step compares its count with the write stage of the same cycle through flags formed one cycle
+  // earlier, against the add stage that becomes that write stage. Index 0 is port A's write, 1 port B's.
+  logic [1:0] group_hit_a;
+  logic [1:0] group_hit_b;
+  logic [1:0] select_hit_a;
+  logic [1:0] select_hit_b;
+  logic [1:0] add_hit_a;
+  logic [1:0] add_hit_b;
+  logic [7:0] apply_next_slot;
+  logic       apply_next_parity;
+
+  assign apply_next_slot = apply_load ? pick_slot : apply_slot;
+  assign apply_next_parity = apply_load ? pick_parity : apply_parity;
+
+  always_ff @(posedge clk) begin
+    group_hit_a[0] <= pq_acc_slot == add_a_slot && pq_acc_gen[0] == add_a_gen[0];
+    group_hit_a[1] <= pq_acc_slot == add_b_slot && pq_acc_gen[0] == add_b_parity;
+    group_hit_b[0] <= apply_next_slot == add_a_slot && apply_next_parity == add_a_gen[0];
+    group_hit_b[1] <= apply_next_slot == add_b_slot && apply_next_parity == add_b_parity;
+    select_hit_a[0] <= acc_slot == add_a_slot && acc_gen[0] == add_a_gen[0];
+    select_hit_a[1] <= acc_slot == add_b_slot && acc_gen[0] == add_b_parity;
+    select_hit_b[0] <= apply_slot == add_a_slot && apply_parity == add_a_gen[0];
+    select_hit_b[1] <= apply_slot == add_b_slot && apply_parity == add_b_parity;
+    add_hit_a[0] <= read_a_slot == add_a_slot && read_a_gen[0] == add_a_gen[0];
+    add_hit_a[1] <= read_a_slot == add_b_slot && read_a_gen[0] == add_b_parity;
+    add_hit_b[0] <= read_b_slot == add_a_slot && read_b_parity == add_a_gen[0];
+    add_hit_b[1] <= read_b_slot == add_b_slot && read_b_parity == add_b_parity;
+  end
+
+  // Group read
+  // Each group has its own copy of the slot and parity to read, loaded with acc_* and apply_*, so that
+  // the selects spread from registers inside the group.
+  logic [GROUPS-1:0][5:0] group_select_a;             // {parity, slot[4:0]}
+  logic [GROUPS-1:0][5:0] group_select_b;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_select_a[g] <= {pq_acc_gen[0], pq_acc_slot[4:0]};
+      group_select_b[g] <= {apply_next_parity, apply_next_slot[4:0]};
     end
   end
 
-  assign new_a = count_a + {{(COUNT_BITS - 3){acc_delta[2]}}, acc_delta};
-  assign new_b = count_b + {{(COUNT_BITS - 3){pick_delta[2]}}, pick_delta};
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_a[g] <= slot_count[{3'(g), group_select_a[g][4:0]}][group_select_a[g][5]];
+      group_b[g] <= slot_count[{3'(g), group_select_b[g][4:0]}][group_select_b[g][5]];
+    end
+    caught_a <= (write_a && group_hit_a[0]) || (write_b && group_hit_a[1]);
+    caught_b <= (write_a && group_hit_b[0]) || (write_b && group_hit_b[1]);
+    if (write_a && group_hit_a[0]) begin
+      caught_a_count <= write_a_data[COUNT_BITS-1:0];
+    end else begin
+      caught_a_count <= write_b_data[COUNT_BITS-1:0];
+    end
+    if (write_a && group_hit_b[0]) begin
+      caught_b_count <= write_a_data[COUNT_BITS-1:0];
+    end else begin
+      caught_b_count <= write_b_data[COUNT_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_a <= 1'b0;
+      read_b <= 1'b0;
+    end else begin
+      read_a <= acc_valid;
+      read_b <= apply_write;
+    end
+    read_a_slot <= acc_slot;
+    read_a_gen <= acc_gen;
+    read_a_end <= acc_end;
+    read_a_delta <= 3'(acc_rows) + (merge ? apply_delta : 3'd0);
+    read_b_slot <= apply_slot;
+    read_b_parity <= apply_parity;
+    read_b_delta <= apply_delta;
+  end
+
+  // Group select
+  always_comb begin
+    if (write_a && select_hit_a[0]) begin
+      stored_a = write_a_data[COUNT_BITS-1:0];
+    end else if (write_b && select_hit_a[1]) begin
+      stored_a = write_b_data[COUNT_BITS-1:0];
+    end else if (caught_a) begin
+      stored_a = caught_a_count;
+    end else begin
+      stored_a = group_a[read_a_slot[7:5]];
+    end
+    if (write_a && select_hit_b[0]) begin
+      stored_b = write_a_data[COUNT_BITS-1:0];
+    end else if (write_b && select_hit_b[1]) begin
+      stored_b = write_b_data[COUNT_BITS-1:0];
+    end else if (caught_b) begin
+      stored_b = caught_b_count;
+    end else begin
+      stored_b = group_b[read_b_slot[7:5]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      add_a <= 1'b0;
+      add_b <= 1'b0;
+    end else begin
+      add_a <= read_a;
+      add_b <= read_b;
+    end
+    add_a_slot <= read_a_slot;
+    add_a_gen <= read_a_gen;
+    add_a_end <= read_a_end;
+    add_a_delta <= read_a_delta;
+    add_a_count <= stored_a;
+    add_b_slot <= read_b_slot;
+    add_b_parity <= read_b_parity;
+    add_b_delta <= read_b_delta;
+    add_b_count <= stored_b;
+  end
+
+  // Add
+  always_comb begin
+    if (write_a && add_hit_a[0]) begin
+      count_a = write_a_data[COUNT_BITS-1:0];
+    end else if (write_b && add_hit_a[1]) begin
+      count_a = write_b_data[COUNT_BITS-1:0];
+    end else begin
+      count_a = add_a_count;
+    end
+    if (write_a && add_hit_b[0]) begin
+      count_b = write_a_data[COUNT_BITS-1:0];
+    end else if (write_b && add_hit_b[1]) begin
+      count_b = write_b_data[COUNT_BITS-1:0];
+    end else begin
+      count_b = add_b_count;
+    end
+  end
+
+  assign new_a = count_a + {{(COUNT_BITS - 3){add_a_delta[2]}}, add_a_delta};
+  assign new_b = count_b + {{(COUNT_BITS - 3){add_b_delta[2]}}, add_b_delta};
 
   // The empty test compares the old count with the negated change, beside the adder
-  assign empty_a = count_a == -{{(COUNT_BITS - 3){acc_delta[2]}}, acc_delta};
-  assign empty_b = count_b == -{{(COUNT_BITS - 3){pick_delta[2]}}, pick_delta};
+  assign empty_a = count_a == -{{(COUNT_BITS - 3){add_a_delta[2]}}, add_a_delta};
+  assign empty_b = count_b == -{{(COUNT_BITS - 3){add_b_delta[2]}}, add_b_delta};
 
   // Write stage
   always_ff @(posedge clk) begin
@@ -528,20 +764,20 @@ module rtu_slot_table
       write_a <= 1'b0;
       write_b <= 1'b0;
     end else begin
-      write_a <= acc_valid;
-      write_b <= pick_write;
+      write_a <= add_a;
+      write_b <= add_b;
     end
-    write_a_slot <= acc_slot;
-    write_a_gen <= acc_gen;
-    write_a_end <= acc_end;
+    write_a_slot <= add_a_slot;
+    write_a_gen <= add_a_gen;
+    write_a_end <= add_a_end;
     write_a_data <= {empty_a, new_a};
-    write_b_slot <= pick_slot;
-    write_b_parity <= pick_parity;
+    write_b_slot <= add_b_slot;
+    write_b_parity <= add_b_parity;
     write_b_data <= {empty_b, new_b};
   end
 
   // Reset writes every count to zero through port B's bus
-  assign bus_b = rst_n ? write_b_data : {1'b1, COUNT_BITS'(0)};
+  assign bus_b = rst_n ? write_b_data[COUNT_BITS-1:0] : '0;
 
   // PER SLOT UPDATE
   logic [SLOTS-1:0] setup_hit;
@@ -587,7 +823,7 @@ module rtu_slot_table
   assign gen_bus = rst_n ? setup_wr_gen : 2'd3;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic [COUNT_BITS:0] count_data;
+    logic [COUNT_BITS-1:0] count_data;
     logic                gen_clk;
     logic [1:0]          gen_value;
     logic                clear_a;
@@ -600,7 +836,7 @@ module rtu_slot_table
     assign clear_hit[s] = slot_live[s] && (clear_a || clear_b);
     assign end_hit[s] = write_a_hit[s] && write_a_end && write_a_gen == slot_gen[s];
 
-    assign count_data = write_a_hit[s] ? write_a_data : bus_b;
+    assign count_data = write_a_hit[s] ? write_a_data[COUNT_BITS-1:0] : bus_b;
 
     for (genvar p = 0; p < 2; p++) begin : g_count
       logic count_clk;
@@ -612,13 +848,14 @@ module rtu_slot_table
         .gated_clk   (count_clk)
       );
 
-      logic [COUNT_BITS:0] value;
+      logic [COUNT_BITS-1:0] value;
 
       always_ff @(posedge count_clk) begin
         value <= count_data;
       end
 
-      assign {slot_empty[s][p], slot_count[s][p]} = value;
+      assign slot_count[s][p] = value;
+      assign slot_empty[s][p] = value == '0;
     end
 
     rtu_clock_gate u_gen_gate (
@@ -691,7 +928,7 @@ module rtu_slot_table
     always_ff @(posedge clk) begin
       if (rst_n && setup_hit[s]) begin
         assert (slot_state[s] == STATE_DONE);
-        assert (slot_count[s][setup_wr_gen[0]] == '0 && slot_empty[s][setup_wr_gen[0]]);
+        assert (slot_empty[s][setup_wr_gen[0]]);
       end
     end
 
@@ -705,19 +942,78 @@ module rtu_slot_table
     end
   end
 
-  // Counts stay within range and never run below zero
+  // The early compares and the select copies agree with the registers they stand for
   always_ff @(posedge clk) begin
-    if (rst_n && acc_valid) begin
-      assert ({1'b0, count_a} + 11'(acc_rows) + (merge ? 11'(pick_alpha) : 11'd0)
-              >= (merge ? 11'(pick_last) : 11'd0))
-        else $error("count of slot %0d parity %0d runs below zero", acc_slot, acc_gen[0]);
-      assert ({1'b0, count_a} + 11'(acc_rows) + (merge ? 11'(pick_alpha) : 11'd0)
-              - (merge ? 11'(pick_last) : 11'd0) < 11'(1 << COUNT_BITS));
+    if (rst_n && acc_valid && apply_valid) begin
+      assert (slot_match == (acc_slot == apply_slot));
     end
-    if (rst_n && pick_write) begin
-      assert ({1'b0, count_b} + 11'(pick_alpha) >= 11'(pick_last))
-        else $error("count of slot %0d parity %0d runs below zero", pick_slot, pick_parity);
-      assert ({1'b0, count_b} + 11'(pick_alpha) - 11'(pick_last) < 11'(1 << COUNT_BITS));
+    for (int g = 0; g < GROUPS; g++) begin
+      if (rst_n && acc_valid) begin
+        assert (group_select_a[g] == {acc_gen[0], acc_slot[4:0]});
+      end
+      if (rst_n && apply_valid) begin
+        assert (group_select_b[g] == {apply_parity, apply_slot[4:0]});
+      end
+    end
+    if (rst_n && acc_valid && write_a) begin
+      assert (group_hit_a[0] == (write_a_slot == acc_slot && write_a_gen[0] == acc_gen[0]));
+    end
+    if (rst_n && acc_valid && write_b) begin
+      assert (group_hit_a[1] == (write_b_slot == acc_slot && write_b_parity == acc_gen[0]));
+    end
+    if (rst_n && apply_valid && write_a) begin
+      assert (group_hit_b[0] == (write_a_slot == apply_slot && write_a_gen[0] == apply_parity));
+    end
+    if (rst_n && apply_valid && write_b) begin
+      assert (group_hit_b[1] == (write_b_slot == apply_slot && write_b_parity == apply_parity));
+    end
+    if (rst_n && read_a && write_a) begin
+      assert (select_hit_a[0] == (write_a_slot == read_a_slot && write_a_gen[0] == read_a_gen[0]));
+    end
+    if (rst_n && read_a && write_b) begin
+      assert (select_hit_a[1] == (write_b_slot == read_a_slot && write_b_parity == read_a_gen[0]));
+    end
+    if (rst_n && read_b && write_a) begin
+      assert (select_hit_b[0] == (write_a_slot == read_b_slot && write_a_gen[0] == read_b_parity));
+    end
+    if (rst_n && read_b && write_b) begin
+      assert (select_hit_b[1] == (write_b_slot == read_b_slot && write_b_parity == read_b_parity));
+    end
+    if (rst_n && add_a && write_a) begin
+      assert (add_hit_a[0] == (write_a_slot == add_a_slot && write_a_gen[0] == add_a_gen[0]));
+    end
+    if (rst_n && add_a && write_b) begin
+      assert (add_hit_a[1] == (write_b_slot == add_a_slot && write_b_parity == add_a_gen[0]));
+    end
+    if (rst_n && add_b && write_a) begin
+      assert (add_hit_b[0] == (write_a_slot == add_b_slot && write_a_gen[0] == add_b_parity));
+    end
+    if (rst_n && add_b && write_b) begin
+      assert (add_hit_b[1] == (write_b_slot == add_b_slot && write_b_parity == add_b_parity));
+    end
+  end
+
+  // Counts stay within range and never run below zero
+  logic [2:0] rise_a;
+  logic [2:0] fall_a;
+  logic [2:0] rise_b;
+  logic [2:0] fall_b;
+
+  assign rise_a = add_a_delta[2] ? 3'd0 : add_a_delta;
+  assign fall_a = add_a_delta[2] ? -add_a_delta : 3'd0;
+  assign rise_b = add_b_delta[2] ? 3'd0 : add_b_delta;
+  assign fall_b = add_b_delta[2] ? -add_b_delta : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && add_a) begin
+      assert ({1'b0, count_a} + 11'(rise_a) >= 11'(fall_a))
+        else $error("count of slot %0d parity %0d runs below zero", add_a_slot, add_a_gen[0]);
+      assert ({1'b0, count_a} + 11'(rise_a) - 11'(fall_a) < 11'(1 << COUNT_BITS));
+    end
+    if (rst_n && add_b) begin
+      assert ({1'b0, count_b} + 11'(rise_b) >= 11'(fall_b))
+        else $error("count of slot %0d parity %0d runs below zero", add_b_slot, add_b_parity);
+      assert ({1'b0, count_b} + 11'(rise_b) - 11'(fall_b) < 11'(1 << COUNT_BITS));
     end
   end
 
@@ -767,7 +1063,10 @@ module rtu_slot_table
   end
 
   // TAG READ
-  // A picked result waits in the request register, then in two stages for the tag, then in the result buffer.
+  // A picked result waits in the request register, then in two stages for the tag and two on its way to the
+  // port, then in the result buffer. The pick holds one room for each result from its pick until the cycle
+  // after it is taken, which the buffer's four places cover. The room is counted here rather than taken from
+  // the buffer, so the buffer can sit at the result port.
   localparam int RESULT_ROOM = 4;
 
   logic       request_valid;
@@ -775,16 +1074,23 @@ module rtu_slot_table
   logic [1:0] tag_stage_valid;
   logic [1:0][11:0] tag_stage;                          // {outcome, gen, slot}
   logic [15:0][3:0] tag_group;
-  logic [2:0] buffer_count;
-  logic [2:0] in_flight;
+  logic [1:0] carry_valid;
+  logic [1:0][31:0] carry_data;
+  logic [2:0] room;
   logic       tag_fire;
 
   assign tag_fire = request_valid && tag_rd_ready;
   assign tag_rd_valid = request_valid;
   assign tag_rd_slot = request_slot;
-  assign in_flight = 3'(request_valid) + 3'(tag_stage_valid[0]) + 3'(tag_stage_valid[1]);
-  assign result_pick_fire = result_pick_found && (!request_valid || tag_fire)
-                            && (in_flight + buffer_count) < 3'(RESULT_ROOM);
+  assign result_pick_fire = result_pick_found && (!request_valid || tag_fire) && room != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 3'(RESULT_ROOM);
+    end else begin
+      room <= room - 3'(result_pick_fire) + 3'(result_sent);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -809,6 +1115,18 @@ module rtu_slot_table
     tag_stage[1] <= {tag_group[tag_stage[0][3:0]], tag_stage[0][7:0]};
   end
 
+  // The ray store sits at the dispatcher edge and the result port at the opposite one, so the result
+  // crosses the spine in two registers of its own.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carry_valid <= '0;
+    end else begin
+      carry_valid <= {carry_valid[0], tag_stage_valid[1]};
+    end
+    carry_data[0] <= {4'd0, tag_stage[1][11:10], tag_rd_data, tag_stage[1][9:0]};
+    carry_data[1] <= carry_data[0];
+  end
+
   // RESULT BUFFER
   // The output register is followed by a three-entry queue, so result_ready may fall in any cycle.
   logic        push;
@@ -819,10 +1137,9 @@ module rtu_slot_table
   logic [1:0]  spare_write;
   logic [1:0]  spare_count;
 
-  assign push = tag_stage_valid[1];
-  assign push_data = {4'd0, tag_stage[1][11:10], tag_rd_data, tag_stage[1][9:0]};
+  assign push = carry_valid[1];
+  assign push_data = carry_data[1];
   assign out_free = !result_valid || result_ready;
-  assign buffer_count = 3'(result_valid) + 3'(spare_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -60,7 +60,7 @@ module rtu_top
   logic                                       west_rst_n;
   logic                                       north_rst_n;
   logic                                       east_rst_n;
-  logic                                       event_hold;
+  logic [TILES:0]                             event_hold;             // entry TILES holds the alpha unit
   logic [TILES-1:0][LANES-1:0]                hit_capture;
   logic                                       fabric_rst_n;
 
@@ -325,7 +325,7 @@ module rtu_top
   rtu_feeder u_feeder0 (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .hold            (event_hold),
+    .hold            (event_hold[0]),
     .bq_valid        (bq_valid[0]),
     .bq_data         (bq_data[0]),
     .bq_pop          (bq_pop[0]),
@@ -369,7 +369,7 @@ module rtu_top
   rtu_feeder u_feeder1 (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .hold            (event_hold),
+    .hold            (event_hold[1]),
     .bq_valid        (bq_valid[1]),
     .bq_data         (bq_data[1]),
     .bq_pop          (bq_pop[1]),
@@ -413,7 +413,7 @@ module rtu_top
   rtu_feeder u_feeder2 (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .hold            (event_hold),
+    .hold            (event_hold[2]),
     .bq_valid        (bq_valid[2]),
     .bq_data         (bq_data[2]),
     .bq_pop          (bq_pop[2]),
@@ -457,7 +457,7 @@ module rtu_top
   rtu_feeder u_feeder3 (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .hold            (event_hold),
+    .hold            (event_hold[3]),
     .bq_valid        (bq_valid[3]),
     .bq_data         (bq_data[3]),
     .bq_pop          (bq_pop[3]),
@@ -501,7 +501,7 @@ module rtu_top
   rtu_feeder u_feeder4 (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .hold            (event_hold),
+    .hold            (event_hold[4]),
     .bq_valid        (bq_valid[4]),
     .bq_data         (bq_data[4]),
     .bq_pop          (bq_pop[4]),
@@ -545,7 +545,7 @@ module rtu_top
   rtu_feeder u_feeder5 (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .hold            (event_hold),
+    .hold            (event_hold[5]),
     .bq_valid        (bq_valid[5]),
     .bq_data         (bq_data[5]),
     .bq_pop          (bq_pop[5]),
@@ -589,7 +589,7 @@ module rtu_top
   rtu_feeder u_feeder6 (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .hold            (event_hold),
+    .hold            (event_hold[6]),
     .bq_valid        (bq_valid[6]),
     .bq_data         (bq_data[6]),
     .bq_pop          (bq_pop[6]),
@@ -633,7 +633,7 @@ module rtu_top
   rtu_feeder u_feeder7 (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .hold            (event_hold),
+    .hold            (event_hold[7]),
     .bq_valid        (bq_valid[7]),
     .bq_data         (bq_data[7]),
     .bq_pop          (bq_pop[7]),
@@ -1001,7 +1001,7 @@ module rtu_top
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
-    .hold             (event_hold),
+    .hold             (event_hold[TILES]),
     .hit_capture      (hit_capture),
     .kill_valid       (alpha_kill_valid),
     .kill_slot        (alpha_kill_slot),
