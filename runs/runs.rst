@@ -47,6 +47,26 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      - 0
      - 37,246
      - ``tile_route_1.rst``
+   * - tile-route-2
+     - rtu_tile
+     - GDS and views
+     - +17.9
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 37,917
+     - ``tile_signoff_2.rst``
+   * - tile-signoff-2
+     - rtu_tile
+     - whole sign-off
+     - +21.9
+     - 0
+     - +1.6
+     - 0
+     - 0 router, 1 deck
+     - 37,917
+     - ``tile_signoff_2.rst``
    * - top-place-1
      - rtu_top
      - placement
