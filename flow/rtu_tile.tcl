@@ -28,8 +28,9 @@ set clock_skew_limit 20              ;# ps, inside the port skew limit of 30 ps
 set hold_margin 10                   ;# ps at FF, for the top's flat timing
 
 # ROUTING
-# Pin access may use M1. Nothing is routed above M6, which carries the supply pins.
-set route_bottom M1
+# Wires start at M2 and reach the cells' M1 pins by vias. With M1 wires allowed, the router's pin access crossed
+# the pins' V0 cuts (V0.M1.AUX.3 at sign-off). Nothing is routed above M6, which carries the supply pins.
+set route_bottom M2
 set route_top M6
 
 # FINISH
