@@ -591,6 +591,8 @@ module rtu_feeder
   logic [1:0]        constants_kept;           // left after this cycle's move to the ray registers
   logic              ray_free;                 // no pair waits for its first step
   logic              ray_load;
+  logic [1:0]        ray_kz;                   // kz and sign of the constants in the ray registers
+  logic              ray_sign;
 
   assign ray_free = ~(context_valid[current] & ~context_dead[current] & context_first_pending[current]);
   assign ray_load = prefetch_valid[0] & prefetch_loaded[0] & ~prefetch_dead[0] & ~ray_holds_next & ray_free;
@@ -619,6 +621,7 @@ module rtu_feeder
     if (ray_load) begin
       {ray_degenerate, ray_zhi, ray_zlo, ray_sy, ray_sx, ray_oy, ray_ox} <=
         {constants[0][123], constants[0][119:0]};
+      {ray_kz, ray_sign} <= constants[0][122:120];
     end
   end
 
@@ -914,13 +917,9 @@ module rtu_feeder
     end
   end
 
-  // The context that the next pair takes has formed all its steps, so its kz and sign are written with
-  // the ray registers.
+  // kz and sign enter a context only at its start. The ray registers are loaded early once the newest
+  // pair has died before its first step, and the older context can then still be forming steps.
   always_ff @(posedge clk) begin
-    if (ray_load) begin
-      context_kz[~current] <= constants[0][122:121];
-      context_sign[~current] <= constants[0][120];
-    end
     if (cache_launch | strip_launch) begin
       context_next[launch_context] <= context_next[launch_context] + 5'd1;
     end
@@ -930,6 +929,8 @@ module rtu_feeder
       context_row[~current] <= prefetch_row[0];
       context_rows[~current] <= prefetch_rows[0];
       context_next[~current] <= 5'd0;
+      context_kz[~current] <= ray_holds_next ? ray_kz : constants[0][122:121];
+      context_sign[~current] <= ray_holds_next ? ray_sign : constants[0][120];
     end
   end
 
@@ -951,6 +952,12 @@ module rtu_feeder
         else $error("alpha queue credits above the tile's entries");
       assert (buffer_credits <= 3'(HIT_BUFFER))
         else $error("hit buffer credits above the buffer depth");
+      assert (!(context_valid[0] && $past(context_valid[0] && !context_dead[0])
+                && {context_kz[0], context_sign[0]} != $past({context_kz[0], context_sign[0]})))
+        else $error("kz or sign of live stream context 0 changed");
+      assert (!(context_valid[1] && $past(context_valid[1] && !context_dead[1])
+                && {context_kz[1], context_sign[1]} != $past({context_kz[1], context_sign[1]})))
+        else $error("kz or sign of live stream context 1 changed");
     end
   end
 
