@@ -172,6 +172,9 @@ module rtu_feeder
   logic       prefetch_report;
   logic       prefetch_taken;                  // entry 0 leaves in this cycle
   logic       ray_holds_next;                  // the ray registers hold the constants of entry 0
+  logic       ray_free;                        // no pair waits for its first step
+  logic       ray_load;
+  logic       landing_header;
   logic       request_want;
 
   logic fetch_way_next;
@@ -319,7 +322,6 @@ module rtu_feeder
   logic       landing_item;                    // strip row or cache row in the macro output cycle
   logic       landing_live;
   logic       landing_cache;
-  logic       landing_header;
   logic       landing_context;
   logic       landing_first;
   logic       landing_last;
@@ -589,8 +591,6 @@ module rtu_feeder
   logic [1:0][123:0] constants;                // {degenerate, kz, s, zhi, zlo, sy, sx, oy, ox}
   logic [1:0]        constants_count;
   logic [1:0]        constants_kept;           // left after this cycle's move to the ray registers
-  logic              ray_free;                 // no pair waits for its first step
-  logic              ray_load;
   logic [1:0]        ray_kz;                   // kz and sign of the constants in the ray registers
   logic              ray_sign;
 
