@@ -121,8 +121,8 @@ FLAT_TILE_NETLIST ?= build/rtu_tile/final.v
 FLAT_TOP_NETLIST ?= build/rtu_top/final.v
 FLAT_TILE_LAYOUT ?= build/rtu_tile/final.def
 FLAT_TOP_LAYOUT ?= build/rtu_top/final.def
-FLAT_TILE_SPEF ?= build/signoff-tile/parasitics/SS.spef
-FLAT_TOP_SPEF ?= build/signoff-top/parasitics/SS.spef
+FLAT_TILE_SPEF ?= build/signoff/rtu_tile/parasitics/SS.spef
+FLAT_TOP_SPEF ?= build/signoff/rtu_top/parasitics/SS.spef
 
 # Sign-off keeps a copy of the DEF that it extracted, which must be the layout that is timed.
 same_layout = if [ -f $(dir $(1))../layout/final.def ]; then cmp -s $(dir $(1))../layout/final.def $(2) \
