@@ -44,12 +44,15 @@ The generator orders the files so that these rules never stall the traffic for g
 The exact ``TESTS`` figure is given only for a case in which no ray can end before its last pair is decided.
 The lowest figure counts the valid triangles of the pairs of rays whose only allowed outcome is clear, and the highest counts every valid triangle of every pair.
 
+Part of ``arith`` (the clean rays along the axes and the random strips about rays that end inside the leaf) is placed in bank 0 alone, because the tile's sign-off configuration watches ``u_tile0`` only.
+
 Bench shader
 ------------
 
 The bench's shader accepts a request when bit 0 of the triangle tag is set.
 It answers after a random delay, in any order, unless the run asks for a fixed delay.
 A request whose tag has bit 15 set is answered only after 2000 cycles, which lets a test hold one request while its slot is reused.
+In ``alpha_flood`` the shader takes no request for stretches of 600 to 1000 cycles, and ``result_ready`` follows the same stretches, so that the result port's buffers fill as well.
 
 Checks
 ------
@@ -57,4 +60,157 @@ Checks
 * Every ray gives exactly one result, with its slot, gen and tag, and an outcome that ``NAME.expect.hex`` allows.
 * Every alpha request names a ray in flight and equals one of that ray's entries in ``NAME.hit.hex`` in tag, ``U``, ``V`` and ``det``, and no entry is requested twice.
 * ``STATUS`` and ``PAIR_ERRORS`` are zero at the end of a run that sends no protocol error, and ``TESTS`` lies in the case's range (or equals the exact figure).
-* No ready or valid output is high while the core reset is asserted.
+* A result or an alpha request that was offered stays on the port unchanged until it is taken.
+* No ready or valid output is high at a clock edge while the core reset is asserted, from the first edge on, since they must fall as soon as ``rst_n`` falls.
+
+Assertions
+----------
+
+``rtu_top`` ends with assertions that fail the bench run in which they fire.
+They read the signals of the latency table and of the spine signal table of the specification, the feeders' kill and ``hold`` inputs, and the read data of the bank wrappers.
+A window that crosses a core reset is not judged.
+Mutant runs simulate the RTL without its assertions, so only the bench's own checks count there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Requirement
+   * - step to decision
+     - ``ar_valid`` equals ``step_valid`` of ``DECISION_DELAY`` cycles before, and each decision carries the slot, gen and ``last`` flag of that step
+   * - bank read to feeder output
+     - a step with triangles finds its strip row on its bank's read data 2 to 7 cycles before it leaves the feeder output register
+   * - kill broadcast
+     - the kill inputs of every feeder equal ``kill_valid``, ``kill_slot`` and ``kill_gen`` in every cycle
+   * - no step after a kill
+     - no feeder output register holds a step of a ray that the kill broadcast named 1 to ``KILL_WATCH`` (24) cycles before
+   * - no bank read after a result
+     - no leaf row is read for a ray whose result is done
+   * - one kill a ray
+     - no ray is named twice in one decision (in ``rtu_arbiter``)
+
+``DECISION_DELAY`` is ``TILE_LATENCY + 3`` (15) cycles, from the feeder output register through the tile and the hop and align registers to the decision register.
+This path has no back-pressure.
+The read limit of 23 cycles leaves 8 cycles from the bank read to the feeder output register, and because the read data appear one cycle after the read, the row must be on the bank output 2 to 7 cycles before its step leaves.
+Together the two assertions hold every uncontended strip row to 23 cycles from its bank read to its decision.
+
+The row is recognized by its triangle fields (tags, valid and opaque flags), which the step carries unchanged in ``step_meta``.
+Row 0 carries no triangles and may come from the leaf cache, so it is not timed.
+A step is not timed either when it or the step before it has a non-opaque valid triangle, when ``hold`` was high in the last six cycles, or when any kill was broadcast in the last five.
+These are the waits that the specification allows in the feeder: for alpha credits, for a hold, and behind a row that waited or that a kill removed.
+How many steps are timed depends on the run: ``workload`` times about 12,000 steps, ``nohit`` about 300, and ``alpha_flood`` none, because every leaf row of that case holds a non-opaque triangle.
+
+Note that the RTL reads a strip row four cycles before its step leaves the feeder, one cycle more than the latency table shows, because the row passes through the feeder's read data queue.
+The decision therefore comes 19 cycles after the read.
+
+The kill vector is checked in two ways.
+The first assertion holds every feeder's copy of the broadcast to the cycle in which the decision register is loaded.
+The second checks the effect, that a feeder issues no step of a named ray from the cycle after the broadcast on.
+``KILL_WATCH`` is one cycle longer than the read limit, so it covers every row that was read before the kill.
+
+Four-state reset check
+----------------------
+
+``checks/rtu_reset_x_tb.sv`` runs ``rtu_top`` in the simulator in four states, with every register and memory unknown at the start.
+Every control input is idle from time 0, and every data input stays unknown throughout.
+The bench applies the power-up reset (both resets), then the core reset alone, the fabric reset alone and both again, each for 10 ns.
+After each release it reads ``ID`` over AHB and watches for 64 ``clk`` cycles.
+From the first release on, the six valid and ready outputs of the core ports and ``scan_out`` must be known at every ``clk`` edge, and ``ahb_hreadyout`` and ``ahb_hresp`` at every ``hclk`` edge.
+An unknown sample is an error, the run ends with ``RESET X FAIL``, and ``make check-reset-x`` fails (``tools/sim.mk``).
+``RESET_X_SOURCES`` points the check at another copy of ``rtl/``.
+
+Checks seen to fail
+-------------------
+
+Each check below was run on a copy of the RTL with one fault put in on purpose, and failed there.
+Without the fault, the same RTL passes each of these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fault in the copy
+     - Run
+     - First failure
+   * - step to decision
+     - six more registers between the tile results and the arbiter's hop register
+     - ``nohit``
+     - ``decisions 00000000, steps 15 cycles before 00001000``
+   * - bank read to feeder output
+     - the head of the feeder's read data queue waits five more cycles before its step is formed
+     - ``nohit``
+     - ``feeder 2: step of slot 110 gen 0 leaves more than 8 cycles after its bank read``
+   * - kill broadcast
+     - the feeders' copies of the broadcast loaded from the decision register, one cycle late
+     - ``lasthit``
+     - ``feeder 0 kill inputs differ from the decision register``
+   * - no step after a kill
+     - the feeder output register no longer compares its step with the broadcast
+     - ``workload``
+     - ``feeder 5: step of slot 111 gen 0 1 cycles after its kill``
+   * - alpha request asked a second time
+     - a taken request leaves its alpha queue entry pending, so it is read and requested again
+     - ``arith``
+     - ``alpha request slot 22 gen 0 tag 019a (ray line 22) asked a second time``
+   * - result withdrawn
+     - the result port's buffer drops its head without ``result_ready``
+     - ``random``
+     - ``result withdrawn or changed before it was taken``
+   * - alpha request withdrawn
+     - the request register follows the queue read while ``shader_req_ready`` is low
+     - ``random``
+     - ``alpha request withdrawn or changed before it was taken``
+   * - outputs low from the first reset edge
+     - ``shader_rsp_ready`` not gated by the east port's reset synchronizer
+     - ``reset_traffic``
+     - ``core reset edge 1 low, 0 high: not low: shader_rsp_ready``
+   * - four-state reset
+     - the reset of the holding buffer's ``ray_ready`` register removed
+     - ``make check-reset-x``
+     - ``power-up reset: unknown core output: ray_ready x``
+
+Coverage and mutants
+--------------------
+
+Coverage and mutants run with ``signoff run CONFIG --only coverage`` and ``--only mutants`` for both configurations.
+The figures below were taken on the RTL before the spine's timing changes were merged.
+Coverage and the tile's mutants ran before the result back-pressure of ``alpha_flood`` and the last ``review2`` phase were added, and the top's mutants ran with the bench as it stands.
+Coverage passes with a wide margin, and the mutant score of the ``all`` draw is below its bar at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top
+     - Tile
+   * - lines
+     - 99.2 % (1937 of 1953)
+     - 100 % (225 of 225)
+   * - branches
+     - 97.4 % (607 of 623)
+     - 100 % (16 of 16)
+   * - mutants caught, all (bar 26 of 30)
+     - 21 of 30
+     - 23 of 30
+   * - mutants caught, control (bar 14 of 20)
+     - 16 of 20
+     - 14 of 20
+   * - mutant run, wall time
+     - 11 to 21 min
+     - 4 to 6 min
+
+The one exclusion is the scan bypass of ``rtu_reset_sync``, because ``test_mode`` is high only in scan test.
+The other coverage misses are real.
+The slot table's three spare result entries are never used in the bench, because the port's own output register and spare take every result unless ``result_ready`` stays low, and the alpha queue's window pointer branch and two rare shifts of the zlen conversion in ``rtu_setup`` are not reached either.
+
+The mutants are drawn from the text of each expression, so an edit of a unit draws its mutants again.
+The survivors fall into these groups:
+
+* no effect at the ports, such as a clock gate enable held high, a stage's ``first`` flag that only gates loads of equal constants, one less cycle in a reset synchronizer that the ports' own synchronizers hide, or a throttle that only slows the result queue;
+* an effect only on throughput or order, such as the pair queue's push priority or the alpha read turn after a reset;
+* an effect that needs a rare meeting, such as an accepted alpha test and an opaque hit of one ray in the same decision, a feeder's cache way that matches a rewritten row after a fill, or a kill compare that only fails to stop steps that the arbiter ignores anyway;
+* arithmetic that needs special values, such as a sticky bit of the zlen conversion, one bit of the shear divider and single bits of lane 1's far distance and ``zhi``.
+
+Faults of the same kind as two of the survivors (a wrong bit in a feeder's copy of the kill broadcast, and a feeder's kill compare that fails) are caught by the assertions, as the table above shows, but mutant runs leave the assertions out.
+The last phase of ``review2`` makes an accepted alpha test and an opaque hit of the same ray meet in one decision (once in the run, with the bench's seed), so that the rule that the accept yields is exercised, but the mutant that keeps both kills still survives the bench.
+

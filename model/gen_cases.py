@@ -504,7 +504,7 @@ def arith(seed=101):
                         triangles.append(triangle)
         return triangles[:20]
 
-    def job_for(origin, direction, tmax, header, extra=(), more_leaves=(), pad=True, reserved=0):
+    def job_for(origin, direction, tmax, header, extra=(), more_leaves=(), pad=True, reserved=0, banks=range(8)):
         record, constants = ray_constants(origin, direction, tmax, header)
         triangles = fan(record, constants, header, extra) if pad else list(extra)
         leaves = []
@@ -514,7 +514,7 @@ def arith(seed=101):
         if not leaves:
             leaves.append(list_leaf(header, [[[0, 0, 0], [4095, 0, 0], [0, 4095, 0]]], flags))
         job = make_job(origin, direction, tmax, next(tags), leaves, reserved=reserved)
-        batch.add(job)
+        batch.add(job, banks)
         return record, constants
 
     def corners_leaf(header):
@@ -618,16 +618,22 @@ def arith(seed=101):
                 # shared edge through the ray: both triangles have a zero edge function
                 edge = [at(0, -6, 5), at(-6, 0, 3), at(6, 0, -2), at(0, 6, 7)]
                 vertex_fan = [at(-6, -6), at(6, -6, 4), at(0, 0, 2), at(6, 6, -3), at(-6, 6, 1)]
+                # the next row's edge through the ray: U of triangle 1 is zero
+                next_edge = [at(6, 6, 1), at(0, 6, 4), at(-6, 0, 2), at(6, 0, -1), at(0, -6, 3)]
+                mirrored = [at(-6, 6, 1), at(0, 6, 4), at(6, 0, 2), at(-6, 0, -1), at(0, -6, 3)]
                 leaves = []
                 if None not in edge:
                     leaves.append(strip_leaf(header, edge, flags))
+                for strip in (next_edge, mirrored):
+                    if None not in strip:
+                        leaves.append(strip_leaf(header, strip, flags))
                 if None not in vertex_fan:
                     leaves.append(strip_leaf(header, vertex_fan, flags))
                 # zero area and edge-on triangles
                 flat = [at(-6, -6), at(0, 0, 10), at(6, 6, 20), at(0, 0, -30), at(0, 9, 3), at(0, -9, 8)]
                 if None not in flat:
                     leaves.append(strip_leaf(header, flat, flags))
-                job_for(*fields, header, extra=extra, more_leaves=leaves)
+                job_for(*fields, header, extra=extra, more_leaves=leaves, banks=[0])
 
     # Distances exactly at zlo and zhi, with the rounding of zhi and of the origin at a tie
     def depth_triangles(record, constants, z, offsets):
@@ -779,6 +785,34 @@ def arith(seed=101):
         direction = random_direction(rng)
         fields = aim([0.0] * 3, exponent, [2048, 2048, 2048], direction, 1000, 4000)
         job_for(*fields, header, reserved=rng.getrandbits(6))
+
+    # Random strips about rays that end inside the leaf. They stay in bank 0, as do the clean rays above,
+    # because the tile's own sign-off configuration watches u_tile0 alone.
+    def random_flags(_index=None):
+        return (1, 0, rng.getrandbits(16) & 0x7FFE)
+
+    for _ in range(40):
+        exponent = rng.choice([-9, -4, 0, 3])
+        cell = 2.0 ** exponent
+        anchor = [round_f32(rng.randrange(-64, 64) * 4096 * cell) for _ in range(3)]
+        header = m.pack_header([f32(value) for value in anchor], exponent)
+        direction = random_direction(rng, spread=rng.choice([0.2, 1.0]))
+        target = [rng.uniform(600, 3500) for _ in range(3)]
+        fields = aim(anchor, exponent, target, direction, rng.choice([0, 700, 2500]), rng.uniform(20, 1500))
+        record, constants = ray_constants(*fields, header)
+        start = max(-2000, constants["zlo"] // 256 - 200)
+        end = min(2000, constants["zhi"] // 256 + 300)
+        spread = rng.choice([3, 12, 60])
+        vertices = []
+        for _attempt in range(400):
+            if len(vertices) == 12 or start >= end:
+                break
+            vertex = place_vertex(record, constants, rng.randint(-spread, spread), rng.randint(-spread, spread),
+                                  rng.randint(start, end))
+            if vertex is not None:
+                vertices.append(vertex)
+        if len(vertices) == 12:
+            job_for(*fields, header, more_leaves=[strip_leaf(header, vertices, random_flags)], pad=False, banks=[0])
 
     batch.flush()
     return case
@@ -1354,6 +1388,33 @@ def review2(seed=909):
             ray(slot, [covers[bank]])
         index = case.add_ray(*later, rng.getrandbits(16), slot)
         case.add_pair(index, leaf, 1)
+
+    # 6: an accepted alpha test and an opaque hit of the same ray in one decision. The opaque cover comes
+    # after a varying number of empty rows, spread over several pairs, so that with the shader's random
+    # delays some accept arrives in the very cycle of the opaque decision.
+    case.new_phase()
+    accept_leaf = cover_leaf(near.header(), 1300, opaque=0, tag=0x0101)
+    assert case.place(accept_leaf, 4)
+
+    def empty_rows(count, opaque_last):
+        vertices = []
+        for row in range(count + 2):
+            edge = 0 if row % 2 == 0 else 4095
+            vertices += [[0, edge, 2600], [4095, edge, 2600]]
+        return strip_leaf(near.header(), vertices,
+                          lambda index: (1, 1, 0x0200) if opaque_last and index >= 2 * count else (0, 0, 0))
+
+    chains = []
+    for bank in (5, 6, 7):
+        empties = [empty_rows(28, False) for _ in range(3)]
+        lates = [empty_rows(gap, True) for gap in range(0, 28, 4)]
+        for leaf in empties + lates:
+            assert case.place(leaf, bank)
+        chains.append((empties, lates))
+    for number in range(48):
+        empties, lates = chains[number % 3]
+        step = number // 3
+        ray(140 + number, [accept_leaf] + empties[:step % 4] + [lates[step % len(lates)]])
     return case
 
 

@@ -1207,9 +1207,7 @@ module rtu_top
   );
     same_kills = (valid == copy_valid);
     for (int entry = 0; entry <= TILES; entry++) begin
-      if (valid[entry] && {gen[entry], slot[entry]} != {copy_gen[entry], copy_slot[entry]}) begin
-        same_kills = 1'b0;
-      end
+      same_kills = same_kills & ~(valid[entry] & ({gen[entry], slot[entry]} != {copy_gen[entry], copy_slot[entry]}));
     end
   endfunction
 

@@ -47,3 +47,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "rtu_reset_sync"
+text = ["assign sync_rst_n = test_mode ? async_rst_n : stage2;"]
+reason = "test_mode is high only in scan test, where the reset pin drives the logic directly, and the bench runs in functional mode"
