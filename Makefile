@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
+include tools/sim.mk
 
 # Every source file takes back the date of its last change of content, so that a stage is redone only when the
 # content of its inputs changes, and a checkout or an unchanged save leaves the results in place.
@@ -156,24 +157,27 @@ top-early: $(TOP)/1_synth.v
 	signoff run signoff/rtu_top.toml --early $(TOP)/1_synth.v --out build/signoff-early-top
 
 # CI
-# The function checks at both levels, the tile through routing to GDS and views, the top through placement, each
-# level's last stage held to its slack and routing, the early sign-off on the placed layouts, the floorplan and scan
-# checks, and the routed tile proved equal to its RTL.
+# The function checks at both levels with coverage and mutants, the four-state reset check, the tile through
+# routing to GDS and views, the top through detailed routing, each level's routed stage held to its slack and
+# routing, the early sign-off on the placed layouts, the floorplan, SLVT, stage and scan shift checks, and the last
+# netlist of each level proved equal to its RTL.
 CI = build/ci
+SIGNOFF_JOBS ?= 4
 
-.PHONY: ci ci-function ci-flow ci-results ci-early ci-checks
+.PHONY: ci ci-function ci-flow ci-results ci-early ci-checks ci-equiv
 
-ci: ci-function ci-flow ci-results ci-early ci-checks tile-final-equiv
+ci: ci-function ci-flow ci-results ci-early ci-checks ci-equiv
 
 ci-function:
-	signoff run signoff/rtu_tile.toml --only lock,design,bench --out $(CI)/tile-function
-	signoff run signoff/rtu_top.toml --only lock,design,bench --out $(CI)/top-function
+	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/tile-function
+	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/top-function
+	$(MAKE) check-reset-x
 
-ci-flow: tile top-place top-picture
+ci-flow: tile top-route
 
 ci-results: ci-flow
 	python3 -B checks/flow_result.py rtu_tile $(TILE)/reports route
-	python3 -B checks/flow_result.py rtu_top $(TOP)/reports place
+	python3 -B checks/flow_result.py rtu_top $(TOP)/reports route
 
 ci-early: ci-flow
 	signoff run signoff/rtu_tile.toml --early $(TILE)/7_place.def --out $(CI)/tile-early
@@ -182,6 +186,12 @@ ci-early: ci-flow
 ci-checks: ci-flow
 	$(MAKE) check-floorplan-tile check-floorplan-top check-slvt-tile check-slvt-top check-stages-tile CHECK_STAGE=7_place
 	$(MAKE) check-floorplan-tile check-slvt-tile check-stages-tile CHECK_STAGE=final
+	$(MAKE) check-floorplan-top check-slvt-top CHECK_STAGE=10_route
+	$(MAKE) check-scan-shift-tile
+	$(MAKE) check-netlist-top CHECK_STAGE=10_route
+	$(MAKE) check-scan-shift-top SCAN_TOP_NETLIST=$(CHECKS)/rtu_top/10_route.v
+
+ci-equiv: tile-final-equiv top-route-equiv
 
 tile-final-equiv: $(TILE)/final.odb tools/equiv_netlist.tcl
 	$(call equivalence,rtu_tile,$(TILE),final,$(TILE_SDC),$(TILE_RTL))
@@ -216,3 +226,16 @@ pictures: $(TOP)/7_place.png $(TILE)/final.png
 	mkdir -p doc/images
 	convert $(TOP)/7_place.png -resize 900x -colors 64 PNG8:doc/images/rtu_top_placed.png
 	convert $(TILE)/final.png -resize 600x -colors 64 PNG8:doc/images/rtu_tile_routed.png
+
+# SIGN-OFF
+# The whole sign-off of each level, the tile first, with the figures recorded in runs/signoff.csv, and then the
+# project's own checks on the routed layouts, which read sign-off's parasitics. A failing sign-off still runs the
+# checks, and the target fails after them.
+.PHONY: signoff
+
+signoff:
+	status=0; \
+	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) -k checks-tile checks-top check-reset-x CHECK_STAGE=final || status=1; \
+	exit $$status

@@ -47,3 +47,19 @@ set max_fanout 32
 set keep_vt 0
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_skew_limit 30              ;# ps among the top's own sinks, tile pins counted with their insertion delay
+set hold_margin 10                   ;# ps at FF
+
+# ROUTING
+# Routing starts on M2, as the signal layers do, and pin access still reaches down to M1. Given M1, the router
+# kept it as the design's lowest signal layer. M8 and M9 carry only the supply mesh.
+set route_bottom M2
+set route_top M7
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -10,12 +10,6 @@ top_stage = mkdir -p $(TOP)/logs $(TOP)/reports; \
 	|| { tail -n 40 $(TOP)/logs/$(2).log; exit 1; }; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" > $(TOP)/logs/$(2).time
 
-# Writes one corner's timing model of the placed tile, and at SS its abstract too.
-top_tile_view = mkdir -p $(TOP_VIEWS) $(TOP)/logs; \
-	CORNER=$(1) VIEWS=$(TOP_VIEWS) TILE_DB=$(TILE)/7_place.odb SDC=$(TOP_VIEWS)/rtu_tile.sdc \
-	$(LAYOUT) flow/top_tile_views.tcl > $(TOP)/logs/tile_view_$(1).log 2>&1 \
-	|| { tail -n 40 $(TOP)/logs/tile_view_$(1).log; exit 1; }
-
 .PHONY: top-views top-floorplan top-power-grid top-scan-swap top-global-place top-scan-stitch top-place
 .PHONY: top-picture top-early-placed
 
@@ -26,22 +20,14 @@ top-scan-swap: $(TOP)/4_scan_swap.odb
 top-global-place: $(TOP)/5_global_place.odb
 top-scan-stitch: $(TOP)/6_scan_stitch.odb
 top-place: $(TOP)/7_place.odb
-top-picture: $(TOP)/7_place.png
+top-picture: $(TOP)/final.png
 
 # TILE VIEWS
-# The views are timed without the ports' driving cell, which the top's own drivers replace.
-$(TOP_VIEWS)/rtu_tile.sdc: $(TILE_SDC)
+# The top is laid out against the routed tile's views. Copies stay beside the top's stages, so that each build
+# keeps the views that it was made with.
+$(TOP_VIEWS)/rtu_tile%: $(TILE)/views/rtu_tile%
 	mkdir -p $(TOP_VIEWS)
-	grep -v set_driving_cell $(TILE_SDC) > $@
-
-$(TOP_VIEWS)/rtu_tile.lef $(TOP_VIEWS)/rtu_tile_SS.lib &: $(TILE)/7_place.odb $(TOP_VIEWS)/rtu_tile.sdc flow/top_tile_views.tcl
-	$(call top_tile_view,SS)
-
-$(TOP_VIEWS)/rtu_tile_TT.lib: $(TILE)/7_place.odb $(TOP_VIEWS)/rtu_tile.sdc flow/top_tile_views.tcl
-	$(call top_tile_view,TT)
-
-$(TOP_VIEWS)/rtu_tile_FF.lib: $(TILE)/7_place.odb $(TOP_VIEWS)/rtu_tile.sdc flow/top_tile_views.tcl
-	$(call top_tile_view,FF)
+	cp $< $@
 
 # STAGES
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TILE_VIEWS) flow/top_floorplan.tcl $(TOP_FLOW) $(TOP_SDC)
@@ -68,3 +54,81 @@ $(TOP)/7_place.png: $(TOP)/7_place.odb flow/top_picture.tcl
 
 top-early-placed: $(TOP)/7_place.odb
 	signoff run signoff/rtu_top.toml --early $(TOP)/7_place.def --out build/signoff-early-top
+
+# TOP FROM CLOCK TREE TO GDS
+.PHONY: top top-cts top-global-route top-route top-eco top-final
+
+top: top-final top-picture
+top-cts: $(TOP)/8_cts.odb
+top-global-route: $(TOP)/9_global_route.odb
+top-route: $(TOP)/10_route.odb
+top-eco: $(TOP)/11_eco.odb
+top-final: $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds
+
+$(TOP)/8_cts.odb: $(TOP)/7_place.odb flow/top_clock_tree.tcl $(TOP_FLOW) $(TOP_SDC)
+	$(call top_stage,top_clock_tree,8_cts)
+
+# The stage saves its database before it fails on overflow, so that the congestion can be looked at.
+$(TOP)/9_global_route.odb: $(TOP)/8_cts.odb flow/top_global_route.tcl $(TOP_FLOW) $(TOP_SDC)
+	$(call top_stage,top_global_route,9_global_route)
+
+$(TOP)/10_route.odb: $(TOP)/9_global_route.odb flow/top_route.tcl flow/route_checks.tcl $(TOP_FLOW) $(TOP_SDC)
+	$(call top_stage,top_route,10_route)
+
+# ECO
+# Repairs what still misses on the routed database and routes the touched nets again. Words: level, build folder.
+eco_stage = mkdir -p $(2)/logs $(2)/reports; \
+	start=$$(date +%s); \
+	DESIGN=$(1) BUILD=$(2) SDC=constraints/$(1).sdc ECO_FROM=10_route ECO_TO=11_eco \
+	$(LAYOUT) flow/eco.tcl > $(2)/logs/11_eco.log 2>&1 || { tail -n 40 $(2)/logs/11_eco.log; exit 1; }; \
+	echo "11_eco $$(( $$(date +%s) - start )) s" > $(2)/logs/11_eco.time
+
+$(TOP)/11_eco.odb: $(TOP)/10_route.odb flow/eco.tcl flow/route_checks.tcl $(TOP_FLOW) $(TOP_SDC)
+	$(call eco_stage,rtu_top,$(TOP))
+
+.PHONY: tile-eco
+tile-eco: $(TILE)/11_eco.odb
+
+$(TILE)/11_eco.odb: $(TILE)/10_route.odb flow/eco.tcl flow/route_checks.tcl $(TILE_FLOW) $(TILE_SDC)
+	$(call eco_stage,rtu_tile,$(TILE))
+
+# FINISH
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/11_eco.odb flow/top_finish.tcl $(TOP_FLOW)
+	$(call top_stage,top_finish,final)
+
+# GDS
+# The tile's cells come from its own GDS. The SRAM views of the kit have no GDS, so the SRAMs stay empty cells
+# of their LEF's name.
+TOP_LEFS = $(KIT_LEFS) $(KIT)/lef/fakeram7_256x256.lef $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_256x32.lef \
+	$(TOP_VIEWS)/rtu_tile.lef
+
+$(TOP)/klayout.lyt: $(KIT)/KLayout/asap7.lyt $(TILE_VIEWS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(TOP_LEFS) \
+	--reference-dir $(TOP)
+
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(TILE)/final.gds
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rtu_top -rd in_def=$(TOP)/final.def \
+	-rd in_files="$(KIT_GDS) $(TILE)/final.gds" -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
+	-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/gds.log 2>&1 \
+	|| { tail -n 20 $(TOP)/logs/gds.log; exit 1; }
+
+# PICTURE
+$(TOP)/final.png: $(TOP)/final.def flow/top_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/final.def PICTURE=$@ TILE_LEF=$(TOP_VIEWS)/rtu_tile.lef \
+	FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit flow/top_picture.tcl > $(TOP)/logs/final_picture.log 2>&1
+
+# EQUIVALENCE
+# The tiles are black boxes, as in synthesis, and the SRAMs cells of their timing models, so both are compared at
+# their pins.
+.PHONY: top-route-equiv top-final-equiv
+
+top-route-equiv top-final-equiv: EQUIV_LIBS += $(SRAM_LIBS)
+top-route-equiv top-final-equiv: EQUIV_BLACKBOXES = rtu_tile
+top-route-equiv top-final-equiv: EQUIV_CLOCKS = clk hclk
+top-route-equiv top-final-equiv: EQUIV_RESETS = rst_n hresetn
+
+top-route-equiv: $(TOP)/10_route.odb tools/equiv_netlist.tcl
+	$(call equivalence,rtu_top,$(TOP),10_route,$(TOP_SDC),$(TOP_RTL))
+
+top-final-equiv: $(TOP)/final.odb tools/equiv_netlist.tcl
+	$(call equivalence,rtu_top,$(TOP),final,$(TOP_SDC),$(TOP_RTL))

@@ -149,7 +149,9 @@ put_macro $ray_store $x $sram_y R0
 set x [snap [expr {$x + $wide + $sram_pitch}] $site_width]
 put_macro $setup_store $x $sram_y MY
 set x [snap [expr {$x + $wide + $sram_gap}] $site_width]
-put_macro [lindex $queues 0] $x [expr {$sram_y + $queue_height}] R0
+# The upper queue stands clear of the lower one, on the next grid step above a pitch. Where the two abutted, the
+# router could not reach the corner pins without a spacing violation.
+put_macro [lindex $queues 0] $x [expr {$sram_y + ceil(($queue_height + $sram_pitch) / $sram_grid) * $sram_grid}] R0
 put_macro [lindex $queues 1] $x $sram_y R0
 set west_limit [expr {$x + $narrow + $sram_gap}]
 
