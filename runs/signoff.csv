@@ -1,0 +1,18 @@
+name,figure,value
+rtu_tile,bench_cycles,17001
+rtu_tile,bench_results_alpha,7
+rtu_tile,bench_results_clear,1010
+rtu_tile,bench_results_opaque,1031
+rtu_tile,bench_tests_per_cycle,11.005
+rtu_tile,cell_area_um2,5460.17
+rtu_tile,core_area_um2,7817.1
+rtu_tile,die_area_um2,8226.62
+rtu_tile,excepted_endpoints,0
+rtu_tile,exceptions,2
+rtu_tile,hold_slack_ns,0.004848
+rtu_tile,period_ns,0.709
+rtu_tile,power_mw,25.8343
+rtu_tile,setup_slack_ns,0.02044
+rtu_tile,synth_cells,32138
+rtu_tile,timed_endpoints,21628
+rtu_tile,wire_length_um,123004
