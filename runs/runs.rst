@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made on this machine at 8 threads, with the RTL of commit ``aba794b`` unless its record says otherwise.
+Every run below was made on this machine at 4 to 8 threads. The tile runs and top-place-1 and top-place-2 use the RTL of commit ``aba794b``, and the later top runs the commit that their record names; tile-route-3, tile-signoff-3, top-place-4, top-route-2 and workload-3 use ``930c970``.
 Slacks are the flow's own at SS for setup and FF for hold, except for sign-off runs.
 
 .. list-table::
@@ -87,6 +87,76 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      - not routed
      - 207,352
      - ``top_place.rst``
+   * - tile-route-3
+     - rtu_tile
+     - GDS and views
+     - +17.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 37,917
+     - ``tile_signoff_2.rst``
+   * - tile-signoff-3
+     - rtu_tile
+     - whole sign-off
+     - +20.4
+     - 0
+     - +4.8
+     - 0
+     - 0 router, 0 deck
+     - 37,917
+     - ``signoff.csv``
+   * - top-place-3
+     - rtu_top
+     - placement
+     - -30.8
+     - -5,047
+     - not timed
+     - not routed
+     - not routed
+     - 208,409
+     - ``top_place.rst``
+   * - top-place-4
+     - rtu_top
+     - placement
+     - -19.8
+     - -216
+     - not timed
+     - not routed
+     - not routed
+     - 214,034
+     - ``top_place.rst``
+   * - top-route-1
+     - rtu_top
+     - detailed route
+     - -116.5
+     - -22,487
+     - -0.1
+     - 0
+     - 0
+     - 254,391
+     - ``top_route.rst``
+   * - top-route-2
+     - rtu_top
+     - GDS
+     - -28.9
+     - -3,168
+     - +7.6
+     - 0
+     - 0
+     - 253,346
+     - ``top_route.rst``
+   * - workload-3
+     - bench
+     - RTL
+     - 11.005 tests a cycle
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``workload.rst``
    * - workload-1
      - bench
      - RTL

@@ -38,3 +38,12 @@ A feeder asked for its next pair's conversion too late for short leaves, so it n
 The figure is still short of 12.
 A quarter of the pairs sent belong to rays that an earlier hit has already ended, against the one in twelve that the derivation assumes, so the pair port carries them for nothing.
 Sending a ray's pairs closer together cut that to 17% but gained nothing, because the slot table's hold then stopped every feeder 8% of the time: the hold is one signal for all feeders, raised when any single event queue fills.
+
+workload-3
+----------
+
+The final RTL (``930c970``) gives 11.005 tests a cycle.
+A hold bit for each feeder recovered little, because feeders were held for only 0.2 to 1% of the time once each had its own bit.
+The pair port is now the limit: it is blocked in 7.1% of cycles, mostly while the head pair waits for its slot lookup (674 cycles) or its push register is full (610 cycles), and the two pair queue SRAMs are busy about two thirds of the time.
+The workload has more dead pairs per ray than the 2.6 that the throughput derivation assumes, and by the port's own count it could reach at most about 12.06 tests a cycle.
+The goal of 12 is not met.
