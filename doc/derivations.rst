@@ -181,7 +181,7 @@ Other limits that do not bind:
 Kill window
 -----------
 
-The latency table places the decision of a step in cycle 18, counted from its bank read in cycle 0, inside the limit of 23.
+A step that waits for nothing is decided in cycle 19, counted from its bank read in cycle 0, inside the limit of 23.
 A ray stops before its remaining steps leave the feeders for these reasons:
 
 * The decision register drives the kill broadcast, which every feeder sees in cycle 19.

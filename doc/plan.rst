@@ -261,7 +261,8 @@ Cycle 0 is the cycle in which the feeder launches a bank read of a strip row.
      - arbiter
      - decision register, one copy of the kill broadcast for each half of the spine (four feeders)
 
-The decision is made 18 cycles after the read, inside the limit of 23.
+The read data passes one more register in the feeder, the head of its read data queue, so a step that waits for nothing is decided 19 cycles after its read, inside the limit of 23.
+Assertions in ``rtu_top`` hold every step that waited for nothing to this limit in each bench run.
 The align register is there because a lookup is answered one cycle after it is presented.
 The kill broadcast is driven by the decision register and is seen by every feeder in cycle 19, so no step of a killed ray leaves a feeder output register after cycle 19.
 The bench's ``lasthit`` and ``review2`` runs and the top's assertion that no leaf row is read for a ray after its result exercise this bound.
