@@ -426,6 +426,35 @@ Flat timing therefore fails until the top meets timing or the miss gets a pendin
 Flat hold at FF is 4.0 ps at worst, on a top register, and 4.4 ps on a tile register (the first flop of a chain), against 4.1 ps for the tile alone.
 The tiles' flops arrive at 442 to 479 ps, within the spread of the top's own flops.
 
+Final layouts
+-------------
+
+The checks were run again on the final layouts of ``930c970`` (tile-route-3 and top-route-2), with sign-off's parasitics of the tile and the router's extraction of the top, because the top's whole sign-off run had not finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - 12 of 12 tile chains and 176 of 176 top chains shift correctly
+   * - flat timing
+     - fails: setup -25.6 ps at SS with 276 failing ends (TNS -2.4 ns), worst at ``u_alpha.g_buffer[4].entry[245]``; hold +23.7 ps at SS and +8.2 ps at FF
+   * - clock tree
+     - insertion delay 554.7 ps and skew 50.4 ps across both levels, the tile alone 214.9 ps and 10.8 ps
+   * - floorplan, top
+     - fails: routed utilization 65.8% against 62% to 65%
+   * - floorplan, SLVT, fanout and stage balance, tile
+     - pass: 70.2% utilization, 9.5% SLVT, at most 32 sinks, stage spread 5.2 ps
+   * - SLVT, top
+     - 4.8%
+   * - fanout, top
+     - fails: 31 feeder registers above 32 sinks, at worst ``u_feeder0.look_slot[6]`` with 49, through the slot table's lookup read mux
+   * - four-state reset
+     - pass
+
+The failures stand in ``signoff/pending``.
+
 Not covered
 -----------
 
