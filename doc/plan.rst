@@ -68,6 +68,7 @@ The first syntheses gave 32,138 cells in the tile (37,246 placed and routed) and
 The top is far over its estimate because its state is in flops: 256 slots with two outstanding counts each and 19 lookups in the slot table, the per-tile hit buffers and 256-entry state of the alpha queue, the setup and conversion pipeline and the feeders' prefetch and leaf cache hold about 35,000 registers.
 One lane a tile would bring the total near 334,000, but only by halving the peak to 8 tests a cycle, which cannot reach the throughput goal of 12.
 ``LANES`` therefore stays at 2, and the planned size of the block is corrected to about 505,000 placed cells, of which 207,000 are the top's.
+Routed, with the clock trees and repair buffers, the tile holds 37,917 cells and the top 253,346, about 557,000 in all.
 
 Arithmetic
 ----------
