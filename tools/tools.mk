@@ -9,6 +9,8 @@ SYNTHESIZE = FLOW_HOME=$(FLOW_HOME) SYNTH_VT="$(SYNTH_VT)" SYNTH_THREADS=$(SYNTH
 # LAYOUT
 LAYOUT_THREADS ?= 8
 LAYOUT = FLOW_HOME=$(FLOW_HOME) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
+# Repair settings of the router's own, for the routed top's ECO
+ECO_SETTINGS_rtu_top = tools/eco_settings.tcl
 
 # EQUIVALENCE
 EQUIV_THREADS ?= 4
@@ -27,8 +29,9 @@ equiv_clock_list = [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(EQUIV_C
 equiv_clock_keys = "clock: $(equiv_clock_list)" $(if $(word 2,$(EQUIV_CLOCKS)),"control_rule: off" "crossings: best_effort")
 # Registers that only agree from reset on, such as counters built byte by byte, need the resets named, active low.
 EQUIV_RESETS ?=
+EQUIV_RESET_CYCLES ?= 8
 equiv_reset_map = {$(subst ~, ,$(subst $(space),$(comma)$(space),$(patsubst %,%:~0,$(EQUIV_RESETS))))}
-equiv_reset_keys = $(if $(EQUIV_RESETS),"reset: $(equiv_reset_map)")
+equiv_reset_keys = $(if $(EQUIV_RESETS),"reset: $(equiv_reset_map)" "reset_cycles: $(EQUIV_RESET_CYCLES)")
 
 # Proves a layout stage's netlist equal to the RTL with scan held off. Words: top, build folder, stage, constraints,
 # sources. eqcheck refuses a path through a symbolic link and inputs in its working folder, so it runs in the real
