@@ -3,15 +3,12 @@ source flow/route_checks.tcl
 set ::clock_tree_built 1
 load_stage $::env(ECO_FROM)
 set_max_fanout $max_fanout [current_design]
-set_opt_config -keep_sizing_vt 1
+set_opt_config -keep_sizing_vt $keep_vt
+if {[info exists ::env(REPAIR_SETTINGS)] && $::env(REPAIR_SETTINGS) ne ""} {
+  source $::env(REPAIR_SETTINGS)
+}
 set block [ord::get_db_block]
-
-# ROUTED TIMING
 set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
-set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 # PLACEMENT AND NETS BEFORE
 proc cell_states {} {
@@ -30,62 +27,73 @@ proc net_pins {} {
   return $pins
 }
 
-set cells_before [cell_states]
-set pins_before [net_pins]
-
-# REPAIR
-# Only ends that miss are repaired, with the margins of the earlier stages, so that a clean database comes back
-# unchanged.
-global_route -start_incremental
-if {$setup_before < 0} {
-  repair_timing -setup
-}
-if {$hold_before < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
-}
-detailed_placement
-check_placement
-
-# TOUCHED NETS
-# A net is routed again when its pins changed, or when a cell on it was moved, resized or added.
-set moved {}
-dict for {name state} [cell_states] {
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-    lappend moved [$block findInst $name]
+# ROUNDS
+# Each round times the routed wires again, so a second round sees the first one's resizing and hold buffers.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  extract_parasitics -for_timing
+  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "ECO round %d before: setup %.1f ps, hold %.1f ps" $round $setup_before $hold_before]
+  if {$round > 1 && $setup_before >= 0 && $hold_before >= $hold_margin} {
+    break
   }
-}
-set touched {}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  set cells_before [cell_states]
+  set pins_before [net_pins]
+
+  # REPAIR
+  # Only ends that miss are repaired, with the margins of the earlier stages, so that a clean database comes back
+  # unchanged.
+  global_route -start_incremental
+  if {$setup_before < 0} {
+    repair_timing -setup
+  }
+  if {$hold_before < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  detailed_placement
+  check_placement
+
+  # TOUCHED NETS
+  # A net is routed again when its pins changed, or when a cell on it was moved, resized or added.
+  set moved {}
+  dict for {name state} [cell_states] {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+      lappend moved [$block findInst $name]
     }
   }
-}
-dict for {name pins} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name [$block findNet $name]
+  set touched {}
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
   }
-}
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name [$block findNet $name]
+    }
   }
-}
-puts "ECO [llength $moved] cells changed, [dict size $touched] nets touched, $destroyed wires removed"
-global_route -end_incremental
+  set destroyed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ECO [llength $moved] cells changed, [dict size $touched] nets touched, $destroyed wires removed"
+  global_route -end_incremental
 
-# DETAILED ROUTE
-if {[dict size $touched] > 0} {
-  detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $route_bottom -top_routing_layer $route_top
-} else {
-  detailed_route -check_only -output_drc $build/reports/eco_drc.rpt
+  # DETAILED ROUTE
+  if {[dict size $touched] > 0} {
+    detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $route_bottom -top_routing_layer $route_top
+  } else {
+    detailed_route -check_only -output_drc $build/reports/eco_drc.rpt
+  }
+  write_route_result $build/reports/eco_result.rpt
 }
-write_route_result $build/reports/eco_result.rpt
 
 # ROUTED REPORTS
 extract_parasitics -for_timing

@@ -33,6 +33,9 @@ set hold_margin 10                   ;# ps at FF, for the top's flat timing
 set route_bottom M2
 set route_top M6
 
+# ECO
+set eco_rounds 1                     ;# the routed tile meets timing, and hold repair alone runs once
+
 # FINISH
 # Decap cells are left out, because they can break spacing to wires that are already routed.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -61,5 +61,9 @@ set hold_margin 10                   ;# ps at FF
 set route_bottom M2
 set route_top M7
 
+# ECO
+# A second round of repair on the routed wires took setup from -14.8 to -13.3 ps, a third is not worth its route.
+set eco_rounds 2
+
 # FINISH
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -80,10 +80,10 @@ $(TOP)/10_route.odb: $(TOP)/9_global_route.odb flow/top_route.tcl flow/route_che
 eco_stage = mkdir -p $(2)/logs $(2)/reports; \
 	start=$$(date +%s); \
 	DESIGN=$(1) BUILD=$(2) SDC=constraints/$(1).sdc ECO_FROM=10_route ECO_TO=11_eco \
-	$(LAYOUT) flow/eco.tcl > $(2)/logs/11_eco.log 2>&1 || { tail -n 40 $(2)/logs/11_eco.log; exit 1; }; \
+	REPAIR_SETTINGS=$(ECO_SETTINGS_$(1)) $(LAYOUT) flow/eco.tcl > $(2)/logs/11_eco.log 2>&1 || { tail -n 40 $(2)/logs/11_eco.log; exit 1; }; \
 	echo "11_eco $$(( $$(date +%s) - start )) s" > $(2)/logs/11_eco.time
 
-$(TOP)/11_eco.odb: $(TOP)/10_route.odb flow/eco.tcl flow/route_checks.tcl $(TOP_FLOW) $(TOP_SDC)
+$(TOP)/11_eco.odb: $(TOP)/10_route.odb flow/eco.tcl flow/route_checks.tcl $(ECO_SETTINGS_rtu_top) $(TOP_FLOW) $(TOP_SDC)
 	$(call eco_stage,rtu_top,$(TOP))
 
 .PHONY: tile-eco
