@@ -34,7 +34,7 @@ set route_bottom M2
 set route_top M6
 
 # ECO
-set eco_rounds 1                     ;# the routed tile meets timing, and hold repair alone runs once
+set eco_rounds 1                     ;# the routed tile meets timing without an ECO
 
 # FINISH
 # Decap cells are left out, because they can break spacing to wires that are already routed.

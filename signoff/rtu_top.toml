@@ -41,6 +41,70 @@ gds = "build/rtu_tile/final.gds"
 lib = { slow = "build/rtu_top/views/rtu_tile_SS.lib", typical = "build/rtu_top/views/rtu_tile_TT.lib", fast = "build/rtu_top/views/rtu_tile_FF.lib" }
 report = "build/signoff/rtu_tile/report.json"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize"]
+reason = "every transfer is taken as a 32-bit word transfer at its word address"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are taken alike and IDLE and BUSY are both ignored, so only htrans[1] is decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the writable registers hold two bits (STATUS bits 1:0 and CONTROL bit 0), so the upper write data is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["shader_rsp_data[19]", "shader_rsp_data[20]", "shader_rsp_data[21]", "shader_rsp_data[22]", "shader_rsp_data[23]", "shader_rsp_data[24]", "shader_rsp_data[25]", "shader_rsp_data[26]", "shader_rsp_data[27]", "shader_rsp_data[28]", "shader_rsp_data[29]", "shader_rsp_data[30]", "shader_rsp_data[31]"]
+reason = "bits 31:19 of the shader response are reserved and ignored"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_west_reset_sync.stage1", "u_west_reset_sync.stage2",
+  "u_north_reset_sync.stage1", "u_north_reset_sync.stage2", "u_east_reset_sync.stage1", "u_east_reset_sync.stage2"]
+reason = "the core reset is asserted at once and released through two-flop synchronizers beside the spine and at each port edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset_sync.stage1", "u_fabric_reset_sync.stage2"]
+reason = "the fabric reset is asserted at once and released through a two-flop synchronizer in the register block"
+
+# Synthesis builds the scan bypass of the core and fabric synchronizers as a mux with a consensus term, so that the
+# raw reset cannot pulse its output. That term is an arc from the raw reset to every register that the synchronized
+# reset clears, which test_mode held low does not cut, although with test_mode low the output equals the second stage.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+reason = "with test_mode low the bypass mux passes only the synchronizer's second stage; the raw reset reaches the registers through the mux's consensus term alone, which cannot change its output"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2", "u_fabric_reset_sync.stage2"]
+reason = "each domain's synchronized reset is seen in the other through two flops, so that either reset clears both halves of the register handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.acknowledge"]
+reason = "four-phase handshake between the fabric and core halves of the register block, each level through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_word", "u_regs.request_write", "u_regs.request_data"]
+reason = "the request fields are held while request is high, and the core half reads them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data"]
+to = ["u_regs.ahb_hrdata"]
+reason = "the response is held while acknowledge is high, and the fabric half takes it only once the synchronized acknowledge is seen"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
