@@ -52,6 +52,7 @@ Bench shader
 The bench's shader accepts a request when bit 0 of the triangle tag is set.
 It answers after a random delay, in any order, unless the run asks for a fixed delay.
 A request whose tag has bit 15 set is answered only after 2000 cycles, which lets a test hold one request while its slot is reused.
+A request whose tag has bits 15 and 14 both set is answered after exactly the number of cycles in tag bits 13:8, which places an accept in a chosen cycle.
 In ``alpha_flood`` the shader takes no request for stretches of 600 to 1000 cycles, and ``result_ready`` follows the same stretches, so that the result port's buffers fill as well.
 
 Checks
@@ -61,7 +62,8 @@ Checks
 * Every alpha request names a ray in flight and equals one of that ray's entries in ``NAME.hit.hex`` in tag, ``U``, ``V`` and ``det``, and no entry is requested twice.
 * ``STATUS`` and ``PAIR_ERRORS`` are zero at the end of a run that sends no protocol error, and ``TESTS`` lies in the case's range (or equals the exact figure).
 * A result or an alpha request that was offered stays on the port unchanged until it is taken.
-* No ready or valid output is high at a clock edge while the core reset is asserted, from the first edge on, since they must fall as soon as ``rst_n`` falls.
+* A ray whose result is clear had an alpha request for every one of its entries in ``NAME.hit.hex``, because each hit on a triangle that is not opaque goes to the shader.
+* No ready or valid output is high at a clock edge while the core reset is asserted, from the first edge on, since they must fall as soon as ``rst_n`` falls, nor at an edge that samples what was driven within two ``clk`` periods of its release.
 
 Assertions
 ----------
@@ -168,14 +170,20 @@ Without the fault, the same RTL passes each of these runs.
      - the reset of the holding buffer's ``ray_ready`` register removed
      - ``make check-reset-x``
      - ``power-up reset: unknown core output: ray_ready x``
+   * - outputs low for two cycles after the release
+     - the first stage of the core reset synchronizer never reset (top mutant 15)
+     - ``rewrite``
+     - ``core reset edge 0 low, 3 high: not low: ray_ready pair_ready fill_ready shader_rsp_ready``
+   * - clear result with every hit requested
+     - bit 17 of lane 1's ``s9_far`` register stuck at 0 (tile mutant 3)
+     - ``arith``
+     - ``result slot 9 gen 0 tag 00c0 (ray line 9): clear without the alpha request for tag 00ba U fffc000 V fe03800 det fc00000``
 
 Coverage and mutants
 --------------------
 
-Coverage and mutants run with ``signoff run CONFIG --only coverage`` and ``--only mutants`` for both configurations.
-The figures below were taken on the RTL before the spine's timing changes were merged.
-Coverage and the tile's mutants ran before the result back-pressure of ``alpha_flood`` and the last ``review2`` phase were added, and the top's mutants ran with the bench as it stands.
-Coverage passes with a wide margin, and the mutant score of the ``all`` draw is below its bar at both levels.
+Coverage and mutants run with ``signoff run CONFIG --only coverage`` and ``--only mutants`` for both configurations, on the frozen RTL and the bench as it stands.
+Coverage passes with a wide margin, and both mutant draws meet their bars at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -184,33 +192,33 @@ Coverage passes with a wide margin, and the mutant score of the ``all`` draw is 
      - Top
      - Tile
    * - lines
-     - 99.2 % (1937 of 1953)
+     - 99.4 %
      - 100 % (225 of 225)
    * - branches
-     - 97.4 % (607 of 623)
+     - 97.4 %
      - 100 % (16 of 16)
    * - mutants caught, all (bar 26 of 30)
-     - 21 of 30
-     - 23 of 30
+     - 27 of 30
+     - 28 of 30
    * - mutants caught, control (bar 14 of 20)
-     - 16 of 20
      - 14 of 20
-   * - mutant run, wall time
-     - 11 to 21 min
-     - 4 to 6 min
+     - 14 of 20
+
+A mutant counts as caught when a bench run fails or does not end in its time.
+On a loaded machine a slow bench run can end that way under a mutant that changes nothing at the ports: in one such run, four of the top's survivors counted as caught, and run again alone they passed.
+In the runs of the table every mutant was judged by a bench run that ended, and none by its time limit.
 
 The one exclusion is the scan bypass of ``rtu_reset_sync``, because ``test_mode`` is high only in scan test.
 The other coverage misses are real.
 The slot table's three spare result entries are never used in the bench, because the port's own output register and spare take every result unless ``result_ready`` stays low, and the alpha queue's window pointer branch and two rare shifts of the zlen conversion in ``rtu_setup`` are not reached either.
 
 The mutants are drawn from the text of each expression, so an edit of a unit draws its mutants again.
-The survivors fall into these groups:
+The remaining survivors fall into these groups:
 
-* no effect at the ports, such as a clock gate enable held high, a stage's ``first`` flag that only gates loads of equal constants, one less cycle in a reset synchronizer that the ports' own synchronizers hide, or a throttle that only slows the result queue;
+* no effect at the ports, such as a clock gate's test enable held high on registers that reload equal values, a stage's ``first`` flag that only gates loads of equal constants or drives the tile's unread ``res_first``, or a clamp constant that no reachable value meets;
 * an effect only on throughput or order, such as the pair queue's push priority or the alpha read turn after a reset;
-* an effect that needs a rare meeting, such as an accepted alpha test and an opaque hit of one ray in the same decision, a feeder's cache way that matches a rewritten row after a fill, or a kill compare that only fails to stop steps that the arbiter ignores anyway;
-* arithmetic that needs special values, such as a sticky bit of the zlen conversion, one bit of the shear divider and single bits of lane 1's far distance and ``zhi``.
+* an effect that needs a rare meeting or special values, such as a feeder's cache way that matches a rewritten row after a fill, or one bit of the shear divider.
 
 Faults of the same kind as two of the survivors (a wrong bit in a feeder's copy of the kill broadcast, and a feeder's kill compare that fails) are caught by the assertions, as the table above shows, but mutant runs leave the assertions out.
-The last phase of ``review2`` makes an accepted alpha test and an opaque hit of the same ray meet in one decision (once in the run, with the bench's seed), so that the rule that the accept yields is exercised, but the mutant that keeps both kills still survives the bench.
+The later phases of ``review2`` make an accepted alpha test and an opaque hit meet in one decision over twelve trials, send slots 154 and 188 through every bank, and hold more than 64 outstanding pairs of one ray.
 

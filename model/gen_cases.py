@@ -814,6 +814,22 @@ def arith(seed=101):
         if len(vertices) == 12:
             job_for(*fields, header, more_leaves=[strip_leaf(header, vertices, random_flags)], pad=False, banks=[0])
 
+    # Origin of the ky axis at an exact tie of its grid rounding, even below, with only zero bits under the
+    # tie. Vertices whose sheared y then sits at a tie of its own tell the two neighbours of oy apart.
+    exponent = -4
+    cell = 2.0 ** exponent
+    header = m.pack_header([0, 0, 0], exponent)
+    for sign in (1.0, -1.0):
+        for grid_x, grid_y in ((2000, 2001), (1200, 733)):
+            origin = [grid_x * cell, (grid_y + 2.0 ** -9) * cell, (2048 - sign * 1900) * cell]
+            fields = ray_fields(origin, [0.0, 0.0, sign], 4000 * cell)
+            record, constants = ray_constants(*fields, header)
+            assert constants["oy"] == 256 * grid_y
+            depth = 2048 + rng.randrange(-900, 900)
+            triangles = [[[grid_x - 4, grid_y + 3, depth], [grid_x + 4, grid_y + 3, depth], [grid_x, grid_y - 5, depth]],
+                         [[grid_x - 6, grid_y - 1, depth], [grid_x + 6, grid_y - 1, depth], [grid_x, grid_y + 7, depth]]]
+            job_for(*fields, header, extra=triangles, pad=False)
+
     batch.flush()
     return case
 
@@ -1328,6 +1344,15 @@ def review2(seed=909):
     ray(13, [covers[1]])
     ray(13, [held_reject])
 
+    # A held request from triangle 1 of tile 0, which the tile's own sign-off watches. The two layers
+    # cover the box with triangle 1 of row 1 and of row 3, so the ray meets one of them wherever it passes.
+    halves = [[0, 0, 1200], [4095, 0, 1200], [0, 4095, 1200], [4095, 4095, 1200],
+              [4095, 4095, 1200], [0, 4095, 1200], [4095, 0, 1200], [0, 0, 1200]]
+    held_tile0 = strip_leaf(near.header(), halves, lambda index: (1, 0, 0x8000) if index in (1, 5) else (0, 0, 0))
+    assert case.place(held_tile0, 0)
+    index = case.add_ray(*z_ray(random.Random(14), near), 0x0E0E, 14)
+    case.add_pair(index, held_tile0, 1)
+
     # 4: fills to bank 0 and to bank 1 row 0 right before a pair that reads bank 1 row 0
     for phase in range(3):
         case.new_phase()
@@ -1415,6 +1440,49 @@ def review2(seed=909):
         empties, lates = chains[number % 3]
         step = number // 3
         ray(140 + number, [accept_leaf] + empties[:step % 4] + [lates[step % len(lates)]])
+
+    # 7: slots 154 and 188 through every bank, each pair sent while its ray is still in setup
+    case.new_phase()
+    for bank in range(8):
+        covers[bank] = cover_leaf(near.header(), rng.randrange(1500, 2600))
+        assert case.place(covers[bank], bank)
+    for bank in range(8):
+        ray(188, [covers[bank]])
+        ray(154, [covers[(bank + 3) % 8]])
+
+    # 8: an accepted alpha test of slot s against an opaque hit of slot s ^ 8 at the same gen. The shader
+    # answers these tags after the fixed delay in tag bits 13:8. Each trial has its own phase, and for each
+    # of two delays the opaque hit moves one row later from trial to trial, so some trial decides both in one cycle.
+    case.new_phase()
+    accepts = {}
+    for delay in (0, 4):
+        accepts[delay] = cover_leaf(near.header(), 1300, opaque=0, tag=0xC001 | (delay << 8))
+        assert case.place(accepts[delay], 2)
+    lates = {}
+    for gap in range(24, 30):
+        lates[gap] = empty_rows(gap, True)
+        assert case.place(lates[gap], 5 + gap % 2)
+    for trial in range(12):
+        if trial:
+            case.new_phase()
+        slot = 16 + 16 * (trial % 5) + trial // 5
+        assert case.slot_uses[slot] % 4 == case.slot_uses[slot ^ 8] % 4
+        ray(slot, [accepts[4 * (trial // 6)]])
+        ray(slot ^ 8, [lates[24 + trial % 6]])
+
+    # 9: more than 64 pairs of one ray outstanding. Two stacks of alpha tests that the shader answers late
+    # hold feeder 3 while the ray's short pairs fill its bank queue.
+    case.new_phase()
+    stacks = []
+    for _ in range(2):
+        stacks.append(strip_leaf(near.header(), [[0, 0, 2600], [4095, 0, 2600], [0, 4095, 2600], [4095, 4095, 2600]] * 8,
+                                 lambda index: (1, 0, 0xFF00)))
+        assert case.place(stacks[-1], 3)
+    shorts = []
+    for _ in range(70):
+        shorts.append(Leaf(near.header(), [m.pack_strip([0, 0, 0], [4095, 4095, 4095])]))
+        assert case.place(shorts[-1], 3)
+    ray(163, stacks + shorts)
     return case
 
 
