@@ -460,3 +460,10 @@ Each hold bit passes two registers, one beside the queues and one beside its uni
 Each queue is deep enough for the events still in flight when its hold bit rises: 18 decisions a tile, 7 pair ends a feeder and 5 decrements a channel.
 An alpha decrement never overtakes a queued decision of the same ray that adds alpha tests.
 The alpha unit also reads the kill broadcast, so that a request whose ray a kill names between its lookup and its presentation is dropped.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``c2d4674``.
+Both levels were laid out from ``930c970``, which differs from it only in a function that the assertions use, and sign-off's RTL check compares the layouts with the frozen RTL.
+A later RTL change needs a reason from a report, a review or a failing test, given in its commit message and in the run records.

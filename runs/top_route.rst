@@ -1,5 +1,5 @@
-Top to GDS (top-route-1, top-route-2)
-=====================================
+Top to GDS (top-route-1, top-route-2, top-eco-3)
+================================================
 
 The top's layout continues from placement with its own stages: the clock tree, global routing, detailed routing from M2 to M7, a repair stage on the routed database (``flow/eco.tcl``), and fill with the GDS merged with the tile's.
 
@@ -52,5 +52,40 @@ The remaining setup misses (10 endpoints) are the feeders' bank SRAM address pin
     u_feeder3.u_bank.u_macro/addr_in[5]          -44.8 ps after detailed routing
     u_alpha.g_buffer[4].entry[245]/D             -28.9 ps after the repair stage
 
+ECO rounds (top-eco-3)
+----------------------
+
+On top-route-2 the repair stage stopped at -31 ps after its first pass, with half of the core free and no cell moved to another threshold.
+Its log gave the reason: the router priced each step's area against the period it gains, and steps on this database gained less than they cost.
+The top's area is set by its macros and tiles, so the repair settings in ``tools/`` now price speed higher for the top's ECO, and the ECO may move a cell on a failing path to SLVT, as the top's placement does.
+The stage also runs in rounds, each of which extracts the routed wires again before it repairs, so the second round sees the first one's resizing and hold buffers.
+top-eco-3 is the same routed database (top-route-2) through the new ECO stage, at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold at FF (ps)
+   * - detailed route
+     - -44.8
+     - -4,145
+     - +3.9
+   * - after round 1
+     - -14.8
+     - -1,881
+     - +7.6
+   * - after round 2
+     - -13.2
+     - -753
+     - +10.4
+
+The router reports 0 DRC violations and 0 unrouted nets after each round, and the top has 254,132 cells (taps and macros included) at 66% utilization.
+The worst ends are now the setup unit's segment length products (``u_setup.s9_product_high[35]``, -13.2 ps), a fill write data bit and the slot table's end event and pick registers.
+On the worst path of the first round, five hold buffers of the clock tree stage sit at a register input whose clock arrives 62 ps earlier than its source's, so the clock tree's skew inside the spine is the next thing to improve, not the ECO.
+
+Equivalence
+-----------
+
 The top's equivalence to its RTL with the checker in ``tools/`` ended without an answer in three runs of up to 1,600 s, with 25 points at ``u_regs.ahb_hrdata`` unpaired and about 780 registers without a partner, so CI proves the tile alone.
-The resets are now named in the top's job, which the checker asked for, but that run has not been made.
