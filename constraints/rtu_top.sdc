@@ -62,7 +62,9 @@ if {$mode eq "shift"} {
   # period outside, and shift mode times them at the shift period.
   set scan_budget 71
 }
-set crossing_bound 709
+# A crossing's wire settles within one period of the core clock, also at the shift period, where the resets
+# are inputs timed against it.
+set crossing_bound $core_period
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
