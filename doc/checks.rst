@@ -429,7 +429,7 @@ The tiles' flops arrive at 442 to 479 ps, within the spread of the top's own flo
 Final layouts
 -------------
 
-The checks were run again on the final layouts of ``930c970`` (tile-route-3 and top-route-2), with sign-off's parasitics of the tile and the router's extraction of the top, because the top's whole sign-off run had not finished.
+The checks were run again on the final layouts (tile-route-3 and the top after its ECO rounds, top-eco-3), with sign-off's parasitics of both levels from their whole runs (tile-signoff-3, top-signoff-2).
 
 .. list-table::
    :header-rows: 1
@@ -437,19 +437,19 @@ The checks were run again on the final layouts of ``930c970`` (tile-route-3 and 
    * - Check
      - Result
    * - scan shift
-     - 12 of 12 tile chains and 176 of 176 top chains shift correctly
+     - 12 of 12 tile chains and 176 of 176 top chains shift correctly, the longest with 452 flops
    * - flat timing
-     - fails: setup -25.6 ps at SS with 276 failing ends (TNS -2.4 ns), worst at ``u_alpha.g_buffer[4].entry[245]``; hold +23.7 ps at SS and +8.2 ps at FF
+     - fails: setup -17.0 ps at SS with 204 failing ends (TNS -1.1 ns), worst at ``u_fill.wr_data[82]``; hold +23.7 ps at SS and +8.2 ps at FF
    * - clock tree
-     - insertion delay 554.7 ps and skew 50.4 ps across both levels, the tile alone 214.9 ps and 10.8 ps
+     - insertion delay 572.3 ps and skew 51.8 ps across both levels
    * - floorplan, top
-     - fails: routed utilization 65.8% against 62% to 65%
+     - fails: routed utilization 65.9% against 62% to 65%
    * - floorplan, SLVT, fanout and stage balance, tile
      - pass: 70.2% utilization, 9.5% SLVT, at most 32 sinks, stage spread 5.2 ps
    * - SLVT, top
-     - 4.8%
+     - 4.9%
    * - fanout, top
-     - fails: 31 feeder registers above 32 sinks, at worst ``u_feeder0.look_slot[6]`` with 49, through the slot table's lookup read mux
+     - fails: 30 feeder registers above 32 sinks, at worst ``u_feeder0.look_slot[6]`` with 49, through the slot table's lookup read mux
    * - four-state reset
      - pass
 
@@ -460,5 +460,4 @@ Not covered
 
 * Macros lying inside the die, overlaps and placement legality belong to the sign-off command's placement and macros checks, and wires above the top routing layer to its routing check, so these scripts do not repeat them.
 * The stage report takes the tile's own extraction in the layout tool, not the sign-off command's, so its slacks can differ slightly from the signed-off ones.
-* The top's figures above come from a trial routing and the router's extraction. They hold only once the checks are run on the final top with sign-off's parasitics.
 * The scan shift checks that every chain shifts. Capture, the ``scan_en`` tree's timing and fault coverage are left to sign-off's timing in the shift mode and are not simulated.

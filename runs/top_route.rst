@@ -89,3 +89,4 @@ Equivalence
 -----------
 
 The top's equivalence to its RTL with the checker in ``tools/`` ended without an answer in three runs of up to 1,600 s, with 25 points at ``u_regs.ahb_hrdata`` unpaired and about 780 registers without a partner, so CI proves the tile alone.
+With both resets named and held for 8 cycles, the proof of the route-2 top's final netlist ended the same way at its 1,800 s budget, with 25 points at ``u_regs.ahb_hrdata`` undecided and 784 registers without a partner.
