@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made on this machine at 4 to 8 threads. The tile runs and top-place-1 and top-place-2 use the RTL of commit ``aba794b``, and the later top runs the commit that their record names; tile-route-3, tile-signoff-3, top-place-4, top-route-2 and workload-3 use ``930c970``.
+Every run below was made on this machine at 4 to 8 threads. The tile runs and top-place-1 and top-place-2 use the RTL of commit ``aba794b``, and the later top runs the commit that their record names; tile-route-3, tile-signoff-3, top-place-4, top-route-2, top-eco-3, top-signoff-2 and workload-3 use ``930c970``.
 Slacks are the flow's own at SS for setup and FF for hold, except for sign-off runs.
 
 .. list-table::
@@ -147,6 +147,36 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      - 0
      - 253,346
      - ``top_route.rst``
+   * - tile-signoff-4
+     - rtu_tile
+     - whole sign-off, SIGNOFF PASS
+     - +20.4
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 37,917
+     - ``top_signoff.rst``
+   * - top-eco-3
+     - rtu_top
+     - GDS after two ECO rounds
+     - -13.2
+     - -753
+     - +10.4
+     - 0
+     - 0
+     - 254,132
+     - ``top_route.rst``
+   * - top-signoff-2
+     - rtu_top
+     - whole sign-off of top-eco-3
+     - -21.6
+     - -1,682
+     - +10.0
+     - 0
+     - 0 router, 0 deck on 379 of 1,891 windows
+     - 254,132
+     - ``top_signoff.rst``
    * - workload-3
      - bench
      - RTL

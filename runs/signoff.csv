@@ -16,3 +16,21 @@ rtu_tile,setup_slack_ns,0.02044
 rtu_tile,synth_cells,32138
 rtu_tile,timed_endpoints,21628
 rtu_tile,wire_length_um,123004
+rtu_top,bench_cycles,17001
+rtu_top,bench_results_alpha,7
+rtu_top,bench_results_clear,1010
+rtu_top,bench_results_opaque,1031
+rtu_top,bench_tests_per_cycle,11.005
+rtu_top,cell_area_um2,36016
+rtu_top,core_area_um2,183872
+rtu_top,die_area_um2,185843
+rtu_top,excepted_endpoints,20662
+rtu_top,exceptions,12
+rtu_top,hold_slack_ns,0.010012
+rtu_top,max_delays_ns,3.209
+rtu_top,period_ns,0.709
+rtu_top,power_mw,417.921
+rtu_top,setup_slack_ns,-2.69045
+rtu_top,synth_cells,152664
+rtu_top,timed_endpoints,153364
+rtu_top,wire_length_um,2.79034e+06
