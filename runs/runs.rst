@@ -157,6 +157,16 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      - 0
      - 37,917
      - ``top_signoff.rst``
+   * - tile-signoff-5
+     - rtu_tile
+     - whole sign-off on the shared-out limits, SIGNOFF PASS
+     - +20.4
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 37,917
+     - ``tile_signoff_5.rst``
    * - top-eco-3
      - rtu_top
      - GDS after two ECO rounds
