@@ -66,6 +66,7 @@
       "+test=nohit",
       "+test=review2",
       "+test=workload",
+      "+test=workload_all_pairs +cases=workload",
       "+test=reset_traffic +cases=random",
       "+test=reset_min +cases=lasthit +verilator+rand+reset+2"
     ],

@@ -258,6 +258,23 @@ It ends at its first decided opaque hit, or at its first accepted alpha test, or
 Where a ray has both an opaque hit and an accepted alpha test, either outcome may be reported.
 Results leave in any order.
 
+Traversal after a result
+------------------------
+
+Traversal runs in any-hit mode.
+Once it learns that a ray has its result, it stops traversing that ray and drops the ray's pairs that it has not sent yet.
+It learns this a fixed delay after the result port, which we set at 12 cycles:
+
+* 3 cycles for the result to travel from the block's east edge to traversal on the west side,
+* 2 cycles for traversal to register it and mark the ray ended in its own ray table,
+* 7 cycles of pairs that are already past that mark in traversal's pair issue pipeline and output register.
+
+A pair of a ray whose result was taken at clock edge ``c`` is therefore never offered on the pair port at edge ``c + 12`` or later.
+Pairs offered before that edge still arrive, and a pair that waits on the port for ``pair_ready`` is completed, because a transfer is not withdrawn.
+The block drops them without error, as it drops every pair of an ended ray (see Pair).
+The block's function does not depend on this rule, so every ray still gets a correct result when traversal sends every pair.
+The sustained throughput of the specification is measured with traversal that follows it.
+
 Alpha test
 ----------
 

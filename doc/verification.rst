@@ -55,6 +55,22 @@ A request whose tag has bit 15 set is answered only after 2000 cycles, which let
 A request whose tag has bits 15 and 14 both set is answered after exactly the number of cycles in tag bits 13:8, which places an accept in a chosen cycle.
 In ``alpha_flood`` the shader takes no request for stretches of 600 to 1000 cycles, and ``result_ready`` follows the same stretches, so that the result port's buffers fill as well.
 
+Workload runs
+-------------
+
+The ``workload`` run measures the sustained throughput on the ``workload`` case set.
+It prints ``FIGURE tests_per_cycle``, which is ``TESTS`` read over AHB divided by the cycles from the first pair to the last result.
+Its traversal side stops a ray as the interface's section Traversal after a result describes, so a pair is not sent when its ray's result was taken 12 or more cycles before the pair would be offered.
+A pair already on the port is completed as usual.
+The ``workload_all_pairs`` run sends every pair of the same case set and prints ``FIGURE tests_per_cycle_all_pairs``, so both figures stay in the records.
+Both runs print how many pairs were sent, how many of those came after their ray's result, and how many were not sent.
+Every other run sends every pair, which keeps the port's drops of pairs of ended rays under test.
+
+Dropping these pairs changes no expected outcome, because a pair is dropped only after its ray's result has been taken and checked.
+A clear result needs the ray's END, which rides on its last pair, so a ray that ends clear loses no pair and the case's lowest ``TESTS`` figure still holds.
+The bench still checks that every ray of the case gives its result.
+A copy of the bench whose traversal side also dropped the middle pairs of rays without a result failed the workload run at the first such ray, with ``result slot 112 gen 0 tag ea6d (ray line 112): outcome clear, allowed clear 0 opaque 1 alpha 0``.
+
 Checks
 ------
 
@@ -222,3 +238,58 @@ The remaining survivors fall into these groups:
 Faults of the same kind as two of the survivors (a wrong bit in a feeder's copy of the kill broadcast, and a feeder's kill compare that fails) are caught by the assertions, as the table above shows, but mutant runs leave the assertions out.
 The later phases of ``review2`` make an accepted alpha test and an opaque hit meet in one decision over twelve trials, send slots 154 and 188 through every bank, and hold more than 64 outstanding pairs of one ray.
 
+Run time
+--------
+
+Sign-off aims at 40 s for all bench runs together, because gate-level simulation and mutants repeat them.
+We timed each run in sign-off's bench check (``signoff run signoff/rtu_top.toml -j 3 --only lock,design,bench,coverage,mutants``), on a machine loaded by other jobs, and the runs took 62 s in all.
+The simulator runs at about 3,500 ``clk`` cycles a second on the whole block, so the time follows the cycles that each run simulates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``clk`` cycles
+     - Seconds
+   * - ``arith``
+     - 8,513
+     - 2.7
+   * - ``random``
+     - 18,541
+     - 5.0
+   * - ``reuse``
+     - 28,601
+     - 8.0
+   * - ``lasthit``
+     - 3,672
+     - 1.1
+   * - ``rewrite``
+     - 2,882
+     - 1.0
+   * - ``alpha_flood``
+     - 33,375
+     - 10.2
+   * - ``nohit``
+     - 3,830
+     - 1.2
+   * - ``review2``
+     - 16,478
+     - 4.2
+   * - ``workload``
+     - 18,499
+     - 5.6
+   * - ``workload_all_pairs``
+     - 18,855
+     - 6.3
+   * - ``reset_traffic``
+     - 23,090
+     - 6.5
+   * - ``reset_min``
+     - 35,953
+     - 10.4
+
+``reset_min``, ``alpha_flood`` and ``reuse`` take 29 s of the 62 s.
+``reset_min`` spends about 14,000 of its cycles on the 75 resets across a register crossing and the rest on five passes of ``lasthit``, each of which loads its 1,786 fill rows again.
+``alpha_flood`` spends most of its cycles with the shader's ready low, which is what fills the alpha queue and the result port's buffers.
+The two workload runs together take 12 s, and ``workload_all_pairs`` alone added about 6 s.
+We found no cut in these runs that keeps every check, so the bench stays over its aim.
