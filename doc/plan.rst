@@ -303,6 +303,14 @@ A synchronizer near its pins keeps the gated outputs off the die-wide reset wire
 The core and fabric synchronizers are bypassed by ``test_mode``.
 The port synchronizers reset no register, so they have no bypass.
 
+Fill port
+---------
+
+The fill inputs are registered as they arrive, beside the north pins, and the bank decode and the write data register take them from there one cycle later.
+``fill_valid`` therefore enables no wide register, because the L1 side's input delay leaves too little of the cycle to enable 128 flops from it.
+A fill is presented to its feeder two cycles after its transfer and written at the end of the third cycle, which is ``FILL_LATENCY``.
+A pair sent in the cycle after its fills still reads the new rows, because its slot check at the pair port, its bank queue and the feeder's lookup come before its first bank read.
+
 Result port
 -----------
 
@@ -399,9 +407,9 @@ Signals between units
    * - ``fill_wr_valid[f]``, ``fill_wr_row``, ``fill_wr_data[127:0]``
      - fill, feeder
      - write this row of bank ``f`` in this cycle, ahead of any read; invalidates the leaf cache
-   * - ``fd_lk_slot[f]``; ``fd_lk_gen[f]``, ``fd_lk_live[f]``
+   * - ``fd_lk_slot[f]``, ``fd_lk_high_slot[f][6:0]``, ``fd_lk_match_slot[f]``; ``fd_lk_gen[f]``, ``fd_lk_live[f]``
      - feeder, slot_table; back
-     - slot lookup, answered one cycle later
+     - slot lookup, answered one cycle later; the one slot from three registers (see below)
    * - ``fd_end_valid[f]``, ``fd_end_slot[f]``, ``fd_end_gen[f]``
      - feeder, slot_table
      - a pair ended at the feeder (dropped at pop or stopped by a kill)
@@ -448,6 +456,17 @@ Rules for lookups and kills:
 * The slot table ends a ray in the cycle its kill is broadcast (entries 0 to 7 with outcome opaque, entry 8 with outcome alpha) and sends its result no earlier than the next cycle.
 * A feeder compares its active and prefetched pairs with the broadcast in every cycle after its lookup was presented, and issues no step of a named ray from the cycle after the broadcast on.
 * The arbiter ignores a tile result whose ray its lookup shows not live, or that the broadcast of the current cycle names, and names a ray at most once in one decision.
+
+Feeder register copies
+~~~~~~~~~~~~~~~~~~~~~~
+
+No datapath register of a feeder may drive more than 32 sinks.
+A slot that is compared with the kill broadcast loads each of its bits with about 27 pins, three for each of the nine entries, so every slot register of the lookup, fetch, prefetch and context stages has a copy that feeds only this compare.
+The lookup slot leaves the feeder from three registers, because the slot table's read mux and its kill compare together loaded one bit with 49 sinks:
+
+* ``fd_lk_slot`` reads slots 0 to 127 and chooses the half with its bit 7,
+* ``fd_lk_high_slot`` reads slots 128 to 255,
+* ``fd_lk_match_slot`` feeds the table's own kill compare.
 
 Event back-pressure
 ~~~~~~~~~~~~~~~~~~~

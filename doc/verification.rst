@@ -104,6 +104,8 @@ Mutant runs simulate the RTL without its assertions, so only the bench's own che
      - no feeder output register holds a step of a ray that the kill broadcast named 1 to ``KILL_WATCH`` (24) cycles before
    * - no bank read after a result
      - no leaf row is read for a ray whose result is done
+   * - fill to bank write
+     - every bank write is the fill taken at the port ``FILL_LATENCY - 1`` cycles before, to that bank, with its row and data, and no other write reaches a bank
    * - one kill a ray
      - no ray is named twice in one decision (in ``rtu_arbiter``)
 
@@ -158,6 +160,10 @@ Without the fault, the same RTL passes each of these runs.
      - the head of the feeder's read data queue waits five more cycles before its step is formed
      - ``nohit``
      - ``feeder 2: step of slot 110 gen 0 leaves more than 8 cycles after its bank read``
+   * - fill to bank write
+     - one more register stage in the fill unit, so that fills are written a cycle late
+     - ``rewrite``
+     - ``bank 0: write differs from the fill of address 000 taken 2 cycles before (taken 1)``
    * - kill broadcast
      - the feeders' copies of the broadcast loaded from the decision register, one cycle late
      - ``lasthit``
@@ -198,7 +204,7 @@ Without the fault, the same RTL passes each of these runs.
 Coverage and mutants
 --------------------
 
-Coverage and mutants run with ``signoff run CONFIG --only coverage`` and ``--only mutants`` for both configurations, on the frozen RTL and the bench as it stands.
+Coverage and mutants run with ``signoff run CONFIG --only coverage`` and ``--only mutants`` for both configurations, on the RTL and the bench as they stand.
 Coverage passes with a wide margin, and both mutant draws meet their bars at both levels.
 
 .. list-table::
@@ -211,7 +217,7 @@ Coverage passes with a wide margin, and both mutant draws meet their bars at bot
      - 99.4 %
      - 100 % (225 of 225)
    * - branches
-     - 97.4 %
+     - 97.5 %
      - 100 % (16 of 16)
    * - mutants caught, all (bar 26 of 30)
      - 27 of 30

@@ -12,6 +12,8 @@ module rtu_feeder
 
   // SLOT LOOKUP
   output logic [7:0]                 lk_slot,
+  output logic [6:0]                 lk_high_slot,      // lk_slot again, for the table's slots 128 to 255
+  output logic [7:0]                 lk_match_slot,     // lk_slot again, for the table's kill compare
   input  logic [1:0]                 lk_gen,
   input  logic                       lk_live,
 
@@ -84,8 +86,10 @@ module rtu_feeder
 
   // LOOKUP STAGE
   logic       look_valid;
-  logic [7:0] look_slot;
-  logic [7:0] look_slot_local;                 // copy of look_slot for the feeder's own use
+  logic [7:0] look_slot;                       // table read of slots 0 to 127, moves to the next stage
+  logic [6:0] look_high_slot;                  // table read of slots 128 to 255
+  logic [7:0] look_match_slot;                 // table kill compare
+  logic [7:0] look_slot_local;                 // own kill compare
   logic [1:0] look_gen;
   logic [7:0] look_row;
   logic [4:0] look_rows;
@@ -110,11 +114,14 @@ module rtu_feeder
   assign look_free = ~look_valid | look_move | look_report;
 
   assign lk_slot = look_slot;
+  assign lk_high_slot = look_high_slot;
+  assign lk_match_slot = look_match_slot;
 
   // FETCH STAGE
   // The pair waits here for its header and its conversion grant.
   logic       fetch_valid;
   logic [7:0] fetch_slot;
+  logic [7:0] fetch_match_slot;                // copy of fetch_slot for the kill compare
   logic [1:0] fetch_gen;
   logic [7:0] fetch_row;
   logic [4:0] fetch_rows;
@@ -129,7 +136,7 @@ module rtu_feeder
   logic       fetch_free;
 
   assign fetch_allowed = fetch_valid & ~fetch_dead;
-  assign kill_fetch = fetch_allowed & killed(kill_valid, kill_slot, kill_gen, fetch_slot, fetch_gen);
+  assign kill_fetch = fetch_allowed & killed(kill_valid, kill_slot, kill_gen, fetch_match_slot, fetch_gen);
   assign fetch_granted = cv_req & cv_grant;
   assign fetch_free = ~fetch_valid | fetch_granted | fetch_report;
   assign look_move = look_valid & look_live & ~look_dead & fetch_free;
@@ -189,6 +196,7 @@ module rtu_feeder
   logic [1:0]      context_dead;
   logic [1:0]      context_first_pending;
   logic [1:0][7:0] context_slot;
+  logic [1:0][7:0] context_match_slot;         // copies of context_slot for the kill compare
   logic [1:0][1:0] context_gen;
   logic [1:0][7:0] context_row;
   logic [1:0][4:0] context_rows;
@@ -206,7 +214,7 @@ module rtu_feeder
   always_comb begin
     for (int index = 0; index < 2; index++) begin
       kill_context[index] = context_valid[index] & ~context_dead[index]
-                          & killed(kill_valid, kill_slot, kill_gen, context_slot[index], context_gen[index]);
+                          & killed(kill_valid, kill_slot, kill_gen, context_match_slot[index], context_gen[index]);
     end
   end
 
@@ -232,6 +240,7 @@ module rtu_feeder
   // PREFETCHED PAIRS
   // Granted pairs wait here in order for their constants and for the start.
   logic [PREFETCH-1:0][7:0]   prefetch_slot;
+  logic [PREFETCH-1:0][7:0]   prefetch_match_slot;  // copies of prefetch_slot for the kill compare
   logic [PREFETCH-1:0][1:0]   prefetch_gen;
   logic [PREFETCH-1:0][7:0]   prefetch_row;
   logic [PREFETCH-1:0][4:0]   prefetch_rows;
@@ -240,7 +249,7 @@ module rtu_feeder
   always_comb begin
     for (int index = 0; index < PREFETCH; index++) begin
       kill_prefetch[index] = prefetch_valid[index] & ~prefetch_dead[index]
-                           & killed(kill_valid, kill_slot, kill_gen, prefetch_slot[index], prefetch_gen[index]);
+                           & killed(kill_valid, kill_slot, kill_gen, prefetch_match_slot[index], prefetch_gen[index]);
     end
   end
 
@@ -663,7 +672,7 @@ module rtu_feeder
       end_slot <= fetch_slot;
       end_gen <= fetch_gen;
     end else begin
-      end_slot <= look_slot_local;
+      end_slot <= look_slot;
       end_gen <= look_gen;
     end
   end
@@ -696,11 +705,17 @@ module rtu_feeder
     end
   end
 
+  // The slot goes to each half of the table's read mux, the table's kill compare and the feeder's own kill
+  // compare from separate registers, since together they load each bit with about 80 pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       look_slot <= 8'd0;
+      look_high_slot <= 7'd0;
+      look_match_slot <= 8'd0;
     end else if (look_free & take) begin
       look_slot <= bq_data[7:0];
+      look_high_slot <= bq_data[6:0];
+      look_match_slot <= bq_data[7:0];
     end
   end
 
@@ -744,7 +759,8 @@ module rtu_feeder
 
   always_ff @(posedge clk) begin
     if (look_move) begin
-      fetch_slot <= look_slot_local;
+      fetch_slot <= look_slot;
+      fetch_match_slot <= look_slot;
       fetch_gen <= look_gen;
       fetch_row <= look_row;
       fetch_rows <= look_rows;
@@ -864,6 +880,7 @@ module rtu_feeder
     if (prefetch_taken) begin
       for (int index = 0; index < PREFETCH - 1; index++) begin
         prefetch_slot[index] <= prefetch_slot[index + 1];
+        prefetch_match_slot[index] <= prefetch_slot[index + 1];
         prefetch_gen[index] <= prefetch_gen[index + 1];
         prefetch_row[index] <= prefetch_row[index + 1];
         prefetch_rows[index] <= prefetch_rows[index + 1];
@@ -871,6 +888,7 @@ module rtu_feeder
     end
     if (fetch_granted) begin
       prefetch_slot[grant_index] <= fetch_slot;
+      prefetch_match_slot[grant_index] <= fetch_slot;
       prefetch_gen[grant_index] <= fetch_gen;
       prefetch_row[grant_index] <= fetch_row;
       prefetch_rows[grant_index] <= fetch_rows;
@@ -925,6 +943,7 @@ module rtu_feeder
     end
     if (prefetch_start) begin
       context_slot[~current] <= prefetch_slot[0];
+      context_match_slot[~current] <= prefetch_slot[0];
       context_gen[~current] <= prefetch_gen[0];
       context_row[~current] <= prefetch_row[0];
       context_rows[~current] <= prefetch_rows[0];

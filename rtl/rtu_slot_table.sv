@@ -30,6 +30,8 @@ module rtu_slot_table
 
   // FEEDERS
   input  logic [TILES-1:0][7:0]  fd_lk_slot,
+  input  logic [TILES-1:0][6:0]  fd_lk_high_slot,  // fd_lk_slot from a second register, for slots 128 to 255
+  input  logic [TILES-1:0][7:0]  fd_lk_match_slot, // fd_lk_slot from a third register, for the kill compare
   output logic [TILES-1:0][1:0]  fd_lk_gen,
   output logic [TILES-1:0]       fd_lk_live,
   input  logic [TILES-1:0]       fd_end_valid,
@@ -137,39 +139,59 @@ module rtu_slot_table
 
   // LOOKUPS
   logic [LOOKUPS-1:0][7:0] lookup_slot;
+  logic [LOOKUPS-1:0][7:0] lookup_match_slot;
   logic [LOOKUPS-1:0][1:0] lookup_gen;
   logic [LOOKUPS-1:0]      lookup_live;
 
   for (genvar f = 0; f < TILES; f++) begin : g_lookup_feeder
     assign lookup_slot[f] = fd_lk_slot[f];
+    assign lookup_match_slot[f] = fd_lk_match_slot[f];
     assign fd_lk_gen[f] = lookup_gen[f];
     assign fd_lk_live[f] = lookup_live[f];
   end
 
   for (genvar a = 0; a <= TILES; a++) begin : g_lookup_arbiter
     assign lookup_slot[TILES + a] = ar_lk_slot[a];
+    assign lookup_match_slot[TILES + a] = ar_lk_slot[a];
     assign ar_lk_gen[a] = lookup_gen[TILES + a];
     assign ar_lk_live[a] = lookup_live[TILES + a];
   end
 
   assign lookup_slot[2 * TILES + 1] = pq_lk_slot;
+  assign lookup_match_slot[2 * TILES + 1] = pq_lk_slot;
   assign pq_lk_gen = lookup_gen[2 * TILES + 1];
   assign pq_lk_live = lookup_live[2 * TILES + 1];
   assign lookup_slot[2 * TILES + 2] = al_lk_slot;
+  assign lookup_match_slot[2 * TILES + 2] = al_lk_slot;
   assign al_lk_gen = lookup_gen[2 * TILES + 2];
   assign al_lk_live = lookup_live[2 * TILES + 2];
 
   // Each lookup compares its slot with the kill broadcast itself, beside the read of the live flag, to
-  // keep the kill decode off the lookup path.
+  // keep the kill decode off the lookup path. A feeder sends its slot from three registers, one for each
+  // half of the read and one for this compare, so that none of them drives more than 32 sinks.
   logic [LOOKUPS-1:0] lookup_killed;
 
   always_comb begin
     for (int l = 0; l < LOOKUPS; l++) begin
       lookup_killed[l] = 1'b0;
       for (int k = 0; k <= TILES; k++) begin
-        lookup_killed[l] = lookup_killed[l] || (kill_valid[k] && kill_slot[k] == lookup_slot[l]);
+        lookup_killed[l] = lookup_killed[l] || (kill_valid[k] && kill_slot[k] == lookup_match_slot[l]);
       end
     end
+  end
+
+  // READ BY HALVES
+  logic [LOOKUPS-1:0]      read_live;
+  logic [LOOKUPS-1:0][1:0] read_gen;
+
+  for (genvar f = 0; f < TILES; f++) begin : g_read_feeder
+    assign read_live[f] = lookup_slot[f][7] ? slot_live[{1'b1, fd_lk_high_slot[f]}] : slot_live[{1'b0, lookup_slot[f][6:0]}];
+    assign read_gen[f] = lookup_slot[f][7] ? slot_gen[{1'b1, fd_lk_high_slot[f]}] : slot_gen[{1'b0, lookup_slot[f][6:0]}];
+  end
+
+  for (genvar l = TILES; l < LOOKUPS; l++) begin : g_read
+    assign read_live[l] = slot_live[lookup_slot[l]];
+    assign read_gen[l] = slot_gen[lookup_slot[l]];
   end
 
   always_ff @(posedge clk) begin
@@ -178,13 +200,11 @@ module rtu_slot_table
       pq_lk_incoming <= 1'b0;
     end else begin
       for (int l = 0; l < LOOKUPS; l++) begin
-        lookup_live[l] <= slot_live[lookup_slot[l]] && !lookup_killed[l];
+        lookup_live[l] <= read_live[l] && !lookup_killed[l];
       end
       pq_lk_incoming <= slot_incoming[pq_lk_slot];
     end
-    for (int l = 0; l < LOOKUPS; l++) begin
-      lookup_gen[l] <= slot_gen[lookup_slot[l]];
-    end
+    lookup_gen <= read_gen;
   end
 
   // FREE CHECK

@@ -110,6 +110,8 @@ module rtu_top
 
   // FEEDERS
   logic [TILES-1:0][7:0]                      fd_lk_slot;
+  logic [TILES-1:0][6:0]                      fd_lk_high_slot;
+  logic [TILES-1:0][7:0]                      fd_lk_match_slot;
   logic [TILES-1:0][1:0]                      fd_lk_gen;
   logic [TILES-1:0]                           fd_lk_live;
   logic [TILES-1:0]                           fd_end_valid;
@@ -341,6 +343,8 @@ module rtu_top
     .bq_data         (bq_data[0]),
     .bq_pop          (bq_pop[0]),
     .lk_slot         (fd_lk_slot[0]),
+    .lk_high_slot    (fd_lk_high_slot[0]),
+    .lk_match_slot   (fd_lk_match_slot[0]),
     .lk_gen          (fd_lk_gen[0]),
     .lk_live         (fd_lk_live[0]),
     .end_valid       (fd_end_valid[0]),
@@ -385,6 +389,8 @@ module rtu_top
     .bq_data         (bq_data[1]),
     .bq_pop          (bq_pop[1]),
     .lk_slot         (fd_lk_slot[1]),
+    .lk_high_slot    (fd_lk_high_slot[1]),
+    .lk_match_slot   (fd_lk_match_slot[1]),
     .lk_gen          (fd_lk_gen[1]),
     .lk_live         (fd_lk_live[1]),
     .end_valid       (fd_end_valid[1]),
@@ -429,6 +435,8 @@ module rtu_top
     .bq_data         (bq_data[2]),
     .bq_pop          (bq_pop[2]),
     .lk_slot         (fd_lk_slot[2]),
+    .lk_high_slot    (fd_lk_high_slot[2]),
+    .lk_match_slot   (fd_lk_match_slot[2]),
     .lk_gen          (fd_lk_gen[2]),
     .lk_live         (fd_lk_live[2]),
     .end_valid       (fd_end_valid[2]),
@@ -473,6 +481,8 @@ module rtu_top
     .bq_data         (bq_data[3]),
     .bq_pop          (bq_pop[3]),
     .lk_slot         (fd_lk_slot[3]),
+    .lk_high_slot    (fd_lk_high_slot[3]),
+    .lk_match_slot   (fd_lk_match_slot[3]),
     .lk_gen          (fd_lk_gen[3]),
     .lk_live         (fd_lk_live[3]),
     .end_valid       (fd_end_valid[3]),
@@ -517,6 +527,8 @@ module rtu_top
     .bq_data         (bq_data[4]),
     .bq_pop          (bq_pop[4]),
     .lk_slot         (fd_lk_slot[4]),
+    .lk_high_slot    (fd_lk_high_slot[4]),
+    .lk_match_slot   (fd_lk_match_slot[4]),
     .lk_gen          (fd_lk_gen[4]),
     .lk_live         (fd_lk_live[4]),
     .end_valid       (fd_end_valid[4]),
@@ -561,6 +573,8 @@ module rtu_top
     .bq_data         (bq_data[5]),
     .bq_pop          (bq_pop[5]),
     .lk_slot         (fd_lk_slot[5]),
+    .lk_high_slot    (fd_lk_high_slot[5]),
+    .lk_match_slot   (fd_lk_match_slot[5]),
     .lk_gen          (fd_lk_gen[5]),
     .lk_live         (fd_lk_live[5]),
     .end_valid       (fd_end_valid[5]),
@@ -605,6 +619,8 @@ module rtu_top
     .bq_data         (bq_data[6]),
     .bq_pop          (bq_pop[6]),
     .lk_slot         (fd_lk_slot[6]),
+    .lk_high_slot    (fd_lk_high_slot[6]),
+    .lk_match_slot   (fd_lk_match_slot[6]),
     .lk_gen          (fd_lk_gen[6]),
     .lk_live         (fd_lk_live[6]),
     .end_valid       (fd_end_valid[6]),
@@ -649,6 +665,8 @@ module rtu_top
     .bq_data         (bq_data[7]),
     .bq_pop          (bq_pop[7]),
     .lk_slot         (fd_lk_slot[7]),
+    .lk_high_slot    (fd_lk_high_slot[7]),
+    .lk_match_slot   (fd_lk_match_slot[7]),
     .lk_gen          (fd_lk_gen[7]),
     .lk_live         (fd_lk_live[7]),
     .end_valid       (fd_end_valid[7]),
@@ -975,6 +993,8 @@ module rtu_top
     .pq_acc_rows    (pq_acc_rows),
     .pq_acc_end     (pq_acc_end),
     .fd_lk_slot     (fd_lk_slot),
+    .fd_lk_high_slot  (fd_lk_high_slot),
+    .fd_lk_match_slot (fd_lk_match_slot),
     .fd_lk_gen      (fd_lk_gen),
     .fd_lk_live     (fd_lk_live),
     .fd_end_valid   (fd_end_valid),
@@ -1134,6 +1154,14 @@ module rtu_top
                    u_feeder5.u_bank.read_data[107:72], u_feeder4.u_bank.read_data[107:72],
                    u_feeder3.u_bank.read_data[107:72], u_feeder2.u_bank.read_data[107:72],
                    u_feeder1.u_bank.read_data[107:72], u_feeder0.u_bank.read_data[107:72]};
+  let bank_writes = {u_feeder7.u_bank.write, u_feeder6.u_bank.write, u_feeder5.u_bank.write, u_feeder4.u_bank.write,
+                     u_feeder3.u_bank.write, u_feeder2.u_bank.write, u_feeder1.u_bank.write, u_feeder0.u_bank.write};
+  let bank_addresses = {u_feeder7.u_bank.address, u_feeder6.u_bank.address, u_feeder5.u_bank.address,
+                        u_feeder4.u_bank.address, u_feeder3.u_bank.address, u_feeder2.u_bank.address,
+                        u_feeder1.u_bank.address, u_feeder0.u_bank.address};
+  let bank_data = {u_feeder7.u_bank.write_data, u_feeder6.u_bank.write_data, u_feeder5.u_bank.write_data,
+                   u_feeder4.u_bank.write_data, u_feeder3.u_bank.write_data, u_feeder2.u_bank.write_data,
+                   u_feeder1.u_bank.write_data, u_feeder0.u_bank.write_data};
   let feeder_holds = {u_feeder7.hold, u_feeder6.hold, u_feeder5.hold, u_feeder4.hold,
                       u_feeder3.hold, u_feeder2.hold, u_feeder1.hold, u_feeder0.hold};
   let step_flags = {step_meta[7][46:43], step_meta[6][46:43], step_meta[5][46:43], step_meta[4][46:43],
@@ -1158,6 +1186,20 @@ module rtu_top
     for (int age = 0; age < 6; age++) begin
       row_seen = row_seen | (rows[age][bank] == row);
     end
+  endfunction
+
+  // The bank write of one fill, or no write where no fill was taken
+  function automatic logic fill_written(
+    input logic [TILES-1:0]        writes,
+    input logic [TILES-1:0][7:0]   addresses,
+    input logic [TILES-1:0][127:0] data,
+    input int                      bank,
+    input logic                    taken,
+    input logic [10:0]             address,
+    input logic [127:0]            value
+  );
+    fill_written = (writes[bank] == (taken && (address[10:8] == 3'(bank))))
+                 && (!writes[bank] || ({addresses[bank], data[bank]} == {address[7:0], value}));
   endfunction
 
   // Steps that waited for alpha credits, for a hold or behind a row that a kill removed are not timed
@@ -1219,6 +1261,19 @@ module rtu_top
       for (int f = 0; f < TILES; f++) begin
         assert (!ar_valid[f] || {ar_last[f], ar_gen[f], ar_slot[f]} == step_ray($past(step_meta, DECISION_DELAY), f))
           else $error("tile %0d: decision of slot %0d gen %0d last %b is not that of the step %0d cycles before", f, ar_slot[f], ar_gen[f], ar_last[f], DECISION_DELAY);
+      end
+    end
+  end
+
+  // FILL TO BANK WRITE
+  // Fills never wait, so each one is written at the end of its FILL_LATENCY-th cycle, counting the
+  // transfer cycle as the first.
+  always_ff @(posedge clk) begin
+    if (core_rst_n && $past(core_rst_n) && $past(core_rst_n, FILL_LATENCY - 1)) begin
+      for (int f = 0; f < TILES; f++) begin
+        assert (fill_written(bank_writes, bank_addresses, bank_data, f, $past(fill_valid && fill_ready, FILL_LATENCY - 1),
+                             $past(fill_addr, FILL_LATENCY - 1), $past(fill_data, FILL_LATENCY - 1)))
+          else $error("bank %0d: write differs from the fill of address %h taken %0d cycles before (taken %b)", f, $past(fill_addr, FILL_LATENCY - 1), FILL_LATENCY - 1, $past(fill_valid && fill_ready, FILL_LATENCY - 1));
       end
     end
   end

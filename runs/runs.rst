@@ -197,15 +197,25 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      -
      -
      - ``workload.rst``
+   * - top-rtl-1
+     - rtu_top
+     - synthesis and function checks
+     - not timed
+     -
+     -
+     -
+     -
+     - 156,359 synthesized
+     - ``top_rtl_1.rst``
    * - workload-3
      - bench
      - RTL
      - 11.005 tests a cycle
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - ``workload.rst``
    * - workload-1
      - bench
