@@ -219,6 +219,7 @@ model:
 	done
 
 include flow/top.mk
+include flow/views.mk
 
 # PICTURES
 # The small layout pictures of the documents are reduced from the flow's own.
