@@ -55,7 +55,9 @@ if {[info exists ::env(SYNTH_LEAK_PRICE)]} {
 }
 
 # SYNTHESIS
-synthesize -stages $report_dir/stages
+# The words file is the design as read, with each flip-flop under its netlist name, as the reference of a proof
+# that pairs registers by name.
+synthesize -stages $report_dir/stages -words $report_dir/1_synth_words.v
 report_results > $report_dir/synth_results.rpt
 report_cell_usage -flat > $report_dir/synth_cells.rpt
 report_checks -path_count 20 > $report_dir/synth_timing.rpt
