@@ -189,6 +189,8 @@ ci-checks: ci-flow
 	$(MAKE) check-floorplan-tile check-slvt-tile check-stages-tile CHECK_STAGE=final
 	$(MAKE) check-slvt-top CHECK_STAGE=10_route
 	$(MAKE) check-scan-shift-tile
+	$(MAKE) check-test-nets-tile CHECK_STAGE=final
+	$(MAKE) check-test-nets-top CHECK_STAGE=10_route
 	$(MAKE) check-netlist-top CHECK_STAGE=10_route
 	$(MAKE) check-scan-shift-top SCAN_TOP_NETLIST=$(CHECKS)/rtu_top/10_route.v
 

@@ -15,16 +15,17 @@ rtu_top_LEF = $(CELL_LEF) $(SRAM_LEF) --lef build/rtu_top/views/rtu_tile.lef
 .PHONY: check-floorplan-tile check-floorplan-top check-slvt-tile check-slvt-top
 .PHONY: check-fanout-tile check-fanout-top check-stages-tile
 .PHONY: check-scan-shift-tile check-scan-shift-top check-flat-timing check-clock-tree check-clock-tree-tile
-.PHONY: check-netlist-top
+.PHONY: check-netlist-top check-test-nets-tile check-test-nets-top
 
 # The checks are light, so the layout tool keeps to a few threads beside a running flow.
 checks-tile checks-top checks-selftest checks-selftest-dft check-floorplan-% check-stages-tile: LAYOUT_THREADS = 4
-check-flat-timing check-clock-tree check-clock-tree-tile: LAYOUT_THREADS = 4
+check-flat-timing check-clock-tree check-clock-tree-tile check-test-nets-%: LAYOUT_THREADS = 4
 check-netlist-top $(CHECKS)/extract/%/parasitics/SS.spef: LAYOUT_THREADS = 4
 
 checks-tile: check-floorplan-tile check-slvt-tile check-fanout-tile check-stages-tile check-scan-shift-tile \
-	check-clock-tree-tile
-checks-top: check-floorplan-top check-slvt-top check-fanout-top check-scan-shift-top check-flat-timing check-clock-tree
+	check-clock-tree-tile check-test-nets-tile
+checks-top: check-floorplan-top check-slvt-top check-fanout-top check-scan-shift-top check-flat-timing check-clock-tree \
+	check-test-nets-top
 
 # FLOORPLAN AND SCAN
 # The routing layers are read from the database, the rest from the DEF of the same stage.
@@ -160,6 +161,21 @@ check-clock-tree:
 check-clock-tree-tile:
 	$(call same_layout,$(FLAT_TILE_SPEF),$(FLAT_TILE_LAYOUT))
 	$(call flat_session,rtu_tile,clock_tree,SS)
+
+# TEST NETS
+# The nets of test_mode and scan_en, with their buffered and inverted copies, are held to the slew and load limits
+# at SS with their constants lifted. A routed stage is extracted.
+test_nets_check = mkdir -p $(CHECKS)/$(1); \
+	DESIGN=$(1) BUILD=build/$(1) SDC=constraints/$(1).sdc CHECK_STAGE=$(CHECK_STAGE) \
+	CHECK_REPORT=$(CHECKS)/$(1)/test_nets.rpt $(LAYOUT) checks/test_nets.tcl > $(CHECKS)/$(1)/test_nets.log 2>&1 \
+	|| { cat $(CHECKS)/$(1)/test_nets.rpt 2>/dev/null || tail -n 5 $(CHECKS)/$(1)/test_nets.log; exit 1; }; \
+	cat $(CHECKS)/$(1)/test_nets.rpt
+
+check-test-nets-tile:
+	$(call test_nets_check,rtu_tile)
+
+check-test-nets-top:
+	$(call test_nets_check,rtu_top)
 
 # BAD INPUTS
 # Each check is run on inputs made wrong on purpose and must fail on every one of them. The inputs are edits of

@@ -48,6 +48,10 @@ The fanout limit and the stage spread apply to the routed design, so those two a
      - ``flat_session.tcl``, ``clock_tree.tcl``
      - as flat timing, SS only
      - ``clock_tree.rpt``
+   * - ``check-test-nets-tile``, ``check-test-nets-top``
+     - ``test_nets.tcl``
+     - database of the stage, ``constraints/LEVEL.sdc``, SS Liberty
+     - ``test_nets.rpt``
    * - ``checks-selftest``
      - ``selftest.py``, ``top_fixture.py``
      - placed tile, flow settings, ``rtl/``
@@ -425,6 +429,15 @@ The top's setup misses are its own paths (slot table write data, fill data), whi
 Flat timing therefore fails until the top meets timing or the miss gets a pending row of its own.
 Flat hold at FF is 4.0 ps at worst, on a top register, and 4.4 ps on a tile register (the first flop of a chain), against 4.1 ps for the tile alone.
 The tiles' flops arrive at 442 to 479 ps, within the spread of the top's own flops.
+
+Test nets
+---------
+
+``test_mode`` and ``scan_en`` are held constant in functional timing, and the flow holds ``test_mode`` too, so the flow's repair never saw that net switch.
+The check follows both ports through buffers and inverters, lifts their constants, and holds every pin of those nets to Liberty's slew and capacitance limits at SS.
+A routed stage is extracted and a placed one estimated.
+It fails on any miss.
+On the routed top of the frozen scripts (top-closure-0) it fails on the eight loads of the inverted ``test_mode`` net at up to 525.5 ps, the pins at which sign-off had read 494 ps in top-signoff-2.
 
 Final layouts
 -------------

@@ -53,7 +53,12 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_skew_limit 30              ;# ps among the top's own sinks, tile pins counted with their insertion delay
-set hold_margin 10                   ;# ps at FF
+# Sign-off read the routed top's hold at FF within 0.4 ps of the router, and flat timing across both levels 1.8 ps
+# below sign-off, so 5 ps over the constraints' own 8 ps of uncertainty covers both.
+set hold_margin 5                    ;# ps at FF
+# The kit's delay cells are barred with the other fractional drives, but they give hold repair more delay for
+# their area than a buffer, so it alone may use them.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING
 # Routing starts on M2, as the signal layers do, and pin access still reaches down to M1. Given M1, the router

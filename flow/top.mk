@@ -45,8 +45,8 @@ $(TOP)/5_global_place.odb: $(TOP)/4_scan_swap.odb flow/global_place.tcl $(TOP_FL
 $(TOP)/6_scan_stitch.odb: $(TOP)/5_global_place.odb flow/top_scan_stitch.tcl $(TOP_FLOW)
 	$(call top_stage,top_scan_stitch,6_scan_stitch)
 
-$(TOP)/7_place.odb: $(TOP)/6_scan_stitch.odb flow/place.tcl $(TOP_FLOW) $(TOP_SDC)
-	$(call top_stage,place,7_place)
+$(TOP)/7_place.odb: $(TOP)/6_scan_stitch.odb flow/top_place.tcl $(TOP_FLOW) $(TOP_SDC)
+	$(call top_stage,top_place,7_place)
 
 $(TOP)/7_place.png: $(TOP)/7_place.odb flow/top_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/7_place.def PICTURE=$@ TILE_LEF=$(TOP_VIEWS)/rtu_tile.lef \

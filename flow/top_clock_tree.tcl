@@ -95,6 +95,196 @@ foreach entry $sram_pins {
     [expr {$best_distance / double($dbu)}]]
 }
 
+# SCAN ORDER BY LEAF
+# The chains were stitched by location before the tree existed, so many links cross between its leaves, and each
+# such link needed hold buffers. A shift link inside one leaf meets hold at FF unaided, so the core flops are
+# stitched again here, leaf by leaf.
+proc clock_leaf {inst} {
+  [[$inst findITerm CLK] getNet] getName
+}
+
+proc has_loads {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The top's chains are traced from their scan_in ports, through any buffers that placement put on the links. The
+# tiles' chains have no flop at the top.
+proc next_in_chain {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+set chain_orders {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set members {}
+  while {[set flop [next_in_chain $net]] ne ""} {
+    lappend members $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {![llength $members]} {
+    continue
+  }
+  dict set chain_orders $index $members
+  dict set first_nets $index [[[lindex $members 0] findITerm SI] getNet]
+}
+set old_orders $chain_orders
+
+# The core flops are dealt out again, leaf by leaf from west to east, in the lengths that the chains had, so that
+# the chains stay strips with their ports. Each chain keeps its last flop, which carries its end to scan_out, and
+# climbs the west half of its strip and comes down the east half as before. The last chain holds the fabric
+# clock's flops and keeps its order.
+set chain_indices [lsort -integer [dict keys $chain_orders]]
+set core_indices {}
+foreach index [lrange $chain_indices 0 end-1] {
+  set pin [lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0]
+  lappend core_indices [list [[$pin getBBox] xMin] $index]
+}
+set core_indices [lmap entry [lsort -integer -index 0 $core_indices] {lindex $entry 1}]
+
+proc centres {flops} {
+  set sums {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    dict update sums [clock_leaf $flop] entry {
+      lassign [expr {[info exists entry] ? $entry : {0 0 0}}] sx sy count
+      set entry [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$count + 1}]]
+    }
+  }
+  set result {}
+  dict for {leaf entry} $sums {
+    lassign $entry sx sy count
+    dict set result $leaf [list [expr {$sx / $count}] [expr {$sy / $count}]]
+  }
+  return $result
+}
+
+set pool {}
+foreach index $core_indices {
+  lappend pool {*}[lrange [dict get $chain_orders $index] 0 end-1]
+}
+set centre [centres $pool]
+set pool [lmap flop $pool {
+  lassign [dict get $centre [clock_leaf $flop]] x y
+  list $x [clock_leaf $flop] [lindex [$flop getLocation] 1] $flop
+}]
+set pool [lmap entry [lsort -integer -index 0 [lsort -index 1 [lsort -integer -index 2 $pool]]] {lindex $entry 3}]
+
+set start 0
+foreach index $core_indices {
+  set members [dict get $chain_orders $index]
+  set segment [lrange $pool $start [expr {$start + [llength $members] - 2}]]
+  incr start [expr {[llength $members] - 1}]
+  set pieces [centres $segment]
+  set by_x [lsort -real -index 1 [lmap {leaf xy} $pieces {list $leaf [lindex $xy 0]}]]
+  set half [expr {[llength $by_x] / 2}]
+  set rank {}
+  foreach entry [lsort -real -increasing -index 1 [lmap entry [lrange $by_x 0 [expr {$half - 1}]] {
+      list [lindex $entry 0] [lindex [dict get $pieces [lindex $entry 0]] 1]}]] {
+    dict set rank [lindex $entry 0] [list [dict size $rank] 1]
+  }
+  foreach entry [lsort -real -decreasing -index 1 [lmap entry [lrange $by_x $half end] {
+      list [lindex $entry 0] [lindex [dict get $pieces [lindex $entry 0]] 1]}]] {
+    dict set rank [lindex $entry 0] [list [dict size $rank] -1]
+  }
+  set keyed [lmap flop $segment {
+    lassign [dict get $rank [clock_leaf $flop]] order direction
+    list $order [expr {$direction * [lindex [$flop getLocation] 1]}] $flop
+  }]
+  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+  dict set chain_orders $index [concat $ordered [lrange $members end end]]
+}
+
+# The old links are taken apart first, so that cells that only served them can go.
+set released {}
+foreach index $core_indices {
+  foreach flop [dict get $old_orders $index] {
+    set si [$flop findITerm SI]
+    lappend released [[$si getNet] getName]
+    $si disconnect
+  }
+}
+
+set links 0
+foreach index $core_indices {
+  set members [dict get $chain_orders $index]
+  set net [dict get $first_nets $index]
+  set leaf ""
+  foreach flop $members {
+    [$flop findITerm SI] connect $net
+    if {$leaf ne "" && [clock_leaf $flop] ne $leaf} {
+      incr links
+    }
+    set leaf [clock_leaf $flop]
+    set net [[$flop findITerm QN] getNet]
+  }
+}
+
+set record [open $build/scan_chains.txt w]
+foreach index $chain_indices {
+  set members [dict get $chain_orders $index]
+  puts $record "chain $index length [llength $members] end [expr {[llength $members] % 2 ? {inverter} : {buffer}}]"
+  foreach flop $members {
+    puts $record "  [$flop getName]"
+  }
+}
+close $record
+
+# Buffers that drove only old links are removed, with their own drivers where those are left without loads.
+set removed 0
+while {[llength $released]} {
+  set released [lassign $released name]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[has_loads $net]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    odb::dbNet_destroy $net
+    continue
+  }
+  set inst [$driver getInst]
+  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  lappend released [$input getName]
+  incr removed
+}
+puts "SCAN [llength $core_indices] core chains dealt out by clock leaf, $links steps between leaves, $removed buffers removed"
+
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets count from the registers' mean clock arrival, which exists only once the tree is built.
 set ::clock_tree_built 1
@@ -103,7 +293,9 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -16,7 +16,9 @@ estimate_parasitics -global_routing
 # that no slew or load limit asks for, at 50 ps of setup, and every limit was met without it.
 global_route -start_incremental
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -207,6 +207,36 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      -
      - 156,359 synthesized
      - ``top_rtl_1.rst``
+   * - top-closure-0
+     - rtu_top
+     - GDS (frozen scripts, as top-eco-3)
+     - -13.2
+     - -753
+     - +10.4
+     - 0
+     - 0
+     - 254,132
+     - ``top_closure.rst``
+   * - top-closure-1
+     - rtu_top
+     - global route (M5 and M6 straps at 5.4 um)
+     - -65.5
+     - -21,652
+     - +7.9
+     - 0
+     - not routed
+     - 216,926
+     - ``top_closure.rst``
+   * - top-closure-2
+     - rtu_top
+     - detailed route (M5 straps at 2.7 um), ECO stopped
+     - -60.9
+     - -9,389
+     - +7.3
+     - 0
+     - 1,705 router
+     - 220,487
+     - ``top_closure.rst``
    * - workload-3
      - bench
      - RTL
