@@ -876,22 +876,45 @@ module rtu_feeder
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A granted pair goes to the first free entry. Both cases of the late start are found from registers, so
+  // prefetch_taken and the grant only steer the last muxes.
+  logic [PREFETCH-1:0]      free_kept;         // first free entry if entry 0 stays
+  logic [PREFETCH-1:0]      free_shifted;      // first free entry if entry 0 leaves
+  logic [PREFETCH-1:0]      take_fetch;
+  logic [PREFETCH-1:0][7:0] moved_slot;
+  logic [PREFETCH-1:0][7:0] moved_match_slot;
+  logic [PREFETCH-1:0][1:0] moved_gen;
+  logic [PREFETCH-1:0][7:0] moved_row;
+  logic [PREFETCH-1:0][4:0] moved_rows;
+
+  assign free_kept = ~prefetch_valid & {prefetch_valid[PREFETCH-2:0], 1'b1};
+  assign free_shifted = ~{1'b0, prefetch_valid[PREFETCH-1:1]} & {prefetch_valid[PREFETCH-1:1], 1'b1};
+  assign take_fetch = fetch_granted ? (prefetch_taken ? free_shifted : free_kept) : '0;
+
+  // the last entry keeps its fields on a shift
+  always_comb begin
     if (prefetch_taken) begin
-      for (int index = 0; index < PREFETCH - 1; index++) begin
-        prefetch_slot[index] <= prefetch_slot[index + 1];
-        prefetch_match_slot[index] <= prefetch_slot[index + 1];
-        prefetch_gen[index] <= prefetch_gen[index + 1];
-        prefetch_row[index] <= prefetch_row[index + 1];
-        prefetch_rows[index] <= prefetch_rows[index + 1];
-      end
+      moved_slot = {prefetch_slot[PREFETCH-1], prefetch_slot[PREFETCH-1:1]};
+      moved_match_slot = {prefetch_match_slot[PREFETCH-1], prefetch_slot[PREFETCH-1:1]};
+      moved_gen = {prefetch_gen[PREFETCH-1], prefetch_gen[PREFETCH-1:1]};
+      moved_row = {prefetch_row[PREFETCH-1], prefetch_row[PREFETCH-1:1]};
+      moved_rows = {prefetch_rows[PREFETCH-1], prefetch_rows[PREFETCH-1:1]};
+    end else begin
+      moved_slot = prefetch_slot;
+      moved_match_slot = prefetch_match_slot;
+      moved_gen = prefetch_gen;
+      moved_row = prefetch_row;
+      moved_rows = prefetch_rows;
     end
-    if (fetch_granted) begin
-      prefetch_slot[grant_index] <= fetch_slot;
-      prefetch_match_slot[grant_index] <= fetch_slot;
-      prefetch_gen[grant_index] <= fetch_gen;
-      prefetch_row[grant_index] <= fetch_row;
-      prefetch_rows[grant_index] <= fetch_rows;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < PREFETCH; index++) begin
+      prefetch_slot[index] <= take_fetch[index] ? fetch_slot : moved_slot[index];
+      prefetch_match_slot[index] <= take_fetch[index] ? fetch_slot : moved_match_slot[index];
+      prefetch_gen[index] <= take_fetch[index] ? fetch_gen : moved_gen[index];
+      prefetch_row[index] <= take_fetch[index] ? fetch_row : moved_row[index];
+      prefetch_rows[index] <= take_fetch[index] ? fetch_rows : moved_rows[index];
     end
   end
 

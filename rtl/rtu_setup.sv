@@ -179,14 +179,15 @@ module rtu_setup
   end
 
   // STAGES 3 TO 8: RADIX-4 DIVISION
-  // Fields that are only copied ride along once; the divisor also serves the segment length product.
+  // Fields that are only copied ride along once. The divisor and the tmax significand also serve the segment
+  // length product, which starts beside the last step.
   logic [DIVIDE_STEPS:0]             divide_valid;
   logic [DIVIDE_STEPS:0][95:0]       divide_origin;
   logic [DIVIDE_STEPS:0][3:0]        divide_flags;
   logic [DIVIDE_STEPS:0][9:0]        divide_name;
   logic [DIVIDE_STEPS:0][8:0]        divide_zlen_exp;
-  logic [DIVIDE_STEPS:0][23:0]       divide_mant_t;
-  logic [DIVIDE_STEPS:0][23:0]       divide_divisor;
+  logic [DIVIDE_STEPS-1:0][23:0]     divide_mant_t;
+  logic [DIVIDE_STEPS-1:0][23:0]     divide_divisor;
   logic [DIVIDE_STEPS-1:0][25:0]     divide_divisor_triple;
   logic [DIVIDE_STEPS:0][23:0]       divide_rem_x;
   logic [DIVIDE_STEPS:0][23:0]       divide_rem_y;
@@ -285,8 +286,6 @@ module rtu_setup
       divide_flags[step] <= divide_flags[step-1];
       divide_name[step] <= divide_name[step-1];
       divide_zlen_exp[step] <= divide_zlen_exp[step-1];
-      divide_mant_t[step] <= divide_mant_t[step-1];
-      divide_divisor[step] <= divide_divisor[step-1];
       divide_rem_x[step] <= next_x;
       divide_rem_y[step] <= next_y;
       divide_quot_x[step] <= {divide_quot_x[step-1][10:0], digit_x};
@@ -300,12 +299,30 @@ module rtu_setup
     // the last step keeps only the quotients
     if (step < DIVIDE_STEPS) begin : g_triple
       always_ff @(posedge clk) begin
+        divide_mant_t[step] <= divide_mant_t[step-1];
+        divide_divisor[step] <= divide_divisor[step-1];
         divide_divisor_triple[step] <= divide_divisor_triple[step-1];
       end
     end
   end
 
-  // STAGE 9: ALIGN THE QUOTIENTS, SEGMENT LENGTH PARTIAL PRODUCTS
+  // STAGE 8: SEGMENT LENGTH PARTIAL PRODUCTS
+  // The divisor for the products is a copy of its own, loaded beside the one of the last divide step, so that
+  // the step's subtractors keep their load. Each partial product takes six divisor bits.
+  logic [23:0]      product_divisor;
+  logic [3:0][29:0] s8_partial;
+
+  always_ff @(posedge clk) begin
+    product_divisor <= divide_divisor[DIVIDE_STEPS-2];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 4; part++) begin
+      s8_partial[part] <= {6'd0, divide_mant_t[DIVIDE_STEPS-1]} * {24'd0, product_divisor[6*part +: 6]};
+    end
+  end
+
+  // STAGE 9: ALIGN THE QUOTIENTS, SEGMENT LENGTH HALF PRODUCTS
   // The quotient is scaled by 2**-(shift + 2), giving the whole part and its rounding bits.
   function automatic logic [13:0] align_quotient(
     input logic [12:0] quotient,
@@ -346,8 +363,8 @@ module rtu_setup
     s9_flags <= divide_flags[DIVIDE_STEPS];
     s9_name <= divide_name[DIVIDE_STEPS];
     s9_zlen_exp <= divide_zlen_exp[DIVIDE_STEPS];
-    s9_product_low <= {12'd0, divide_mant_t[DIVIDE_STEPS]} * {24'd0, divide_divisor[DIVIDE_STEPS][11:0]};
-    s9_product_high <= {12'd0, divide_mant_t[DIVIDE_STEPS]} * {24'd0, divide_divisor[DIVIDE_STEPS][23:12]};
+    s9_product_low <= {6'd0, s8_partial[0]} + {s8_partial[1], 6'd0};
+    s9_product_high <= {6'd0, s8_partial[2]} + {s8_partial[3], 6'd0};
     s9_align_x <= align_quotient(divide_quot_x[DIVIDE_STEPS], divide_rem_x[DIVIDE_STEPS] != 24'd0,
                                  divide_shift_x[DIVIDE_STEPS]);
     s9_align_y <= align_quotient(divide_quot_y[DIVIDE_STEPS], divide_rem_y[DIVIDE_STEPS] != 24'd0,

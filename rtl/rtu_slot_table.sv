@@ -345,11 +345,15 @@ module rtu_slot_table
       assign head_epoch[k] = 1'b0;
     end else begin : g_end_event
       logic epoch_copy;
+      logic epoch_popped;                             // next head epoch if this queue pops
+      logic epoch_kept;
+
+      // Both cases come from registers, so the late pop only picks between them
+      assign epoch_popped = level > 5'd1 ? entry[read_after][0] : arriving[0];
+      assign epoch_kept = filled ? epoch_copy : arriving[0];
 
       always_ff @(posedge clk) begin
-        if (queue_pop[k] || !filled) begin
-          epoch_copy <= queue_pop[k] && level > 5'd1 ? entry[read_after][0] : arriving[0];
-        end
+        epoch_copy <= queue_pop[k] ? epoch_popped : epoch_kept;
       end
 
       assign head_data[k] = {entry[read_pointer][9:1], 3'b100};
@@ -468,12 +472,15 @@ module rtu_slot_table
   // EVENT PICK
   // Round robin over the queue heads, one event a cycle into the pick register. Arbiter queues that hold
   // additions of the older epoch go first, so that the epoch drains soon. Both choices are made side by
-  // side and the older one wins when it has a candidate.
+  // side and the older one wins when it has a candidate. Each of the four possible grants also gathers its own
+  // head data, so the late choice only selects the data at the end.
   logic [SOURCES-1:0]      eligible;
   logic [SOURCES-1:0]      older_first;
   logic [1:0][SOURCES-1:0] choice_set;                // [0] eligible, [1] older first
   logic [1:0][SOURCES-1:0] choice_grant;
   logic [1:0][SOURCES-1:0] choice_before;             // the grant lies below
+  logic [1:0]              choice_upper;              // some candidate above the mask
+  logic [1:0][1:0][11:0]   choice_data;               // [choice][0 lowest of all, 1 lowest above the mask]
   logic [SOURCES-1:0]      grant;
   logic [SOURCES-1:0]      grant_before;
   logic [SOURCES-1:0]      upper_mask;
@@ -509,7 +516,13 @@ module rtu_slot_table
         upper_before = upper_before | (upper_before << step);
         all_before = all_before | (all_before << step);
       end
-      if (upper_set != '0) begin
+      choice_upper[c] = upper_set != '0;
+      choice_data[c] = '0;
+      for (int k = 0; k < SOURCES; k++) begin
+        choice_data[c][0] = choice_data[c][0] | (choice_set[c][k] && !all_before[k] ? head_data[k] : 12'd0);
+        choice_data[c][1] = choice_data[c][1] | (upper_set[k] && !upper_before[k] ? head_data[k] : 12'd0);
+      end
+      if (choice_upper[c]) begin
         choice_grant[c] = upper_set & ~upper_before;
         choice_before[c] = upper_before;
       end else begin
@@ -519,11 +532,7 @@ module rtu_slot_table
     end
     grant = older_any ? choice_grant[1] : choice_grant[0];
     grant_before = older_any ? choice_before[1] : choice_before[0];
-
-    grant_data = '0;
-    for (int k = 0; k < SOURCES; k++) begin
-      grant_data = grant_data | (grant[k] ? head_data[k] : 12'd0);
-    end
+    grant_data = choice_data[older_any][choice_upper[older_any]];
   end
 
   assign pick_load = !pick_valid || apply_load;

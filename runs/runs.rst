@@ -237,6 +237,16 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      - 1,705 router
      - 220,487
      - ``top_closure.rst``
+   * - top-rtl-2
+     - rtu_top
+     - synthesis and function checks
+     - not timed
+     -
+     -
+     -
+     -
+     - 156,212 synthesized
+     - ``top_rtl_2.rst``
    * - workload-3
      - bench
      - RTL
