@@ -7,6 +7,10 @@ set_opt_config -keep_sizing_vt $keep_vt
 if {[info exists ::env(REPAIR_SETTINGS)] && $::env(REPAIR_SETTINGS) ne ""} {
   source $::env(REPAIR_SETTINGS)
 }
+# The top carries a setup margin for the gap between the router's extraction and sign-off's.
+if {![info exists setup_margin]} {
+  set setup_margin 0
+}
 set block [ord::get_db_block]
 set_extraction_rules_file $platform/rcx_patterns.rules
 
@@ -34,7 +38,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts [format "ECO round %d before: setup %.1f ps, hold %.1f ps" $round $setup_before $hold_before]
-  if {$round > 1 && $setup_before >= 0 && $hold_before >= $hold_margin} {
+  if {$round > 1 && $setup_before >= $setup_margin && $hold_before >= $hold_margin} {
     break
   }
   set cells_before [cell_states]
@@ -44,8 +48,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Only ends that miss are repaired, with the margins of the earlier stages, so that a clean database comes back
   # unchanged.
   global_route -start_incremental
-  if {$setup_before < 0} {
-    repair_timing -setup
+  if {$setup_before < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
   }
   if {$hold_before < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin

@@ -31,7 +31,8 @@ set bus_span 120.0                   ;# AHB pins over the centre of the south ed
 
 # POWER GRID
 set supply_pin_layer M9
-set rail_pitch 10.8                  ;# M5, M6 and M7 straps
+set rail_pitch 10.8                  ;# M6 and M7 straps
+set strap_pitch 5.4                  ;# M5 straps
 set mesh_pitch 21.6                  ;# M8 and M9 straps
 
 # SCAN
@@ -56,6 +57,10 @@ set clock_skew_limit 30              ;# ps among the top's own sinks, tile pins 
 # Sign-off read the routed top's hold at FF within 0.4 ps of the router, and flat timing across both levels 1.8 ps
 # below sign-off, so 5 ps over the constraints' own 8 ps of uncertainty covers both.
 set hold_margin 5                    ;# ps at FF
+# Sign-off's extraction read the routed top 8 ps slower at SS than the router's own did (top-signoff-2), so the
+# ECO stage repairs setup to 10 ps above zero. Earlier stages repair to zero: with the margin there, global route
+# ended at -34.6 ps and -1,244 ps TNS against -8.7 ps and -48 ps without it.
+set setup_margin 10                  ;# ps at SS, ECO stage
 # The kit's delay cells are barred with the other fractional drives, but they give hold repair more delay for
 # their area than a buffer, so it alone may use them.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

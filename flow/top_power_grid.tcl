@@ -8,11 +8,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M7 crosses the spine and the tiles alike, and the M8 and M9 mesh above it carries the supply pins.
+# M7 crosses the spine and the tiles alike, and the M8 and M9 mesh above it carries the supply pins. Most of the
+# static drop was in the rails between their M5 taps, worst at the west end, so M5 stands at half the pitch of M6
+# and M7. A quarter of the pitch cut the drop further but left the router 1,705 violations in the spine centre.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $rail_pitch -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $rail_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $rail_pitch -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 5.4
