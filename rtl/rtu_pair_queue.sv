@@ -38,6 +38,8 @@ module rtu_pair_queue
   logic [1:0]             read_pointer_next;
   logic [31:0]            head;
   logic [1:0][1:0][7:0]   look_choice;          // next lookup slot [consumed][taken]
+  logic [7:0]             look_kept;
+  logic [7:0]             look_ready;           // with pair_ready, before pair_valid
 
   // SLOT CHECK
   logic                   present_valid;        // lk_slot names a buffered pair in this cycle
@@ -163,6 +165,10 @@ module rtu_pair_queue
     end
   end
 
+  // The port's valid selects last, without the ready that forms the take.
+  assign look_kept = look_choice[consumed][0];
+  assign look_ready = pair_ready ? look_choice[consumed][1] : look_kept;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 3'd0;
@@ -189,7 +195,11 @@ module rtu_pair_queue
     if (take) begin
       buffer[write_pointer] <= pair_data;
     end
-    lk_slot <= look_choice[consumed][take];
+    if (pair_valid) begin
+      lk_slot <= look_ready;
+    end else begin
+      lk_slot <= look_kept;
+    end
   end
 
   // SLOT TABLE NOTICES

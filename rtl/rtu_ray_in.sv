@@ -44,9 +44,13 @@ module rtu_ray_in
   logic              asked_second;
   logic              asked_valid_next;
   logic              asked_second_next;
+  logic              present_second_kept;  // without a ray taken at this edge
+  logic              present_second_taken; // with a ray taken at this edge
   logic              present_second_next;
-  logic [7:0]        head_slot_next;
-  logic [7:0]        second_slot_next;
+  logic [1:0]        count_kept;
+  logic              taken_new;            // a taken ray is the entry that free_slot names next
+  logic [7:0]        free_slot_kept;
+  logic [7:0]        free_slot_taken;
   logic              same_slot;
 
   // RAY STORE
@@ -56,7 +60,6 @@ module rtu_ray_in
   /* verilator lint_off UNUSEDSIGNAL */
   logic [255:0]      store_read_data;     // only the tag is read back
   /* verilator lint_on UNUSEDSIGNAL */
-  logic              tag_pending;
 
   assign take = ray_valid && ray_ready;
   assign leave = (count != 2'd0) && asked_valid && !asked_second && free_ok;
@@ -79,21 +82,20 @@ module rtu_ray_in
 
   // Ask about the entry behind the head while the head has its answer, so that the next
   // head has its own answer when it moves up; a head without an answer is asked about first.
-  assign present_second_next = asked_valid_next && !asked_second_next && (count_next == 2'd2);
+  // The port's valid arrives late, so the case with a ray taken and the case without are both
+  // formed from registers, and the take only selects between them.
+  assign count_kept = count - 2'(leave);
+  assign present_second_kept = asked_valid_next && !asked_second_next && (count_kept == 2'd2);
+  assign present_second_taken = asked_valid_next && !asked_second_next && (count_kept == 2'd1);
+  assign present_second_next = take ? present_second_taken : present_second_kept;
 
-  // Slots after this edge, with a ray written at this edge
-  always_comb begin
-    if (take && (write_pointer == read_pointer_next)) begin
-      head_slot_next = ray_data[231:224];
-    end else begin
-      head_slot_next = entry[read_pointer_next][231:224];
-    end
-    if (take && (write_pointer != read_pointer_next)) begin
-      second_slot_next = ray_data[231:224];
-    end else begin
-      second_slot_next = entry[!read_pointer_next][231:224];
-    end
-  end
+  // next slot, taken or not
+  assign taken_new = present_second_taken ^ (write_pointer == read_pointer_next);
+
+  assign free_slot_kept = present_second_kept ? entry[!read_pointer_next][231:224]
+                                              : entry[read_pointer_next][231:224];
+  assign free_slot_taken = taken_new ? ray_data[231:224]
+                                     : entry[read_pointer_next ^ present_second_taken][231:224];
 
   // BUFFER CONTROL
   always_ff @(posedge clk) begin
@@ -122,10 +124,10 @@ module rtu_ray_in
     if (take) begin
       entry[write_pointer] <= ray_data;
     end
-    if (present_second_next) begin
-      free_slot <= second_slot_next;
+    if (take) begin
+      free_slot <= free_slot_taken;
     end else begin
-      free_slot <= head_slot_next;
+      free_slot <= free_slot_kept;
     end
   end
 
@@ -136,13 +138,11 @@ module rtu_ray_in
       setup_in_valid <= 1'b0;
       store_write <= 1'b0;
       tag_rd_ready <= 1'b0;
-      tag_pending <= 1'b0;
     end else begin
       ray_acc_valid <= take;
       setup_in_valid <= leave;
       store_write <= leave;
       tag_rd_ready <= !leave;
-      tag_pending <= tag_rd_valid && tag_rd_ready;
     end
   end
 
@@ -169,10 +169,10 @@ module rtu_ray_in
     .read_data  (store_read_data)
   );
 
+  // The tag is loaded in every cycle, with no enable behind the macro output, because the slot table
+  // reads it only in the cycle after a tag read's data arrives.
   always_ff @(posedge clk) begin
-    if (tag_pending) begin
-      tag_rd_data <= store_read_data[249:234];
-    end
+    tag_rd_data <= store_read_data[249:234];
   end
 
 endmodule

@@ -679,7 +679,8 @@ module rtu_setup
   logic             c2_valid;
   logic [2:0]       c2_feeder;
   logic [2:0][48:0] c2_difference;
-  logic [50:0]      c2_zlen;
+  logic [50:0]      c2_zlen;                 // before rounding
+  logic             c2_zlen_round;
   logic             c2_zlen_beyond;
   logic [27:0]      c2_ray;
 
@@ -698,8 +699,10 @@ module rtu_setup
       c2_difference[axis] <= base[axis] + ~base[3 + axis] + {48'd0, carry[axis]} + {48'd0, ~carry[3 + axis]};
     end
     c2_zlen_beyond <= (c1_zlen_mode == 2'd3);
+    // The rounding increment is added as the carry into the sum of stage 4, to take it off the shifter.
+    c2_zlen_round <= (c1_zlen_mode == 2'd1) && zlen_right[0] && (zlen_below || zlen_right[1]);
     case (c1_zlen_mode)
-      2'd1: c2_zlen <= {4'd0, zlen_right[47:1]} + {50'd0, zlen_right[0] & (zlen_below | zlen_right[1])};
+      2'd1: c2_zlen <= {4'd0, zlen_right[47:1]};
       2'd2: c2_zlen <= {1'b0, zlen_left};
       default: c2_zlen <= 51'd0;
     endcase
@@ -740,6 +743,7 @@ module rtu_setup
   logic [1:0][47:0] c3_grid;                   // x and y
   logic [47:0]      c3_zlo_wide;
   logic [50:0]      c3_zlen;
+  logic             c3_zlen_round;
   logic             c3_zlen_beyond;
   logic [1:0][17:0] c3_digits;
   logic [27:0]      c3_ray;
@@ -759,6 +763,7 @@ module rtu_setup
     c3_grid[1] <= saturate48(c2_difference[1]);
     c3_zlo_wide <= saturate48(moved);
     c3_zlen <= c2_zlen;
+    c3_zlen_round <= c2_zlen_round;
     c3_zlen_beyond <= c2_zlen_beyond;
     c3_digits[0] <= shear_digits(c2_ray[11:0]);
     c3_digits[1] <= shear_digits(c2_ray[23:12]);
@@ -831,7 +836,7 @@ module rtu_setup
 
   logic [61:0] zhi_sum;
 
-  assign zhi_sum = saturate24_source(c3_zlo_wide) + {11'd0, c3_zlen};
+  assign zhi_sum = saturate24_source(c3_zlo_wide) + {11'd0, c3_zlen} + {61'd0, c3_zlen_round};
 
   logic             c4_valid;
   logic [2:0]       c4_feeder;

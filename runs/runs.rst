@@ -247,6 +247,16 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      -
      - 156,212 synthesized
      - ``top_rtl_2.rst``
+   * - top-rtl-3
+     - rtu_top
+     - synthesis and function checks
+     - not timed
+     -
+     -
+     -
+     -
+     - 156,094 synthesized
+     - ``top_rtl_3.rst``
    * - workload-3
      - bench
      - RTL
