@@ -127,3 +127,149 @@ These cases came up while the plan was turned into the specification.
      - A request is checked against the slot table and the kill broadcast straight before it is presented, and goes back to pending when the port is busy.
      - alpha_flood
      - handled, the run passes
+
+Changes after the RTL freeze
+----------------------------
+
+We reviewed the RTL changes made after the freeze at ``c2d4674``, up to ``e2b9c82``, against the specification's requirements, the plan and the interface document.
+We read the changes to ``rtl/``, the plan and the interface document over that range, and the run records top-rtl-1, top-rtl-2 and top-rtl-3.
+
+Each restructured unit was also run beside its frozen version in the simulator, on one thread, with the same random inputs, and every output was compared in every cycle.
+The ray port and the pair port got a core reset in mid-run, the feeder ran with fills and kills but only opaque triangles, and the slot table took random events in both halves of the slot range.
+These benches are not part of the repository.
+No bench run of the top, synthesis or layout was run for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 48 16
+
+   * - Unit
+     - Cycles
+     - Cases reached
+     - Mismatches
+   * - ``rtu_ray_in``
+     - 200,000
+     - 80,543 rays left the buffer, 23,015 cycles on line 95, 59,590 tag reads
+     - 0
+   * - ``rtu_pair_queue``
+     - 200,000
+     - 122,242 pairs taken, 26,732 accepted
+     - 0
+   * - ``rtu_setup``
+     - 100,000
+     - 33,334 records, 60,001 conversions, 17,617 rounding carries
+     - 0
+   * - ``rtu_feeder``
+     - 150,000
+     - 103,691 steps, 35,703 cycles with three prefetched pairs, 846 grants in a cycle in which entry 0 left
+     - 0
+   * - ``rtu_slot_table``
+     - 100,000
+     - 89,902 event picks
+     - 0
+
+We found no change that alters behaviour at the ports.
+Handshakes, ``SETUP_LATENCY`` (10), the lookup and kill rules and the order of fills against bank reads are as before, so the interface document needs no change.
+The fill port is the only change that is not cycle-exact, and it stays inside ``FILL_LATENCY``.
+The open points below are all of low severity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Change and case
+     - Severity
+     - Fix
+     - Test
+   * - Fill port registered first (``rtu_fill.sv``).
+       A fill taken in cycle 0 is now written in cycle 2 instead of 1, and its feeder's leaf cache is cleared at the end of cycle 2.
+       A pair for the rewritten leaf taken in cycle 1 is looked up in cycle 2, reaches its bank queue head in cycle 5 and its feeder's fetch stage in cycle 9, where it first reads the bank or the cache.
+       The ordering therefore holds with six cycles to spare.
+     - none
+     - No change is needed.
+       We suggest an assertion that a pair's first bank read or cache hit comes at least ``FILL_LATENCY`` cycles after its transfer, and a sentence in the plan with the minimum of 8 cycles, so that a later shortcut in the pair path cannot break the order unnoticed.
+     - ``rewrite`` with that assertion, and a directed case with a pair in the cycle after the last fill of a cached leaf
+   * - Fill port and core reset.
+       A fill taken in the cycle before ``rst_n`` falls is no longer written, because the reset clears ``wr_valid`` before the write.
+       The frozen RTL wrote it.
+     - none
+     - No change is needed, because a core reset may lose leaf rows and the L1 side must reload the leaves it needs.
+       The new assertion in ``rtu_top`` is guarded over the same cycles.
+     - ``resets``
+   * - Feeder slot copies and the slot table's read by halves (``rtu_feeder.sv``, ``rtu_slot_table.sv``).
+       ``look_slot``, ``look_high_slot`` and ``look_match_slot`` load ``bq_data`` with one enable and one reset value, and the fetch, prefetch and context copies load with their originals in the same cycles.
+       A kill in any cycle therefore meets the same slot as before, and the table reads the same entry.
+     - none
+     - No change is needed.
+       The copies are equal only because the RTL loads them together, so we suggest assertions that each copy equals its original while its stage is valid.
+     - co-simulation above, which checked the copies in every cycle
+   * - Valid prefetch entries found from registers (``rtu_feeder.sv``).
+       For the valid patterns 000, 001, 011 and 111, ``free_kept`` and ``free_shifted`` name the same entry as ``grant_index``.
+       The flags are still written at ``grant_index``, a count, while the fields now go to the first free entry.
+       Both agree only while valid entries form a run from entry 0, and no assertion holds that (top-rtl-2).
+     - low
+     - Add an assertion that ``prefetch_valid`` is one of the four patterns and that the loaded entries form a run within it.
+     - bench runs with the assertion
+   * - Setup products split a stage earlier (``rtu_setup.sv``).
+       ``product_divisor`` loads from ``divide_divisor[4]``, so it equals ``divide_divisor[5]`` in every cycle, and ``s8_partial`` lines up with the last divide step.
+       Each partial product is below 2\ :sup:`30` and each half below 2\ :sup:`36`, so nothing is cut.
+       The pipeline has no stalls, and ``SETUP_LATENCY`` stays at 10.
+     - none
+     - No change is needed.
+     - co-simulation above
+   * - Rounding carry of ``zlen`` moved to stage 4 (``rtu_setup.sv``).
+       The shifted value without its increment plus ``c3_zlen_round`` as the carry into ``zhi_sum`` is the same sum, because the rounded value fits in 51 bits and ``c3_zlen`` feeds nothing else.
+       The carry is zero outside the right-shift case.
+     - none
+     - No change is needed.
+     - co-simulation above
+   * - Event pick and ``epoch_copy`` (``rtu_slot_table.sv``).
+       On a pop ``epoch_copy`` takes the same value as before, and without one it keeps its value or loads ``arriving[0]`` exactly as the old enable did.
+       The four data words are those of the four possible grants, and the final select uses the same choice as the grant.
+       With no candidate every word is zero, as the old OR was.
+     - none
+     - No change is needed.
+     - co-simulation above
+   * - Late select at the ray port (``rtu_ray_in.sv``).
+       We checked the record's argument case by case.
+       With a take, ``count`` cannot be 2 because ``ray_ready`` is low then, so ``count_next == 2`` exactly when ``count_kept == 1``, and without a take the two are equal.
+       In each of the four cases of the take and ``present_second_taken``, ``free_slot_taken`` names the entry that ``head_slot_next`` or ``second_slot_next`` named before.
+     - none
+     - No change is needed.
+     - co-simulation above
+   * - Uncovered line ``rtu_ray_in.sv:95``.
+       The ray for slot 5 at the head is refused because pairs of slot 5 from two generations back are still queued, and a ray for slot 9 waits behind it.
+       The answer for slot 5 comes while slot 9 is presented, slot 5 is presented again, and in the next cycle slot 9 is presented from ``free_slot_kept``.
+       When slot 5 leaves, the answer for slot 9 moves up with it.
+       The change matches the frozen RTL in this case, but neither version was ever run through it at the top.
+     - low
+     - Add a directed phase to ``reuse``.
+     - a slot reused while pairs of two generations back wait behind a hold, with a ray of another slot right behind it.
+       Both rays must leave in order with correct results, and line 95 must be covered.
+   * - Late select at the pair port (``rtu_pair_queue.sv``).
+       ``lk_slot`` takes ``look_choice[consumed][1]`` only when ``pair_valid`` and ``pair_ready`` are both high, which is the take, and ``look_choice[consumed][0]`` otherwise.
+       The record's argument holds.
+       With an unknown ``pair_valid`` (or ``ray_valid`` in the ray port) the ``if`` now picks the kept slot in simulation, but ``count`` and the ready still turn unknown, so the four-state check still sees it.
+     - none
+     - No change is needed.
+     - co-simulation above
+   * - Ray tag register loaded in every cycle (``rtu_ray_in.sv``).
+       A tag read granted in cycle t is on the macro output in t + 1 and in ``tag_rd_data`` in t + 2, where the slot table samples it into ``carry_data[0]`` as before.
+       Reads in back-to-back cycles and a store write in t + 1 still give the right tag.
+       The memory model drives its output unknown in every cycle without an access, so ``tag_rd_data`` is unknown in most cycles of a four-state run.
+       The unknown reaches ``carry_data`` and the slot table's result register, but not ``result_data`` at the port, which loads only with a result.
+     - low
+     - Add an assertion in the slot table that ``tag_rd_data`` is known whenever ``tag_stage_valid[1]`` is high, and state in the plan's signal table that the tag is valid only in that cycle.
+     - bench runs with the assertion, and the four-state check with ``result_data`` watched while ``result_valid`` is high
+   * - Latency table of the plan.
+       The table still ends with the decision register in cycle 18, while the text below it, the verification notes and the assertions in ``rtu_top`` put the decision at cycle 19 because of the feeder's read data queue.
+       A reader who takes the kill bound from the table is one cycle off.
+     - low
+     - Add the queue head as its own row, renumber the later rows and state the cycle in which the feeders see the broadcast.
+     - step to decision and bank read to feeder output assertions, unchanged
+   * - RTL freeze section of the plan.
+       It names ``c2d4674`` as the frozen RTL and ``930c970`` as the source of both layouts, while ``rtl/`` now carries three later commits.
+       They were synthesized and run through the bench, coverage and mutants, but no layout, equivalence or gate-level simulation covers them.
+     - low
+     - List the three commits and their records in that section, and keep the slack rows in ``signoff/pending`` until a routed run of this RTL and the equivalence check of its netlist pass.
+     - next routed top with its equivalence check
