@@ -43,6 +43,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   set cells_before [cell_states]
   set pins_before [net_pins]
+  set wired_before {}
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      lappend wired_before [$net getName]
+    }
+  }
 
   # REPAIR
   # Only ends that miss are repaired, with the margins of the earlier stages, so that a clean database comes back
@@ -77,6 +83,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   dict for {name pins} [net_pins] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
       dict set touched $name [$block findNet $name]
+    }
+  }
+  # Repair also drops the wires of nets that it tried and then restored, with no change left on them.
+  foreach name $wired_before {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+      dict set touched $name $net
     }
   }
   set destroyed 0
