@@ -70,6 +70,121 @@ One lane a tile would bring the total near 334,000, but only by halving the peak
 ``LANES`` therefore stays at 2, and the planned size of the block is corrected to about 505,000 placed cells, of which 207,000 are the top's.
 Routed, with the clock trees and repair buffers, the tile holds 37,917 cells and the top 253,346, about 557,000 in all.
 
+Sign-off holds the top's own logic to 155,000 synthesized cells.
+That limit rests on the table below, which splits the synthesis of the frozen RTL (``build/rtu_top/1_synth.v``) by unit and shows what the flops of each unit hold.
+That netlist holds 152,685 instances: 152,664 standard cells, the 13 SRAMs and the eight tiles.
+Sign-off counts the 152,664 standard cells against the limit, and the tiles are counted at their own level.
+
+Synthesis flattens the top and keeps the hierarchical names of registers, clock gates and SRAMs only.
+``checks/unit_size.py`` therefore gives each gate to the unit whose registers, clock gates or SRAM pins it feeds.
+A gate that feeds several units, or only tiles and ports, goes to the unit that drives it (the buffer trees of the kill broadcast go to the arbiter).
+The 140 gates that fit neither rule are driven and read by several units, and they have their own row.
+Flop, clock gate and SRAM counts are exact.
+
+.. list-table:: Top's own cells by unit, synthesis of the frozen RTL
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Clock gates
+     - SRAMs
+     - Largest stores in flops
+   * - ``rtu_slot_table``
+     - 56,392
+     - 11,500
+     - 1,040
+     - 0
+     - 256 slots of 28 bits (7,168), 18 event queues (3,366)
+   * - ``rtu_feeder`` x8
+     - 47,753 (5,921 to 6,008 each)
+     - 11,968 (1,496 each)
+     - 0
+     - 8
+     - leaf cache (373 each), ray constants (373 each), step registers (250 each)
+   * - ``rtu_setup``
+     - 20,664
+     - 4,115
+     - 0
+     - 1
+     - setup pipeline (2,517), conversion pipeline (1,580)
+   * - ``rtu_alpha``
+     - 16,288
+     - 5,127
+     - 32
+     - 1
+     - hit buffers of 8 x 4 entries of 110 bits (3,520), state of the 256 queue entries (768)
+   * - ``rtu_pair_queue``
+     - 3,891
+     - 908
+     - 0
+     - 2
+     - head buffers (368), port buffer (128), push registers (128), queue pointers (112)
+   * - ``rtu_arbiter``
+     - 3,119
+     - 858
+     - 0
+     - 0
+     - four copies of the kill broadcast (396), hop and align registers (310)
+   * - ``rtu_ray_in``
+     - 2,741
+     - 814
+     - 0
+     - 1
+     - holding buffer of 2 x 256 bits (512), ray register to setup (256)
+   * - ``rtu_regs``
+     - 876
+     - 199
+     - 0
+     - 0
+     - three 32-bit counters (96), read data on both clocks (64)
+   * - ``rtu_fill``
+     - 434
+     - 145
+     - 0
+     - 0
+     - bank write register of 128 data bits, row and eight bank valid bits (145)
+   * - ``rtu_top`` itself
+     - 366
+     - 77
+     - 0
+     - 0
+     - result output and spare registers (67), five reset synchronizers (10)
+   * - gates shared by several units
+     - 140
+     - 0
+     - 0
+     - 0
+     -
+   * - Total
+     - 152,664
+     - 35,711
+     - 1,072
+     - 13
+     -
+
+The table comes from ``python3 -B checks/unit_size.py build/rtu_top/1_synth.v --cells-report build/rtu_top/synth_cells.rpt``, which fails when its total differs from the synthesis report.
+With ``--registers PREFIX`` it also lists the flops of one unit by register name.
+The flops of the large units hold the following:
+
+* Slot table.
+  Each of the 256 slots keeps two 10-bit outstanding pair counts (one for each generation parity), ``gen``, state and outcome of 2 bits each, END seen and an incoming bit.
+  The 18 event queues hold 3,072 entry bits (8 arbiter queues of 22 x 12 bits, 8 feeder queues of 10 x 10 and 2 alpha queues of 8 x 10) and 294 pointer and level bits.
+  The other 966 flops are the count update pipeline, the alpha ordering, the 19 lookup answers and the result pick.
+  The counts, the ``gen`` values and the queue entries load under their own clock gates (1,040), which replace a load multiplexer on each bit.
+* Feeders.
+  Each feeder keeps two cache ways of a 104-bit header, a 72-bit first strip row and the 8-bit bank row.
+  It also keeps two 124-bit sets of ray constants returned by the conversion besides the 124-bit set in use, the formed step and the output step (two 37-bit vertices and the 47-bit meta each) and a two-row read data queue of 108 bits a row (230 with its flags).
+  The remaining 270 flops hold the three prefetched pairs, the two stream contexts, the lookup and fetch stages and the credits.
+* Setup.
+  The ten-stage setup pipeline carries the ray to its 191-bit record, and its six radix-4 division stages hold 1,594 flops.
+  Across nine stages, 864 of its flops carry the 96-bit FP32 origin, so that the record is written in one store access.
+  The conversion pipeline that the eight feeders share holds the 181-bit record and 104-bit header read for the granted feeder and four stages of grid terms and carry-save shear products, ending in the 124-bit constants.
+* Alpha unit.
+  Each tile has four hit buffer entries of 110 bits (slot, ``gen``, 16-bit tag and 28-bit ``U``, ``V`` and ``det``) under their own clock gates.
+  Every one of the 256 queue entries has a busy, a pending and a sent bit.
+  The write and read registers of the macro and the shader request register take 384 flops, and the merge, pick and response stages the other 455.
+
 Arithmetic
 ----------
 
@@ -479,6 +594,82 @@ Each hold bit passes two registers, one beside the queues and one beside its uni
 Each queue is deep enough for the events still in flight when its hold bit rises: 18 decisions a tile, 7 pair ends a feeder and 5 decrements a channel.
 An alpha decrement never overtakes a queued decision of the same ray that adds alpha tests.
 The alpha unit also reads the kill broadcast, so that a request whose ray a kill names between its lookup and its presentation is dropped.
+
+Constraints
+-----------
+
+``constraints/rtu_top.sdc`` serves the layout flow and both sign-off modes, which sign-off selects with ``SIGNOFF_MODE``.
+Case analysis holds ``scan_en`` and ``test_mode`` low in functional mode and high in scan shift.
+Sign-off counts 12 path exceptions, eight in functional mode and the four crossing commands again in scan shift, and they cover 20,662 endpoints.
+In scan shift both resets are ordinary inputs and have no exception.
+The flow's own mode leaves ``scan_en`` free for hold repair and bounds its setup paths to 10 ns, and sign-off never reads that mode.
+
+.. list-table:: Exceptions of the top and the endpoints that sign-off finds under them
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Endpoints
+     - Endpoint group
+   * - ``set_max_delay`` 709 ps ``-from rst_n``
+     - func
+     - 9,933
+     - registers, clock gates and tile pins that the raw core reset reaches
+   * - ``set_false_path -hold -from rst_n``
+     - func
+     - 9,933
+     - the same
+   * - ``set_max_delay`` 2.5 ns ``-from hresetn``
+     - func
+     - 50
+     - fabric registers and AHB outputs that the raw fabric reset reaches
+   * - ``set_false_path -hold -from hresetn``
+     - func
+     - 50
+     - the same
+   * - ``set_max_delay`` one ``clk`` period ``-from clk -to hclk``
+     - func, shift
+     - 34 in each
+     - fabric flops that take core data
+   * - ``set_false_path -hold -from clk -to hclk``
+     - func, shift
+     - 34 in each
+     - the same
+   * - ``set_max_delay`` one ``clk`` period ``-from hclk -to clk``
+     - func, shift
+     - 140 in each
+     - core flops that take fabric data
+   * - ``set_false_path -hold -from hclk -to clk``
+     - func, shift
+     - 140 in each
+     - the same
+   * - Total
+     -
+     - 20,662
+     -
+
+Each count follows from the RTL:
+
+* ``rst_n`` (9,933).
+  The raw reset clears its four synchronizers (core, west, north and east) directly, which gives 8 clear pins.
+  Synthesis builds the core synchronizer's test bypass as a multiplexer with a consensus term, and ``test_mode`` held low does not cut that term.
+  The raw reset therefore also reaches all that the synchronized core reset reaches: the 8 tile ``rst_n`` pins, the 768 enables of the slot table's count and ``gen`` clock gates, and the D pins of the 9,148 core flops that have a reset value.
+  The last endpoint is the bypass input that ``test_mode`` cuts, where the timer ends the path.
+  By unit the 9,148 flops are the slot table's 7,127 (256 slots of 26 reset bits, 284 queue pointer, level and fill bits, and 187 valid and control bits), the alpha unit's 966 (the three 256-bit entry state vectors and 198 control bits), 74 in each feeder, 174 in the pair queue, 118 in ``rtu_regs``, 110 in the arbiter, 35 in setup, 14 in the ray port, 9 in the fill port and the 3 result valid bits of ``rtu_top``.
+  The sum is 8 + 8 + 768 + 9,148 + 1 = 9,933.
+* ``hresetn`` (50).
+  The fabric synchronizer has 2 clear pins.
+  Through its bypass term the raw reset reaches the D pins of 45 flops with a reset value: the 32 read data bits, 10 bits of the bus state and the held request, both stages of the acknowledge synchronizer, and the first stage of the fabric reset's copy on ``clk``.
+  It also forces ``ahb_hreadyout`` high and ``ahb_hresp`` low through gates, which makes 2 output endpoints, and the bypass input adds 1.
+  The sum is 2 + 45 + 2 + 1 = 50.
+* ``clk`` to ``hclk`` (34).
+  The fabric half takes the 32 bits of ``response_data`` into ``ahb_hrdata`` once the synchronized acknowledge is seen, and the first stages of the acknowledge synchronizer and of the core reset's copy on ``hclk`` make 2 more.
+* ``hclk`` to ``clk`` (140).
+  The core half reads the held request into ``response_data`` (32 bits) and into the clear of the three 32-bit counters, their 8 byte flags and the 2 status bits (106).
+  The first stages of the request synchronizer and of the fabric reset's copy on ``clk`` make 2 more.
+
+The scan chains keep each clock's flops on their own chains, so scan shift adds no crossing, and its crossing counts equal the functional ones.
+A count that changes means that a reset or a crossing reaches other logic than listed here, and sign-off's record check compares the total with ``runs/signoff.csv``.
 
 RTL freeze
 ----------
