@@ -160,8 +160,7 @@ top-early: $(TOP)/1_synth.v
 # The function checks at both levels with coverage and mutants, the four-state reset check, the tile through
 # routing to GDS and views, the top through detailed routing, each level's routed stage held to its slack and
 # routing, the early sign-off on the placed layouts, the floorplan, SLVT, stage and scan shift checks, and the
-# routed tile proved equal to its RTL. The routed top misses its own utilization band (65.8% against 62% to 65%), so
-# its floorplan check runs in make signoff, where it fails, and here only on the placed top.
+# routed tile proved equal to its RTL.
 CI = build/ci
 SIGNOFF_JOBS ?= 4
 
@@ -187,7 +186,7 @@ ci-early: ci-flow
 ci-checks: ci-flow
 	$(MAKE) check-floorplan-tile check-floorplan-top check-slvt-tile check-slvt-top check-stages-tile CHECK_STAGE=7_place
 	$(MAKE) check-floorplan-tile check-slvt-tile check-stages-tile CHECK_STAGE=final
-	$(MAKE) check-slvt-top CHECK_STAGE=10_route
+	$(MAKE) check-floorplan-top check-slvt-top check-fanout-top CHECK_STAGE=10_route
 	$(MAKE) check-scan-shift-tile
 	$(MAKE) check-test-nets-tile CHECK_STAGE=final
 	$(MAKE) check-test-nets-top CHECK_STAGE=10_route
