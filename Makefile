@@ -232,12 +232,12 @@ pictures: $(TOP)/final.png $(TILE)/final.png
 	convert $(TILE)/final.png -resize 600x -colors 64 PNG8:doc/images/rtu_tile_routed.png
 
 # SIGN-OFF
-# The whole sign-off of each level, the tile first, with the figures recorded in runs/signoff.csv, and then the
-# project's own checks on the routed layouts, which read sign-off's parasitics. A failing sign-off still runs the
-# checks, and the target fails after them.
+# Both levels are built to GDS with the hand-off views, then each level's whole sign-off runs, the tile first, with
+# the figures recorded in runs/signoff.csv, and then the project's own checks on the routed layouts, which read
+# sign-off's parasitics. A failing sign-off still runs the checks, and the target fails after them.
 .PHONY: signoff
 
-signoff:
+signoff: tile top views
 	status=0; \
 	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
