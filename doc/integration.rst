@@ -6,18 +6,18 @@ It is a hard block on ASAP7 at 1.41 GHz with eight ``rtu_tile`` instances and 13
 The ports, formats and registers are specified in ``interface.rst`` and the clocking and floorplan in ``plan.rst``.
 
 Figures that come from a layout name their run, as |top run| for the top and |tile run| for the tile of the hand-off build, and they will change with the next layout.
-Figures from sign-off come from its last whole run of the top (top-signoff-2, on the layout top-eco-3) and of the tile (tile-signoff-4).
+Figures from sign-off come from its checks of the top on |top run| (top-signoff-3, every check but the deck DRC) and from the tile's whole run (tile-signoff-5).
 The block is not signed off, and its open misses are listed at the end.
 
 Outline
 -------
 
-The block is a rectangle of 609.660 x 304.830 um (185,843 um2) with its origin in the lower left corner and the core 1.08 um inside the die on every side.
+The block is a rectangle of 611.280 x 305.640 um (186,832 um2) with its origin in the lower left corner and the core 1.08 um inside the die on every side.
 The abstract is written for orientation R0, in which the L1 fill port faces north and the clock enters from the south.
 A mirrored copy (MX, MY or R180) keeps every pin on the mirrored edge, and the chip's supply straps must then meet the mirrored strap positions given below.
 
 Inside, four tiles stand along each long edge, R0 in the north row and MX in the south row, so that every tile faces the central spine.
-The spine (173.07 um high) holds the 13 SRAMs in one row, with the two pair queues stacked, and the feeders, slot table, arbiter, alpha queue and register block above and below them.
+The spine (173.88 um high) holds the 13 SRAMs in one row, with the two pair queues stacked, and the feeders, slot table, arbiter, alpha queue and register block above and below them.
 The chip must not route over the block on M1 to M9, because the abstract obstructs every one of these layers over the whole outline.
 
 Pins
@@ -194,16 +194,15 @@ Skew is measured across the whole block, with a limit of 120 ps.
      - 520.5 ps
      - 51.8 ps
    * - |top run|
-     - the router's extraction (``build/views``)
-     - 554.8 ps (a slot table flop)
-     - 504.3 ps (an alpha queue flop)
-     - 50.5 ps
+     - sign-off's extraction (top-signoff-3, tile-signoff-5)
+     - 586.5 ps (a slot table flop)
+     - 532.6 ps (a tile flop)
+     - 53.9 ps
 
-In |top run| the tiles' flops arrive at 509.1 to 538.3 ps, inside the spread of the top's own flops (504.3 to 554.8 ps).
-The two rows differ in their extraction as well as in their layout.
+In |top run| the tiles' flops arrive at 532.6 to 554.1 ps and the top's own flops at 539.2 to 586.5 ps.
 The timing models carry the tree as their clock tree paths without the driving cell of the ``clk`` port, which this check counts, so their latest figure reads about 16 ps lower (table under Views).
 
-``hclk`` is asynchronous to ``clk`` and has a small tree of its own in the register block, with an insertion delay of 118 to 126 ps at SS in the model of |top run|.
+``hclk`` is asynchronous to ``clk`` and has a small tree of its own in the register block, with an insertion delay of 81 to 85 ps at SS in the model of |top run|.
 Every signal between the two domains passes a two-flop synchronizer or is held under a synchronized four-phase handshake, so the chip need not relate the two clocks in phase or frequency.
 
 Port budgets
@@ -329,7 +328,7 @@ The chain lengths below are those of |top run| and |tile run|.
      - ``clk``
    * - ``scan_in[174:96]``, ``scan_out[174:96]``
      - 79 of the top's own flops
-     - 451 or 452 (55 of 451 and 24 of 452)
+     - 460 or 461 (25 of 460 and 54 of 461)
      - ``clk``
    * - ``scan_in[175]``, ``scan_out[175]``
      - 1, the register block's fabric flops
@@ -414,24 +413,24 @@ Port delays in the mode files refer to a register whose clock arrival is nearest
      - 646
      - 644
      - 376
-     - 473.2 to 539.0 ps
-     - 118.4 to 125.9 ps
+     - 479.5 to 546.6 ps
+     - 81.4 to 85.1 ps
    * - TT
      - 1,075
      - 646
      - 644
      - 376
-     - 353.9 to 404.4 ps
-     - 90.7 to 96.6 ps
+     - 358.8 to 411.2 ps
+     - 61.7 to 64.6 ps
    * - FF
      - 1,075
      - 646
      - 644
      - 376
-     - 284.4 to 327.2 ps
-     - 74.2 to 79.2 ps
+     - 289.6 to 333.0 ps
+     - 50.3 to 52.8 ps
 
-``VIEW_RUN`` names the run in the stage report, for example ``make views VIEW_RUN=tile-route-4``.
+``VIEW_RUN`` names the run in the stage report, for example ``make views VIEW_RUN=tile-signoff-5``.
 
 Open items
 ----------
@@ -469,5 +468,5 @@ Each open miss of ``signoff/pending`` is listed with its figure and run.
      - 11.005 tests a cycle against 12
      - workload-3
 
-.. |top run| replace:: top-eco-4
-.. |tile run| replace:: tile-route-4
+.. |top run| replace:: top-closure-3
+.. |tile run| replace:: tile-signoff-5

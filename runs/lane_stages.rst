@@ -1,5 +1,5 @@
-Lane stage slacks of the routed tile (tile-route-4)
-===================================================
+Lane stage slacks of the routed tile (tile-signoff-5)
+=====================================================
 
 The stage check timed the routed tile of the hand-off build at SS in the functional mode, on the router's extraction with propagated clocks.
 ``make views`` keeps its report as ``build/views/lane_stages.rpt``, headed by the database that it timed.
@@ -61,10 +61,10 @@ Every stage of both lanes has registers and a constrained path, and the worst se
      -
      -
      - 5.2 ps
-   * - tile-route-4
+   * - tile-signoff-5
      - 17.3 ps (s3, s8)
      - 24.7 ps (s4)
      - 7.4 ps
 
-The spread grew from 5.2 to 7.4 ps and stays far inside its limit, with s4 the easiest stage and s3 and s8 the hardest.
-The figures rest on the router's extraction, which read an earlier tile 1 to 2 ps worse than sign-off's, and this layout has not been through sign-off yet.
+The spread stays far inside its limit, with s4 the easiest stage and s3 and s8 the hardest. The tile was rebuilt from the same scripts and RTL as tile-route-3, and we have not traced why that run read 5.2 ps.
+The figures rest on the router's extraction, which read an earlier tile 1 to 2 ps worse than sign-off's. This layout passed its whole sign-off in tile-signoff-5, with +20.4 ps of setup at SS.
