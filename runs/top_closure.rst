@@ -346,3 +346,55 @@ Not checked
 * The ECO stage, the final database, GDS and flat timing were not run on top-closure-2, so hold after the ECO, the last setup and the cells that the ECO adds are unknown.
 * Setup lost to hold repair on the port paths above is not mended.
 * Hold repair in the shared ECO script still has only buffers, and the tile was not rebuilt.
+
+Closure layout (top-closure-3)
+------------------------------
+
+top-closure-3 is the top of commit ``35a008c``, built from synthesis to GDS at 8 threads: the scripts above with M5 at 5.4 um, the three RTL changes after the freeze (``top_rtl_1.rst`` to ``top_rtl_3.rst``), and the ECO stage with a setup margin.
+Sign-off's extraction read the routed top of top-signoff-2 8 ps slower than the router's own, so the ECO stage now repairs setup to 10 ps above zero.
+The same margin in the tree and global route stages made global routing worse (-34.6 ps and TNS -1,244 ps, against -8.7 ps and -48 ps without it, on otherwise equal scripts), so it stands in the ECO stage alone.
+Its first build left 2,031 nets open: the second ECO round changed no cell, but repair had dropped the wires of the nets it tried, and the script only rerouted nets with a changed cell or pin.
+The ECO stage now also reroutes every net that had wires before the round and has none after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-closure-0 (as top-eco-3)
+     - top-closure-3
+   * - synthesized cells
+     - 152,685
+     - 156,094
+   * - placed cells, setup at placement
+     - 214,034, -19.8 ps
+     - 209,917, -2.8 ps
+   * - global route, setup WNS / TNS, hold
+     - -59.3 / -9,599 ps, not read
+     - -29.4 / -903 ps, +9.0 ps
+   * - detailed route, setup WNS / TNS, hold
+     - -44.8 / -4,145 ps, +3.9 ps
+     - -9.2 / -116 ps, +4.6 ps
+   * - detailed route run time, 8 threads
+     - 3,160 s
+     - 173 s
+   * - after the ECO rounds (router)
+     - -13.2 / -753 ps, hold +10.4 ps
+     - -6.1 / -102 ps, hold +10.1 ps
+   * - standard cells, routed
+     - 254,132
+     - 217,751
+   * - routed utilization (check-floorplan-top)
+     - 65.9% (FAIL)
+     - 63.3% (PASS)
+   * - feeder registers over 32 sinks (check-fanout-top)
+     - 30, at most 49 (FAIL)
+     - 0, at most 32 (PASS)
+   * - test nets (check-test-nets-top)
+     - 8 pins over, 525.5 ps (FAIL)
+     - PASS
+   * - die
+     - 609.660 x 304.830 um
+     - 611.280 x 305.640 um (186,832 um2, goal 197,000)
+
+The die grew with the synthesized area of the RTL changes, because the floorplan sizes the core from it.
+Routing took a twentieth of the time, because the top has 36,000 fewer cells and the spine's centre is no longer packed with hold buffers.
