@@ -442,7 +442,7 @@ On the routed top of the frozen scripts (top-closure-0) it fails on the eight lo
 Final layouts
 -------------
 
-The checks were run again on the final layouts (tile-route-3 and the top after its ECO rounds, top-eco-3), with sign-off's parasitics of both levels from their whole runs (tile-signoff-3, top-signoff-2).
+The checks were run again on the final layouts (the tile of tile-signoff-5 and the top of top-closure-3), with sign-off's parasitics of both levels (tile-signoff-5, top-signoff-3).
 
 .. list-table::
    :header-rows: 1
@@ -450,19 +450,21 @@ The checks were run again on the final layouts (tile-route-3 and the top after i
    * - Check
      - Result
    * - scan shift
-     - 12 of 12 tile chains and 176 of 176 top chains shift correctly, the longest with 452 flops
+     - 12 of 12 tile chains and 176 of 176 top chains shift correctly, the longest with 461 flops
    * - flat timing
-     - fails: setup -17.0 ps at SS with 204 failing ends (TNS -1.1 ns), worst at ``u_fill.wr_data[82]``; hold +23.7 ps at SS and +8.2 ps at FF
+     - fails: setup -6.6 ps at SS with 22 failing ends (TNS -33.6 ps), worst at ``scan_out[99]`` and at ``result_data`` from ``result_ready``; hold +23.7 ps at SS and +3.6 ps at FF
    * - clock tree
-     - insertion delay 572.3 ps and skew 51.8 ps across both levels
+     - insertion delay 586.5 ps and skew 53.9 ps across both levels
    * - floorplan, top
-     - fails: routed utilization 65.9% against 62% to 65%
+     - pass: routed utilization 63.3% against 62% to 65%
    * - floorplan, SLVT, fanout and stage balance, tile
-     - pass: 70.2% utilization, 9.5% SLVT, at most 32 sinks, stage spread 5.2 ps
+     - pass: 70.2% utilization, 9.5% SLVT, at most 32 sinks, stage spread 7.4 ps
    * - SLVT, top
      - 4.9%
    * - fanout, top
-     - fails: 30 feeder registers above 32 sinks, at worst ``u_feeder0.look_slot[6]`` with 49, through the slot table's lookup read mux
+     - pass: 11,248 feeder datapath registers, at most 32 sinks
+   * - test nets, both levels
+     - pass
    * - four-state reset
      - pass
 
