@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made on this machine at 4 to 8 threads, except workload-4 at 3. The tile runs and top-place-1 and top-place-2 use the RTL of commit ``aba794b``, and the later top runs the commit that their record names; tile-route-3, tile-signoff-3, top-place-4, top-route-2, top-eco-3, top-signoff-2 and workload-3 use ``930c970``. Workload-4 uses the frozen RTL of ``c2d4674``.
+Every run below was made on this machine at 4 to 8 threads, except workload-4 at 3. The tile runs and top-place-1 and top-place-2 use the RTL of commit ``aba794b``, and the later top runs the commit that their record names; tile-route-3, tile-signoff-3, top-place-4, top-route-2, top-eco-3, top-signoff-2 and workload-3 use ``930c970``. tile-signoff-5 uses ``d836a37``, whose tile is that of ``930c970``, workload-4 ``f9be69a``, and top-closure-3 and top-signoff-3 ``35a008c``. Workload-4 uses the frozen RTL of ``c2d4674``.
 Slacks are the flow's own at SS for setup and FF for hold, except for sign-off runs.
 
 .. list-table::
@@ -187,6 +187,26 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      - 0 router, 0 deck on 379 of 1,891 windows
      - 254,132
      - ``top_signoff.rst``
+   * - top-closure-3
+     - rtu_top
+     - GDS after two ECO rounds
+     - -6.1
+     - -102
+     - +10.1
+     - 0
+     - 0
+     - 217,751
+     - ``top_closure.rst``
+   * - top-signoff-3
+     - rtu_top
+     - every sign-off check but the deck DRC, on top-closure-3
+     - -8.9
+     - -164
+     - +7.8
+     - 0
+     - 0 router, deck not run
+     - 217,751
+     - ``top_signoff_3.rst``
    * - workload-4
      - bench
      - RTL
