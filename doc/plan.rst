@@ -677,3 +677,23 @@ RTL freeze
 The RTL is frozen at commit ``c2d4674``.
 Both levels were laid out from ``930c970``, which differs from it only in a function that the assertions use, and sign-off's RTL check compares the layouts with the frozen RTL.
 A later RTL change needs a reason from a report, a review or a failing test, given in its commit message and in the run records.
+Three changes have been made since, each called for by a line of the top's sign-off or layout reports and each passing the bench, coverage and mutants before it was committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Record
+   * - ``2e52729``
+     - fill port registered before its wide write enable, feeder slot registers copied for the slot table halves and the kill compare
+     - ``runs/top_rtl_1.rst``
+   * - ``b3bf09b``
+     - setup unit's products as partial products a stage earlier, slot table event pick by grant, feeder prefetch entry from registers
+     - ``runs/top_rtl_2.rst``
+   * - ``e2b9c82``
+     - ray and pair ports steer only the last mux of their lookup registers, ray tag register loaded unqualified, zlen rounding carry in the stage 4 adder
+     - ``runs/top_rtl_3.rst``
+
+No latency at the ports changed.
+The top of top-closure-3 was laid out from ``35a008c``, which holds all three, and the tile from ``d836a37``, whose tile RTL is the frozen one.
