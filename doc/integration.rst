@@ -107,7 +107,7 @@ Their pins are the straps of the top mesh:
      - x = 5.68 to 608.491 (``VSS``), 7.296 to 601.840 (``VDD``)
 
 Every strap of a net follows the first at the pitch, and the chip's grid lands on the M9 straps from above.
-Below the mesh, M7 straps at a 10.8 um pitch reach the tiles' M6 supply pins and the spine's M5 and M6 straps, and M5 straps at 2.16 um cover each SRAM's M4 supply stripes.
+Below the mesh, M7 straps at a 10.8 um pitch reach the tiles' M6 supply pins and the spine's M6 straps (10.8 um) and M5 straps (5.4 um), and M5 straps at 2.16 um cover each SRAM's M4 supply stripes.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -128,12 +128,12 @@ Every drop figure below is therefore an estimate.
      - 0.8%
      - 0.36% (2.5 mV)
      - 0.45% (3.1 mV)
-     - tile-signoff-2, the last run whose record gives the figure (tile-signoff-4 passed its drop check)
+     - tile-signoff-5
    * - top
      - 1.7%
-     - 3.19% (22.3 mV at a clock buffer in the west spine)
-     - 2.27% (15.9 mV)
-     - top-signoff-2
+     - 1.68% (11.8 mV at the pair queue SRAM of the west spine)
+     - 1.67% (11.7 mV at the same SRAM)
+     - top-signoff-3
 
 .. list-table:: SRAM power assumed
    :header-rows: 1
@@ -155,7 +155,7 @@ Every drop figure below is therefore an estimate.
      - 1.5 mW
      - 3 mW
 
-The whole block drew 417.9 mW at TT on the sustained workload in top-signoff-2, with the SRAMs at these figures and each tile at its own run's 25.8 mW.
+The whole block drew 409 mW at TT on the sustained workload in top-signoff-3, with the SRAMs at these figures and each tile at its own run's 25.8 mW.
 The top's drop is over its share, and ``signoff/pending`` keeps it open until the spine's lower straps are made denser.
 Sign-off fed each supply along the whole length of every M9 strap, so a chip grid that feeds the straps at fewer points adds a drop of its own.
 
@@ -444,29 +444,20 @@ Each open miss of ``signoff/pending`` is listed with its figure and run.
      - Figure
      - Run
    * - setup at SS, functional mode
-     - -21.6 ps, 209 of 76,297 ends missing (1.68 ns in all), worst at a fill write data bit. Shift mode missed by 2.69 ns at two reset synchronizer inputs, from a crossing bound that has since been corrected and not rerun.
-     - top-signoff-2
+     - -8.9 ps, 27 of 77,780 ends missing (0.164 ns in all): 21 ``result_data`` registers from ``result_ready`` and 6 fill capture registers from ``fill_data``
+     - top-signoff-3
+   * - removal in shift mode
+     - -23 ps at SS at four reset synchronizer flops from ``rst_n``
+     - top-signoff-3
    * - flat timing across both levels
-     - setup -17.0 ps at SS with 204 failing ends (TNS -1.1 ns) and hold +8.2 ps at FF on sign-off's extraction of top-eco-3. Setup -10.6 ps with 147 failing ends (TNS -0.62 ns) and hold +9.2 ps at FF on the router's extraction of |top run|, worst at ``u_fill.wr_data[105]`` from ``fill_data[105]``.
-     - ``make check-flat-timing`` on top-eco-3 and on |top run|
-   * - static IR drop
-     - VDD 3.19%, VSS 2.27% against 1.7%
-     - top-signoff-2
-   * - slew
-     - 0.494 ns against 0.32 ns on 8 pins of the inverted ``test_mode`` net
-     - top-signoff-2
-   * - datapath fanout in the feeders
-     - 30 of 10,744 registers over 32 sinks, at most 49 (``u_feeder0.look_slot[6]``)
-     - top-eco-3
-   * - routed utilization of the top
-     - 65.9% against 62% to 65%
-     - top-eco-3
-   * - size of the top
-     - 152,685 synthesized cells against 1.5 times the planned 60,000
-     - synthesis
+     - setup -6.6 ps at SS with 22 failing ends (TNS -33.6 ps), hold +3.6 ps at FF, on sign-off's extraction
+     - ``make check-flat-timing`` on |top run|
    * - sustained throughput
-     - 11.005 tests a cycle against 12
-     - workload-3
+     - 11.237 tests a cycle against 12 (11.005 with every pair sent)
+     - workload-4
+   * - equivalence of the routed top in CI
+     - the checker ends without an answer, and sign-off's own equivalence checks stand in
+     - ``tools/README.rst``
 
 .. |top run| replace:: top-closure-3
 .. |tile run| replace:: tile-signoff-5
