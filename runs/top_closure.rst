@@ -398,3 +398,5 @@ The ECO stage now also reroutes every net that had wires before the round and ha
 
 The die grew with the synthesized area of the RTL changes, because the floorplan sizes the core from it.
 Routing took a twentieth of the time, because the top has 36,000 fewer cells and the spine's centre is no longer packed with hold buffers.
+
+The grid of top-closure-3 (M5 at 5.4 um) was then judged by sign-off's own drop analysis in top-signoff-3: 1.681% on VDD and 1.672% on VSS against 1.7%, both at the west pair queue SRAM, with the west end at 7.5 mV and the worst clock buffer no longer the worst point (``runs/top_signoff_3.rst``).
