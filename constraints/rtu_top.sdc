@@ -110,12 +110,20 @@ if {$mode eq "shift"} {
 } else {
   # rst_n is asynchronous and only clears its synchronizer, so its wire is bounded to one core period.
   set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
-  # The synchronizer's second stage takes up any removal violation of the asynchronous rst_n.
-  set_false_path -hold -from [get_ports rst_n]
   # hresetn is asynchronous and only clears its synchronizer, so its wire is bounded to one fabric period.
   set_max_delay -ignore_clock_latency $fabric_period -from [get_ports hresetn]
-  # The synchronizer's second stage takes up any removal violation of the asynchronous hresetn.
-  set_false_path -hold -from [get_ports hresetn]
+  if {$mode eq "flow" && [info exists ::clock_tree_built]} {
+    # Behind the tree the flow times removal as scan shift does, where the resets are ordinary inputs, so that
+    # hold repair pads the synchronizers' reset pins for that mode. Synthesis keeps the false path, since timing
+    # rst_n there changed its netlist and cost 79 ps at global route.
+    set_input_delay {*}$core -min 0 [get_ports rst_n]
+    set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+  } else {
+    # The synchronizer's second stage takes up any removal violation of the asynchronous rst_n.
+    set_false_path -hold -from [get_ports rst_n]
+    # The synchronizer's second stage takes up any removal violation of the asynchronous hresetn.
+    set_false_path -hold -from [get_ports hresetn]
+  }
 }
 
 # SCAN

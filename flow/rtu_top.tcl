@@ -54,6 +54,12 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_skew_limit 30              ;# ps among the top's own sinks, tile pins counted with their insertion delay
+# Input ports are timed from the register nearest the mean clock arrival, which sits behind a clock gate. The
+# registers that capture the result handshake and the fill port from their pins hang on plain leaves, up to 73 ps
+# earlier (top-signoff-3: result_data missed by 8.9 ps). Their leaves get one more buffer after the tree; their
+# outputs drive ports or short paths into the fill write register, which can afford the later launch.
+set late_capture {{^result_data\\\[} {^u_fill\.capture_}}   ;# instance names, brackets escaped
+set late_capture_buffer BUFx4f_ASAP7_75t_L
 # Sign-off read the routed top's hold at FF within 0.4 ps of the router, and flat timing across both levels 1.8 ps
 # below sign-off, so 5 ps over the constraints' own 8 ps of uncertainty covers both.
 set hold_margin 5                    ;# ps at FF

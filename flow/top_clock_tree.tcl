@@ -285,6 +285,47 @@ while {[llength $released]} {
 }
 puts "SCAN [llength $core_indices] core chains dealt out by clock leaf, $links steps between leaves, $removed buffers removed"
 
+# LATE CAPTURE
+# The port capture registers named in the design's settings move behind one more buffer on each leaf they share,
+# all of a leaf's such registers behind one buffer placed at their centre.
+set late_leaves {}
+foreach pattern $late_capture {
+  foreach inst [$block getInsts] {
+    if {![regexp $pattern [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    dict lappend late_leaves [[$clock_pin getNet] getName] $inst
+  }
+}
+if {![dict size $late_leaves]} {
+  error "CLOCK no register matches $late_capture"
+}
+set late_count 0
+dict for {leaf flops} $late_leaves {
+  set sx 0
+  set sy 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set n [llength $flops]
+  set location [list [expr {$sx / $n / double($dbu)}] [expr {$sy / $n / double($dbu)}]]
+  set pins {}
+  foreach flop $flops {
+    set pin [sta::find_pin "[$flop getName]/CLK"]
+    if {$pin eq "NULL" || [get_full_name $pin] ne "[string map {\\[ [ \\] ]} [$flop getName]]/CLK"} {
+      error "CLOCK no single clock pin of [$flop getName]"
+    }
+    lappend pins $pin
+  }
+  insert_buffer -buffer_cell $late_capture_buffer -location $location -buffer_name late_capture \
+    -net_name late_capture_clk -load_pins $pins
+  incr late_count $n
+}
+puts "CLOCK $late_count port capture registers on [dict size $late_leaves] later leaves"
+
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets count from the registers' mean clock arrival, which exists only once the tree is built.
 set ::clock_tree_built 1
