@@ -121,3 +121,139 @@ Not checked here:
 * the tile's sign-off, whose ``workload`` run is now the any-hit one and gives the tile's power, and which runs no ``workload_all_pairs``,
 * gate-level simulation of the new run,
 * ``runs/signoff.csv``, which still holds 11.005 for ``bench_tests_per_cycle`` until the next recording run.
+
+workload-5
+----------
+
+We broke down the 2,902 cycles in which the pair port of workload-4 is blocked, in an instrumented copy of the bench that reads the pair queue's and the feeders' signals.
+Each blocked cycle, and each cycle in which a pair is buffered but the head does not leave, gets the first reason that applies in the order of the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reason
+     - Blocked cycles
+     - Cycles without a decision
+   * - head leaves in this cycle, ``pair_ready`` still low from the last count
+     - 955
+     - 0
+   * - head looked up again after a push stall
+     - 1,445
+     - 1,445
+   * - head looked up again after a hold
+     - 6
+     - 56
+   * - head held, its ray still incoming
+     - 4
+     - 56
+   * - push registers full, the pair in them waits for a full bank queue
+     - 492
+     - 715
+   * - push registers full, the macro takes a refill for an empty head
+     - 0
+     - 730
+   * - first lookup of a pair in an empty buffer
+     - 0
+     - 8
+   * - total
+     - 2,902
+     - 3,010
+
+The 955 cycles are not stalls of their own.
+``pair_ready`` is registered from the count, so the first cycle after the buffer fills is blocked although its head leaves.
+The repeated lookups only follow the push stalls, because the port looks up the pair behind the head while the head is decided.
+The queues of banks 1 and 4 were full in 783 and 763 cycles, and those of the other banks in 0 to 306.
+
+We then tried the port with the pair behind the head looked up on a second slot table port in every cycle, so that a head that stays has a fresh answer at once.
+The repeated lookups went away, but the same cycles were then lost to the push registers:
+
+.. code-block:: text
+
+   FIGURE tests_per_cycle 11.249
+   FIGURE tests_per_cycle_all_pairs 11.014
+
+To find what any change at the port could give, we replaced the push registers, the macros and their arbitration in a copy of the RTL with an ideal model that takes every accepted pair at once and hands it to its head buffer in the next cycle.
+With the 64 places of a bank queue and its two head buffer places it still blocks behind a full bank, and without a limit it never blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - present RTL
+     - second lookup
+     - ideal queues, 66 pairs a bank
+     - ideal queues, no limit
+   * - tests a cycle
+     - 11.237
+     - 11.249
+     - 11.306
+     - 11.160
+   * - tests a cycle, every pair sent
+     - 11.005
+     - 11.014
+     - 11.176
+     - 11.317
+   * - cycles
+     - 16,644
+     - 16,630
+     - 16,526
+     - 16,682
+   * - pairs sent
+     - 13,345
+     - 13,355
+     - 13,529
+     - 14,846
+   * - pair port blocked
+     - 2,902
+     - 2,883
+     - 2,588 (2,199 behind a full bank)
+     - 132
+
+Without a limit the port takes pairs sooner, before traversal learns of their rays' results, so it sends 1,500 more dead pairs and the figure falls.
+No change at the pair port therefore reaches 12 tests a cycle within the bank queue size of the interface.
+
+The feeders are the limit.
+Over the 8 x 16,644 feeder cycles of workload-4 a feeder formed a step in 105,444 (79.2%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feeder cycle without a step
+     - RTL
+     - ideal queues, 66 pairs a bank
+   * - no pair in the feeder or at its queue head
+     - 10,682
+     - 9,221
+   * - step waits for alpha credits or the slot table's hold
+     - 4,686
+     - 5,578
+   * - next pair waits for its ray constants
+     - 4,136
+     - 4,038
+   * - strip row read in flight
+     - 3,922
+     - 3,958
+   * - pair in the lookup or fetch stage only
+     - 1,916
+     - 1,762
+   * - active pair, no row read launched
+     - 993
+     - 980
+   * - next pair waits for its start
+     - 815
+     - 812
+   * - pair at the queue head only
+     - 408
+     - 359
+   * - dead step dropped
+     - 150
+     - 153
+
+Even with no cycle without a pair, the feeders would need (133,152 - 10,682) / 8 = 15,309 cycles, which is 12.22 tests a cycle, against the 15,586 cycles that 12 allows.
+The constants, the read latency and the credits together cost as many feeder cycles as the missing pairs, so the next work is inside the feeder.
+
+Not checked here:
+
+* The second lookup was not kept, so no function check, synthesis or timing was run on it.
+* The ideal queues are a model for this measurement only and were not synthesized.
+* Every figure comes from one seed of the workload case set, and the instrumented bench and the ideal model were built for this measurement and are not kept in the repository.
