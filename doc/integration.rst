@@ -6,7 +6,7 @@ It is a hard block on ASAP7 at 1.41 GHz with eight ``rtu_tile`` instances and 13
 The ports, formats and registers are specified in ``interface.rst`` and the clocking and floorplan in ``plan.rst``.
 
 Figures that come from a layout name their run, as |top run| for the top and |tile run| for the tile of the hand-off build, and they will change with the next layout.
-Figures from sign-off come from its checks of the top on |top run| (top-signoff-3, every check but the deck DRC) and from the tile's whole run (tile-signoff-5).
+Figures from sign-off come from the whole runs of the top on |top run| (top-signoff-4) and of the tile (tile-signoff-6, which repeats tile-signoff-5 on the same layout).
 The block is not signed off, and its open misses are listed at the end.
 
 Outline
@@ -133,7 +133,7 @@ Every drop figure below is therefore an estimate.
      - 1.7%
      - 1.68% (11.8 mV at the pair queue SRAM of the west spine)
      - 1.67% (11.7 mV at the same SRAM)
-     - top-signoff-3
+     - top-signoff-3, 1.68% again in top-signoff-4
 
 .. list-table:: SRAM power assumed
    :header-rows: 1
@@ -155,8 +155,8 @@ Every drop figure below is therefore an estimate.
      - 1.5 mW
      - 3 mW
 
-The whole block drew 409 mW at TT on the sustained workload in top-signoff-3, with the SRAMs at these figures and each tile at its own run's 25.8 mW.
-The top's drop is over its share, and ``signoff/pending`` keeps it open until the spine's lower straps are made denser.
+The whole block drew 411.8 mW at TT on the sustained workload in top-signoff-4, with the SRAMs at these figures and each tile at its own run's 26.2 mW.
+The top's drop is inside its share, with little to spare.
 Sign-off fed each supply along the whole length of every M9 strap, so a chip grid that feeds the straps at fewer points adds a drop of its own.
 
 Clocks
@@ -194,15 +194,16 @@ Skew is measured across the whole block, with a limit of 120 ps.
      - 520.5 ps
      - 51.8 ps
    * - |top run|
-     - sign-off's extraction (top-signoff-3, tile-signoff-5)
-     - 586.5 ps (a slot table flop)
-     - 532.6 ps (a tile flop)
-     - 53.9 ps
+     - sign-off's extraction (top-signoff-4, tile-signoff-6)
+     - 598.6 ps (a fill capture flop)
+     - 536.9 ps (a tile flop)
+     - 61.6 ps
 
-In |top run| the tiles' flops arrive at 532.6 to 554.1 ps and the top's own flops at 539.2 to 586.5 ps.
+In |top run| the tiles' flops arrive at 536.9 to 558.5 ps and the top's own flops at 540.6 to 598.6 ps.
+The latest are the ``result_data`` and fill capture registers, which hang behind one more buffer so that their port paths meet the input budgets. Sign-off's port skew rule holds port registers within 35.45 ps of their mean, and these reach 42.1 ps, which is open.
 The timing models carry the tree as their clock tree paths without the driving cell of the ``clk`` port, which this check counts, so their latest figure reads about 16 ps lower (table under Views).
 
-``hclk`` is asynchronous to ``clk`` and has a small tree of its own in the register block, with an insertion delay of 81 to 85 ps at SS in the model of |top run|.
+``hclk`` is asynchronous to ``clk`` and has a small tree of its own in the register block, with an insertion delay of 82 to 86 ps at SS in the model of |top run|.
 Every signal between the two domains passes a two-flop synchronizer or is held under a synchronized four-phase handshake, so the chip need not relate the two clocks in phase or frequency.
 
 Port budgets
@@ -413,22 +414,22 @@ Port delays in the mode files refer to a register whose clock arrival is nearest
      - 646
      - 644
      - 376
-     - 479.5 to 546.6 ps
-     - 81.4 to 85.1 ps
+     - 481.3 to 557.7 ps
+     - 81.8 to 85.6 ps
    * - TT
      - 1,075
      - 646
      - 644
      - 376
-     - 358.8 to 411.2 ps
-     - 61.7 to 64.6 ps
+     - 360.1 to 419.8 ps
+     - 62.0 to 65.2 ps
    * - FF
      - 1,075
      - 646
      - 644
      - 376
-     - 289.6 to 333.0 ps
-     - 50.3 to 52.8 ps
+     - 290.5 to 340.3 ps
+     - 50.6 to 53.4 ps
 
 ``VIEW_RUN`` names the run in the stage report, for example ``make views VIEW_RUN=tile-signoff-5``.
 
@@ -443,21 +444,18 @@ Each open miss of ``signoff/pending`` is listed with its figure and run.
    * - Item
      - Figure
      - Run
-   * - setup at SS, functional mode
-     - -8.9 ps, 27 of 77,780 ends missing (0.164 ns in all): 21 ``result_data`` registers from ``result_ready`` and 6 fill capture registers from ``fill_data``
-     - top-signoff-3
-   * - removal in shift mode
-     - -23 ps at SS at four reset synchronizer flops from ``rst_n``
-     - top-signoff-3
-   * - flat timing across both levels
-     - setup -6.6 ps at SS with 22 failing ends (TNS -33.6 ps), hold +3.6 ps at FF, on sign-off's extraction
-     - ``make check-flat-timing`` on |top run|
+   * - port skew of ``clk``
+     - 42.1 ps against 35.45 ps, 131 of 1,448 port registers over, at the fill capture registers
+     - top-signoff-4
+   * - port buffer
+     - ``ahb_haddr[8]`` meets logic without a buffer
+     - top-signoff-4
    * - sustained throughput
-     - 11.237 tests a cycle against 12 (11.005 with every pair sent)
-     - workload-4
+     - 11.237 tests a cycle against 12 (11.005 with every pair sent); the feeders limit it (workload-5)
+     - top-signoff-4
    * - equivalence of the routed top in CI
      - the checker ends without an answer, and sign-off's own equivalence checks stand in
      - ``tools/README.rst``
 
-.. |top run| replace:: top-closure-3
+.. |top run| replace:: top-closure-4
 .. |tile run| replace:: tile-signoff-5
