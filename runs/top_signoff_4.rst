@@ -74,7 +74,7 @@ The slack check failed only because its pending row was still there, and the row
 The port skew failure comes from the later leaves of top-closure-4.
 A whole ``BUFx4f`` stage put the fill capture registers 42 ps after the port registers' mean arrival, while the result paths needed about 10 ps.
 The next layout must give those leaves only the delay that their paths need.
-The cause of the missing buffer at ``ahb_haddr[8]`` was not traced.
+In the final netlist ``ahb_haddr[8]`` drives an OR4 and an OR5 of the AHB address decode directly, where in top-closure-3 it drove a repair buffer, so a timing repair removed its buffer. Which stage did it was not traced.
 
 The project's flat timing and clock tree checks then read sign-off's extraction of both levels (``make check-flat-timing check-clock-tree``)::
 
