@@ -173,11 +173,13 @@ ci-function:
 	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/top-function
 	$(MAKE) check-reset-x
 
-ci-flow: tile top-route
+# The top's router reads its setup margin only after the ECO stage, which repairs to the margin that sign-off's
+# extraction needs, so CI judges the top there.
+ci-flow: tile top-eco
 
 ci-results: ci-flow
 	python3 -B checks/flow_result.py rtu_tile $(TILE)/reports route
-	python3 -B checks/flow_result.py rtu_top $(TOP)/reports route
+	python3 -B checks/flow_result.py rtu_top $(TOP)/reports eco
 
 ci-early: ci-flow
 	signoff run signoff/rtu_tile.toml --early $(TILE)/7_place.def --out $(CI)/tile-early

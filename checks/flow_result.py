@@ -52,13 +52,13 @@ def main():
             misses.append(f"hold slack {hold:.1f} ps")
 
     # ROUTING
-    if stage == "route":
-        drc_text = (reports / "route_drc.rpt").read_text()
+    if stage in ("route", "eco"):
+        drc_text = (reports / f"{stage}_drc.rpt").read_text()
         violations = len(re.findall(r"^\s*violation type", drc_text, re.M | re.I))
-        result = (reports / "route_result.rpt").read_text()
+        result = (reports / f"{stage}_result.rpt").read_text()
         found = re.search(r"^unrouted nets (\d+)$", result, re.M)
         if not found:
-            raise SystemExit(f"FAIL {reports / 'route_result.rpt'}: no count of unrouted nets")
+            raise SystemExit(f"FAIL {reports / f'{stage}_result.rpt'}: no count of unrouted nets")
         unrouted = int(found.group(1))
         print(f"{level} {stage}: {violations} router DRC violations, {unrouted} unrouted nets")
         if (violations or unrouted) and not listed(keys, level, "routing"):
