@@ -173,13 +173,13 @@ ci-function:
 	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/top-function
 	$(MAKE) check-reset-x
 
-# The top's router reads its setup margin only after the ECO stage, which repairs to the margin that sign-off's
-# extraction needs, so CI judges the top there.
-ci-flow: tile top-eco
+# The top's router reads its setup margin only after the ECO stages, which repair to the margin that sign-off's
+# extraction needs, so CI judges the top after the last of them.
+ci-flow: tile top-port-eco
 
 ci-results: ci-flow
 	python3 -B checks/flow_result.py rtu_tile $(TILE)/reports route
-	python3 -B checks/flow_result.py rtu_top $(TOP)/reports eco
+	python3 -B checks/flow_result.py rtu_top $(TOP)/reports port_eco
 
 ci-early: ci-flow
 	signoff run signoff/rtu_tile.toml --early $(TILE)/7_place.def --out $(CI)/tile-early

@@ -52,7 +52,7 @@ def main():
             misses.append(f"hold slack {hold:.1f} ps")
 
     # ROUTING
-    if stage in ("route", "eco"):
+    if stage in ("route", "eco", "port_eco"):
         drc_text = (reports / f"{stage}_drc.rpt").read_text()
         violations = len(re.findall(r"^\s*violation type", drc_text, re.M | re.I))
         result = (reports / f"{stage}_result.rpt").read_text()

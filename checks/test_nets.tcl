@@ -40,7 +40,7 @@ while {[llength $queue]} {
   }
 }
 unset_case_analysis [get_ports $ports]
-if {[regexp {^(10_route|11_eco|final)$} $stage]} {
+if {[regexp {^(10_route|11_eco|12_port_eco|final)$} $stage]} {
   set_extraction_rules_file $platform/rcx_patterns.rules
   extract_parasitics -for_timing
   set parasitics extracted

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/route_checks.tcl
+source flow/port_buffers.tcl
 set ::clock_tree_built 1
 load_stage $::env(ECO_FROM)
 set_max_fanout $max_fanout [current_design]
@@ -12,6 +13,8 @@ if {![info exists setup_margin]} {
   set setup_margin 0
 }
 set block [ord::get_db_block]
+# Reports are named after the stage's kind: eco, or what ECO_REPORTS gives.
+set reports [expr {[info exists ::env(ECO_REPORTS)] ? $::env(ECO_REPORTS) : "eco"}]
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 # PLACEMENT AND NETS BEFORE
@@ -50,10 +53,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
 
+  # EDITS
+  # A stage may name a script of edits, made in its first round before the repair, which then runs in full.
+  global_route -start_incremental
+  if {$round == 1 && [info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+    source $::env(ECO_EDITS)
+    extract_parasitics -for_timing
+    set setup_before -inf
+    set hold_before -inf
+  }
+
   # REPAIR
   # Only ends that miss are repaired, with the margins of the earlier stages, so that a clean database comes back
   # unchanged.
-  global_route -start_incremental
   if {$setup_before < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
   }
@@ -105,16 +117,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # DETAILED ROUTE
   if {[dict size $touched] > 0} {
-    detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $route_bottom -top_routing_layer $route_top
+    detailed_route -output_drc $build/reports/${reports}_drc.rpt -bottom_routing_layer $route_bottom -top_routing_layer $route_top
   } else {
-    detailed_route -check_only -output_drc $build/reports/eco_drc.rpt
+    detailed_route -check_only -output_drc $build/reports/${reports}_drc.rpt
   }
-  write_route_result $build/reports/eco_result.rpt
+  write_route_result $build/reports/${reports}_result.rpt
 }
 
 # ROUTED REPORTS
 extract_parasitics -for_timing
-report_routed eco
+report_routed $reports
 puts [format "ECO after: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

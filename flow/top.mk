@@ -56,13 +56,14 @@ top-early-placed: $(TOP)/7_place.odb
 	signoff run signoff/rtu_top.toml --early $(TOP)/7_place.def --out build/signoff-early-top
 
 # TOP FROM CLOCK TREE TO GDS
-.PHONY: top top-cts top-global-route top-route top-eco top-final
+.PHONY: top top-cts top-global-route top-route top-eco top-port-eco top-final
 
 top: top-final top-picture
 top-cts: $(TOP)/8_cts.odb
 top-global-route: $(TOP)/9_global_route.odb
 top-route: $(TOP)/10_route.odb
 top-eco: $(TOP)/11_eco.odb
+top-port-eco: $(TOP)/12_port_eco.odb
 top-final: $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds
 
 $(TOP)/8_cts.odb: $(TOP)/7_place.odb flow/top_clock_tree.tcl $(TOP_FLOW) $(TOP_SDC)
@@ -83,17 +84,27 @@ eco_stage = mkdir -p $(2)/logs $(2)/reports; \
 	REPAIR_SETTINGS=$(ECO_SETTINGS_$(1)) $(LAYOUT) flow/eco.tcl > $(2)/logs/11_eco.log 2>&1 || { tail -n 40 $(2)/logs/11_eco.log; exit 1; }; \
 	echo "11_eco $$(( $$(date +%s) - start )) s" > $(2)/logs/11_eco.time
 
-$(TOP)/11_eco.odb: $(TOP)/10_route.odb flow/eco.tcl flow/route_checks.tcl $(ECO_SETTINGS_rtu_top) $(TOP_FLOW) $(TOP_SDC)
+$(TOP)/11_eco.odb: $(TOP)/10_route.odb flow/eco.tcl flow/port_buffers.tcl flow/route_checks.tcl $(ECO_SETTINGS_rtu_top) $(TOP_FLOW) $(TOP_SDC)
 	$(call eco_stage,rtu_top,$(TOP))
+
+# PORT REGISTERS AND PORT BUFFERS
+# Edits on the routed top (flow/top_port_eco.tcl), then the ECO rounds that repair what they cost.
+$(TOP)/12_port_eco.odb: $(TOP)/11_eco.odb flow/top_port_eco.tcl flow/eco.tcl flow/port_buffers.tcl flow/route_checks.tcl $(ECO_SETTINGS_rtu_top) $(TOP_FLOW) $(TOP_SDC)
+	mkdir -p $(TOP)/logs $(TOP)/reports; \
+	start=$$(date +%s); \
+	DESIGN=rtu_top BUILD=$(TOP) SDC=$(TOP_SDC) ECO_FROM=11_eco ECO_TO=12_port_eco ECO_EDITS=flow/top_port_eco.tcl \
+	ECO_REPORTS=port_eco REPAIR_SETTINGS=$(ECO_SETTINGS_rtu_top) $(LAYOUT) flow/eco.tcl > $(TOP)/logs/12_port_eco.log 2>&1 \
+	|| { tail -n 40 $(TOP)/logs/12_port_eco.log; exit 1; }; \
+	echo "12_port_eco $$(( $$(date +%s) - start )) s" > $(TOP)/logs/12_port_eco.time
 
 .PHONY: tile-eco
 tile-eco: $(TILE)/11_eco.odb
 
-$(TILE)/11_eco.odb: $(TILE)/10_route.odb flow/eco.tcl flow/route_checks.tcl $(TILE_FLOW) $(TILE_SDC)
+$(TILE)/11_eco.odb: $(TILE)/10_route.odb flow/eco.tcl flow/port_buffers.tcl flow/route_checks.tcl $(TILE_FLOW) $(TILE_SDC)
 	$(call eco_stage,rtu_tile,$(TILE))
 
 # FINISH
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/11_eco.odb flow/top_finish.tcl $(TOP_FLOW)
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/12_port_eco.odb flow/top_finish.tcl $(TOP_FLOW)
 	$(call top_stage,top_finish,final)
 
 # GDS

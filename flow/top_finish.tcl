@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage 11_eco
+load_stage 12_port_eco
 
 # FILL
 filler_placement $fill_cells
