@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made on this machine at 4 to 8 threads, except workload-4 at 3. The tile runs and top-place-1 and top-place-2 use the RTL of commit ``aba794b``, and the later top runs the commit that their record names; tile-route-3, tile-signoff-3, top-place-4, top-route-2, top-eco-3, top-signoff-2 and workload-3 use ``930c970``. tile-signoff-5 uses ``d836a37``, whose tile is that of ``930c970``, workload-4 ``f9be69a``, top-closure-3 and top-signoff-3 ``35a008c``, top-closure-4 and top-signoff-4 ``83e3cbb``, top-closure-5 ``579e864``, tile-signoff-6 ``cd1dbc1``, and workload-5 the RTL of ``cd1dbc1``. Workload-4 uses the frozen RTL of ``c2d4674``.
+Every run below was made on this machine at 4 to 8 threads, except workload-4 at 3. The tile runs and top-place-1 and top-place-2 use the RTL of commit ``aba794b``, and the later top runs the commit that their record names; tile-route-3, tile-signoff-3, top-place-4, top-route-2, top-eco-3, top-signoff-2 and workload-3 use ``930c970``. tile-signoff-5 uses ``d836a37``, whose tile is that of ``930c970``, workload-4 ``f9be69a``, top-closure-3 and top-signoff-3 ``35a008c``, top-closure-4 and top-signoff-4 ``83e3cbb``, top-closure-5 and top-signoff-5 ``579e864``, tile-signoff-6 ``cd1dbc1``, and workload-5 the RTL of ``cd1dbc1``. Workload-4 uses the frozen RTL of ``c2d4674``.
 Slacks are the flow's own at SS for setup and FF for hold, except for sign-off runs.
 
 .. list-table::
@@ -227,6 +227,16 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      - 0
      - 218,535
      - ``top_closure_5.rst``
+   * - top-signoff-5
+     - rtu_top
+     - whole sign-off of top-closure-5, recorded; its clock, SDC and exception audit timed out
+     - +4.5
+     - 0
+     - +9.8
+     - 0
+     - 0 router, 0 deck on 385 of 1,922 windows
+     - 218,535
+     - ``top_signoff_5.rst``
    * - tile-signoff-6
      - rtu_tile
      - whole sign-off of the tile of tile-signoff-5, recorded
