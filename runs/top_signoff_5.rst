@@ -42,7 +42,16 @@ Checks
 The four checks that read sign-off's audit session of the functional mode at SS (clock tree and port skew, SDC, constraints, exceptions) were not judged: that session ran single-threaded from 11,760 s to its time-out at 60 minutes, with no other run on the machine, where in top-signoff-4 it had finished.
 A time-out counts as a failure, so top-signoff-5 does not sign the top off, and these four checks stand unjudged on this layout.
 The top's configuration now sets ``patience = 6``, which doubles every time-out, for the next whole run.
-The ``routing``, ``levels`` and ``goals`` checks run after that session; they had not ended when this record was written.
+The checks after that session::
+
+   PASS  routing      6 of 6 items passed, 16251 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_tests_per_cycle: 11.237 (at least 12) [open: ...]
+   SIGNOFF FAIL rtu_top (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 16,294 s. Its figures replaced the top's rows of ``runs/signoff.csv``; the audit's figures (timed and excepted endpoints, exceptions, longest max delay) are missing from it because that session did not finish.
+Power at TT on the workload was 411.7 mW, and the router's wires 2,511,154 um with no violation.
 
 
 Figures
