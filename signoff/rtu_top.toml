@@ -1,5 +1,8 @@
 include = "signoff/rtu_top.limits.toml"
 design = "design.json"
+# The clock, SDC and exception audit of the top ran past its 60 minutes at the default patience in top-signoff-5,
+# single-threaded beside no other run, so every time-out is doubled.
+patience = 6
 
 [files]
 synth = "build/rtu_top/1_synth.v"
