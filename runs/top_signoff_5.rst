@@ -3,7 +3,7 @@ Closing sign-off run of the top (top-signoff-5)
 
 top-signoff-5 is the top's whole sign-off with ``--record`` on top-closure-5 (commit ``579e864``), at ``-j 8`` on this machine, begun beside a CI run and the hand-off views.
 The tile keeps tile-signoff-6 (SIGNOFF PASS, ``top_signoff_4.rst``), since its layout did not change.
-The run read the working build, whose top stages up to ``11_eco`` were those of top-closure-4 and were rebuilt from ``10_route`` on, not a ``make signoff`` from a clean checkout; a clean CI build of ``579e864`` reproduced the router's figures of ``12_port_eco`` (+10.2 ps setup, +10.0 ps hold).
+The run read the working build, whose top stages up to ``10_route`` were those of top-closure-4, with ``11_eco`` (byte for byte the same DEF), ``12_port_eco`` and the final stage built from them; it was not a ``make signoff`` from a clean checkout; a clean CI build of ``579e864`` reproduced the router's figures of ``12_port_eco`` (+10.2 ps setup, +10.0 ps hold).
 
 Checks
 ------
