@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include tools/sim.mk
+include tools/layout_equiv.mk
 
 # Every source file takes back the date of its last change of content, so that a stage is redone only when the
 # content of its inputs changes, and a checkout or an unchanged save leaves the results in place.
@@ -159,8 +160,8 @@ top-early: $(TOP)/1_synth.v
 # CI
 # The function checks at both levels with coverage and mutants, the four-state reset check, the tile through
 # routing to GDS and views, the top through detailed routing, each level's routed stage held to its slack and
-# routing, the early sign-off on the placed layouts, the floorplan, SLVT, stage and scan shift checks, and the
-# routed tile proved equal to its RTL.
+# routing, the early sign-off on the placed layouts, the floorplan, SLVT, stage and scan shift checks, the routed
+# tile proved equal to its RTL and the top after its ECO stages to its synthesized netlist.
 CI = build/ci
 SIGNOFF_JOBS ?= 4
 
@@ -195,8 +196,10 @@ ci-checks: ci-flow
 	$(MAKE) check-netlist-top CHECK_STAGE=10_route
 	$(MAKE) check-scan-shift-top SCAN_TOP_NETLIST=$(CHECKS)/rtu_top/10_route.v
 
-# The top's equivalence (top-route-equiv) ends without an answer within its time limit, so CI proves the tile alone.
-ci-equiv: tile-final-equiv
+# The top's equivalence to its RTL (top-final-equiv) ends without an answer within its time limit, so CI proves the
+# routed tile against its RTL and the top after its last ECO stage against its synthesized netlist, and sees that
+# proof fail once on a netlist with one gate changed.
+ci-equiv: tile-final-equiv top-layout-equiv-bad
 
 tile-final-equiv: $(TILE)/final.odb tools/equiv_netlist.tcl
 	$(call equivalence,rtu_tile,$(TILE),final,$(TILE_SDC),$(TILE_RTL))

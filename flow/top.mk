@@ -131,11 +131,11 @@ $(TOP)/final.png: $(TOP)/final.def flow/top_picture.tcl
 # EQUIVALENCE
 # The tiles are black boxes, as in synthesis, and the SRAMs cells of their timing models, so both are compared at
 # their pins.
-.PHONY: top-route-equiv top-final-equiv
+.PHONY: top-route-equiv top-final-equiv top-layout-equiv top-layout-equiv-bad
 
-top-route-equiv top-final-equiv: EQUIV_LIBS += $(SRAM_LIBS)
-top-route-equiv top-final-equiv: EQUIV_BLACKBOXES = rtu_tile
-top-route-equiv top-final-equiv: EQUIV_CLOCKS = clk hclk
+top-route-equiv top-final-equiv top-layout-equiv: EQUIV_LIBS += $(SRAM_LIBS)
+top-route-equiv top-final-equiv top-layout-equiv: EQUIV_BLACKBOXES = rtu_tile
+top-route-equiv top-final-equiv top-layout-equiv: EQUIV_CLOCKS = clk hclk
 top-route-equiv top-final-equiv: EQUIV_RESETS = rst_n hresetn
 
 top-route-equiv: $(TOP)/10_route.odb tools/equiv_netlist.tcl
@@ -143,3 +143,12 @@ top-route-equiv: $(TOP)/10_route.odb tools/equiv_netlist.tcl
 
 top-final-equiv: $(TOP)/final.odb tools/equiv_netlist.tcl
 	$(call equivalence,rtu_top,$(TOP),final,$(TOP_SDC),$(TOP_RTL))
+
+# The netlist after the last ECO stage against the synthesized one, registers paired by name: what layout did to
+# the function. The synthesized netlist's own match to the RTL is left to sign-off's rtl check.
+top-layout-equiv: $(TOP)/12_port_eco.odb $(TOP)/1_synth.v tools/equiv_netlist.tcl
+	$(call layout_equivalence,rtu_top,$(TOP),12_port_eco,$(TOP_SDC),$(TOP_RTL))
+
+# The same proof on a copy with one gate changed has to find the difference.
+top-layout-equiv-bad: top-layout-equiv
+	$(call layout_equivalence_bad,$(TOP))
