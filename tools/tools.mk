@@ -33,17 +33,9 @@ EQUIV_RESET_CYCLES ?= 8
 equiv_reset_map = {$(subst ~, ,$(subst $(space),$(comma)$(space),$(patsubst %,%:~0,$(EQUIV_RESETS))))}
 equiv_reset_keys = $(if $(EQUIV_RESETS),"reset: $(equiv_reset_map)" "reset_cycles: $(EQUIV_RESET_CYCLES)")
 
-# The top's reference is the words file of its synthesis, which holds every flip-flop under its netlist name, so
-# that the checker pairs registers by name. Against the plain reference it paired none of them and ended without an
-# answer at the AHB read data. The words file trusts the synthesis record for registers that were merged or made
-# constant, so the proof stops if the record holds any removal other than of an unread register.
-EQUIV_REFERENCE ?= source
-equiv_words = $(filter words,$(EQUIV_REFERENCE))
-equiv_golden = $(if $(equiv_words),"  - ['in/words.v']","  - ['in/ref.v', 'in/ref.v.boxes']")
-equiv_words_keys = $(if $(equiv_words),"coarse_cells: words","coarse_cells: true" "hints: ['in/stages']")
-# The scan outputs leave the top module of the words file, and the black box of the tile keeps its own.
-equiv_words_scan = sed -e '1,/^endmodule/{/^  \(output\|wire\) \(\[[0-9]*:0\] \)\?scan_out;$$/d;/^  assign scan_out = /d;s/, scan_out);$$/);/}'
-top-route-equiv top-final-equiv: EQUIV_REFERENCE = words
+# An x of the reference, from an indexed read past the end of an array, is either any value that serves
+# (dont_care) or a free value that the netlist has to match whatever it is (free).
+EQUIV_GOLDEN_X ?= free
 
 # Proves a layout stage's netlist equal to the RTL with scan held off. Words: top, build folder, stage, constraints,
 # sources. eqcheck refuses a path through a symbolic link and inputs in its working folder, so it runs in the real
@@ -56,14 +48,13 @@ define equivalence
 	> $(2)/logs/equiv_reference.log 2>&1 || { tail -n 20 $(2)/logs/equiv_reference.log; exit 1; }
 	DESIGN=$(1) BUILD=$(2) SDC=$(4) EQUIV_STAGE=$(3) EQUIV_NETLIST=$(2)/equiv/in/net.v $(LAYOUT) tools/equiv_netlist.tcl \
 	> $(2)/logs/equiv_netlist.log 2>&1 || { tail -n 20 $(2)/logs/equiv_netlist.log; exit 1; }
-	$(if $(equiv_words),awk -F'\t' '$$2 == "removed" && $$6 != "unused"' $(2)/stages/ladder.txt > $(2)/equiv/removed.txt; \
-	test ! -s $(2)/equiv/removed.txt || { head -n 20 $(2)/equiv/removed.txt; exit 1; })
-	$(if $(equiv_words),$(equiv_words_scan) $(2)/1_synth_words.v > $(2)/equiv/in/words.v,cp -r $(2)/stages $(2)/equiv/in/stages)
-	printf '%s\n' "input_paths:" $(equiv_golden) "  - ['in/net.v', 'in/ref.v.boxes']" \
+	cp -r $(2)/stages $(2)/equiv/in/stages
+	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 	"verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" "liberty_files: $(equiv_lib_list)" \
-	"mode: replace" "golden_x: free" $(equiv_words_keys) $(equiv_clock_keys) $(equiv_reset_keys) "constants: {scan_en: 0}" \
+	"mode: replace" "golden_x: $(EQUIV_GOLDEN_X)" "coarse_cells: true" "hints: ['in/stages']" $(equiv_clock_keys) \
+	$(equiv_reset_keys) "constants: {scan_en: 0}" \
 	"threads: $(EQUIV_THREADS)" "budget_wall_s: $(EQUIV_WALL)" "log_file: 'equiv.log'" \
 	> $(2)/equiv/job.yaml
 	cd $$(realpath $(2)/equiv) && eqcheck --config job.yaml > equiv.out 2>&1 || { tail -n 3 equiv.out; exit 1; }
-	grep -o "Verdict: .*" $(2)/equiv/equiv.out | cut -c1-160
+	grep -o "Verdict: .*" $(2)/equiv/equiv.out | cut -c1-400
 endef
