@@ -160,8 +160,8 @@ top-early: $(TOP)/1_synth.v
 # CI
 # The function checks at both levels with coverage and mutants, the four-state reset check, the tile through
 # routing to GDS and views, the top through detailed routing, each level's routed stage held to its slack and
-# routing, the early sign-off on the placed layouts, the floorplan, SLVT, stage and scan shift checks, the routed
-# tile proved equal to its RTL and the top after its ECO stages to its synthesized netlist.
+# routing, the early sign-off on the placed layouts, the floorplan, SLVT, stage and scan shift checks, and the routed
+# tile and top proved equal to their RTL, the top also to its synthesized netlist.
 CI = build/ci
 SIGNOFF_JOBS ?= 4
 
@@ -196,10 +196,9 @@ ci-checks: ci-flow
 	$(MAKE) check-netlist-top CHECK_STAGE=10_route
 	$(MAKE) check-scan-shift-top SCAN_TOP_NETLIST=$(CHECKS)/rtu_top/10_route.v
 
-# The top's equivalence to its RTL (top-final-equiv) ends without an answer within its time limit, so CI proves the
-# routed tile against its RTL and the top after its last ECO stage against its synthesized netlist, and sees that
-# proof fail once on a netlist with one gate changed.
-ci-equiv: tile-final-equiv top-layout-equiv-bad
+# The routed tile and the top after its last ECO stage against their RTL, the top also against its synthesized
+# netlist, and that proof once on a netlist with one gate changed, where it has to fail.
+ci-equiv: tile-final-equiv top-eco-equiv top-layout-equiv-bad
 
 tile-final-equiv: $(TILE)/final.odb tools/equiv_netlist.tcl
 	$(call equivalence,rtu_tile,$(TILE),final,$(TILE_SDC),$(TILE_RTL))
@@ -239,12 +238,13 @@ pictures: $(TOP)/final.png $(TILE)/final.png
 # SIGN-OFF
 # Both levels are built to GDS with the hand-off views, then each level's whole sign-off runs, the tile first, with
 # the figures recorded in runs/signoff.csv, and then the project's own checks on the routed layouts, which read
-# sign-off's parasitics. A failing sign-off still runs the checks, and the target fails after them.
+# sign-off's parasitics, and the proofs of both final netlists against the RTL. A failing sign-off still runs the
+# checks, and the target fails after them.
 .PHONY: signoff
 
 signoff: tile top views
 	status=0; \
 	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(MAKE) -k checks-tile checks-top check-reset-x CHECK_STAGE=final || status=1; \
+	$(MAKE) -k checks-tile checks-top check-reset-x tile-final-equiv top-final-equiv CHECK_STAGE=final || status=1; \
 	exit $$status

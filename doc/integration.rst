@@ -456,9 +456,6 @@ Each open miss of ``signoff/pending`` is listed with its figure and run.
    * - clock tree and port skew, SDC, constraints and exceptions
      - not judged on |top run|: sign-off's session for them timed out after 60 minutes; they passed on top-closure-4 except the port skew, which the port ECO stage addresses
      - top-signoff-5
-   * - equivalence of the routed top to its RTL in CI
-     - the checker ends without an answer, and sign-off's own ``rtl`` check stands in; CI proves the top's netlist after its last ECO stage equal to the synthesized netlist (37,524 registers paired)
-     - ``tools/README.rst``
 
 .. |top run| replace:: top-closure-5
 .. |tile run| replace:: tile-signoff-5

@@ -131,21 +131,30 @@ $(TOP)/final.png: $(TOP)/final.def flow/top_picture.tcl
 # EQUIVALENCE
 # The tiles are black boxes, as in synthesis, and the SRAMs cells of their timing models, so both are compared at
 # their pins.
-.PHONY: top-route-equiv top-final-equiv top-layout-equiv top-layout-equiv-bad
+.PHONY: top-route-equiv top-eco-equiv top-final-equiv top-layout-equiv top-layout-equiv-bad
 
-top-route-equiv top-final-equiv top-layout-equiv: EQUIV_LIBS += $(SRAM_LIBS)
-top-route-equiv top-final-equiv top-layout-equiv: EQUIV_BLACKBOXES = rtu_tile
-top-route-equiv top-final-equiv top-layout-equiv: EQUIV_CLOCKS = clk hclk
-top-route-equiv top-final-equiv: EQUIV_RESETS = rst_n hresetn
+TOP_EQUIV = top-route-equiv top-eco-equiv top-final-equiv top-layout-equiv
+$(TOP_EQUIV): EQUIV_LIBS += $(SRAM_LIBS)
+$(TOP_EQUIV): EQUIV_BLACKBOXES = rtu_tile
+$(TOP_EQUIV): EQUIV_CLOCKS = clk hclk
+# The proof against the RTL runs from both resets. Indexed reads past the end of an array give x in the RTL, such
+# as spare[spare_read] of the slot table's three spare entries, where reset and the wrap at 2 keep the index in
+# range; they are taken as any value that serves. With them free, the search found no relation between the
+# registers in 1,800 s.
+top-route-equiv top-eco-equiv top-final-equiv: EQUIV_RESETS = rst_n hresetn
+top-route-equiv top-eco-equiv top-final-equiv: EQUIV_GOLDEN_X = dont_care
 
 top-route-equiv: $(TOP)/10_route.odb tools/equiv_netlist.tcl
 	$(call equivalence,rtu_top,$(TOP),10_route,$(TOP_SDC),$(TOP_RTL))
+
+top-eco-equiv: $(TOP)/12_port_eco.odb tools/equiv_netlist.tcl
+	$(call equivalence,rtu_top,$(TOP),12_port_eco,$(TOP_SDC),$(TOP_RTL))
 
 top-final-equiv: $(TOP)/final.odb tools/equiv_netlist.tcl
 	$(call equivalence,rtu_top,$(TOP),final,$(TOP_SDC),$(TOP_RTL))
 
 # The netlist after the last ECO stage against the synthesized one, registers paired by name: what layout did to
-# the function. The synthesized netlist's own match to the RTL is left to sign-off's rtl check.
+# the function, from any state and with no x, which says more of layout than the proof against the RTL.
 top-layout-equiv: $(TOP)/12_port_eco.odb $(TOP)/1_synth.v tools/equiv_netlist.tcl
 	$(call layout_equivalence,rtu_top,$(TOP),12_port_eco,$(TOP_SDC),$(TOP_RTL))
 
