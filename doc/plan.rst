@@ -602,7 +602,7 @@ Constraints
 Case analysis holds ``scan_en`` and ``test_mode`` low in functional mode and high in scan shift.
 Sign-off counts 12 path exceptions, eight in functional mode and the four crossing commands again in scan shift, and they cover 20,662 endpoints.
 In scan shift both resets are ordinary inputs and have no exception.
-The counts below are those of top-signoff-3 (top-closure-3). On top-closure-4 sign-off counts 16,290 endpoints under the same 12 exceptions (top-signoff-4), 4,372 fewer, and which groups shrank has not been traced.
+The counts below are those of top-signoff-3 (top-closure-3). On top-closure-4 sign-off counts 16,290 endpoints under the same 12 exceptions (top-signoff-4), 4,372 fewer, and again 16,290 on top-closure-5 (top-signoff-6); which groups shrank has not been traced.
 Behind the clock tree the flow's own mode also times removal from both resets, as scan shift does, so that hold repair pads the synchronizers' clear pins.
 The flow's own mode leaves ``scan_en`` free for hold repair and bounds its setup paths to 10 ns, and sign-off never reads that mode.
 

@@ -237,6 +237,16 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      - 0 router, 0 deck on 385 of 1,922 windows
      - 218,535
      - ``top_signoff_5.rst``
+   * - top-signoff-6
+     - rtu_top
+     - whole sign-off of top-closure-5 again at patience 6, recorded; SIGNOFF OPEN, only the throughput goal open
+     - +4.5
+     - 0
+     - +9.8
+     - 0
+     - 0 router, 0 deck on 385 of 1,922 windows
+     - 218,535
+     - ``top_signoff_6.rst``
    * - tile-signoff-6
      - rtu_tile
      - whole sign-off of the tile of tile-signoff-5, recorded

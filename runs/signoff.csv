@@ -25,9 +25,13 @@ rtu_top,bench_tests_per_cycle_all_pairs,11.005
 rtu_top,cell_area_um2,31602.6
 rtu_top,core_area_um2,184856
 rtu_top,die_area_um2,186832
+rtu_top,excepted_endpoints,16290
+rtu_top,exceptions,12
 rtu_top,hold_slack_ns,0.009812
+rtu_top,max_delays_ns,13.209
 rtu_top,period_ns,0.709
 rtu_top,power_mw,411.737
 rtu_top,setup_slack_ns,0.004511
 rtu_top,synth_cells,156073
+rtu_top,timed_endpoints,156329
 rtu_top,wire_length_um,2.51115e+06
