@@ -237,14 +237,19 @@ pictures: $(TOP)/final.png $(TILE)/final.png
 
 # SIGN-OFF
 # Both levels are built to GDS with the hand-off views, then each level's whole sign-off runs, the tile first, with
-# the figures recorded in runs/signoff.csv, and then the project's own checks on the routed layouts, which read
-# sign-off's parasitics, and the proofs of both final netlists against the RTL. A failing sign-off still runs the
-# checks, and the target fails after them.
+# the figures recorded in runs/signoff.csv. The project's own checks on the routed layouts read sign-off's
+# parasitics: the tile's checks, the four-state reset check and the proofs of both final netlists against the RTL
+# run beside the top's sign-off, once the tile's has ended, and the top's checks after it. A failing sign-off still
+# runs the checks, and the target fails after them.
 .PHONY: signoff
 
 signoff: tile top views
 	status=0; \
 	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) -k checks-tile check-reset-x tile-final-equiv top-final-equiv CHECK_STAGE=final \
+		> build/signoff_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(MAKE) -k checks-tile checks-top check-reset-x tile-final-equiv top-final-equiv CHECK_STAGE=final || status=1; \
+	wait $$checks || status=1; \
+	cat build/signoff_checks.log; \
+	$(MAKE) -k checks-top CHECK_STAGE=final || status=1; \
 	exit $$status
