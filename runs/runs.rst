@@ -287,6 +287,16 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      -
      -
      - ``workload.rst``
+   * - workload-6
+     - bench
+     - RTL, changed feeder
+     - 11.417 with three feeder changes, 12.062 with every change at its largest
+     -
+     -
+     -
+     -
+     -
+     - ``workload.rst``
    * - top-rtl-1
      - rtu_top
      - synthesis and function checks

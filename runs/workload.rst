@@ -257,3 +257,44 @@ Not checked here:
 * The second lookup was not kept, so no function check, synthesis or timing was run on it.
 * The ideal queues are a model for this measurement only and were not synthesized.
 * Every figure comes from one seed of the workload case set, and the instrumented bench and the ideal model were built for this measurement and are not kept in the repository.
+
+workload-6
+----------
+
+We then changed the feeder itself, in a copy of the RTL on ``a56f03d``, and measured each step on the workload run.
+A monitor in the copy first repeated the counts of workload-5: 105,444 steps, 4,686 cycles of credits and hold, 3,922 of row reads in flight and 150 dead steps.
+It also showed that the two-place store of ray constants held back the next conversion request in 39,718 feeder cycles, more than a full prefetch did (17,811), and that a feeder that runs dry after a burst of setup writes waits 8 to 9 cycles for a conversion grant, against about 3 otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change in the feeder
+     - ``tests_per_cycle``
+   * - none (``a56f03d``)
+     - 11.237
+   * - a store place for each of the three prefetched pairs
+     - 11.325
+   * - and the slot table's hold stops only steps that can give a count event
+     - 11.381
+   * - and the first prefetched pair starts when its constants are one or two cycles away
+     - 11.417
+   * - the hold change alone
+     - 11.208
+   * - prefetch of 4 to 6 pairs with 3 to 6 constant sets (the slot table's late window raised too)
+     - 11.399 to 11.627
+   * - a pair FIFO of 2 to 16 places ahead of the slot lookup
+     - 11.298 to 11.467
+   * - all of the above at their largest, the header read yielding to strip reads and a faster lookup
+     - 12.062
+
+The three changes kept together reach 11.417 (11.422 over four bench seeds, which move the figure by about 0.02), and add 135 flops to each feeder and 5,820 cells (3.7%) to the synthesized top.
+With them the feeders form a step in 80.5% of their cycles, and given a pair in every cycle they would need 15,015 cycles, which is 12.46 tests a cycle.
+The rest is pair supply: over some windows one bank's share of the pairs exceeds a feeder's rate and fills its 64-place queue, which blocks the in-order pair port, and in 92.6% of those blocked cycles the full bank's feeder is forming a step.
+Only the combination of every change at its largest reached 12, by 0.06, with several times the feeder's storage, so no change inside the feeder meets the goal.
+The goal of 12 stays open.
+
+Not checked here:
+
+* The feeder changes were not kept: every bench run passed on the three kept together, but the mutant check's draw over the whole top fell from 27 to 24 of 30, below its bar, because three mutants outside the feeder had been caught only through the timing of two runs that the change shifts.
+* No layout, equivalence or gate-level run was made on them, and their timing was read only after synthesis, before repair: the feeders' worst path went from -491 ps to -423 ps, where such figures move by up to 300 ps between runs.
+* The monitor and the larger variants were built for this measurement only and are not in the repository.
