@@ -6,7 +6,7 @@ It is a hard block on ASAP7 at 1.41 GHz with eight ``rtu_tile`` instances and 13
 The ports, formats and registers are specified in ``interface.rst`` and the clocking and floorplan in ``plan.rst``.
 
 Figures that come from a layout name their run, as |top run| for the top and |tile run| for the tile of the hand-off build, and they will change with the next layout.
-Figures from sign-off come from the whole runs of the top on |top run| (top-signoff-6, which repeats top-signoff-5 on the same layout and judges its audit) and of the tile (tile-signoff-6, which repeats tile-signoff-5 on the same layout).
+Figures from sign-off come from the closing run, which rebuilt both levels into an empty build folder and ran ``make signoff`` (top-signoff-7 and tile-signoff-7): the rebuilt layouts are those of |top run| and |tile run|, and every sign-off figure equals that of the earlier whole runs on them.
 The block is not signed off, and its open misses are listed at the end.
 
 Outline
@@ -133,7 +133,7 @@ Every drop figure below is therefore an estimate.
      - 1.7%
      - 1.68% (11.8 mV at the pair queue SRAM of the west spine)
      - 1.67% (11.7 mV at the same SRAM)
-     - top-signoff-3, 1.68% again in top-signoff-4, top-signoff-5 and top-signoff-6
+     - top-signoff-3, 1.68% again in top-signoff-4 to top-signoff-7
 
 .. list-table:: SRAM power assumed
    :header-rows: 1
@@ -199,14 +199,14 @@ Skew is measured across the whole block, with a limit of 120 ps.
      - 536.9 ps (a tile flop)
      - 61.6 ps
    * - |top run|
-     - sign-off's extraction (top-signoff-5 and -6, tile-signoff-6)
+     - sign-off's extraction (top-signoff-5 to -7, tile-signoff-6 and -7)
      - 590.8 ps (a slot table flop)
      - 536.8 ps (a tile flop)
      - 54.1 ps
 
 In |top run| the tiles' flops arrive at 536.8 to 558.4 ps and the top's own flops at 540.5 to 590.8 ps (``make check-clock-tree``).
 The ``result_data`` registers hang behind one more buffer on their leaves, so that the path from ``result_ready`` through their enables meets its input budget; at SS they stand 23.2 to 27.4 ps after the mean arrival of the registers, from which the port budgets count.
-Sign-off holds port registers within 35.45 ps of that mean, and in top-signoff-6 they lie within 27.4 ps of it at SS (``result_data[3]``, 583.8 ps against the mean 556.5 ps), 19.7 ps at TT and 15.8 ps at FF.
+Sign-off holds port registers within 35.45 ps of that mean, and in top-signoff-6 and top-signoff-7 they lie within 27.4 ps of it at SS (``result_data[3]``, 583.8 ps against the mean 556.5 ps), 19.7 ps at TT and 15.8 ps at FF.
 The timing models carry the tree as their clock tree paths without the driving cell of the ``clk`` port, which this check counts, and their latest figure at SS reads 548.0 ps against the check's 590.8 ps (table under Views); how much of that gap the driving cell makes was not measured on this layout.
 
 ``hclk`` is asynchronous to ``clk`` and has a small tree of its own in the register block, with an insertion delay of 82 to 86 ps at SS in the model of |top run|.
@@ -451,8 +451,8 @@ Each open miss of ``signoff/pending`` is listed with its figure and run.
      - Figure
      - Run
    * - sustained throughput
-     - 11.237 tests a cycle against 12 (11.005 with every pair sent); the feeders limit it (workload-5)
-     - top-signoff-6
+     - 11.237 tests a cycle against 12 (11.005 with every pair sent); a full bank queue blocks the in-order pair port, and neither an ideal pair port (11.306, workload-5) nor three feeder changes (11.417, workload-6) reach 12
+     - top-signoff-7
 
 .. |top run| replace:: top-closure-5
 .. |tile run| replace:: tile-signoff-5

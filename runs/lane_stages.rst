@@ -3,6 +3,7 @@ Lane stage slacks of the routed tile (tile-signoff-5)
 
 The stage check timed the routed tile of the hand-off build at SS in the functional mode, on the router's extraction with propagated clocks.
 ``make views`` keeps its report as ``build/views/lane_stages.rpt``, headed by the database that it timed.
+The closing run's ``make views`` timed a rebuilt database with the same SHA-256 and gave the same figures (``closing_signoff.rst``).
 Every stage of both lanes has registers and a constrained path, and the worst setup slacks of the ten stages spread over 7.4 ps against the limit of 100 ps::
 
     database build/rtu_tile/final.odb written 2026-12-24 03:25 UTC, sha256 d82c215d5905527c

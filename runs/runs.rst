@@ -267,6 +267,26 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      - 0 router, 0 deck on 385 of 1,922 windows
      - 218,192
      - ``top_signoff_4.rst``
+   * - tile-signoff-7
+     - rtu_tile
+     - ``make signoff`` after a rebuild into an empty build folder, recorded; SIGNOFF PASS
+     - +20.4
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 37,917
+     - ``closing_signoff.rst``
+   * - top-signoff-7
+     - rtu_top
+     - ``make signoff`` after a rebuild into an empty build folder, recorded; SIGNOFF OPEN, only the throughput goal open
+     - +4.5
+     - 0
+     - +9.8
+     - 0
+     - 0 router, 0 deck on 385 of 1,922 windows
+     - 218,535
+     - ``closing_signoff.rst``
    * - workload-4
      - bench
      - RTL
