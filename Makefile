@@ -54,10 +54,10 @@ $(TILE)/4_scan_swap.odb: $(TILE)/3_power_grid.odb flow/scan_swap.tcl $(TILE_FLOW
 $(TILE)/5_global_place.odb: $(TILE)/4_scan_swap.odb flow/global_place.tcl $(TILE_FLOW) $(TILE_SDC)
 	$(call tile_stage,global_place,5_global_place)
 
-$(TILE)/6_scan_stitch.odb: $(TILE)/5_global_place.odb flow/scan_stitch.tcl $(TILE_FLOW)
+$(TILE)/6_scan_stitch.odb: $(TILE)/5_global_place.odb flow/scan_stitch.tcl flow/scan_chain.tcl $(TILE_FLOW)
 	$(call tile_stage,scan_stitch,6_scan_stitch)
 
-$(TILE)/7_place.odb: $(TILE)/6_scan_stitch.odb flow/place.tcl $(TILE_FLOW) $(TILE_SDC)
+$(TILE)/7_place.odb: $(TILE)/6_scan_stitch.odb flow/place.tcl flow/place_report.tcl $(TILE_FLOW) $(TILE_SDC)
 	$(call tile_stage,place,7_place)
 
 $(TILE)/7_place.png: $(TILE)/7_place.odb flow/picture.tcl
@@ -78,7 +78,7 @@ $(TILE)/8_cts.odb: $(TILE)/7_place.odb flow/clock_tree.tcl $(TILE_FLOW) $(TILE_S
 	$(call tile_stage,clock_tree,8_cts)
 
 # Global routing saves its own database before detailed routing starts.
-$(TILE)/9_global_route.odb $(TILE)/10_route.odb &: $(TILE)/8_cts.odb flow/route.tcl $(TILE_FLOW) $(TILE_SDC)
+$(TILE)/9_global_route.odb $(TILE)/10_route.odb &: $(TILE)/8_cts.odb flow/route.tcl flow/route_checks.tcl $(TILE_FLOW) $(TILE_SDC)
 	$(call tile_stage,route,10_route)
 
 $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v &: $(TILE)/10_route.odb flow/finish.tcl $(TILE_FLOW)

@@ -40,21 +40,8 @@ detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $r
 check_antennas -report_file $build/reports/route_antennas.rpt
 
 # UNROUTED NETS
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-set result [open $build/reports/route_result.rpt w]
-puts $result "unrouted nets $unrouted"
-close $result
+source flow/route_checks.tcl
+write_route_result $build/reports/route_result.rpt
 
 # ROUTED REPORTS
 set_extraction_rules_file $platform/rcx_patterns.rules

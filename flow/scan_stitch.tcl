@@ -1,7 +1,6 @@
 source flow/setup.tcl
 load_stage 5_global_place
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # FLOPS
 set flops {}
@@ -42,56 +41,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # STITCH
-# SDFH stores the complement of SI on QN, so a chain of odd length ends in an inverter and every chain
-# gives out its scan_in value unchanged, delayed by its length.
+source flow/scan_chain.tcl
 set ports [lsort -integer -index 0 $ports]
 set record [open $build/scan_chains.txt w]
-set inverter [$db findMaster INVx2_ASAP7_75t_L]
-set buffer [$db findMaster BUFx2_ASAP7_75t_L]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set index [lindex $ports $chain 1]
-  set input [$block findBTerm "scan_in\[$index\]"]
-  set net [$input getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$index\]"]
-    $input connect $net
-  }
-  set members [lindex $order $chain]
-  foreach member $members {
-    set inst [lindex $member 2]
-    [$inst findITerm SI] connect $net
-    set net [[$inst findITerm QN] getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
-      [$inst findITerm QN] connect $net
-    }
-  }
-  set output [$block findBTerm "scan_out\[$index\]"]
-  set out_net [$output getNet]
-  if {$out_net eq "NULL"} {
-    set out_net [odb::dbNet_create $block "scan_out\[$index\]"]
-    $output connect $out_net
-  }
-  foreach iterm [$out_net getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      $iterm disconnect
-      if {[regexp {^TIE} [[$driver getMaster] getName]]} {
-        odb::dbInst_destroy $driver
-      }
-    }
-  }
-  set odd [expr {[llength $members] % 2}]
-  set end [odb::dbInst_create $block [expr {$odd ? $inverter : $buffer}] "scan_end_$index"]
-  lassign [[lindex $members end 2] getLocation] x y
-  $end setLocation $x $y
-  $end setPlacementStatus PLACED
-  [$end findITerm A] connect $net
-  [$end findITerm Y] connect $out_net
-  puts $record "chain $index length [llength $members] end [expr {$odd ? {inverter} : {buffer}}]"
-  foreach member $members {
-    puts $record "  [[lindex $member 2] getName]"
-  }
+  stitch_chain [lindex $ports $chain 1] [lindex $order $chain] $record
 }
 close $record
 puts "SCAN stitched $chains chains"

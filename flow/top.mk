@@ -42,10 +42,10 @@ $(TOP)/4_scan_swap.odb: $(TOP)/3_power_grid.odb flow/scan_swap.tcl $(TOP_FLOW)
 $(TOP)/5_global_place.odb: $(TOP)/4_scan_swap.odb flow/global_place.tcl $(TOP_FLOW) $(TOP_SDC)
 	$(call top_stage,global_place,5_global_place)
 
-$(TOP)/6_scan_stitch.odb: $(TOP)/5_global_place.odb flow/top_scan_stitch.tcl $(TOP_FLOW)
+$(TOP)/6_scan_stitch.odb: $(TOP)/5_global_place.odb flow/top_scan_stitch.tcl flow/scan_chain.tcl $(TOP_FLOW)
 	$(call top_stage,top_scan_stitch,6_scan_stitch)
 
-$(TOP)/7_place.odb: $(TOP)/6_scan_stitch.odb flow/top_place.tcl $(TOP_FLOW) $(TOP_SDC)
+$(TOP)/7_place.odb: $(TOP)/6_scan_stitch.odb flow/top_place.tcl flow/place_report.tcl $(TOP_FLOW) $(TOP_SDC)
 	$(call top_stage,top_place,7_place)
 
 $(TOP)/7_place.png: $(TOP)/7_place.odb flow/top_picture.tcl
