@@ -317,6 +317,16 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      -
      -
      - ``workload.rst``
+   * - workload-7
+     - bench
+     - RTL of ``cb605ed``, store probe
+     - 11.237, setup store port busy 83.1% of cycles (89.7% needed at 12)
+     -
+     -
+     -
+     -
+     -
+     - ``workload.rst``
    * - top-rtl-1
      - rtu_top
      - synthesis and function checks

@@ -298,3 +298,23 @@ Not checked here:
 * The feeder changes were not kept: every bench run passed on the three kept together, but the mutant check's draw over the whole top fell from 27 to 24 of 30, below its bar, because three mutants outside the feeder had been caught only through the timing of two runs that the change shifts.
 * No layout, equivalence or gate-level run was made on them, and their timing was read only after synthesis, before repair: the feeders' worst path went from -491 ps to -423 ps, where such figures move by up to 300 ps between runs.
 * The monitor and the larger variants were built for this measurement only and are not in the repository.
+
+workload-7
+----------
+
+The conversion unit reads the setup store once for every pair that it converts, and setup writes take the same port first, so we checked whether that one port caps the figure.
+A counter on the store's enable and write inputs, in an instrumented copy of the bench on ``cb605ed``, gave these figures over the workload runs.
+
+.. code-block:: text
+
+   FIGURE tests_per_cycle 11.237
+   PROBE cycles 16819 reads 11932 writes 2048 waiting 1881 request_cycles 40141
+   FIGURE tests_per_cycle_all_pairs 11.005
+   PROBE cycles 17175 reads 11949 writes 2048 waiting 1861 request_cycles 37853
+
+The port is busy in 83.1% of the cycles of the ``workload`` run, and some feeder waits for a grant in 11.2% of them.
+Each conversion yields 15.7 tests, so the port alone would allow 13.4 tests a cycle, and 12 needs it busy in 89.7% of the cycles.
+A request waits 3.4 cycles on average, which the three prefetched pairs of a feeder mostly hide.
+The store port is therefore close to its limit at the goal but does not set it, and the cause stays as workload-6 gives it.
+
+Not checked here: the probe was built for this measurement only and is not in the repository, and only seed 1 was run.
