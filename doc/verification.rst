@@ -35,6 +35,9 @@ Every file holds one hexadecimal word per line, without comments.
    * - ``NAME.hit.hex``
      - 120 bits
      - every hit of a valid non-opaque triangle that the model finds: ``{ray[15:0], tag[15:0], det[27:0], v[27:0], u[27:0]}``
+   * - ``NAME.window.hex``
+     - 72 bits
+     - one line per phase with a ``TESTS`` window: ``{phase[7:0], lowest[31:0], highest[31:0]}``, often empty
 
 Fills, rays and pairs are in the order in which they are sent.
 Phases run one after another from 0.
@@ -44,7 +47,25 @@ The generator orders the files so that these rules never stall the traffic for g
 The exact ``TESTS`` figure is given only for a case in which no ray can end before its last pair is decided.
 The lowest figure counts the valid triangles of the pairs of rays whose only allowed outcome is clear, and the highest counts every valid triangle of every pair.
 
+A phase with a ``TESTS`` window runs alone.
+The bench reads ``TESTS`` before its first fill and again after its last result, and the difference must lie in the window's range.
+Each ray of such a phase takes one of two forms.
+In the first it has one pair and no non-opaque hit.
+Its lowest figure counts the valid triangles up to the strip row of its first opaque hit, and its highest adds the rows of the 16 steps that may still leave the feeder after that row's step.
+The 16 steps follow from the latency table of the specification, where a step leaves the feeder output register in cycle 3 and the kill reaches every feeder in cycle 19.
+In the second it has pairs in one bank whose non-opaque triangles are all hits with tags that the shader answers only after the ray's result, and other pairs, one of which ends it.
+A tile has 32 alpha queue credits, and a hit keeps its credit until its answer or until its request is dropped after the ray's end, so the held bank counts at most the rows up to its 32nd non-opaque triangle while the ray lives.
+The highest figure adds every valid triangle of the other pairs, and the lowest counts those up to the row that ends the ray.
+``model/check_model.py`` derives every other file again from the fills, rays and pairs, but it does not read the window file.
+
 Part of ``arith`` (the clean rays along the axes and the random strips about rays that end inside the leaf) is placed in bank 0 alone, because the tile's sign-off configuration watches ``u_tile0`` only.
+
+The last phase of ``arith`` holds four rays whose shear quotient lies next to the boundary between the last radix-4 digits 1 and 2, once for ``sx`` and once for ``sy``, below and above it.
+The remainder before the last step is within 64 of twice the divisor there, and this digit decides the rounding.
+The rays' non-opaque triangles lie far from the middle plane, so that a shear constant one unit off changes ``U``, ``V`` and ``det`` of their alpha requests.
+
+The last two phases of ``rewrite`` first read two leaves of every bank one after the other, so that each way of a feeder's leaf cache holds one of their headers.
+The fills of the second phase then move both headers and keep the strip rows, and each ray of that phase has a different outcome on the moved header than on the old one.
 
 Bench shader
 ------------
@@ -53,6 +74,9 @@ The bench's shader accepts a request when bit 0 of the triangle tag is set.
 It answers after a random delay, in any order, unless the run asks for a fixed delay.
 A request whose tag has bit 15 set is answered only after 2000 cycles, which lets a test hold one request while its slot is reused.
 A request whose tag has bits 15 and 14 both set is answered after exactly the number of cycles in tag bits 13:8, which places an accept in a chosen cycle.
+A request whose tag has bits 15 to 13 at 101 is answered the number of cycles in tag bits 12:4 after the transfer of its ray, or at once if that cycle has passed.
+This places an accept in a chosen cycle as well, and the time that the request spends in the alpha queue does not move it.
+A request whose tag has bits 15 to 12 at 1001 is answered only after the result of its ray has been taken, after a random delay.
 In ``alpha_flood`` the shader takes no request for stretches of 600 to 1000 cycles, and ``result_ready`` follows the same stretches, so that the result port's buffers fill as well.
 
 Workload runs
@@ -80,6 +104,8 @@ Checks
 * A result or an alpha request that was offered stays on the port unchanged until it is taken.
 * A ray whose result is clear had an alpha request for every one of its entries in ``NAME.hit.hex``, because each hit on a triangle that is not opaque goes to the shader.
 * No ready or valid output is high at a clock edge while the core reset is asserted, from the first edge on, since they must fall as soon as ``rst_n`` falls, nor at an edge that samples what was driven within two ``clk`` periods of its release.
+* ``TESTS`` counted in a phase with a window lies in the window's range.
+* In the runs that send protocol errors, ``STATUS``, ``PAIR_ERRORS`` and ``CONTROL`` follow the register table. The last of these tests sends 16 error pairs of two slots that hold different gens, alternately and 0 to 7 idle cycles apart, and ``PAIR_ERRORS`` must count all 16. Each pair would be dropped without an error under the other slot's gen, so a slot check that decides a pair with the lookup of the pair before it changes the count.
 
 Assertions
 ----------
@@ -200,6 +226,38 @@ Without the fault, the same RTL passes each of these runs.
      - bit 17 of lane 1's ``s9_far`` register stuck at 0 (tile mutant 3)
      - ``arith``
      - ``result slot 9 gen 0 tag 00c0 (ray line 9): clear without the alpha request for tag 00ba U fffc000 V fe03800 det fc00000``
+   * - ``TESTS`` window
+     - feeder 3's stream contexts compare the gen of every kill entry inverted, so a killed ray's pair goes on issuing steps
+     - ``review2``
+     - ``TESTS counts 284 in phase 33, outside the case's range 16 to 272``
+   * - ``TESTS`` window, kill from another tile
+     - the gen compare of kill entry 6 inverted in feeder 3's stream context 1 (top mutant 103)
+     - ``review2``
+     - ``TESTS counts 38 in phase 39, outside the case's range 2 to 34``
+   * - spaced error pairs
+     - the pair port decides a pair that arrives as the head leaves with the lookup of that head (top mutant 5)
+     - ``arith``
+     - ``PAIR_ERRORS after 16 error pairs of slots 0 and 4 reads 0000000f, expected 00000010``
+   * - allowed outcome, moved headers of ``rewrite``
+     - way 1 of feeder 6's leaf cache hits on its row while it is not valid (top mutant 23)
+     - ``rewrite``
+     - ``result slot 73 gen 0 tag 9001 (ray line 329): outcome clear, allowed clear 0 opaque 1 alpha 0``
+   * - alpha request values, shear quotients of ``arith``
+     - bit 6 of ``4 * r`` held at 1 in the last step of the ``sy`` division (top mutant 20)
+     - ``arith``
+     - ``alpha request slot 2 gen 3 tag 0bd0 U ffff970 V ffff970 det fffe6b0 (ray line 215) matches no model hit, first is tag 0bd0 U ffff9c0 V ffff9c0 det fffe700``
+   * - allowed outcome, more than 64 outstanding pairs
+     - bit 6 of slot 163's count lost where a pair acceptance writes it (top mutant 22)
+     - ``review2``
+     - ``result slot 163 gen 0 tag a0c2 (ray line 44): outcome clear, allowed clear 0 opaque 1 alpha 0``
+   * - every ray gives its result, pair alone at the port during setup
+     - clock of slot 154's gen gate inverted, so the gen changes half a cycle before the slot becomes live (top mutant 8), with phase 7 of ``review2`` moved to slots 155 and 189 in the copy
+     - ``review2``
+     - ``no transfer on any port for 30000 cycles``, with the ray of slot 154 in phase 29 still in flight
+   * - allowed outcome, accept and opaque hit of slots 112 and 120 in one decision
+     - bit 3 of the accept's slot inverted where the arbiter compares it with the tile entries (top mutant 7)
+     - ``review2``
+     - ``result slot 112 gen 1 tag f5b1 (ray line 157): outcome clear, allowed clear 0 opaque 0 alpha 1``
 
 Coverage and mutants
 --------------------
@@ -214,41 +272,68 @@ Coverage passes with a wide margin, and both mutant draws meet their bars at bot
      - Top
      - Tile
    * - lines
-     - 99.4 %
+     - 99.3 %
      - 100 % (225 of 225)
    * - branches
-     - 97.5 %
+     - 97.4 %
      - 100 % (16 of 16)
    * - mutants caught, all (bar 26 of 30)
-     - 27 of 30
+     - 29 of 30
      - 28 of 30
    * - mutants caught, control (bar 14 of 20)
-     - 14 of 20
+     - 15 of 20
      - 14 of 20
 
 A mutant counts as caught when a bench run fails or does not end in its time.
 On a loaded machine a slow bench run can end that way under a mutant that changes nothing at the ports: in one such run, four of the top's survivors counted as caught, and run again alone they passed.
-In the runs of the table every mutant was judged by a bench run that ended, and none by its time limit.
+In the runs of the table every mutant but one was judged by a bench run that ended.
+Top mutant 108, a queue's filled flag inverted in the reset, stops the ``rewrite`` run before it prints anything, and its time limit ends it.
 
 The one exclusion is the scan bypass of ``rtu_reset_sync``, because ``test_mode`` is high only in scan test.
 The other coverage misses are real.
 The slot table's three spare result entries are never used in the bench, because the port's own output register and spare take every result unless ``result_ready`` stays low, and the alpha queue's window pointer branch and two rare shifts of the zlen conversion in ``rtu_setup`` are not reached either.
 
 The mutants are drawn from the text of each expression, so an edit of a unit draws its mutants again.
-The remaining survivors fall into these groups:
+The survivors of the current draws change nothing that the block's ports show, or only a delay that the specification does not bound:
 
-* no effect at the ports, such as a clock gate's test enable held high on registers that reload equal values, a stage's ``first`` flag that only gates loads of equal constants or drives the tile's unread ``res_first``, or a clamp constant that no reachable value meets;
-* an effect only on throughput or order, such as the pair queue's push priority or the alpha read turn after a reset;
-* an effect that needs a rare meeting or special values, such as a feeder's cache way that matches a rewritten row after a fill, or one bit of the shear divider.
+* The tile's ``res_first`` and the ``first`` flags of its stages (top mutant 25 in ``u_tile5``, tile mutants 91, 92, 96, 101 and 103).
+  ``rtu_arbiter`` does not read ``res_first``, because a row 0 result has both valid bits clear, so the flag reaches no port of the block.
+  A stage's flag also enables the lane's constant registers of the next stage.
+  Held high, it only makes them load the constants of the step's own pair again, and inverted, it leaves the row 0 step with the constants of the pair before, which that step does not use.
+  Only a bench of the tile alone could check ``res_first``.
+* A clock gate that opens in every cycle (tile mutants 2 and 105, a data gate's test enable and a constant gate's enable held high).
+  Its registers then reload what they hold, the values of the last step or the constants of the last pair that passed the stage before.
+* The clamp of ``zhi`` with bit 4 of 1048575 inverted (tile mutant 22).
+  A ray with ``zhi`` from 1048560 to 1048574 is allowed, and the clamp then gives 1048575 instead.
+  For a hit, ``256 * T / det`` lies between 256 times the least and the greatest ``vz`` of the triangle, at most 1048320 even for the largest 13-bit ``vz`` at the tile's pins, so the far comparison gives the same answer.
+* The gen compare of the slot table's ``END`` write (top mutant 104).
+  The ``END`` of a pair is written six cycles after the lookup that found its ray live.
+  The next ray of the slot is set up only after that ray has ended, sent its result and passed the 10 cycles of setup, so the compare never fails.
+* The wrap of the read pointer of the slot table's queue for dropped alpha requests at 16 instead of 0 (top mutant 90).
+  Mutant runs simulate the RTL as the synthesis front end reads it, and its clean-up removes the undefined inputs of the read multiplexer, which a read beyond the queue's 8 entries would select.
+  We expect the read to use the pointer's low 3 bits only, so that the pointer's run from 16 to 31 reads entries 0 to 7 twice in the order of the writes and changes nothing.
+  A copy of the RTL with this change fails ``random`` and ``alpha_flood`` in our simulator at the ninth drop, where the read goes past the queue.
+* Delays: the push priority of the pair queue's second macro held (top mutant 93), the alpha unit's read turn held at its reset value (92), and feeder 7's next pair started a cycle late after a one-row pair served from the leaf cache (107).
+  The specification states no throughput of the pair port, no order or latency of alpha requests and no gap between the pairs of a feeder, so no check of the bench can be written from it for these.
 
-Faults of the same kind as two of the survivors (a wrong bit in a feeder's copy of the kill broadcast, and a feeder's kill compare that fails) are caught by the assertions, as the table above shows, but mutant runs leave the assertions out.
-The later phases of ``review2`` make an accepted alpha test and an opaque hit meet in one decision over twelve trials, send slots 154 and 188 through every bank, and hold more than 64 outstanding pairs of one ray.
+A wrong bit in a feeder's copy of the kill broadcast is still caught only by the assertions, as the table above shows, and mutant runs leave the assertions out.
+The later phases of ``review2`` make an accepted alpha test and an opaque hit meet in one decision, send slots 154 and 188 through every bank and then once more each in a phase of its own, and end with nine window phases.
+The meeting is tried twice.
+In the first twelve trials the shader answers a fixed number of cycles after the request, and the opaque hit moves one row later from trial to trial.
+The alpha queue reads a request when its scan of the queue reaches the entry, so the cycle of the request, and with it the trial that meets, depends on all traffic since the reset.
+In the nine trials after them the shader answers 101 to 109 cycles after the transfer of the accept's ray.
+The accept is decided 7 cycles after the cycle that its tag gives, and the opaque hit of the ray sent right after it 112 cycles after the same transfer, so the middle trial meets, and a change of up to 4 cycles in either path still leaves a trial that does.
+The windows catch a feeder's kill compare that fails.
+The first window phase holds a ray in each bank that a hit in its own tile kills in its first strip row.
+The eight after it each hold a ray with 36 held alpha tests in bank 3 and seven pairs of empty rows before an opaque cover in another bank, or an accept answered 300 cycles after the ray's transfer, so that the kill comes from each other entry of the broadcast after feeder 3 has stopped on its credits.
+Every other one of these rays sends a pair without triangles to bank 3 first, so that the stopped pair alternates between feeder 3's two stream contexts, and each kill entry is tried in one of them only.
+Phase 1 of ``review2`` also holds more than 64 outstanding pairs of slot 163 in bank 3, while a ray of slot 171 holds feeder 3 for 2000 cycles on alpha credits.
 
 Run time
 --------
 
 Sign-off aims at 40 s for all bench runs together, because gate-level simulation and mutants repeat them.
-We timed each run in sign-off's bench check (``signoff run signoff/rtu_top.toml -j 3 --only lock,design,bench,coverage,mutants``), on a machine loaded by other jobs, and the runs took 62 s in all.
+We timed each run in sign-off's bench check (``signoff run signoff/rtu_top.toml -j 4 --only lock,design,bench,coverage,mutants``), on a machine loaded by other jobs, and the runs took 63 s in all.
 The simulator runs at about 3,500 ``clk`` cycles a second on the whole block, so the time follows the cycles that each run simulates.
 
 .. list-table::
@@ -258,43 +343,45 @@ The simulator runs at about 3,500 ``clk`` cycles a second on the whole block, so
      - ``clk`` cycles
      - Seconds
    * - ``arith``
-     - 8,513
+     - 8,848
      - 2.7
    * - ``random``
      - 18,541
-     - 5.0
+     - 5.4
    * - ``reuse``
      - 28,601
-     - 8.0
+     - 8.6
    * - ``lasthit``
      - 3,672
-     - 1.1
-   * - ``rewrite``
-     - 2,882
      - 1.0
+   * - ``rewrite``
+     - 3,196
+     - 0.9
    * - ``alpha_flood``
      - 33,375
-     - 10.2
+     - 9.9
    * - ``nohit``
      - 3,830
-     - 1.2
+     - 1.1
    * - ``review2``
-     - 16,478
-     - 4.2
+     - 23,305
+     - 6.0
    * - ``workload``
      - 18,499
-     - 5.6
+     - 5.7
    * - ``workload_all_pairs``
      - 18,855
-     - 6.3
+     - 5.8
    * - ``reset_traffic``
      - 23,090
-     - 6.5
+     - 6.0
    * - ``reset_min``
      - 35,953
-     - 10.4
+     - 9.7
 
-``reset_min``, ``alpha_flood`` and ``reuse`` take 29 s of the 62 s.
+The directed phases added to ``arith``, ``rewrite`` and ``review2`` for the survivors of the mutant draws cost 7,476 cycles, about 2 s.
+Most of them are the window phases of ``review2`` with a kill from another tile, whose seven pairs of empty rows in each bank take 1,470 fill cycles and delay each kill by about 200 cycles.
+``reset_min``, ``alpha_flood`` and ``reuse`` take 28 s of the 63 s.
 ``reset_min`` spends about 14,000 of its cycles on the 75 resets across a register crossing and the rest on five passes of ``lasthit``, each of which loads its 1,786 fill rows again.
 ``alpha_flood`` spends most of its cycles with the shader's ready low, which is what fills the alpha queue and the result port's buffers.
 The two workload runs together take 12 s, and ``workload_all_pairs`` alone added about 6 s.

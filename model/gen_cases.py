@@ -82,6 +82,7 @@ class CaseSet:
         self.next_row = [0] * 8
         self.owner = [[None] * 256 for _ in range(8)]
         self.phase_rows = set()
+        self.windows = []
 
     def new_phase(self):
         self.phase += 1
@@ -186,12 +187,15 @@ def evaluate(case):
     exact = True
     phases = max([ray["phase"] for ray in case.rays] + [phase for phase, _, _ in case.fills]) + 1
     outcomes = [None] * len(case.rays)
+    windows = []
     for phase in range(phases):
         while fill_index < len(case.fills) and case.fills[fill_index][0] == phase:
             _, addr, data = case.fills[fill_index]
             bank, row = m.unpack_fill_addr(addr)
             banks[bank][row] = data
             fill_index += 1
+        if phase in case.windows:
+            windows.append((phase,) + window_tests(case, phase, banks))
         for index, ray in enumerate(case.rays):
             if ray["phase"] != phase:
                 continue
@@ -208,7 +212,96 @@ def evaluate(case):
             lowest += result["valid"]
         exact = exact and result["exact"]
     return {"expect": expect, "hits": hits, "lowest": lowest, "highest": highest,
-            "exact": highest if exact else 0xFFFFFFFF, "phases": phases, "outcomes": outcomes}
+            "exact": highest if exact else 0xFFFFFFFF, "phases": phases, "outcomes": outcomes, "windows": windows}
+
+
+# TESTS WINDOWS
+
+# The step of a ray's first opaque hit leaves the feeder output register in cycle 3 of the latency table, and
+# the kill reaches the feeders in cycle 19, so at most 16 more steps of the ray leave after it.
+KILL_STEPS = 16
+
+# A tile has this many alpha queue credits, and a feeder issues a non-opaque valid triangle only with one.
+QUEUE_CREDITS = 32
+
+# Tags whose alpha tests the bench's shader answers only after the result of their ray (bits 15 to 12).
+HELD_TAG = 0x9
+
+
+def window_tests(case, phase, banks):
+    """Lowest and highest TESTS counted in a window phase.
+
+    A ray with one pair and no alpha hit counts the rows up to its first opaque hit and at most KILL_STEPS
+    more. A ray with held alpha tests in one bank counts there at most the rows up to its 32nd non-opaque
+    valid triangle, since every one of them is a hit that keeps its credit until the ray's result, and all
+    rows of its other pairs, which end it.
+    """
+    lowest = highest = 0
+    pairs_of = {}
+    for ray, word in case.pairs:
+        pairs_of.setdefault(ray, []).append(word)
+    for index, ray in enumerate(case.rays):
+        if ray["phase"] != phase:
+            continue
+        real = [word for word in pairs_of[index] if m.unpack_pair(word)["rows"]]
+        counts = []
+        for variant in VARIANTS:
+            m.G_TERMS_SATURATE, m.ZLEN_TERM_SATURATE = variant
+            rows = []                                   # (pair, valid, non-opaque valid, hit, alpha hit, held)
+            for position, word in enumerate(real):
+                pair = m.unpack_pair(word)
+                for step in m.pair_steps(ray["word"], word, banks[pair["bank"]])["steps"][1:]:
+                    fields = m.unpack_step_meta(step["meta"])
+                    valid = non_opaque = 0
+                    hit = alpha = held = False
+                    for triangle in range(2):
+                        if not fields["valid%d" % triangle]:
+                            continue
+                        valid += 1
+                        tag = fields["tag%d" % triangle]
+                        is_hit = step["tri"][triangle]["hit"]
+                        if not fields["opaque%d" % triangle]:
+                            non_opaque += 1
+                            if tag >> 12 == HELD_TAG:
+                                assert is_hit, "%s: window ray %d has a held triangle that misses" % (case.name, index)
+                                held = True
+                            elif is_hit:
+                                alpha = True
+                                hit = hit or bool(tag & 1)
+                        elif is_hit:
+                            hit = True
+                    rows.append((position, valid, non_opaque, hit, alpha, held))
+            held_pairs = {row[0] for row in rows if row[5]}
+            if not held_pairs:
+                assert len(real) == 1, "%s: window ray %d has %d pairs with rows" % (case.name, index, len(real))
+                assert not any(row[4] for row in rows), "%s: window ray %d has an alpha hit" % (case.name, index)
+                valid = [row[1] for row in rows]
+                first_hit = next((number + 1 for number, row in enumerate(rows) if row[3]), None)
+                if first_hit is None:
+                    counts.append((sum(valid), sum(valid)))
+                else:
+                    counts.append((sum(valid[:first_hit]), sum(valid[:first_hit + KILL_STEPS])))
+                continue
+            assert all(row[2] == 0 or row[5] for row in rows if row[0] in held_pairs), \
+                "%s: window ray %d mixes held and other non-opaque triangles" % (case.name, index)
+            others = [row for row in rows if row[0] not in held_pairs]
+            assert any(row[3] for row in others), "%s: window ray %d needs a pair that ends it" % (case.name, index)
+            credits = QUEUE_CREDITS
+            held_count = 0
+            for row in rows:
+                if row[0] not in held_pairs:
+                    continue
+                if credits < row[2]:
+                    break
+                credits -= row[2]
+                held_count += row[1]
+            ending = next(number for number, row in enumerate(others) if row[3])
+            counts.append((sum(row[1] for row in others[:ending + 1]), held_count + sum(row[1] for row in others)))
+        m.G_TERMS_SATURATE, m.ZLEN_TERM_SATURATE = VARIANTS[0]
+        assert len(set(counts)) == 1, "%s: window ray %d depends on an open width" % (case.name, index)
+        lowest += counts[0][0]
+        highest += counts[0][1]
+    return lowest, highest
 
 
 # ORDER RULES
@@ -429,6 +522,8 @@ def write_case(case, out):
     counts = [len(case.fills), len(case.rays), len(case.pairs), len(hit_words), result["phases"],
               result["exact"], result["lowest"], result["highest"]]
     write_hex(name + ".count.hex", counts, 8)
+    write_hex(name + ".window.hex", [(phase << 64) | (lowest << 32) | highest
+                                     for phase, lowest, highest in result["windows"]], 18)
     return counts, result
 
 
@@ -830,6 +925,44 @@ def arith(seed=101):
                          [[grid_x - 6, grid_y - 1, depth], [grid_x + 6, grid_y - 1, depth], [grid_x, grid_y + 7, depth]]]
             job_for(*fields, header, extra=triangles, pad=False)
 
+    # Shear quotients whose remainder before the last radix-4 step lies within 64 of twice the divisor, so
+    # that the last digit sits on the boundary between 1 and 2, which decides the rounding of sx or sy.
+    # Non-opaque triangles far from the middle plane make the shader request carry the exact shear. They come
+    # last and in a phase of their own, from their own generator, so that the rays above stay as they were.
+    batch.flush()
+    case.new_phase()
+    boundary_rng = random.Random(seed + 1)
+
+    def boundary_significands(below):
+        while True:
+            divisor = boundary_rng.randrange(1 << 23, 1 << 24) | 1
+            offset = boundary_rng.randrange(1, 17)
+            remainder = divisor // 2 - offset if below else (divisor + 1) // 2 + offset
+            # Bit 4 of the remainder is clear below the boundary and set above it, so that this bit of 4 * r
+            # held at the other value moves the digit across.
+            if bool(remainder & 16) == below:
+                continue
+            dividend = remainder * pow(1024, -1, divisor) % divisor
+            while dividend < (1 << 23):
+                dividend += divisor
+            if dividend < divisor:
+                return dividend, divisor
+
+    for axis in (0, 1):
+        for below in (True, False):
+            exponent = -4
+            header = m.pack_header([0, 0, 0], exponent)
+            dividend, divisor = boundary_significands(below)
+            direction = [0.0, 0.0, 0.0]
+            direction[2] = boundary_rng.choice([1.0, -1.0]) * divisor * 2.0 ** -23
+            direction[axis] = boundary_rng.choice([1.0, -1.0]) * dividend * 2.0 ** -23
+            direction[1 - axis] = boundary_rng.uniform(-0.5, 0.5)
+            origin, direction_bits, tmax = aim([0.0] * 3, exponent, [2048, 2048, 2048], direction, 3000, 3000)
+            record, constants = ray_constants(origin, direction_bits, tmax, header)
+            triangles = [triangle_around(record, constants, depths, size)
+                         for depths, size in (((1900, -1900, 1800), 40), ((-1850, 1950, 1900), 90))]
+            job_for(origin, direction_bits, tmax, header, extra=[triangle for triangle in triangles if triangle], pad=False)
+
     batch.flush()
     return case
 
@@ -1135,6 +1268,39 @@ def rewrite(seed=505):
                 jobs.append(make_job(*fields, rng.getrandbits(16), [leaf]))
         rng.shuffle(jobs)
         schedule(case, jobs, max_active=rng.choice([16, 64]), interleave="random")
+
+    # Two leaves of each bank are read one after the other, so that the leaf cache holds both headers, one in
+    # each way. Then the fills move both headers and keep the strip rows, and the next rays must see the moved
+    # headers although each way still holds the row and the header of an old one.
+    case.new_phase()
+    pairs = []
+    for bank in range(8):
+        for row in (80, 160):
+            cluster = Cluster(rng, -4)
+            leaf = cover_leaf(cluster.header(), rng.randrange(1000, 3000))
+            assert case.place(leaf, bank, row)
+            pairs.append((cluster, leaf))
+    for cluster, leaf in pairs:
+        index = case.add_ray(*z_ray(rng, cluster, spread=0.2), rng.getrandbits(16), len(case.rays) % 256)
+        case.add_pair(index, leaf, 1)
+    case.new_phase()
+    for cluster, old in pairs:
+        shift = rng.choice([-1, 1]) * rng.randrange(300, 1500) * 2.0 ** cluster.exponent
+        moved = Cluster(rng, cluster.exponent)
+        moved.anchor = [round_f32(value + shift) for value in cluster.anchor]
+        leaf = Leaf(moved.header(), list(old.strips))
+        assert case.place(leaf, old.bank, old.row)
+        for _ in range(400):
+            fields = z_ray(rng, moved, spread=0.2, target=[rng.uniform(50, 4045), rng.uniform(50, 4045), 2048])
+            word = m.pack_ray(*fields, 0, 0, 0)
+            now = case.outcome(word, [leaf])
+            before = case.outcome(word, [old])
+            if now is not None and before is not None and (now["expect"] & 1) != (before["expect"] & 1):
+                break
+        else:
+            raise RuntimeError("rewrite: no ray tells the moved header from the old one")
+        index = case.add_ray(*fields, rng.getrandbits(16), len(case.rays) % 256)
+        case.add_pair(index, leaf, 1)
     return case
 
 
@@ -1277,6 +1443,10 @@ def workload(seed=808, groups=128, group_size=16, active_groups=8, triangle_size
 
 # REVIEW2
 
+# Cycles from a ray's transfer to the shader's answer that puts its accept in the decision of the opaque hit
+# of the ray sent right after it, 28 empty rows into its pair (measured on the RTL, see review2).
+MEETING_ANSWER = 105
+
 def review2(seed=909):
     case = CaseSet("review2", seed)
     rng = case.rng
@@ -1352,6 +1522,40 @@ def review2(seed=909):
     assert case.place(held_tile0, 0)
     index = case.add_ray(*z_ray(random.Random(14), near), 0x0E0E, 14)
     case.add_pair(index, held_tile0, 1)
+
+    # More than 64 pairs of one ray outstanding, whose result must wait for its last pair. A ray on slot 171
+    # with 36 alpha tests in bank 3, the first 32 held for 2000 cycles, takes every alpha credit of tile 3,
+    # so feeder 3 stops at its next non-opaque triangle. Slot 163's 70 short pairs and a last pair that hits
+    # an opaque cover then wait in bank 3's queue and at the pair port, where no event of slot 163 but their
+    # acceptance changes its count. The rays here draw from their own generator, so that the later phases
+    # stay as they were.
+    outstanding_rng = random.Random(seed + 163)
+    fields = z_ray(outstanding_rng, near, target=[outstanding_rng.uniform(1800, 2300), outstanding_rng.uniform(1500, 2000), 2048])
+    record, constants = ray_constants(*fields, near.header())
+    around = []
+    while len(around) < 36:
+        depths = [outstanding_rng.randrange(-1500, 1500) for _ in range(3)]
+        triangle = triangle_around(record, constants, depths, outstanding_rng.randrange(20, 200))
+        if triangle:
+            around.append(triangle)
+    held_tags = iter([0x8000] * 32 + [0x0200] * 4)
+    stacks = [list_leaf(near.header(), around[:18], lambda index: (1, 0, next(held_tags))),
+              list_leaf(near.header(), around[18:], lambda index: (1, 0, next(held_tags)))]
+    for leaf in stacks:
+        assert case.place(leaf, 3)
+    index = case.add_ray(*fields, outstanding_rng.getrandbits(16) & 0x7FFE, 171)
+    for position, leaf in enumerate(stacks):
+        case.add_pair(index, leaf, int(position == len(stacks) - 1))
+    shorts = []
+    for _ in range(70):
+        shorts.append(Leaf(near.header(), [m.pack_strip([0, 0, 0], [4095, 4095, 4095])]))
+        assert case.place(shorts[-1], 3)
+    last = cover_leaf(near.header(), outstanding_rng.randrange(1500, 2600))
+    assert case.place(last, 3)
+    index = case.add_ray(*z_ray(outstanding_rng, near), outstanding_rng.getrandbits(16), 163)
+    leaves = shorts + [last]
+    for position, leaf in enumerate(leaves):
+        case.add_pair(index, leaf, int(position == len(leaves) - 1))
 
     # 4: fills to bank 0 and to bank 1 row 0 right before a pair that reads bank 1 row 0
     for phase in range(3):
@@ -1470,19 +1674,79 @@ def review2(seed=909):
         ray(slot, [accepts[4 * (trial // 6)]])
         ray(slot ^ 8, [lates[24 + trial % 6]])
 
-    # 9: more than 64 pairs of one ray outstanding. Two stacks of alpha tests that the shader answers late
-    # hold feeder 3 while the ray's short pairs fill its bank queue.
+    # The same meeting once more, with the accept answered a fixed number of cycles after the transfer of its
+    # ray (tag bits 12:4), which the alpha queue's own timing does not move. The opaque decision comes at a
+    # fixed cycle after the two rays' transfers, and the trials step the answer across it one cycle at a time.
+    answers = range(MEETING_ANSWER - 4, MEETING_ANSWER + 5)
+    empty = empty_rows(28, False)
+    late = empty_rows(28, True)
+    for leaf in (empty, late):
+        assert case.place(leaf, 5)
+    for trial, answer in enumerate(answers):
+        case.new_phase()
+        accept = cover_leaf(near.header(), 1300, opaque=0, tag=0xA001 | (answer << 4))
+        assert case.place(accept, 2)
+        slot = (100, 101, 102, 103, 112, 113, 114, 115, 116)[trial]
+        assert case.slot_uses[slot] % 4 == case.slot_uses[slot ^ 8] % 4
+        ray(slot, [accept])
+        ray(slot ^ 8, [empty, late])
+
+    # 9: slots 154 and 188 again, each ray in a phase of its own. Its pair is then the only one at the pair
+    # port and is looked up in every cycle while the ray is in setup, also in the cycle of its setup write.
+    for slot, bank in ((154, 0), (188, 4), (154, 7), (188, 1)):
+        case.new_phase()
+        ray(slot, [covers[bank]])
+
+    # 10: one ray in each bank whose opaque hit in the first strip row ends it while 29 rows of its pair are
+    # still to come. The bench reads TESTS before and after the phase, and the steps that the feeders issue
+    # for the ray after its kill must stay within the latency table's bound.
     case.new_phase()
-    stacks = []
-    for _ in range(2):
-        stacks.append(strip_leaf(near.header(), [[0, 0, 2600], [4095, 0, 2600], [0, 4095, 2600], [4095, 4095, 2600]] * 8,
-                                 lambda index: (1, 0, 0xFF00)))
-        assert case.place(stacks[-1], 3)
-    shorts = []
-    for _ in range(70):
-        shorts.append(Leaf(near.header(), [m.pack_strip([0, 0, 0], [4095, 4095, 4095])]))
-        assert case.place(shorts[-1], 3)
-    ray(163, stacks + shorts)
+    case.windows.append(case.phase)
+    for bank in range(8):
+        quads = [[0, 0, 2600], [4095, 0, 2600], [0, 4095, 2600], [4095, 4095, 2600]] * 16
+        long_cover = strip_leaf(near.header(), quads[:62], lambda index: (1, 1, 0x0300))
+        assert case.place(long_cover, bank)
+        ray(200 + bank, [long_cover])
+
+    # 11: the same bound for a kill from every other tile and from an accepted alpha test, for a ray whose pairs
+    # in bank 3 hold 36 alpha tests that the shader answers only after the ray's result. Feeder 3 stops at the
+    # 33rd for want of credits, and the other pair ends the ray, so the rest of bank 3 must not be counted.
+    # Each kill has a window phase of its own.
+    window_rng = random.Random(seed + 11)
+    fields = z_ray(window_rng, near, target=[window_rng.uniform(1800, 2300), window_rng.uniform(1500, 2000), 2048])
+    record, constants = ray_constants(*fields, near.header())
+    around = []
+    while len(around) < 36:
+        depths = [window_rng.randrange(-1500, 1500) for _ in range(3)]
+        triangle = triangle_around(record, constants, depths, window_rng.randrange(20, 200))
+        if triangle:
+            around.append(triangle)
+    held = [list_leaf(near.header(), around[:18], lambda index: (1, 0, HELD_TAG << 12)),
+            list_leaf(near.header(), around[18:], lambda index: (1, 0, HELD_TAG << 12))]
+    for leaf in held:
+        assert case.place(leaf, 3)
+    # A pair without triangles ahead of the held ones in every other trial moves the blocked pair to the other
+    # of feeder 3's two stream contexts.
+    spacer = Leaf(near.header(), [m.pack_strip([0, 0, 0], [4095, 4095, 4095])])
+    assert case.place(spacer, 3)
+    # The kill comes after empty rows in its own bank, or after a late answer, so that feeder 3 has stopped by then.
+    for trial, entry in enumerate((0, 1, 2, 4, 5, 6, 7, 8)):
+        case.new_phase()
+        case.windows.append(case.phase)
+        delays = []
+        if entry < 8:
+            for _ in range(7):
+                delays.append(empty_rows(28, False))
+                assert case.place(delays[-1], entry)
+            ending = cover_leaf(near.header(), window_rng.randrange(1500, 2600))
+            assert case.place(ending, entry)
+        else:
+            ending = cover_leaf(near.header(), window_rng.randrange(1500, 2600), opaque=0, tag=0xA001 | (300 << 4))
+            assert case.place(ending, 5)
+        index = case.add_ray(*fields, window_rng.getrandbits(16), 220 + entry)
+        leaves = [spacer] * (trial % 2) + held + delays + [ending]
+        for position, leaf in enumerate(leaves):
+            case.add_pair(index, leaf, int(position == len(leaves) - 1))
     return case
 
 
