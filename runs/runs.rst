@@ -317,6 +317,26 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      -
      -
      - ``workload.rst``
+   * - top-function-1
+     - rtu_top
+     - function checks on ``b763525``
+     - mutants 29 of 30 and 15 of 20, coverage 99.3% and 97.4%
+     -
+     -
+     -
+     -
+     -
+     - ``bench_survivors.rst``
+   * - tile-function-1
+     - rtu_tile
+     - function checks on ``b763525``
+     - mutants 28 of 30 and 14 of 20, coverage 100%
+     -
+     -
+     -
+     -
+     -
+     - ``bench_survivors.rst``
    * - workload-7
      - bench
      - RTL of ``cb605ed``, store probe
