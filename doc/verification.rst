@@ -4,6 +4,7 @@ Breda-RTU verification
 The top-level testbench ``tb/rtu_tb.sv`` drives every port of ``rtu_top`` and checks what comes out against cases that the reference model in ``model/`` computes.
 The model is written from the specification alone and is bit-exact.
 Each bench run reads one case set from ``tests/cases/`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+A second testbench, ``tb/rtu_tile_tb.sv``, drives one tile alone and checks every output of its interface (see Tile bench below).
 
 Case sets
 ---------
@@ -165,6 +166,62 @@ From the first release on, the six valid and ready outputs of the core ports and
 An unknown sample is an error, the run ends with ``RESET X FAIL``, and ``make check-reset-x`` fails (``tools/sim.mk``).
 ``RESET_X_SOURCES`` points the check at another copy of ``rtl/``.
 
+Tile bench
+----------
+
+The tile bench drives ``rtu_tile`` at its pins from the case set ``tile`` and checks its results in every cycle.
+It exists because ``rtu_arbiter`` does not read ``res_first``, so no run of the top-level bench can see that output.
+``model/gen_cases.py`` writes the case set with the tile model of ``model/rtu_model.py``, and ``model/check_model.py`` derives every result again with its own fraction arithmetic.
+The ray constants and vertices are picked at the tile's pins, not converted from rays.
+The tile's sign-off configuration names it as an extra bench, which its coverage and mutant checks run once from a start of zeros and once with every register random at the start.
+Its bench check runs the top-level testbench only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Word
+     - Contents
+   * - ``tile.count.hex``
+     - 32 bits
+     - word 0 cycles, 1 steps
+   * - ``tile.step.hex``
+     - 248 bits
+     - one line a cycle: ``{3'b0, reset, step_valid, step_first, step_va, step_vb, step_meta, ray_ox, ray_oy, ray_sx, ray_sy, ray_zlo, ray_zhi, ray_degenerate}``, where ``reset`` holds ``rst_n`` low for the cycle
+   * - ``tile.result.hex``
+     - 256 bits
+     - one line a step: ``{pair[15:0], row[7:0], mask[7:0], 6'b0, res_first, res_meta, res_hit, res_u, res_v, res_det}``, where mask bits ``3t`` to ``3t + 2`` mark ``U``, ``V`` and ``det`` of triangle ``t`` as checked
+
+The bench changes its inputs and reads the outputs on the falling edge of ``clk``.
+It drives the following:
+
+* ``rst_n`` low for 8 cycles at the start, the core reset's least length, and twice more in traffic: once with 10 steps in the pipeline, and once in the middle of a pair, whose remaining rows are not sent.
+  A row 0 step follows each release in the first cycle.
+* 246 pairs of 1 to 8 steps, each a row 0 step with ``step_first`` and its ray constants followed by its strip rows.
+  Steps come back to back or 1 to 3 or 12 to 19 cycles apart, and pairs follow each other the same way or in the next cycle.
+  19 pairs have no step marked ``last``, as a pair that a kill stops.
+* Random values on every step and ray input in the cycles without a step, with ``step_first`` random there, and random ray constants with every strip row, which the tile must not read.
+* Strips about the ray in the sheared plane, either a zigzag that passes it once or a star that turns about it by more than a right angle from vertex to vertex, so that most of its triangles hold the ray and the depth and flags decide.
+  Triangles get every combination of their valid and opaque bits, and random tags, slots and gens.
+* 42 row 0 steps with random ``step_meta``, 36 of them with a valid bit set, which must still give no hits.
+* Degenerate rays, each on a strip that the same constants without the degenerate bit hit.
+* Ray constants at their range ends: ``ray_ox`` and ``ray_oy`` at both ends of 24 bits and where a vertex at the box's edge just saturates or just does not, ``ray_sx`` and ``ray_sy`` at -1024 and 1024 with ``vz`` at -2048 and 2048, and ``ray_zlo`` and ``ray_zhi`` at both ends of 24 bits.
+* Flat strips whose segment ends exactly at their depth or one unit short of it, on either side.
+* 20 pairs of random vertices and constants, mostly misses with saturated vertices.
+
+It checks the following:
+
+* ``res_valid`` is high exactly ``TILE_LATENCY`` (12) cycles after each step and low in every other cycle, from the cycle after the first reset edge on.
+* A reset edge clears the steps in the pipeline, so a step whose result is due after it gives none.
+  The specification states only that the reset is synchronous and clears every core register, and the bench reads this as the loss of these results.
+* For each result, ``res_first``, ``res_meta`` and ``res_hit`` are compared with the model.
+* ``U``, ``V`` and ``det`` of a triangle are compared only where the specification defines them: a valid triangle of a strip row without a saturated vertex, whose value fits the 28-bit field.
+  The fields of a row 0 step, of a triangle whose valid bit is clear or that has a saturated vertex, and every output while ``res_valid`` is low are not checked.
+* At the end, every step has given its result or was cleared by a reset.
+
+A run ends with a line such as ``results 1029, dropped by resets 17, hits 292, U, V and det fields 2466`` and takes about 0.03 s for its 3,143 cycles.
+The RTL also gives the formula's ``U``, ``V`` and ``det`` for every triangle of the case set whose valid bit is clear and whose vertices do not saturate, but the bench does not hold it to that.
+
 Checks seen to fail
 -------------------
 
@@ -258,11 +315,40 @@ Without the fault, the same RTL passes each of these runs.
      - bit 3 of the accept's slot inverted where the arbiter compares it with the tile entries (top mutant 7)
      - ``review2``
      - ``result slot 112 gen 1 tag f5b1 (ray line 157): outcome clear, allowed clear 0 opaque 0 alpha 1``
+   * - tile bench, ``res_first``
+     - ``first_q`` of stage 6 inverted (tile mutant 101), and likewise of stages 8 and 10 (96 and 103)
+     - ``tile``
+     - ``step 0 (pair 0 row 0, presented in cycle 8): res_first 0, expected 1``
+   * - tile bench, ``res_first``
+     - ``first_q`` of stage 9 stuck at 1 (tile mutant 91)
+     - ``tile``
+     - ``step 1 (pair 0 row 1, presented in cycle 12): res_first 1, expected 0``
+   * - tile bench, ``res_first``
+     - ``res_first`` stuck at 0 (tile mutant 92)
+     - ``tile``
+     - ``step 0 (pair 0 row 0, presented in cycle 8): res_first 0, expected 1``
+   * - tile bench, ``res_valid`` 12 cycles after the step
+     - ``res_valid`` loaded from stage 9 instead of stage 10
+     - ``tile``
+     - ``res_valid 1 with no step presented 12 cycles before``
+   * - tile bench, ray constants read only with a row 0 step
+     - the tile's ray constant registers loaded on ``step_first`` alone, without ``step_valid``
+     - ``tile``
+     - ``step 4 (pair 0 row 4, presented in cycle 31): res_hit 00, expected 10``
+   * - tile bench, reset in traffic
+     - the stage valid bits no longer reset
+     - ``tile``
+     - ``res_valid 1 with no step presented 12 cycles before``, in the second cycle after the release of the first reset in traffic
+   * - tile bench, ``res_meta``
+     - the ``last`` bit of ``res_meta`` inverted
+     - ``tile``
+     - ``step 0 (pair 0 row 0, presented in cycle 8): res_meta 040000000145, expected 000000000145``
 
 Coverage and mutants
 --------------------
 
 Coverage and mutants run with ``signoff run CONFIG --only coverage`` and ``--only mutants`` for both configurations, on the RTL and the bench as they stand.
+At the tile they also run the tile bench.
 Coverage passes with a wide margin, and both mutant draws meet their bars at both levels.
 
 .. list-table::
@@ -282,7 +368,10 @@ Coverage passes with a wide margin, and both mutant draws meet their bars at bot
      - 28 of 30
    * - mutants caught, control (bar 14 of 20)
      - 15 of 20
-     - 14 of 20
+     - 19 of 20 (14 of 20 by the top-level testbench alone)
+
+Sign-off counts an extra bench except at a release, where the tile's control draw rests on the top-level testbench alone, which catches exactly 14 of 20.
+The tile bench catches tile mutants 91, 92, 96, 101 and 103 in its run ``test=tile``.
 
 A mutant counts as caught when a bench run fails or does not end in its time.
 On a loaded machine a slow bench run can end that way under a mutant that changes nothing at the ports: in one such run, four of the top's survivors counted as caught, and run again alone they passed.
@@ -296,11 +385,11 @@ The slot table's three spare result entries are never used in the bench, because
 The mutants are drawn from the text of each expression, so an edit of a unit draws its mutants again.
 The survivors of the current draws change nothing that the block's ports show, or only a delay that the specification does not bound:
 
-* The tile's ``res_first`` and the ``first`` flags of its stages (top mutant 25 in ``u_tile5``, tile mutants 91, 92, 96, 101 and 103).
+* The tile's ``res_first`` and the ``first`` flags of its stages (top mutant 25 in ``u_tile5``).
   ``rtu_arbiter`` does not read ``res_first``, because a row 0 result has both valid bits clear, so the flag reaches no port of the block.
   A stage's flag also enables the lane's constant registers of the next stage.
   Held high, it only makes them load the constants of the step's own pair again, and inverted, it leaves the row 0 step with the constants of the pair before, which that step does not use.
-  Only a bench of the tile alone could check ``res_first``.
+  The tile bench catches these faults in the tile's own draw (tile mutants 91, 92, 96, 101 and 103), but the top's configuration does not run it.
 * A clock gate that opens in every cycle (tile mutants 2 and 105, a data gate's test enable and a constant gate's enable held high).
   Its registers then reload what they hold, the values of the last step or the constants of the last pair that passed the stage before.
 * The clamp of ``zhi`` with bit 4 of 1048575 inverted (tile mutant 22).
@@ -335,6 +424,7 @@ Run time
 Sign-off aims at 40 s for all bench runs together, because gate-level simulation and mutants repeat them.
 We timed each run in sign-off's bench check (``signoff run signoff/rtu_top.toml -j 4 --only lock,design,bench,coverage,mutants``), on a machine loaded by other jobs, and the runs took 63 s in all.
 The simulator runs at about 3,500 ``clk`` cycles a second on the whole block, so the time follows the cycles that each run simulates.
+The two runs of the tile bench take about 0.03 s each and are not in the table, because sign-off's bench check does not run them.
 
 .. list-table::
    :header-rows: 1

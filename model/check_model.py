@@ -509,6 +509,99 @@ def check_cases(directory):
                  counts[5] if counts[5] != 0xFFFFFFFF else "%d to %d" % (counts[6], counts[7])))
 
 
+# TILE CASE FILES
+# The tile's results are derived again with the Fraction reference, step by step from the step file.
+
+def ref_tile_vertex(constants, word):
+    vx, vy, vz = word & 0xFFF, (word >> 12) & 0xFFF, m.to_signed(word >> 24, 13)
+    x = round(Fraction(1024 * (256 * vx - constants["ox"]) - 256 * constants["sx"] * vz, 1 << 19))
+    y = round(Fraction(1024 * (256 * vy - constants["oy"]) - 256 * constants["sy"] * vz, 1 << 19))
+    return x, y, vz, not (-8192 <= x <= 8191 and -8192 <= y <= 8191)
+
+
+def ref_tile_triangle(constants, a, b, c, valid):
+    u = c[0] * b[1] - c[1] * b[0]
+    v = a[0] * c[1] - a[1] * c[0]
+    w = b[0] * a[1] - b[1] * a[0]
+    det = u + v + w
+    hit = (valid and not (a[3] or b[3] or c[3]) and not constants["degenerate"] and det != 0
+           and (min(u, v, w) >= 0 or max(u, v, w) <= 0)
+           and constants["zlo"] <= Fraction(256 * (u * a[2] + v * b[2] + w * c[2]), det) <= constants["zhi"])
+    return int(hit), {"u": u, "v": v, "det": det}
+
+
+def check_tile_cases(directory, name="tile"):
+    import gen_cases
+    base = os.path.join(directory, name)
+    counts = read_hex(base + ".count.hex", 32)
+    lines = read_hex(base + ".step.hex", 248)
+    results = read_hex(base + ".result.hex", 256)
+    if counts != [len(lines), len(results)]:
+        fail("%s: count file %s, files have %d cycles and %d steps" % (name, counts, len(lines), len(results)))
+        return
+    constants = None
+    previous = None
+    index = 0
+    hits = 0
+    for cycle, word in enumerate(lines):
+        line = {}
+        offset = 0
+        for key, width in gen_cases.TILE_STEP_FIELDS:
+            line[key] = (word >> offset) & ((1 << width) - 1)
+            offset += width
+        if line["reset"]:
+            constants = previous = None
+            if line["valid"]:
+                fail("%s: cycle %d holds a step in reset" % (name, cycle))
+            continue
+        if not line["valid"]:
+            continue
+        if line["first"]:
+            constants = {key: m.to_signed(line[key], width) for key, width in gen_cases.TILE_CONSTANT_WIDTHS}
+            constants["degenerate"] = line["degenerate"]
+        elif constants is None:
+            fail("%s: cycle %d holds a strip row that no row 0 precedes" % (name, cycle))
+            return
+        vertices = [ref_tile_vertex(constants, line["va"]), ref_tile_vertex(constants, line["vb"])]
+        hit = 0
+        fields = [{"u": 0, "v": 0, "det": 0}, {"u": 0, "v": 0, "det": 0}]
+        mask = 0
+        if not line["first"]:
+            corners = list(previous) + vertices
+            meta = m.unpack_step_meta(line["meta"])
+            for triangle in range(2):
+                valid = meta["valid%d" % triangle]
+                bit, fields[triangle] = ref_tile_triangle(constants, *corners[triangle:triangle + 3], valid)
+                hit |= bit << triangle
+                if not valid or any(corner[3] for corner in corners[triangle:triangle + 3]):
+                    continue
+                for position, key in enumerate(("u", "v", "det")):
+                    if -(1 << 27) <= fields[triangle][key] < (1 << 27):
+                        mask |= 1 << (3 * triangle + position)
+        previous = vertices
+        hits += bin(hit).count("1")
+        if index >= len(results):
+            fail("%s: more steps than results" % name)
+            return
+        result = results[index]
+        index += 1
+        got = {"first": (result >> 217) & 1, "meta": (result >> 170) & ((1 << 47) - 1),
+               "hit": (result >> 168) & 3, "mask": (result >> 224) & 0xFF}
+        expected = {"first": line["first"], "meta": line["meta"], "hit": hit, "mask": mask}
+        if got != expected:
+            fail("%s: step %d (cycle %d) result %s, reference %s" % (name, index - 1, cycle, got, expected))
+        for triangle in range(2):
+            for position, key in enumerate(("u", "v", "det")):
+                if not mask >> (3 * triangle + position) & 1:
+                    continue
+                shift = {"u": 112, "v": 56, "det": 0}[key] + 28 * triangle
+                if m.to_signed(result >> shift, 28) != fields[triangle][key]:
+                    fail("%s: step %d %s of triangle %d differs from the reference" % (name, index - 1, key, triangle))
+    if index != len(results):
+        fail("%s: %d results for %d steps" % (name, len(results), index))
+    print("case set %-12s cycles %5d steps %5d hits %5d" % (name, len(lines), len(results), hits))
+
+
 # INJECTED FAULTS
 
 def ties_away_shift(value, shift):
@@ -568,6 +661,7 @@ def main():
     rng = random.Random(arguments.seed)
     if arguments.cases:
         check_cases(arguments.cases)
+        check_tile_cases(arguments.cases)
     stats = {"compared": 0, "skipped": 0, "float_hits": 0, "range_hits": 0, "largest": 0}
     known_answers()
     check_round_trips(rng)

@@ -1750,6 +1750,312 @@ def review2(seed=909):
     return case
 
 
+# TILE ALONE
+# The tile bench drives rtu_tile from NAME.step.hex, one line a cycle, and checks the result of each step
+# against NAME.result.hex. The ray constants and vertices are picked at the tile's pins, not converted from rays.
+
+TILE_STEP_FIELDS = (("degenerate", 1), ("zhi", 24), ("zlo", 24), ("sy", 12), ("sx", 12), ("oy", 24), ("ox", 24),
+                    ("meta", 47), ("vb", 37), ("va", 37), ("first", 1), ("valid", 1), ("reset", 1))
+TILE_CONSTANT_WIDTHS = (("ox", 24), ("oy", 24), ("sx", 12), ("sy", 12), ("zlo", 24), ("zhi", 24))
+TILE_LATENCY = 12
+TILE_RESET_CYCLES = 8          # the core reset's least length
+TILE_DRAIN = 16                # idle cycles at the end, more than TILE_LATENCY
+FIELD_LOW = -(1 << 27)
+FIELD_HIGH = (1 << 27) - 1
+
+
+def tile_step_word(line):
+    word = 0
+    offset = 0
+    for key, width in TILE_STEP_FIELDS:
+        assert 0 <= line[key] < (1 << width)
+        word |= line[key] << offset
+        offset += width
+    return word
+
+
+def tile_result_word(result):
+    return (result["det"] | (result["v"] << 56) | (result["u"] << 112) | (result["hit"] << 168)
+            | (result["meta"] << 170) | (result["first"] << 217) | (result["mask"] << 224)
+            | (result["row"] << 232) | (result["pair"] << 240))
+
+
+def tile_field_mask(meta, vertices, triangles):
+    """Bits 3t to 3t+2 mark U, V and det of triangle t of a strip row as defined: a valid triangle
+    without a saturated vertex, whose value fits the 28-bit field."""
+    mask = 0
+    fields = m.unpack_step_meta(meta)
+    for index in range(2):
+        if not fields["valid%d" % index] or any(vertex[3] for vertex in vertices[index:index + 3]):
+            continue
+        for position, key in enumerate(("u", "v", "det")):
+            if FIELD_LOW <= triangles[index][key] <= FIELD_HIGH:
+                mask |= 1 << (3 * index + position)
+    return mask
+
+
+class TileCase:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.model = m.TileModel()
+        self.cycles = []
+        self.results = []
+        self.pairs = 0
+        self.figures = {"hits": 0, "valid": 0, "fields": 0, "dropped": 0}
+
+    # Inputs of one cycle
+
+    def noise(self):
+        """Inputs that the tile must not read: random data with step_valid low, or ray constants of a strip row."""
+        rng = self.rng
+        line = {key: rng.getrandbits(width) for key, width in TILE_STEP_FIELDS}
+        line["reset"] = 0
+        line["valid"] = 0
+        return line
+
+    def idle(self, count):
+        for _ in range(count):
+            self.cycles.append(self.noise())
+
+    def reset(self, count=TILE_RESET_CYCLES):
+        # The steps of the cycles before the reset whose results are still due are lost.
+        start = len(self.cycles)
+        lost = self.cycles[max(0, start - TILE_LATENCY + 1):]
+        self.figures["dropped"] += sum(1 for line in lost if line["valid"])
+        for _ in range(count):
+            line = self.noise()
+            line["reset"] = 1
+            self.cycles.append(line)
+        self.model = m.TileModel()
+
+    def step(self, first, va, vb, meta, constants=None, row=0):
+        line = self.noise()
+        line.update({"valid": 1, "first": first, "va": va, "vb": vb, "meta": meta})
+        if first:
+            for key, width in TILE_CONSTANT_WIDTHS:
+                line[key] = m.to_unsigned(constants[key], width)
+            line["degenerate"] = constants["degenerate"]
+        else:
+            assert self.model.constants is not None
+        self.cycles.append(line)
+
+        previous = self.model.previous
+        out = self.model.step(first, va, vb, meta, line["ox"], line["oy"], line["sx"], line["sy"],
+                              line["zlo"], line["zhi"], line["degenerate"])
+        mask = 0
+        if not first:
+            mask = tile_field_mask(meta, list(previous) + list(self.model.previous), out["tri"])
+            fields = m.unpack_step_meta(meta)
+            self.figures["valid"] += fields["valid0"] + fields["valid1"]
+        self.figures["hits"] += bin(out["res_hit"]).count("1")
+        self.figures["fields"] += bin(mask).count("1")
+        self.results.append({"pair": self.pairs, "row": row, "mask": mask, "first": first, "meta": meta,
+                             "hit": out["res_hit"], "u": out["res_u"], "v": out["res_v"], "det": out["res_det"]})
+
+    def gap(self):
+        choice = self.rng.random()
+        if choice < 0.55:
+            return 0
+        if choice < 0.9:
+            return self.rng.randrange(1, 4)
+        return self.rng.randrange(12, 20)
+
+    # One pair: row 0 with the ray constants, then its strip rows
+
+    def pair(self, constants, vertices, flags=None, last=True, row0_meta=None, gaps=True, rows=None):
+        rng = self.rng
+        vertices = list(vertices)
+        if len(vertices) % 2:
+            vertices.append(vertices[-1])
+        count = len(vertices) // 2 if rows is None else rows
+        slot, gen = rng.randrange(256), rng.randrange(4)
+        for row in range(count):
+            if row and gaps:
+                self.idle(self.gap())
+            va = m.pack_step_vertex(vertices[2 * row])
+            vb = m.pack_step_vertex(vertices[2 * row + 1])
+            marked = int(last and row == len(vertices) // 2 - 1)
+            if row == 0:
+                if row0_meta is None:
+                    meta = m.pack_step_meta(slot, gen, 0, 0, marked, 0, 0, 0, 0)
+                else:
+                    meta = (row0_meta & ~(1 << 42)) | (marked << 42)
+                self.step(1, va, vb, meta, constants, row)
+                continue
+            combination = rng.randrange(16) if flags is None else flags[(row - 1) % len(flags)]
+            meta = m.pack_step_meta(slot, gen, rng.getrandbits(16), rng.getrandbits(16), marked,
+                                    combination & 1, (combination >> 1) & 1,
+                                    (combination >> 2) & 1, (combination >> 3) & 1)
+            self.step(0, va, vb, meta, row=row)
+        self.pairs += 1
+
+    def write(self, out):
+        name = os.path.join(out, self.name)
+        write_hex(name + ".step.hex", [tile_step_word(line) for line in self.cycles], 62)
+        write_hex(name + ".result.hex", [tile_result_word(result) for result in self.results], 64)
+        write_hex(name + ".count.hex", [len(self.cycles), len(self.results)], 8)
+
+
+def tile_constants(rng, degenerate=0):
+    """Ray constants of a ray that crosses the leaf: origin inside the box, shear within 1024."""
+    zlo = rng.randrange(-2600, 2049) * 256 + rng.randrange(256)
+    return {"ox": rng.randrange(400 * 256, 3700 * 256), "oy": rng.randrange(400 * 256, 3700 * 256),
+            "sx": rng.randrange(-1024, 1025), "sy": rng.randrange(-1024, 1025),
+            "zlo": zlo, "zhi": m.sat(zlo + rng.randrange(0, 5000 * 256), 24), "degenerate": degenerate}
+
+
+def tile_vertex(constants, x, y, vz):
+    """(v[kx], v[ky], vz) at the pins whose sheared position rounds to (x, y), or None outside the box."""
+    vx = m.rne_div(2048 * x + 4 * constants["ox"] + constants["sx"] * vz, 1024)
+    vy = m.rne_div(2048 * y + 4 * constants["oy"] + constants["sy"] * vz, 1024)
+    if 0 <= vx <= 4095 and 0 <= vy <= 4095 and -2048 <= vz <= 2048:
+        return vx, vy, vz
+    return None
+
+
+def tile_strip(rng, constants, count, size, depths, star=False):
+    """Strip of count vertices about the ray in the sheared plane, or None when one leaves the box.
+
+    A zigzag strip passes the ray once. A star strip turns about it by more than a right angle from
+    vertex to vertex, so that nearly every triangle holds the ray and depth and flags decide the hit.
+    """
+    angle = rng.uniform(0, 2 * math.pi)
+    along = (math.cos(angle), math.sin(angle))
+    across = (-along[1], along[0])
+    offset = rng.uniform(-1.5, 1.5) * size
+    start = -rng.uniform(0, count / 2) * size
+    turn = rng.uniform(0.55, 0.95) * math.pi
+    vertices = []
+    for index in range(count):
+        if star:
+            radius = rng.uniform(0.6, 1.4) * size
+            x = round(radius * math.cos(angle + index * turn))
+            y = round(radius * math.sin(angle + index * turn))
+        else:
+            position = start + index * size / 2 + rng.uniform(-0.2, 0.2) * size
+            side = (size if index % 2 else -size) + offset
+            x = round(position * along[0] + side * across[0])
+            y = round(position * along[1] + side * across[1])
+        vertex = tile_vertex(constants, x, y, rng.randrange(*depths))
+        if vertex is None:
+            return None
+        vertices.append(vertex)
+    return vertices
+
+
+def tile_pair_geometry(rng, count, degenerate=0, size=None):
+    for _ in range(200):
+        constants = tile_constants(rng, degenerate)
+        middle = (constants["zlo"] + constants["zhi"]) // 512
+        spread = rng.choice([0, 30, 300, 1500])
+        depths = (max(-2048, middle - spread - 100), min(2049, middle + spread + 100))
+        if depths[0] >= depths[1]:
+            continue
+        strip = tile_strip(rng, constants, count, size or rng.choice([3, 12, 60, 400, 1500]), depths,
+                           star=rng.random() < 0.6)
+        if strip:
+            return constants, strip
+    raise RuntimeError("tile: no strip fits the box")
+
+
+def tile_random_vertices(rng, count):
+    return [(rng.randrange(4096), rng.randrange(4096), rng.randrange(-2048, 2049)) for _ in range(count)]
+
+
+def tile(seed=1010):
+    case = TileCase("tile", seed)
+    rng = case.rng
+
+    # Every step after a reset starts with a row 0, in the first cycle after the release.
+    case.reset()
+
+    # 1: rays with strips about them, gaps and back-to-back pairs, all flag combinations
+    constants = None
+    for _ in range(120):
+        if constants is None or rng.random() < 0.6:
+            constants, strip = tile_pair_geometry(rng, rng.randrange(2, 17))
+        else:
+            strip = tile_strip(rng, constants, rng.randrange(2, 17), rng.choice([12, 60, 400]),
+                               (-2048, 2049)) or strip
+        row0_meta = rng.getrandbits(47) if rng.random() < 0.2 else None
+        case.pair(constants, strip, last=rng.random() < 0.9, row0_meta=row0_meta)
+        if rng.random() < 0.6:
+            case.idle(case.gap())
+
+    # 2: a reset with steps in flight
+    constants, strip = tile_pair_geometry(rng, 16)
+    case.pair(constants, strip, gaps=False)
+    case.reset()
+    for _ in range(6):
+        constants, strip = tile_pair_geometry(rng, rng.randrange(4, 12))
+        case.pair(constants, strip, gaps=False)
+
+    # 3: degenerate rays, on strips that other rays hit
+    for _ in range(12):
+        constants, strip = tile_pair_geometry(rng, rng.randrange(4, 12), degenerate=1)
+        case.pair(constants, strip, flags=[1, 4, 5, 15])
+        healthy = dict(constants, degenerate=0)
+        case.pair(healthy, strip, flags=[1, 4, 5, 15])
+
+    # 4: ray constants at their range ends. With vz = 0, an ox of 1 << 22 puts a vertex at vx = 0 on x = -8192,
+    # and -3145984 puts one at vx = 4095 on x = 8192, the first saturated value.
+    top24, bottom24 = (1 << 23) - 1, -(1 << 23)
+    for ox, oy in ((bottom24, bottom24), (top24, top24), (bottom24, top24), (1 << 22, -3 * (1 << 20)),
+                   ((1 << 22) + 256, (1 << 22) + 257), (-3145984, -3145984 + 512)):
+        constants = {"ox": ox, "oy": oy, "sx": rng.choice([-1024, 0, 1024]), "sy": rng.choice([-1024, 0, 1024]),
+                     "zlo": bottom24, "zhi": top24, "degenerate": 0}
+        corners = [(0, 0, -2048), (4095, 0, 2048), (0, 4095, 0), (4095, 4095, -2048), (1, 1, 2048), (4094, 1, 0)]
+        case.pair(constants, corners + tile_random_vertices(rng, 6), flags=[15])
+    for sx, sy in ((-1024, -1024), (1024, 1024), (-1024, 1024), (1024, -1024)):
+        for _ in range(100):
+            constants = {"ox": rng.randrange(1024, 3072) * 256, "oy": rng.randrange(1024, 3072) * 256,
+                         "sx": sx, "sy": sy, "zlo": bottom24, "zhi": top24, "degenerate": 0}
+            strip = tile_strip(rng, constants, 10, rng.choice([30, 300]), (-2048, 2049))
+            if strip:
+                break
+        else:
+            raise RuntimeError("tile: no strip at the shear ends")
+        case.pair(constants, strip, flags=[5, 15])
+    for zlo, zhi in ((top24, top24), (bottom24, bottom24), (bottom24, bottom24 + 1), (top24 - 1, top24)):
+        constants, strip = tile_pair_geometry(rng, 10)
+        case.pair(dict(constants, zlo=zlo, zhi=zhi), strip, flags=[5])
+
+    # 5: flat strips, with the segment ending exactly at their depth or one unit before it
+    for _ in range(6):
+        for _ in range(200):
+            constants = tile_constants(rng)
+            depth = rng.randrange(-2048, 2049)
+            strip = tile_strip(rng, constants, 8, rng.choice([12, 400]), (depth, depth + 1))
+            if strip:
+                break
+        else:
+            raise RuntimeError("tile: no flat strip fits the box")
+        for zlo, zhi in ((depth * 256, top24), (depth * 256 + 1, top24), (bottom24, depth * 256),
+                         (bottom24, depth * 256 - 1), (depth * 256, depth * 256)):
+            case.pair(dict(constants, zlo=zlo, zhi=zhi), strip, flags=[5, 10, 15])
+
+    # 6: random vertices and constants, mostly misses and saturated vertices
+    for _ in range(20):
+        constants = {key: m.to_signed(rng.getrandbits(width), width) for key, width in TILE_CONSTANT_WIDTHS}
+        constants["sx"] = rng.randrange(-1024, 1025)
+        constants["sy"] = rng.randrange(-1024, 1025)
+        constants["degenerate"] = int(rng.random() < 0.2)
+        case.pair(constants, tile_random_vertices(rng, rng.randrange(2, 13)), row0_meta=rng.getrandbits(47))
+
+    # 7: a reset in the middle of a pair, then back-to-back pairs of one row and more
+    constants, strip = tile_pair_geometry(rng, 20)
+    case.pair(constants, strip, gaps=False, rows=6)
+    case.idle(3)
+    case.reset()
+    for _ in range(30):
+        constants, strip = tile_pair_geometry(rng, rng.choice([2, 2, 4, 6]))
+        case.pair(constants, strip, gaps=False, last=rng.random() < 0.8)
+
+    case.idle(TILE_DRAIN)
+    return case
+
+
 CASES = [arith, random_set, reuse, lasthit, rewrite, alpha_flood, nohit, workload, review2]
 
 
@@ -1770,6 +2076,12 @@ def main():
               % (case.name, counts[0], counts[1], counts[2], counts[3], counts[4],
                  "exact %d" % counts[5] if counts[5] != 0xFFFFFFFF else "not exact",
                  counts[6], counts[7], occluded))
+    if not arguments.names or "tile" in arguments.names:
+        case = tile()
+        case.write(arguments.out)
+        print("%-12s cycles %5d steps %5d pairs %4d valid triangles %4d hits %4d fields checked %4d dropped %d"
+              % (case.name, len(case.cycles), len(case.results), case.pairs, case.figures["valid"],
+                 case.figures["hits"], case.figures["fields"], case.figures["dropped"]))
 
 
 if __name__ == "__main__":

@@ -6,6 +6,13 @@ synth = "build/rtu_tile/1_synth.v"
 def = "build/rtu_tile/final.def"
 gds = "build/rtu_tile/final.gds"
 
+# TILE BENCH
+# The top's bench cannot see res_first, which the arbiter does not read, so the tile also has a bench of its own.
+[[extra_bench]]
+top = "rtu_tile_tb"
+files = ["tb/rtu_tile_tb.sv"]
+plusargs = ["+test=tile", "+test=tile +verilator+rand+reset+2"]
+
 # MACROS
 # The top's bench tests the tile where it stands, so the top's SRAMs are needed for its simulation only.
 [[macro]]
