@@ -337,6 +337,16 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      -
      -
      - ``bench_survivors.rst``
+   * - tile-function-2
+     - rtu_tile
+     - function checks on ``c6a983a``, with the tile bench
+     - mutants 28 of 30 and 19 of 20 (14 of 20 by the top-level bench alone), coverage 100%
+     -
+     -
+     -
+     -
+     -
+     - ``bench_survivors.rst``
    * - workload-7
      - bench
      - RTL of ``cb605ed``, store probe
