@@ -73,12 +73,12 @@ Bench shader
 
 The bench's shader accepts a request when bit 0 of the triangle tag is set.
 It answers after a random delay, in any order, unless the run asks for a fixed delay.
-A request whose tag has bit 15 set is answered only after 2000 cycles, which lets a test hold one request while its slot is reused.
+A request whose tag has bit 15 set is answered only after 600 cycles, which lets a test hold one request while its slot is reused.
 A request whose tag has bits 15 and 14 both set is answered after exactly the number of cycles in tag bits 13:8, which places an accept in a chosen cycle.
 A request whose tag has bits 15 to 13 at 101 is answered the number of cycles in tag bits 12:4 after the transfer of its ray, or at once if that cycle has passed.
 This places an accept in a chosen cycle as well, and the time that the request spends in the alpha queue does not move it.
 A request whose tag has bits 15 to 12 at 1001 is answered only after the result of its ray has been taken, after a random delay.
-In ``alpha_flood`` the shader takes no request for stretches of 600 to 1000 cycles, and ``result_ready`` follows the same stretches, so that the result port's buffers fill as well.
+In ``alpha_flood`` the shader takes no request for stretches of 100 to 300 cycles, and ``result_ready`` follows the same stretches, so that the result port's buffers fill as well.
 
 Workload runs
 -------------
@@ -361,7 +361,7 @@ Coverage passes with a wide margin, and both mutant draws meet their bars at bot
      - 99.3 %
      - 100 % (225 of 225)
    * - branches
-     - 97.4 %
+     - 97.5 %
      - 100 % (16 of 16)
    * - mutants caught, all (bar 26 of 30)
      - 29 of 30
@@ -414,16 +414,16 @@ In the nine trials after them the shader answers 101 to 109 cycles after the tra
 The accept is decided 7 cycles after the cycle that its tag gives, and the opaque hit of the ray sent right after it 112 cycles after the same transfer, so the middle trial meets, and a change of up to 4 cycles in either path still leaves a trial that does.
 The windows catch a feeder's kill compare that fails.
 The first window phase holds a ray in each bank that a hit in its own tile kills in its first strip row.
-The eight after it each hold a ray with 36 held alpha tests in bank 3 and seven pairs of empty rows before an opaque cover in another bank, or an accept answered 300 cycles after the ray's transfer, so that the kill comes from each other entry of the broadcast after feeder 3 has stopped on its credits.
+The eight after it each hold a ray with 36 held alpha tests in bank 3 and six pairs of empty rows before an opaque cover in another bank, or an accept answered 300 cycles after the ray's transfer, so that the kill comes from each other entry of the broadcast after feeder 3 has stopped on its credits.
 Every other one of these rays sends a pair without triangles to bank 3 first, so that the stopped pair alternates between feeder 3's two stream contexts, and each kill entry is tried in one of them only.
-Phase 1 of ``review2`` also holds more than 64 outstanding pairs of slot 163 in bank 3, while a ray of slot 171 holds feeder 3 for 2000 cycles on alpha credits.
+Phase 1 of ``review2`` also holds more than 64 outstanding pairs of slot 163 in bank 3, while a ray of slot 171 holds feeder 3 for 600 cycles on alpha credits.
 
 Run time
 --------
 
 Sign-off aims at 40 s for all bench runs together, because gate-level simulation and mutants repeat them.
-We timed each run in sign-off's bench check (``signoff run signoff/rtu_top.toml -j 4 --only lock,design,bench,coverage,mutants``), on a machine loaded by other jobs, and the runs took 63 s in all.
-The simulator runs at about 3,500 ``clk`` cycles a second on the whole block, so the time follows the cycles that each run simulates.
+We timed each run in sign-off's bench check (``signoff run signoff/rtu_top.toml -j 4 --only lock,design,bench,coverage,mutants``), on a machine loaded by other jobs, and the runs took 36.9 s in all, against 63 s before the cuts below.
+The simulator runs at 3,500 to 3,800 ``clk`` cycles a second on the whole block, so the time follows the cycles that each run simulates.
 The two runs of the tile bench take about 0.03 s each and are not in the table, because sign-off's bench check does not run them.
 
 .. list-table::
@@ -431,48 +431,82 @@ The two runs of the tile bench take about 0.03 s each and are not in the table, 
 
    * - Run
      - ``clk`` cycles
+     - Before the cuts
      - Seconds
    * - ``arith``
      - 8,848
-     - 2.7
+     - 8,848
+     - 2.1
    * - ``random``
+     - 11,824
      - 18,541
-     - 5.4
+     - 3.3
    * - ``reuse``
+     - 6,376
      - 28,601
-     - 8.6
+     - 1.6
    * - ``lasthit``
      - 3,672
-     - 1.0
+     - 3,672
+     - 1.1
    * - ``rewrite``
      - 3,196
-     - 0.9
+     - 3,196
+     - 0.8
    * - ``alpha_flood``
+     - 10,255
      - 33,375
-     - 9.9
+     - 2.9
    * - ``nohit``
      - 3,830
-     - 1.1
+     - 3,830
+     - 1.0
    * - ``review2``
+     - 15,142
      - 23,305
-     - 6.0
+     - 3.7
    * - ``workload``
      - 18,499
-     - 5.7
+     - 18,499
+     - 5.4
    * - ``workload_all_pairs``
      - 18,855
-     - 5.8
+     - 18,855
+     - 5.5
    * - ``reset_traffic``
+     - 12,854
      - 23,090
-     - 6.0
+     - 3.2
    * - ``reset_min``
+     - 27,057
      - 35,953
-     - 9.7
+     - 6.4
 
-The directed phases added to ``arith``, ``rewrite`` and ``review2`` for the survivors of the mutant draws cost 7,476 cycles, about 2 s.
-Most of them are the window phases of ``review2`` with a kill from another tile, whose seven pairs of empty rows in each bank take 1,470 fill cycles and delay each kill by about 200 cycles.
-``reset_min``, ``alpha_flood`` and ``reuse`` take 28 s of the 63 s.
-``reset_min`` spends about 14,000 of its cycles on the 75 resets across a register crossing and the rest on five passes of ``lasthit``, each of which loads its 1,786 fill rows again.
-``alpha_flood`` spends most of its cycles with the shader's ready low, which is what fills the alpha queue and the result port's buffers.
-The two workload runs together take 12 s, and ``workload_all_pairs`` alone added about 6 s.
-We found no cut in these runs that keeps every check, so the bench stays over its aim.
+The cuts take out cycles that repeated what another part of the bench already tested, idle stretches and queues longer than their test needs.
+Every check stays, and every mutant of both draws at both levels is judged as before, caught by the same run.
+Coverage at the top rose by one branch, a cycle in which the slot table's result register must hold its result (``out_free`` low).
+
+* ``reset_min`` ran ``lasthit`` five times and loaded its 1,786 fill rows each time.
+  Its passes now follow the power-up reset, then the fabric reset alone, the core reset alone, the resets across a register crossing and both resets together.
+  The last pass also serves as the traffic after the resets across the crossing, so the separate pass that followed them is gone.
+  Only a core reset asks for the leaves again, so a pass that follows another without one leaves out the fills of rows that still hold their data.
+  The pass with the fabric reset alone then sends only the 86 fills of the rows that the case's second phase rewrites, and the core reset's pass sends only 43 before its reset.
+  Before each reset across the crossing the error pairs settle for 8 cycles instead of 32, and after a fabric reset ``ID`` is read once, by the access in the first cycle after the release.
+  The resets themselves are unchanged: both at the least length from a random start, each alone and both together in traffic, and all three in each of 25 cycles of a register transfer.
+* ``alpha_flood`` sends 32 rays instead of 48, and the shader's stretches without ready last 100 to 300 cycles instead of 600 to 1,000.
+  In a copy of the bench that reads the feeders' alpha credits, every feeder still ran out of credits in 10 of the 26 shorter stretches and some feeder in 23, against 14 and 31 of the 34 stretches before.
+* ``reuse`` holds leaves of 12 triangles instead of 60 in bank 3.
+  The 48 slots are still used six times each, with the same pairs waiting in bank 3's queue, and only each waiting pair is shorter.
+* ``random`` has two phases instead of three, and the third only drew new clusters and rays of the same kind.
+  ``reset_traffic`` runs the same case, and its core reset now comes after a sixth of the results instead of a third, because the case starts again from its beginning after it.
+* In the first phase of ``review2`` the killed pair of slot 9 waits behind 30 pairs of 20 triangles in bank 5 instead of 60 pairs of 60.
+  It still holds back the result of the slot's third ray, for about 1,200 cycles instead of 7,200.
+  A held alpha request (tag bit 15) is answered after 600 cycles instead of 2000.
+  The events of the phase that holds them come in the same order as before, and only the answers and what waits for them come 1,400 cycles sooner.
+  Slot 163's 71 pairs are all taken about 590 cycles before the first answer to slot 171 lets feeder 3 go on, and the run still catches top mutant 22.
+  The window phases with a kill from another tile hold six pairs of empty rows in the killing bank instead of seven.
+  Feeder 3 still stops on its credits before the kill in each of them (``TESTS`` counts 34), while five pairs are the least that do so and four let the kill come first.
+
+``alpha_flood`` and ``reuse`` gave 7 s each, and ``reset_min``, ``reset_traffic``, ``review2`` and ``random`` 2 to 3.3 s each.
+The tile's sign-off runs the same runs but ``workload_all_pairs``, and they took 31 s there, against 56 s before.
+The two workload runs together take 11 s, and their case set and runs are unchanged.

@@ -1028,7 +1028,7 @@ class Cluster:
 def random_set(seed=202):
     case = CaseSet("random", seed)
     rng = case.rng
-    for phase in range(3):
+    for phase in range(2):
         if phase:
             case.new_phase()
         clusters = [Cluster(rng) for _ in range(6)]
@@ -1107,7 +1107,7 @@ def reuse(seed=303):
         assert case.place(covers[bank], bank)
     long_leaves = []
     for _ in range(7):
-        leaf = scene_leaf(rng, far.header(), 60, 400, 0.5, 0.5, 0.5)
+        leaf = scene_leaf(rng, far.header(), 12, 400, 0.5, 0.5, 0.5)
         assert case.place(leaf, 3)
         long_leaves.append(leaf)
     jobs = []
@@ -1334,13 +1334,13 @@ def alpha_flood(seed=606):
             assert case.place(leaf, bank)
             leaves[bank].append(leaf)
     jobs = []
-    for _ in range(48):
+    for _ in range(32):
         fields = z_ray(rng, cluster, behind=3000, beyond=8000, spread=0.12,
                        target=[rng.uniform(1800, 2300), rng.uniform(1500, 2000), 2048])
         chosen = [rng.choice(leaves[bank]) for bank in range(8)]
         rng.shuffle(chosen)
         jobs.append(make_job(*fields, rng.getrandbits(16), chosen))
-    schedule(case, jobs, max_active=48, interleave="round")
+    schedule(case, jobs, max_active=32, interleave="round")
     return case
 
 
@@ -1468,13 +1468,13 @@ def review2(seed=909):
         assert case.place(covers[bank], bank)
     long_leaves = []
     for _ in range(4):
-        leaf = scene_leaf(rng, far.header(), 60, 400, 0.5, 0.5, 0.5)
+        leaf = scene_leaf(rng, far.header(), 20, 400, 0.5, 0.5, 0.5)
         assert case.place(leaf, 5)
         long_leaves.append(leaf)
     plain = scene_leaf(rng, far.header(), 16, 400, 0.5, 0.5, 0.5)
     assert case.place(plain, 4)
     for slot in range(100, 130):
-        ray(slot, rng.sample(long_leaves, 2))
+        ray(slot, rng.sample(long_leaves, 1))
     ray(9, [covers[0], long_leaves[0]])
     ray(9, [covers[1]])
     ray(9, [plain, covers[2]])
@@ -1524,7 +1524,7 @@ def review2(seed=909):
     case.add_pair(index, held_tile0, 1)
 
     # More than 64 pairs of one ray outstanding, whose result must wait for its last pair. A ray on slot 171
-    # with 36 alpha tests in bank 3, the first 32 held for 2000 cycles, takes every alpha credit of tile 3,
+    # with 36 alpha tests in bank 3, the first 32 held for 600 cycles, takes every alpha credit of tile 3,
     # so feeder 3 stops at its next non-opaque triangle. Slot 163's 70 short pairs and a last pair that hits
     # an opaque cover then wait in bank 3's queue and at the pair port, where no event of slot 163 but their
     # acceptance changes its count. The rays here draw from their own generator, so that the later phases
@@ -1735,7 +1735,7 @@ def review2(seed=909):
         case.windows.append(case.phase)
         delays = []
         if entry < 8:
-            for _ in range(7):
+            for _ in range(6):
                 delays.append(empty_rows(28, False))
                 assert case.place(delays[-1], entry)
             ending = cover_leaf(near.header(), window_rng.randrange(1500, 2600))
