@@ -347,6 +347,26 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      -
      -
      - ``bench_survivors.rst``
+   * - top-function-2
+     - rtu_top
+     - function checks on ``84bff36``
+     - bench 36.9 s (was 62.9 s), mutants 29 of 30 and 15 of 20, coverage 99.3% and 97.5%
+     -
+     -
+     -
+     -
+     -
+     - ``bench_time.rst``
+   * - tile-function-3
+     - rtu_tile
+     - function checks on ``84bff36``
+     - bench 31.0 s (was 56.2 s), mutants 28 of 30 and 19 of 20, coverage 100%
+     -
+     -
+     -
+     -
+     -
+     - ``bench_time.rst``
    * - workload-7
      - bench
      - RTL of ``cb605ed``, store probe
