@@ -55,6 +55,13 @@ Both runs used ``signoff run CONFIG -j 4 --only lock,design,bench,coverage,mutan
      - 11.237, 11.005, 16,644
      - 11.237, 11.005, 16,644
 
+Sign-off's gate-level check then ran the shortened bench on the synthesized and final netlists of both levels (``signoff run CONFIG --only lock,design,gatesim``, on ``c2ffb91``), in less time than with the longer bench (``runs/bench_survivors.rst``).
+
+.. code-block:: text
+
+   rtu_top   PASS  gatesim      24 of 24 items passed, 877 s
+   rtu_tile  PASS  gatesim      22 of 22 items passed, 398 s
+
 Not checked here:
 
 * Every figure comes from one run on a machine with other jobs, and the seconds of unchanged runs moved by up to 0.6 s with the load.
