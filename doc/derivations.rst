@@ -240,7 +240,9 @@ The interface's minimum of 8 ``clk`` and 4 ``hclk`` cycles, whichever is longer,
 It covers the longest need (8.58 ns) with a margin of ``2 T_c`` (1.42 ns) for any ``hclk`` period, because ``4 T_h`` always exceeds ``4 T_h - 2 T_c``.
 The 8 ``clk`` cycles alone (5.67 ns) would not be enough, so the 4 ``hclk`` cycles are the binding term.
 
-The fabric keeps seeing the core in reset for up to 3 ``hclk`` cycles after the core has left it, so an access to a core-domain register in that time ends with ERROR.
+The core's synchronizer releases on the second ``clk`` edge after ``rst_n`` rises, and the fabric's copy of it (``core_running``) on the second ``hclk`` edge after that.
+A core-domain access whose address phase is on or before that ``hclk`` edge ends with ERROR.
+The interface bounds this window by 2 ``clk`` cycles and 3 ``hclk`` cycles after ``rst_n`` rises, and the third ``hclk`` cycle covers the flop and wire delays between the two synchronizers.
 
 Floorplan
 ---------
@@ -394,9 +396,6 @@ Open points
 
 These rules are missing from or unclear in the plan and the interface document, and the behaviour given here is the one we propose.
 
-* The traversal side must send every pair of ray ``(s, g)`` before the dispatcher sends ray ``(s, g + 3)``.
-  A later pair is read as ``d = 1``, which is either counted as a protocol error or, when ray ``(s, g + 4)`` is incoming, held and tested against that ray.
-  The interface document sets no such bound.
 * The alpha test of an accepted response must leave the alpha count in the arbiter's decision of that response, in the same update as its kill entry 8 (or when the arbiter ignores it), and not through ``al_dec_valid`` in the cycle the response arrives.
   Otherwise a ray whose END is in and whose pairs are done ends clear in the cycle after the response, and its kill follows a cycle later for a ray that has already ended.
   ``al_dec_valid`` then covers rejected responses and dropped requests only.
@@ -410,7 +409,5 @@ These rules are missing from or unclear in the plan and the interface document, 
 * ``HIT_BUFFER = 4`` limits a feeder to 0.25 non-opaque triangles a cycle, because a buffer credit is held for about 16 cycles.
   Leaves made mostly of non-opaque triangles then stream at a seventh of the full rate.
   The workload must spread its non-opaque triangles, or the buffer credit must come back when a step's hit flags are known instead of at the decision.
-* The fabric keeps reporting the core in reset for up to 3 ``hclk`` cycles after ``rst_n`` rises.
-  We propose that a core-domain access started in the first 4 ``hclk`` cycles after ``rst_n`` rises may end with ERROR or OKAY, and that an access in flight when the fabric sees the core reset ends with ERROR.
 * The reset lengths above assume that each half of the crossing is held clear, with its synchronizer flops, while either reset is asserted.
   The interface document says only that either reset clears both halves.

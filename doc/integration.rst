@@ -308,7 +308,7 @@ Each must stay low for at least 8 cycles of ``clk`` and 4 cycles of ``hclk``, wh
      - Alone
    * - ``rst_n``
      - the core domain, all eight tiles and both halves of the register crossing
-     - ends every ray without a result, clears the slot table (every slot back to gen 3, ended) and empties every queue, so the outside must start again with generation 0 and reload its leaves. ``ray_ready``, ``pair_ready``, ``fill_ready``, ``shader_rsp_ready``, ``result_valid`` and ``shader_req_valid`` fall at once and rise no earlier than 2 ``clk`` cycles after the release.
+     - ends every ray without a result, clears the slot table (every slot back to gen 3, ended) and empties every queue, so the outside must start again with generation 0 and reload its leaves. ``ray_ready``, ``pair_ready``, ``fill_ready``, ``shader_rsp_ready``, ``result_valid`` and ``shader_req_valid`` fall at once and rise no earlier than the third rising edge of ``clk`` after the release.
    * - ``hresetn``
      - the fabric domain and both halves of the register crossing
      - leaves the core running and abandons a core-domain access in flight, and no AHB transfer is taken while it is low (``ahb_hreadyout`` stays high)

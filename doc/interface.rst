@@ -114,7 +114,7 @@ It may reuse a slot only after it has taken that slot's result from the result p
 
 The ray port has a two-entry holding buffer, and ``ray_ready`` is high while the buffer has a free entry.
 Rays leave the buffer in order.
-The ray at the head leaves when its slot is free, which is when the ray before it in that slot (gen - 1) has sent its result, and no pair and no alpha request of the ray two generations back (gen - 2) is outstanding.
+The ray at the head leaves when its slot is free, which is when the ray before it in that slot (gen - 1) has sent its result, and no pair and no alpha test of the ray two generations back (gen - 2) is outstanding.
 A ray for a slot that is still busy therefore waits in the buffer and holds the rays behind it.
 
 The ray is valid for testing once its setup record is written, ``SETUP_LATENCY`` cycles after it leaves the holding buffer.
@@ -170,6 +170,7 @@ The port checks each pair against the slot table.
      - dropped as a protocol error, counted in ``PAIR_ERRORS`` and flagged in ``STATUS``
 
 The traversal side must have completed a ray's transfer on the ray port before it sends the ray's first pair.
+A pair of ray ``(s, g)`` (slot ``s``, gen ``g``) must be offered on the pair port before ray ``(s, g + 2)`` is transferred on the ray port.
 A held pair blocks the pairs behind it.
 Each bank has a queue of 64 pairs, and ``pair_ready`` falls when the pair at the port cannot enter its bank's queue.
 
@@ -272,7 +273,8 @@ It learns this a fixed delay after the result port, which we set at 12 cycles:
 A pair of a ray whose result was taken at clock edge ``c`` is therefore never offered on the pair port at edge ``c + 12`` or later.
 Pairs offered before that edge still arrive, and a pair that waits on the port for ``pair_ready`` is completed, because a transfer is not withdrawn.
 The block drops them without error, as it drops every pair of an ended ray (see Pair).
-The block's function does not depend on this rule, so every ray still gets a correct result when traversal sends every pair.
+Traversal that follows this rule always meets the bound given in Pair, because ray ``(s, g + 2)`` can only be transferred after ray ``(s, g + 1)`` has been set up and has sent its result, more than 12 cycles after the result of ray ``(s, g)`` was taken.
+The block's function needs no more of the rule than that.
 The sustained throughput of the specification is measured with traversal that follows it.
 
 Alpha test
@@ -323,7 +325,7 @@ Every hit fits these widths.
 
 A response echoes the slot, gen and index of its request.
 Responses may come back in any order, and the shader may hold any number of requests.
-A response for an index with no request outstanding is dropped and flagged in ``STATUS``.
+A response for an index with no request outstanding is dropped and flagged in ``STATUS``, where a request is outstanding from its transfer until its response arrives.
 A response for a ray that has already ended is dropped without error.
 A request whose ray has ended before the request is presented on the port is not sent.
 A request already presented is never withdrawn, so it may still be taken after its ray's result, and its response is then dropped.
@@ -334,7 +336,9 @@ Registers
 
 The registers are on the AHB-Lite port, on ``hclk``.
 Accesses are 32 bits wide at word addresses, and transfers of other sizes are treated as word transfers.
-``ID`` is in the fabric domain, the rest are in the core domain and are reached through a handshake crossing, so such an access takes several ``hclk`` cycles.
+``ID`` is in the fabric domain, and the rest are in the core domain and are reached through a handshake crossing.
+A core-domain access has at most ``3 + n`` wait states, where ``n`` is 3 ``clk`` cycles rounded up to whole ``hclk`` cycles, and up to ``n`` more when it directly follows another core-domain access, because the crossing must first return to idle.
+At the nominal clocks ``n`` is 1, so such an access has 4 wait states, or 5 directly after another core-domain access.
 While the core is in reset, every access to a core-domain register ends at once with an ERROR response.
 Unmapped addresses read as zero and ignore writes, with an OKAY response.
 
@@ -352,7 +356,7 @@ Unmapped addresses read as zero and ignore writes, with an OKAY response.
    * - 0x004
      - ``STATUS``
      - RW1C
-     - bit 0: a pair was dropped as a protocol error; bit 1: a shader response had no outstanding request
+     - bit 0: a pair was dropped as a protocol error; bit 1: a shader response had no outstanding request; bits 31:2 read as zero
    * - 0x008
      - ``PAIR_ERRORS``
      - RO
@@ -368,18 +372,20 @@ Unmapped addresses read as zero and ignore writes, with an OKAY response.
    * - 0x014
      - ``CONTROL``
      - WO
-     - writing 1 to bit 0 clears ``PAIR_ERRORS``, ``TESTS`` and ``RESULTS``
+     - writing 1 to bit 0 clears ``PAIR_ERRORS``, ``TESTS`` and ``RESULTS``, and the register reads as zero
 
 Resets
 ------
 
 ``rst_n`` clears the core domain and ``hresetn`` the fabric domain, and either clears both halves of the register crossing.
 Each reset must stay low for at least 8 cycles of ``clk`` and 4 cycles of ``hclk``, whichever is longer (10 ns at the nominal clocks).
-``ray_ready``, ``pair_ready``, ``fill_ready`` and ``shader_rsp_ready``, ``result_valid`` and ``shader_req_valid`` fall as soon as ``rst_n`` falls, stay low while it is low, and rise no earlier than 2 ``clk`` cycles after it rises.
+``ray_ready``, ``pair_ready``, ``fill_ready`` and ``shader_rsp_ready``, ``result_valid`` and ``shader_req_valid`` fall as soon as ``rst_n`` falls, stay low while it is low, and rise no earlier than the third rising edge of ``clk`` after it rises.
 A core reset alone ends every ray without a result, clears the slot table (every slot back to gen 3, ended) and empties every queue.
 The outside must then start again with generation 0 in every slot and reload the leaves it needs.
+A core-domain access in flight when ``rst_n`` falls ends with OKAY or ERROR.
 A fabric reset alone leaves the core running, and a core-domain access started before it is abandoned.
-An access in the first cycle after either reset ends behaves as in normal operation, with the ERROR rule above while the core is still in reset.
+An access in the first cycle after either reset ends behaves as in normal operation.
+A core-domain access whose address phase lies within 2 ``clk`` cycles and 3 ``hclk`` cycles after ``rst_n`` rises may still end with ERROR.
 
 Ordering
 --------
@@ -405,7 +411,7 @@ Ordering
      - each is matched by its index
    * - an opaque hit and an accepted alpha test of one ray in one cycle
      - the opaque hit is reported
-   * - an AHB access while the core is in reset
+   * - an access to a core-domain register while the core is in reset
      - ERROR response at once
    * - an AHB access while the fabric is in reset
      - not taken (``ahb_hreadyout`` is held high, no register changes)

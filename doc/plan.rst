@@ -211,7 +211,7 @@ Conversion to the leaf grid (once per pair)
 
 The conversion unit permutes the origin and the anchor with ``kx``, ``ky``, ``kz`` and converts each component ``c`` to 2\ :sup:`-8` grid units (rounding point 1):
 
-``G[c] = sat_48(rne(O[c] * 2**(8 - e)) - rne(A[c] * 2**(8 - e)))``
+``G[c] = sat_48(sat_48(rne(O[c] * 2**(8 - e))) - sat_48(rne(A[c] * 2**(8 - e))))``
 
 Each product is a power-of-two scaling, so the two roundings are shifts with round to nearest even, and a value that exceeds the 48-bit range saturates.
 A field with exponent 255 saturates with its sign.
