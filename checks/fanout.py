@@ -7,6 +7,7 @@ from layout import FLOP, CheckError, Netlist, read_def, read_lef
 
 FANOUT_LIMIT = 32                 # sinks of one datapath register, through buffers and inverters
 SHOWN = 10
+RESET_PART = {"rst", "reset"}     # whole parts of a reset register's name, between underscores, dots and brackets
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_path", required=True)
@@ -33,7 +34,7 @@ def run(lines):
         sinks = [(i, p) for i, p in loads if i == "PIN" or p != "SI"]
         clock = [(i, p) for i, p in sinks if i != "PIN" and netlist.pin(i, p)["use"] == "CLOCK"]
         enable = [(i, p) for i, p in sinks if i != "PIN" and netlist.master(i).startswith("ICG") and p == "ENA"]
-        if clock or enable or re.search(r"(rst|reset)", name):
+        if clock or enable or RESET_PART & set(re.split(r"[^A-Za-z0-9]+", name)):
             control.append((len(sinks), name))
         else:
             datapath.append((len(sinks), name))

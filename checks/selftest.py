@@ -160,9 +160,13 @@ statement = re.search(rf"^    - \S+ ([^;]*?){re.escape(term(donor, 'QN'))}([^;]*
 donated = (statement.group(1) + statement.group(2)).strip()
 fanout_def = tile_def[:statement.start()] + tile_def[statement.end():]
 fanout_def = fanout_def.replace(term(keeper, "QN"), f"{term(keeper, 'QN')} {donated}", 1)
+# The overloaded register again, under a name with "first" in it, which is no reset name
+first_def = re.sub(rf"(?<=[\s(]){re.escape(escape(keeper))}(?=\s)", lambda m: f"landing_first_{m.group(0)}",
+                   fanout_def)
 stage_missing = re.sub(r"(?<=\.)s3_", "x3_", tile_def)
 far = re.sub(r"^(    - u_lane0\.s5_\S+ \S+ \+ PLACED \( )\d+ \d+", rf"\g<1>1080 {die_top - 2430}", tile_def, flags=re.M)
-extra = {"slvt_over": slvt_def, "fanout_over": fanout_def, "stages_missing": stage_missing, "stages_spread": far}
+extra = {"slvt_over": slvt_def, "fanout_over": fanout_def, "fanout_first": first_def, "stages_missing": stage_missing,
+         "stages_spread": far}
 paths.update({name: write(f"{name}.def", text) for name, text in extra.items()})
 
 # CASES
@@ -221,6 +225,7 @@ cases = [
     ("SLVT DEF missing", slvt + ["--def", f"{OUT}/absent.def"], r"cannot read DEF"),
     ("tile fanout", fanout + ["--def", f"{args.tile}.def"], None),
     ("two registers' loads on one", fanout + ["--def", paths["fanout_over"]], r"drive more than 32 sinks"),
+    ("overloaded register named *_first_*", fanout + ["--def", paths["fanout_first"]], r"drive more than 32 sinks"),
     ("no feeder registers", fanout + ["--def", f"{args.tile}.def", "--scope", "u_feeder"], r"no registers match"),
     ("tile stages", f"CHECK_DESIGN={args.tile}.odb CHECK_SDC=constraints/rtu_tile.sdc {stages}", None),
     ("stage database missing", f"CHECK_DESIGN={OUT}/absent.odb CHECK_SDC=constraints/rtu_tile.sdc {stages}",

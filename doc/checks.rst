@@ -129,7 +129,7 @@ Datapath fanout
 No datapath register may drive more than 32 sinks.
 A register's output net is followed through every buffer and inverter, and each input pin reached on a cell that is neither is one sink, as is an output port.
 SI pins are not counted.
-A register whose output tree reaches a clock pin or the enable of a clock gate, or whose name contains ``rst`` or ``reset``, is a control register and is listed apart without a limit.
+A register whose output tree reaches a clock pin or the enable of a clock gate, or whose name has ``rst`` or ``reset`` as a whole part between underscores, dots or brackets, is a control register and is listed apart without a limit.
 The check covers every register of the tile and, at the top, the registers under ``u_feeder*``.
 
 Lane stage balance
