@@ -101,28 +101,26 @@ set_output_delay {*}$fabric -max $bus_budget $bus_outputs
 set_output_delay {*}$fabric -min 0 $bus_outputs
 
 # RESETS
-# In scan shift test_mode bypasses the reset synchronizers, so both resets are ordinary inputs there.
+# hresetn may fall at any time but rises after an hclk edge within the bus budget, as on an AHB-Lite bus. It resets
+# the fabric half of the register block synchronously and reaches the core half through a two-flop synchronizer,
+# so it is timed as a bus input in every mode.
+set_input_delay {*}$fabric -max $bus_budget [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+# In scan shift test_mode bypasses the core reset synchronizer, so rst_n is an ordinary input there.
 if {$mode eq "shift"} {
   set_input_delay {*}$core -max $scan_budget [get_ports rst_n]
   set_input_delay {*}$core -min 0 [get_ports rst_n]
-  set_input_delay {*}$fabric -max $scan_budget [get_ports hresetn]
-  set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 } else {
-  # rst_n is asynchronous and only clears its synchronizer, so its wire is bounded to one core period.
+  # rst_n is asynchronous and only clears its synchronizers, so its wire is bounded to one core period.
   set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
-  # hresetn is asynchronous and only clears its synchronizer, so its wire is bounded to one fabric period.
-  set_max_delay -ignore_clock_latency $fabric_period -from [get_ports hresetn]
   if {$mode eq "flow" && [info exists ::clock_tree_built]} {
-    # Behind the tree the flow times removal as scan shift does, where the resets are ordinary inputs, so that
-    # hold repair pads the synchronizers' reset pins for that mode. Synthesis keeps the false path, since timing
-    # rst_n there changed its netlist and cost 79 ps at global route.
+    # Behind the tree the flow times removal as scan shift does, where rst_n is an ordinary input, so that hold
+    # repair pads the synchronizers' reset pins for that mode. Synthesis keeps the false path, since timing rst_n
+    # there changed its netlist and cost 79 ps at global route.
     set_input_delay {*}$core -min 0 [get_ports rst_n]
-    set_input_delay {*}$fabric -min 0 [get_ports hresetn]
   } else {
     # The synchronizer's second stage takes up any removal violation of the asynchronous rst_n.
     set_false_path -hold -from [get_ports rst_n]
-    # The synchronizer's second stage takes up any removal violation of the asynchronous hresetn.
-    set_false_path -hold -from [get_ports hresetn]
   }
 }
 

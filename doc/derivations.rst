@@ -202,23 +202,26 @@ Every cycle added before the decision widens the kill window by one step a feede
 Reset lengths
 -------------
 
-Each reset enters through an ``rtu_reset_sync`` on its own clock, so its synchronized copy asserts at once and releases on the second edge after the pin rises.
-Every synchronous register therefore sees at least one edge in reset whatever the pulse length, and only the register crossing sets a minimum.
+``rst_n`` enters through an ``rtu_reset_sync`` on ``clk``, so its synchronized copy asserts at once and releases on the second edge after the pin rises.
+Every core register therefore sees at least one edge in reset whatever the pulse length.
+``hresetn`` is released synchronously to ``hclk`` and resets the fabric half at the ``hclk`` edges at which it is low, so a fabric reset must span at least one ``hclk`` edge.
+Beyond that only the register crossing sets a minimum.
 
-The crossing uses a request toggle from the fabric side and an acknowledge toggle from the core side, each through an ``rtu_sync`` into the other clock.
+The crossing is a four-phase handshake of a request level from the fabric side and an acknowledge level from the core side, each through an ``rtu_sync`` into the other clock.
 Each half is held clear while its own reset or the synchronized copy of the other domain's reset is asserted, and the two ``rtu_sync`` flops of that half are cleared with it.
-After a reset both toggles must be zero before either half samples the other, or the half that leaves reset first sees a stale toggle and replays the last access.
+After a reset both levels must be zero before either half samples the other, or the half that leaves reset first sees a stale level and replays or ends an access that the other half has dropped.
 
 Core reset alone, with ``T_c`` the ``clk`` period and ``T_h`` the ``hclk`` period:
 
 * ``rst_n`` falls at time 0, and the core half is cleared at once.
-* The fabric sees the core reset through two ``hclk`` flops and clears its request toggle on the next edge, by ``3 T_h`` after the fall, or ``4 T_h`` when the first flop goes metastable.
-* The core half releases between ``L + T_c`` and ``L + 2 T_c`` after the fall, for a pulse of length ``L``, and samples the request toggle first on the edge after that.
+* The fabric sees the core reset through two ``hclk`` flops and clears its request on the next edge, by ``3 T_h`` after the fall, or ``4 T_h`` when the first flop goes metastable.
+* The core half releases between ``L + T_c`` and ``L + 2 T_c`` after the fall, for a pulse of length ``L``, and samples the request first on the edge after that.
 
-The toggle must be cleared before that sample, so ``L + 2 T_c > 4 T_h``.
+The request must be cleared before that sample, so ``L + 2 T_c > 4 T_h``.
 
-Fabric reset alone, the fabric half is cleared on the first ``hclk`` edge and the core half within ``4 T_c``.
-The fabric half samples the acknowledge toggle no earlier than ``L + 2 T_h``, which is always later.
+Fabric reset alone, the fabric half and the flop ``fabric_released`` are cleared on the first ``hclk`` edge, by ``T_h`` after the fall.
+The core half sees ``fabric_released`` through two ``clk`` flops and is cleared on the next edge, by ``T_h + 3 T_c``, or ``T_h + 4 T_c`` when the first flop goes metastable.
+The fabric half leaves reset at the first ``hclk`` edge after ``L`` and samples the acknowledge there, so ``L > T_h + 4 T_c``.
 
 .. list-table::
    :header-rows: 1
@@ -230,14 +233,14 @@ The fabric half samples the acknowledge toggle no earlier than ``L + 2 T_h``, wh
      - ``4 T_h - 2 T_c``
      - 8.58 ns
    * - Fabric reset seen and cleared on the core side before the fabric half samples
-     - ``4 T_c - 2 T_h``
-     - none (negative)
+     - ``T_h + 4 T_c``
+     - 5.34 ns
    * - Each synchronizer captures the other domain's reset
-     - ``T_h`` for the core reset, ``T_c`` for the fabric reset
-     - 2.5 ns, 0.71 ns
+     - ``T_h`` for either reset
+     - 2.5 ns
 
 The interface's minimum of 8 ``clk`` and 4 ``hclk`` cycles, whichever is longer, is 10 ns at the nominal clocks.
-It covers the longest need (8.58 ns) with a margin of ``2 T_c`` (1.42 ns) for any ``hclk`` period, because ``4 T_h`` always exceeds ``4 T_h - 2 T_c``.
+It covers the longest need (8.58 ns) with a margin of ``2 T_c`` (1.42 ns) for any ``hclk`` period, because ``4 T_h`` always exceeds ``4 T_h - 2 T_c``, and ``T_h + 4 T_c`` is below ``4 T_h`` when ``T_h`` is at least ``2 T_c`` and below ``8 T_c`` otherwise.
 The 8 ``clk`` cycles alone (5.67 ns) would not be enough, so the 4 ``hclk`` cycles are the binding term.
 
 The core's synchronizer releases on the second ``clk`` edge after ``rst_n`` rises, and the fabric's copy of it (``core_running``) on the second ``hclk`` edge after that.

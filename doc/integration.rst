@@ -243,7 +243,7 @@ Each port is driven by a ``BUFx4_ASAP7_75t_L`` and loads an output with 10 fF, a
      - 320 ps
      - 0
    * - AHB-Lite, south
-     - ``ahb_*``
+     - ``ahb_*``, ``hresetn``
      - ``hclk``
      - 1,250 ps
      - 0
@@ -272,16 +272,13 @@ Exceptions
      - functional timing leaves the scan inputs of the flops off
    * - ``test_mode`` held at 0
      - func
-     - the reset synchronizers are not bypassed in functional operation
+     - the core reset synchronizer is not bypassed in functional operation
    * - ``scan_en`` and ``test_mode`` held at 1
      - shift
-     - scan shift with the reset synchronizers bypassed
+     - scan shift with the core reset synchronizer bypassed
    * - ``set_max_delay -ignore_clock_latency`` of one core period from ``rst_n``, and no hold check
      - func
      - ``rst_n`` is asynchronous and only clears its synchronizers, whose second stage takes up a removal violation
-   * - ``set_max_delay -ignore_clock_latency`` of one fabric period from ``hresetn``, and no hold check
-     - func
-     - the same for the fabric reset and its synchronizer
    * - ``set_max_delay -ignore_clock_latency`` of one core period between ``clk`` and ``hclk`` both ways, and no hold check
      - func, shift
      - every crossing passes a two-flop synchronizer or a synchronized handshake, so its wire only has to settle within one core period, and hold between asynchronous clocks has no meaning
@@ -292,12 +289,14 @@ Exceptions
      - func, shift
      - the SRAM macros have only a typical view
 
-In scan shift the resets are ordinary inputs with the shift budget, because ``test_mode`` bypasses their synchronizers.
+In scan shift ``rst_n`` is an ordinary input with the shift budget, because ``test_mode`` bypasses its synchronizer.
+``hresetn`` is timed as a bus input in every mode.
 
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through synchronizers inside the block.
+Both resets are active low and may be asserted at any time.
+``rst_n`` is released through synchronizers inside the block, and ``hresetn`` must be released synchronously to ``hclk``, after a rising edge and within the budget of the bus inputs, as on an AHB-Lite bus.
 Each must stay low for at least 8 cycles of ``clk`` and 4 cycles of ``hclk``, whichever is longer (10 ns at the nominal clocks).
 
 .. list-table::
@@ -311,10 +310,10 @@ Each must stay low for at least 8 cycles of ``clk`` and 4 cycles of ``hclk``, wh
      - ends every ray without a result, clears the slot table (every slot back to gen 3, ended) and empties every queue, so the outside must start again with generation 0 and reload its leaves. ``ray_ready``, ``pair_ready``, ``fill_ready``, ``shader_rsp_ready``, ``result_valid`` and ``shader_req_valid`` fall at once and rise no earlier than the third rising edge of ``clk`` after the release.
    * - ``hresetn``
      - the fabric domain and both halves of the register crossing
-     - leaves the core running and abandons a core-domain access in flight, and no AHB transfer is taken while it is low (``ahb_hreadyout`` stays high)
+     - leaves the core running and abandons a core-domain access in flight, and no AHB transfer is taken while it is low (``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the first ``hclk`` edge of the reset)
 
 While the core is in reset, every AHB access to a core-domain register ends at once with an ERROR response, so the bus never waits on the core.
-An access in the first cycle after either reset ends behaves as in normal operation.
+An access in the first cycle after either reset ends behaves as in normal operation, and the AHB outputs change only after ``hclk`` edges.
 
 Scan and test
 -------------
@@ -339,14 +338,14 @@ The chain lengths below are those of |top run| and |tile run|.
      - ``clk``
    * - ``scan_in[175]``, ``scan_out[175]``
      - 1, the register block's fabric flops
-     - 48
+     - 49
      - ``hclk``
 
 Every chain gives back its input unchanged, since a chain of odd length ends with an inverter after the scan flops' inverting outputs.
-The ten flops of the five reset synchronizers (core, fabric and one for each port edge) are the only flops on no chain.
+The eight flops of the four reset synchronizers (core and one for each port edge) are the only flops on no chain.
 
 * ``scan_en`` selects the scan path of every flop and enables every clock gate in the tiles. Both timing modes hold it constant, and the layout flow times its tree against the shift period.
-* ``test_mode`` bypasses the core and fabric reset synchronizers, so ``rst_n`` and ``hresetn`` reach the registers directly in test. It must stay low in functional operation.
+* ``test_mode`` bypasses the core reset synchronizer, so ``rst_n`` reaches the registers directly in test, as ``hresetn`` always does. It must stay low in functional operation.
 
 The chain order and cells are recorded in ``build/rtu_top/scan_chains.txt`` and ``build/rtu_tile/scan_chains.txt``, and ``make check-scan-shift-top`` flushes every chain through both netlists.
 
@@ -400,7 +399,7 @@ The timing models are written one corner at a time, each in a run of its own, be
 Each run links both netlists, reads the tile's parasitics under each of the eight instances and the top's at the top, and applies the functional mode of ``constraints/rtu_top.sdc`` without its driving cell, which the writer would count into every arc.
 The models therefore reach the tiles' own flops.
 ``scan_en`` and ``test_mode``, held at 0, have no arcs, nor do the 49 inputs that the block ignores (listed in ``signoff/rtu_top.toml``).
-``rst_n`` and ``hresetn`` have setup arcs from their one-period bound and no hold arcs.
+``rst_n`` has a setup arc from its one-period bound and no hold arc, and ``hresetn`` has the setup and hold arcs of a bus input.
 The writer leaves out the crossing exceptions, because they name a clock with ``-to``, but those bound only paths inside the block, so no port arc depends on them.
 The kit's extraction rules hold one model, which sign-off uses at every corner, so the three parasitics files of a level are the same.
 Port delays in the mode files refer to a register whose clock arrival is nearest the mean (``-reference_pin``), which is how sign-off applies the budgets on the built tree.

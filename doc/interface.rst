@@ -36,8 +36,8 @@ Ports
    * - ``hresetn``
      - in
      - 1
-     - async
-     - fabric reset, active low, asserted asynchronously, released through a synchronizer
+     - ``hclk``
+     - fabric reset, active low, asserted at any time, released synchronously to ``hclk`` as on an AHB-Lite bus
    * - ``ray_valid``, ``ray_ready``, ``ray_data``
      - in, out, in
      - 1, 1, 256
@@ -384,7 +384,10 @@ A core reset alone ends every ray without a result, clears the slot table (every
 The outside must then start again with generation 0 in every slot and reload the leaves it needs.
 A core-domain access in flight when ``rst_n`` falls ends with OKAY or ERROR.
 A fabric reset alone leaves the core running, and a core-domain access started before it is abandoned.
+``hresetn`` must rise after a rising edge of ``hclk``, within the budget of the bus inputs, and the fabric leaves reset at the next edge.
+``ahb_hreadyout`` and ``ahb_hresp`` are driven by ``hclk`` registers, so they change only after ``hclk`` edges, and from the first edge at which ``hresetn`` is low they are high and OKAY.
 An access in the first cycle after either reset ends behaves as in normal operation.
+For the fabric reset this is the address phase at the first ``hclk`` edge at which ``hresetn`` is high, also on a bus where another slave owns the data phase of that edge.
 A core-domain access whose address phase lies within 2 ``clk`` cycles and 3 ``hclk`` cycles after ``rst_n`` rises may still end with ERROR.
 
 Ordering
@@ -414,4 +417,4 @@ Ordering
    * - an access to a core-domain register while the core is in reset
      - ERROR response at once
    * - an AHB access while the fabric is in reset
-     - not taken (``ahb_hreadyout`` is held high, no register changes)
+     - not taken (``ahb_hreadyout`` is high from the first ``hclk`` edge of the reset, no register changes)

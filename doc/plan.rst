@@ -411,11 +411,13 @@ Resets
 ------
 
 ``rst_n`` is synchronized in ``rtu_top`` (asynchronous assertion, two-flop release) and drives the synchronous reset of every core register and of each tile's ``rst_n`` port.
-``hresetn`` is synchronized likewise on ``hclk``.
+``hresetn`` is released synchronously to ``hclk``, as on an AHB-Lite bus, and drives the synchronous reset of the fabric half of ``rtu_regs`` directly, so that the bus can complete an address phase to the block at the first ``hclk`` edge after the release.
+The bus outputs ``ahb_hreadyout`` and ``ahb_hresp`` come from ``hclk`` registers of that half.
+A flop on ``hclk`` and a two-flop synchronizer on ``clk`` carry the fabric reset to the core half of the crossing.
 Three more synchronizers of ``rst_n``, one beside each port edge (west, north and east), gate that edge's handshake outputs.
 Their asynchronous clear drops the handshakes as soon as ``rst_n`` falls, and their release holds them low for two more ``clk`` cycles.
 A synchronizer near its pins keeps the gated outputs off the die-wide reset wire.
-The core and fabric synchronizers are bypassed by ``test_mode``.
+The core synchronizer is bypassed by ``test_mode``.
 The port synchronizers reset no register, so they have no bypass.
 
 Fill port

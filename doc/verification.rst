@@ -106,6 +106,7 @@ Checks
 * A ray whose result is clear had an alpha request for every one of its entries in ``NAME.hit.hex``, because each hit on a triangle that is not opaque goes to the shader.
 * No ready or valid output is high at a clock edge while the core reset is asserted, from the first edge on, since they must fall as soon as ``rst_n`` falls, nor at an edge that samples what was driven within two ``clk`` periods of its release.
 * ``TESTS`` counted in a phase with a window lies in the window's range.
+* ``ahb_hreadyout`` and ``ahb_hresp`` change only at rising edges of ``hclk``, from the end of the power-up reset on.
 * In the runs that send protocol errors, ``STATUS``, ``PAIR_ERRORS`` and ``CONTROL`` follow the register table. The last of these tests sends 16 error pairs of two slots that hold different gens, alternately and 0 to 7 idle cycles apart, and ``PAIR_ERRORS`` must count all 16. Each pair would be dropped without an error under the other slot's gen, so a slot check that decides a pair with the lookup of the pair before it changes the count.
 
 Assertions
@@ -221,6 +222,14 @@ It checks the following:
 
 A run ends with a line such as ``results 1029, dropped by resets 17, hits 292, U, V and det fields 2466`` and takes about 0.03 s for its 3,143 cycles.
 The RTL also gives the formula's ``U``, ``V`` and ``det`` for every triangle of the case set whose valid bit is clear and whose vertices do not saturate, but the bench does not hold it to that.
+
+Access at the first edge after a fabric reset
+---------------------------------------------
+
+The bench is the only slave on its bus, so ``ahb_hready`` follows ``ahb_hreadyout``, except in one part of ``reset_min``.
+After the pass with the fabric reset alone, that part applies three more fabric resets of the least length, each released 0.1 ns after a rising edge of ``hclk``.
+At the next edge the bench completes an address phase to the block while another slave owns the data phase of that edge, so ``ahb_hready`` is high whatever the block drives.
+The three transfers are an IDLE, which must end with a zero-wait OKAY, a read of ``ID``, which must return ``0x52545501`` with OKAY, and a write of 1 to ``CONTROL`` after a pass, after which ``PAIR_ERRORS``, ``TESTS`` and ``RESULTS`` must read zero.
 
 Checks seen to fail
 -------------------

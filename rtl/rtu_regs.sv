@@ -3,7 +3,7 @@ module rtu_regs
   import rtu_pkg::*;
 (
   input  logic                  hclk,
-  input  logic                  hresetn,      // synchronized fabric reset
+  input  logic                  hresetn,      // fabric reset, released on hclk
   input  logic                  clk,
   input  logic                  rst_n,        // synchronized core reset
 
@@ -38,6 +38,7 @@ module rtu_regs
 
   // RESET VIEWS ACROSS THE DOMAINS
   logic        core_running;              // on hclk
+  logic        fabric_released;           // hresetn taken on hclk
   logic        fabric_running;            // on clk
   logic        fabric_half_rst_n;
   logic        core_half_rst_n;
@@ -91,6 +92,11 @@ module rtu_regs
   // Either reset clears both halves of the crossing, and the fabric answers core accesses
   // with ERROR while it sees the core in reset. These two synchronizers carry resets and are
   // not reset themselves, so a reset of one domain alone is not stretched in the other.
+  // hresetn is released synchronously to hclk, so its own flop is the fabric side of its crossing.
+  always_ff @(posedge hclk) begin
+    fabric_released <= hresetn;
+  end
+
   rtu_sync u_core_reset_sync (
     .clk      (hclk),
     .rst_n    (1'b1),
@@ -101,7 +107,7 @@ module rtu_regs
   rtu_sync u_fabric_reset_sync (
     .clk      (clk),
     .rst_n    (1'b1),
-    .async_in (hresetn),
+    .async_in (fabric_released),
     .sync_out (fabric_running)
   );
 

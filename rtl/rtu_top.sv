@@ -62,7 +62,6 @@ module rtu_top
   logic                                       east_rst_n;
   logic [TILES:0]                             event_hold;             // entry TILES holds the alpha unit
   logic [TILES-1:0][LANES-1:0]                hit_capture;
-  logic                                       fabric_rst_n;
 
   // RAY PORT AND SETUP
   logic                                       ray_ready_q;
@@ -200,28 +199,17 @@ module rtu_top
   logic                                       result_pop;
   logic                                       result_sent;
 
-  // REGISTERS
-  logic                                       ahb_hreadyout_q;
-  logic                                       ahb_hresp_q;
-
   // TEST
   /* verilator lint_off UNUSEDSIGNAL */
   logic                                       top_scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // RESET SYNCHRONIZERS
+  // CORE RESET SYNCHRONIZER
   rtu_reset_sync u_core_reset_sync (
     .clk         (clk),
     .async_rst_n (rst_n),
     .test_mode   (test_mode),
     .sync_rst_n  (core_rst_n)
-  );
-
-  rtu_reset_sync u_fabric_reset_sync (
-    .clk         (hclk),
-    .async_rst_n (hresetn),
-    .test_mode   (test_mode),
-    .sync_rst_n  (fabric_rst_n)
   );
 
   // PORT RESET SYNCHRONIZERS
@@ -256,12 +244,6 @@ module rtu_top
   assign shader_rsp_ready = shader_rsp_ready_q && east_rst_n;
   assign shader_req_valid = shader_req_valid_q && east_rst_n;
   assign result_valid = result_valid_q && east_rst_n;
-
-  // The bus is held ready with an OKAY response while hresetn is low. Between its release and
-  // the release of the synchronized reset, hreadyout is held low instead, so that an access in
-  // the first cycle after the reset waits for the register block and is then taken as usual.
-  assign ahb_hreadyout = (ahb_hreadyout_q && fabric_rst_n) || !hresetn;
-  assign ahb_hresp = ahb_hresp_q && fabric_rst_n;
 
   // RAY PORT
   rtu_ray_in u_ray_in (
@@ -1098,9 +1080,11 @@ module rtu_top
   );
 
   // REGISTERS
+  // hresetn is released synchronously to hclk, as on an AHB-Lite bus, so the register block takes it
+  // without a synchronizer and can take an access at the first hclk edge after its release.
   rtu_regs u_regs (
     .hclk          (hclk),
-    .hresetn       (fabric_rst_n),
+    .hresetn       (hresetn),
     .clk           (clk),
     .rst_n         (core_rst_n),
     .ahb_hsel      (ahb_hsel),
@@ -1111,8 +1095,8 @@ module rtu_top
     .ahb_hwdata    (ahb_hwdata),
     .ahb_hready    (ahb_hready),
     .ahb_hrdata    (ahb_hrdata),
-    .ahb_hreadyout (ahb_hreadyout_q),
-    .ahb_hresp     (ahb_hresp_q),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
     .pair_error    (pq_error),
     .alpha_error   (al_error),
     .result_sent   (result_sent),

@@ -73,24 +73,21 @@ to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_west_reset_sync
   "u_north_reset_sync.stage1", "u_north_reset_sync.stage2", "u_east_reset_sync.stage1", "u_east_reset_sync.stage2"]
 reason = "the core reset is asserted at once and released through two-flop synchronizers beside the spine and at each port edge"
 
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_fabric_reset_sync.stage1", "u_fabric_reset_sync.stage2"]
-reason = "the fabric reset is asserted at once and released through a two-flop synchronizer in the register block"
-
-# Synthesis builds the scan bypass of the core and fabric synchronizers as a mux with a consensus term, so that the
-# raw reset cannot pulse its output. That term is an arc from the raw reset to every register that the synchronized
-# reset clears, which test_mode held low does not cut, although with test_mode low the output equals the second stage.
+# Synthesis builds the scan bypass of the core synchronizer as a mux with a consensus term, so that the raw reset
+# cannot pulse its output. That term is an arc from the raw reset to every register, clock gate enable and tile reset
+# pin that the synchronized core reset clears, in the core units, the core half of the register block and the result
+# port, which test_mode held low does not cut, although with test_mode low the output equals the second stage.
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "hresetn"]
-reason = "with test_mode low the bypass mux passes only the synchronizer's second stage; the raw reset reaches the registers through the mux's consensus term alone, which cannot change its output"
+from = ["rst_n"]
+to = ["u_slot_table.*", "u_alpha.*", "u_arbiter.*", "u_feeder*", "u_fill.*", "u_pair_queue.*", "u_ray_in.*", "u_setup.*",
+  "u_regs.*", "u_tile*", "result_*"]
+reason = "with test_mode low the bypass mux passes only the synchronizer's second stage; the raw reset reaches these endpoints through the mux's consensus term alone, which cannot change its output"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.stage2", "u_fabric_reset_sync.stage2"]
-reason = "each domain's synchronized reset is seen in the other through two flops, so that either reset clears both halves of the register handshake"
+from = ["u_core_reset_sync.stage2", "u_regs.fabric_released"]
+reason = "each domain's reset is seen in the other through two flops, so that either reset clears both halves of the register handshake"
 
 [[crossing]]
 scheme = "synchroniser"
