@@ -158,8 +158,10 @@ The port checks each pair against the slot table.
 
    * - Case
      - Outcome
-   * - d = 0, ray live
+   * - d = 0, ray live, its END not yet accepted
      - accepted: queued in its bank's queue, END recorded
+   * - d = 0, ray live, its END accepted
+     - dropped, no error (the ray's pairs are complete)
    * - d = 0, ray ended
      - dropped, no error (the ray has its result)
    * - d = 2 or 3
@@ -175,7 +177,8 @@ A held pair blocks the pairs behind it.
 Each bank has a queue of 64 pairs, and ``pair_ready`` falls when the pair at the port cannot enter its bank's queue.
 
 A ray can only end clear after its END has been accepted.
-Pairs that arrive after a pair with END, for the same ray, are accepted and tested as long as the ray is still live, but the ray may already have ended.
+A pair that arrives after a pair with END of the same ray is dropped without error and never tested, even while the ray is still live.
+Every pair that a clear result waits for therefore comes before the ray's END.
 
 Fill
 ----
@@ -402,6 +405,8 @@ Ordering
      - the ray waits at the head of the holding buffer (see Ray)
    * - a pair or END of an ended ray
      - dropped without error
+   * - a pair or END after its ray's END
+     - dropped without error, also while the ray is live
    * - a pair for a ray still in the holding buffer or setup pipeline
      - held at the port, then accepted
    * - several pairs of one ray in different banks

@@ -390,6 +390,7 @@ The slot table keeps, for every slot, the gen of its current ray, whether that r
 
 * A ray leaves the holding buffer when its slot is free (interface document). Its setup record is written ``SETUP_LATENCY`` cycles later, and in that cycle the slot's counts move from current to previous, the current counts become zero, the gen is updated and the ray becomes live.
 * A pair is outstanding from its acceptance until the arbiter has decided its last step, or until a feeder drops it.
+* The pair port accepts no pair of a ray once it has accepted the ray's END. Its lookup shows the ray as ended from then on, and an END still on its way to the slot table counts as seen, so every accepted pair enters the counts ahead of its ray's END.
 * A feeder drops a pair at pop when its ray is no longer live, and stops a pair at once when the kill broadcast names its ray; both count as the end of the pair.
 * A non-opaque hit adds one to the ray's alpha count in the same update that ends its pair, if it is on the pair's last step, so the clear test never sees both counts at zero in between.
 * An alpha test is outstanding from that update until its response arrives, or until its request is dropped because the ray has ended.
@@ -511,7 +512,7 @@ Signals between units
      - one request a cycle over all feeders (setup store writes first): the setup record of the slot is read and converted with the header's bits 103:0, and the ray constants ``{degenerate, kz[1:0], s, zhi, zlo, sy, sx, oy, ox}`` come back on ``cv_data`` with ``cv_valid[f]``, ``CONVERT_LATENCY`` cycles after the grant
    * - ``pq_lk_slot``; ``pq_lk_gen``, ``pq_lk_live``, ``pq_lk_incoming``
      - pair_queue, slot_table; back
-     - slot lookup, answered one cycle later
+     - slot lookup, answered one cycle later; ``pq_lk_live`` is low once the ray's END is accepted
    * - ``pq_acc_valid``, ``pq_acc_slot``, ``pq_acc_gen``, ``pq_acc_rows``, ``pq_acc_end``
      - pair_queue, slot_table
      - a pair was accepted; counts one outstanding pair when ``pq_acc_rows`` is set, records END when ``pq_acc_end`` is set

@@ -55,8 +55,10 @@ module rtu_pair_queue
   logic                   case_hold;
   logic                   case_error;
   logic                   has_rows;
+  logic                   queue_rows;           // rows to queue, for a pair that does not follow an END
   logic                   needs_push;
   logic                   consumed;
+  logic                   end_behind;           // END of the lookup's slot taken in the lookup cycle
 
   // PUSH REGISTERS, TWO PER MACRO
   // The spare register takes a pair while the first one waits for its macro, so that a
@@ -118,7 +120,8 @@ module rtu_pair_queue
   assign case_hold = (distance == 2'd1) && lk_incoming;
   assign case_error = (distance == 2'd1) && !lk_incoming;
   assign has_rows = head[25:21] != 5'd0;
-  assign needs_push = case_accept && has_rows;
+  assign queue_rows = has_rows && !end_behind;
+  assign needs_push = case_accept && queue_rows;
   assign consumed = decide && !case_hold && (!needs_push || push_free[head[12]]);
 
   assign count_next = count + 3'(take) - 3'(consumed);
@@ -169,6 +172,17 @@ module rtu_pair_queue
   assign look_kept = look_choice[consumed][0];
   assign look_ready = pair_ready ? look_choice[consumed][1] : look_kept;
 
+  // The pair behind an accepted END is looked up in the END's decision cycle, before the slot table knows of
+  // the END, so the port drops it itself. A ray takes no pair after its END. The drop stays out of case_accept,
+  // whose lookup inputs arrive late, and enters where the pair is queued and reported.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_behind <= 1'b0;
+    end else begin
+      end_behind <= consumed && case_accept && !end_behind && head[26] && (lk_slot == head[7:0]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 3'd0;
@@ -208,7 +222,7 @@ module rtu_pair_queue
       acc_valid <= 1'b0;
       error <= 1'b0;
     end else begin
-      acc_valid <= consumed && case_accept;
+      acc_valid <= consumed && case_accept && !end_behind;
       error <= consumed && case_error;
     end
   end

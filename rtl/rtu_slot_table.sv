@@ -166,6 +166,16 @@ module rtu_slot_table
   assign al_lk_gen = lookup_gen[2 * TILES + 2];
   assign al_lk_live = lookup_live[2 * TILES + 2];
 
+  // The pair port reads a ray as ended once its END is accepted, because a pair accepted behind the END could
+  // reach the count only after the ray has ended clear. An END still in the count update is found by
+  // end_ahead, and one taken in the pair port's own decision cycle by the port itself.
+  logic [SLOTS-1:0] slot_open;                        // live and END not seen
+  logic             end_ahead;                        // END of pq_lk_slot on its way to slot_end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_open
+    assign slot_open[s] = slot_live[s] && !slot_end[s];
+  end
+
   // Each lookup compares its slot with the kill broadcast itself, beside the read of the live flag, to
   // keep the kill decode off the lookup path. A feeder sends its slot from three registers, one for each
   // half of the read and one for this compare, so that none of them drives more than 32 sinks.
@@ -190,7 +200,11 @@ module rtu_slot_table
   end
 
   for (genvar l = TILES; l < LOOKUPS; l++) begin : g_read
-    assign read_live[l] = slot_live[lookup_slot[l]];
+    if (l == 2 * TILES + 1) begin : g_pair
+      assign read_live[l] = slot_open[lookup_slot[l]];
+    end else begin : g_other
+      assign read_live[l] = slot_live[lookup_slot[l]];
+    end
     assign read_gen[l] = slot_gen[lookup_slot[l]];
   end
 
@@ -202,6 +216,8 @@ module rtu_slot_table
       for (int l = 0; l < LOOKUPS; l++) begin
         lookup_live[l] <= read_live[l] && !lookup_killed[l];
       end
+      // pair port
+      lookup_live[2 * TILES + 1] <= read_live[2 * TILES + 1] && !lookup_killed[2 * TILES + 1] && !end_ahead;
       pq_lk_incoming <= slot_incoming[pq_lk_slot];
     end
     lookup_gen <= read_gen;
@@ -805,6 +821,16 @@ module rtu_slot_table
     write_b_data <= {empty_b, new_b};
   end
 
+  // END CHECK OF THE PAIR PORT
+  // slot_end is written five cycles after the pair port takes the END, so the lookup compares its slot with
+  // every stage on the way. Only an END of the slot's current ray can be there, because the next ray of a
+  // slot is set up long after the last END of the one before is written.
+  assign end_ahead = (pq_acc_valid && pq_acc_end && pq_acc_slot == pq_lk_slot)
+                     || (acc_valid && acc_end && acc_slot == pq_lk_slot)
+                     || (read_a && read_a_end && read_a_slot == pq_lk_slot)
+                     || (add_a && add_a_end && add_a_slot == pq_lk_slot)
+                     || (write_a && write_a_end && write_a_slot == pq_lk_slot);
+
   // Reset writes every count to zero through port B's bus
   assign bus_b = rst_n ? write_b_data[COUNT_BITS-1:0] : '0;
 
@@ -1019,6 +1045,14 @@ module rtu_slot_table
     end
     if (rst_n && add_b && write_b) begin
       assert (add_hit_b[1] == (write_b_slot == add_b_slot && write_b_parity == add_b_parity));
+    end
+  end
+
+  // No pair of a ray is counted after its END is written
+  always_ff @(posedge clk) begin
+    if (rst_n && write_a) begin
+      assert (!(slot_end[write_a_slot] && write_a_gen == slot_gen[write_a_slot]))
+        else $error("pair of slot %0d gen %0d counted after its END", write_a_slot, write_a_gen);
     end
   end
 
