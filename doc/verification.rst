@@ -46,6 +46,7 @@ A phase starts when every result of the phase before has been received: its fill
 A ray is sent only after the result of the previous ray in its slot has been received, and a pair only after the transfer of its ray.
 The generator orders the files so that these rules never stall the traffic for good.
 The exact ``TESTS`` figure is given only for a case in which no ray can end before its last pair is decided.
+Only the pairs up to a ray's END count here, because the pair port drops the pairs after it.
 The lowest figure counts the valid triangles of the pairs of rays whose only allowed outcome is clear, and the highest counts every valid triangle of every pair.
 
 A phase with a ``TESTS`` window runs alone.
@@ -427,6 +428,12 @@ The eight after it each hold a ray with 36 held alpha tests in bank 3 and six pa
 Every other one of these rays sends a pair without triangles to bank 3 first, so that the stopped pair alternates between feeder 3's two stream contexts, and each kill entry is tried in one of them only.
 Phase 1 of ``review2`` also holds more than 64 outstanding pairs of slot 163 in bank 3, while a ray of slot 171 holds feeder 3 for 600 cycles on alpha credits.
 
+After its own case, ``review2`` runs the case set ``after_end``, in which every ray sends a pair with an opaque cover that it hits after its END.
+The pair port must drop that pair, so every ray must end clear, ``TESTS`` must equal the case's exact figure, which counts the pairs up to each END only, and ``STATUS`` and ``PAIR_ERRORS`` must stay at zero.
+Between the END and the pair come 0 to 6 empty pairs of a filler ray, so that the pair's lookup falls in each cycle in which the END is still on its way to the slot table, and in the first cycle after it is written.
+Two rays send a bare END with the pair right behind it or one pair later, where an accepted pair reaches its feeder before the ray ends clear and is tested.
+The others send END on a pair that they miss and stay live until it ends, so that a pair accepted after the END would end them with an opaque hit.
+
 Run time
 --------
 
@@ -434,6 +441,7 @@ Sign-off aims at 40 s for all bench runs together, because gate-level simulation
 We timed each run in sign-off's bench check (``signoff run signoff/rtu_top.toml -j 4 --only lock,design,bench,coverage,mutants``), on a machine loaded by other jobs, and the runs took 36.9 s in all, against 63 s before the cuts below.
 The simulator runs at 3,500 to 3,800 ``clk`` cycles a second on the whole block, so the time follows the cycles that each run simulates.
 The two runs of the tile bench take about 0.03 s each and are not in the table, because sign-off's bench check does not run them.
+The ``review2`` row adds the 384 cycles of its ``after_end`` part to the timed run at that rate, about 0.1 s, so the runs take about 37.0 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -471,9 +479,9 @@ The two runs of the tile bench take about 0.03 s each and are not in the table, 
      - 3,830
      - 1.0
    * - ``review2``
-     - 15,142
+     - 15,526
      - 23,305
-     - 3.7
+     - 3.8
    * - ``workload``
      - 18,499
      - 18,499

@@ -444,7 +444,7 @@ def check_step_interface(rng):
 
 # CASE FILES
 
-CASE_NAMES = ["arith", "random", "reuse", "lasthit", "rewrite", "alpha_flood", "nohit", "workload", "review2"]
+CASE_NAMES = ["arith", "random", "reuse", "lasthit", "rewrite", "alpha_flood", "nohit", "workload", "review2", "after_end"]
 WIDTHS = {"count": 32, "fill": 160, "ray": 264, "pair": 48, "expect": 8, "hit": 120}
 
 

@@ -243,7 +243,7 @@ def window_tests(case, phase, banks):
     for index, ray in enumerate(case.rays):
         if ray["phase"] != phase:
             continue
-        real = [word for word in pairs_of[index] if m.unpack_pair(word)["rows"]]
+        real = m.tested_pairs(pairs_of[index])
         counts = []
         for variant in VARIANTS:
             m.G_TERMS_SATURATE, m.ZLEN_TERM_SATURATE = variant
@@ -325,7 +325,7 @@ def check_order(case):
         pairs = pairs_of[index]
         assert pairs, "%s ray %d has no pair" % (case.name, index)
         ends = [m.unpack_pair(word)["end"] for _, word in pairs]
-        assert ends[-1] == 1 and sum(ends) == 1, "%s ray %d END" % (case.name, index)
+        assert sum(ends) == 1, "%s ray %d END" % (case.name, index)
         leaves = [(m.unpack_pair(word)["bank"], m.unpack_pair(word)["row"]) for _, word in pairs
                   if m.unpack_pair(word)["rows"]]
         assert len(leaves) == len(set(leaves)), "%s ray %d repeats a leaf" % (case.name, index)
@@ -340,7 +340,8 @@ def check_order(case):
 
 def simulate_streams(case, pairs_of):
     """Bench streams against a design that answers a ray only at its END."""
-    end_position = {index: pairs[-1][0] for index, pairs in enumerate(pairs_of)}
+    end_position = {index: next(position for position, word in pairs if m.unpack_pair(word)["end"])
+                    for index, pairs in enumerate(pairs_of)}
     ray_next = pair_next = 0
     sent = [False] * len(case.rays)
     done = [False] * len(case.rays)
@@ -1750,6 +1751,57 @@ def review2(seed=909):
     return case
 
 
+# AFTER END
+
+def after_end(seed=1111):
+    """Pairs sent after their ray's END, which the pair port must drop.
+
+    Each ray sends its END and then, after 0 to 6 empty pairs of a filler ray, a pair whose opaque cover it
+    hits. Two rays send a bare END, so that they would end clear while the pair behind it is on its way. The
+    others send the END on a pair that they miss, so that they stay live until it ends. The filler ray's first
+    pair leads, so that every ray is live before the pairs behind it are decided one a cycle.
+    """
+    case = CaseSet("after_end", seed)
+    rng = case.rng
+    near = Cluster(rng, -6)
+    covers = []
+    corners = []
+    corner = [[0, 0, 2048], [40, 0, 2048], [0, 40, 2048], [40, 40, 2048]]
+    for bank in range(8):
+        covers.append(cover_leaf(near.header(), rng.randrange(1500, 2600)))
+        assert case.place(covers[-1], bank)
+        corners.append(strip_leaf(near.header(), corner, lambda index: (1, 1, 0x0400)))
+        assert case.place(corners[-1], bank)
+
+    def aimed(cover, corner_leaf):
+        for _ in range(100):
+            fields = z_ray(rng, near)
+            word = m.pack_ray(*fields, 0, 0, 0)
+            hit = case.outcome(word, [cover])
+            miss = case.outcome(word, [corner_leaf])
+            if hit and miss and hit["expect"] == 2 and miss["expect"] == 1:
+                return fields
+        raise RuntimeError("after_end: no ray hits the cover and misses the corner")
+
+    trials = [(False, 0), (False, 1)] + [(True, gap) for gap in range(7)]
+    rays = []
+    for number, (rows_end, gap) in enumerate(trials):
+        cover = covers[number % 8]
+        corner_leaf = corners[(number + 1) % 8]
+        fields = aimed(cover, corner_leaf)
+        ending = corner_leaf if rows_end else None
+        rays.append((case.add_ray(*fields, rng.getrandbits(16), 40 + number), ending, cover, gap))
+    filler = case.add_ray(*z_ray(rng, near), rng.getrandbits(16), 60)
+    case.add_pair(filler)
+    for index, ending, cover, gap in rays:
+        case.add_pair(index, ending, 1)
+        for _ in range(gap):
+            case.add_pair(filler)
+        case.add_pair(index, cover)
+    case.add_pair(filler, None, 1)
+    return case
+
+
 # TILE ALONE
 # The tile bench drives rtu_tile from NAME.step.hex, one line a cycle, and checks the result of each step
 # against NAME.result.hex. The ray constants and vertices are picked at the tile's pins, not converted from rays.
@@ -2056,7 +2108,7 @@ def tile(seed=1010):
     return case
 
 
-CASES = [arith, random_set, reuse, lasthit, rewrite, alpha_flood, nohit, workload, review2]
+CASES = [arith, random_set, reuse, lasthit, rewrite, alpha_flood, nohit, workload, review2, after_end]
 
 
 def main():

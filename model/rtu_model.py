@@ -141,6 +141,17 @@ def unpack_pair(word):
     }
 
 
+def tested_pairs(pair_words):
+    """Pairs of one ray, in port order, that can be tested: those with strip rows up to its END.
+
+    The pair port drops every pair of a ray that follows its END.
+    """
+    ends = [index for index, word in enumerate(pair_words) if unpack_pair(word)["end"]]
+    if ends:
+        pair_words = pair_words[:ends[0] + 1]
+    return [word for word in pair_words if unpack_pair(word)["rows"] > 0]
+
+
 # LEAF ROWS
 
 def pack_header(anchor, exponent, reserved=0):
@@ -581,7 +592,7 @@ def ray_outcome(ray_word, pair_words, banks):
     valid = 0
     occluding_rows = []
     banks_used = set()
-    real_pairs = [word for word in pair_words if unpack_pair(word)["rows"] > 0]
+    real_pairs = tested_pairs(pair_words)
     for position, pair_word in enumerate(real_pairs):
         pair = unpack_pair(pair_word)
         banks_used.add(pair["bank"])
