@@ -169,9 +169,12 @@ Other limits that do not bind:
 
 * The alpha queue takes at most 0.5 non-opaque hits a cycle.
   With at most 2 hits a ray on any triangle and 5% of them non-opaque, the workload sends ``0.144 x 2 x 0.05 = 0.014`` hits a cycle.
-* A buffer credit is held from the step's issue (cycle 3) until the arbiter returns it (cycle 19), so a feeder keeps at most ``HIT_BUFFER = 4`` non-opaque triangles in flight and issues at most 0.25 a cycle.
+* A feeder takes a buffer credit when it forms the step, two cycles before the step leaves it.
+  The decision register follows 17 cycles after the forming, and the feeder counts the credit of a miss again in the next cycle (18 cycles).
+  The credit of a hit comes back from the alpha unit's register one cycle later (19 cycles), because the queue takes both hits of a step by their decision.
+  A feeder therefore keeps at most ``HIT_BUFFER = 4`` non-opaque triangles in those cycles and issues at most 0.22 a cycle when they miss and 0.21 when they are hits.
   The workload issues ``0.05 x 1.73 = 0.09`` a cycle on every feeder when the non-opaque triangles are spread evenly.
-  A leaf made only of non-opaque triangles streams at 0.25 triangles a cycle instead of 1.73.
+  A leaf made only of non-opaque triangles that the ray hits streams at 0.21 triangles a cycle instead of 1.73.
 * A feeder asks for a pair's conversion as soon as its header is in the leaf cache, and keeps up to three granted pairs ahead of the one that streams.
   The constants come back ``CONVERT_LATENCY`` (8) cycles after the grant, because the setup store's address and read data are registered on both sides of the macro.
   The conversion unit is then 94% busy (``0.144 x 6.5``), and with grants in turn a feeder waits at most 7 requests and the setup writes of that time.
@@ -409,8 +412,8 @@ These rules are missing from or unclear in the plan and the interface document, 
   A check at the step stage alone lets a step read before the broadcast leave after it.
 * The throughput above holds only while at least 48% of the pairs find their leaf in the two-entry cache and an occluded ray has at most 2.6 dead pairs.
   The workload's generator must meet both, and the workload run's figure is the check.
-* ``HIT_BUFFER = 4`` limits a feeder to 0.25 non-opaque triangles a cycle, because a buffer credit is held for about 16 cycles.
-  Leaves made mostly of non-opaque triangles then stream at a seventh of the full rate.
+* ``HIT_BUFFER = 4`` limits a feeder to 0.21 to 0.22 non-opaque triangles a cycle, because a buffer credit is held for 18 or 19 cycles.
+  Leaves made mostly of non-opaque triangles then stream at an eighth of the full rate.
   The workload must spread its non-opaque triangles, or the buffer credit must come back when a step's hit flags are known instead of at the decision.
 * The reset lengths above assume that each half of the crossing is held clear, with its synchronizer flops, while either reset is asserted.
   The interface document says only that either reset clears both halves.

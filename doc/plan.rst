@@ -406,7 +406,12 @@ A buffer credit stands for one of the ``HIT_BUFFER`` (4) places in the tile's hi
 A feeder issues a step with a non-opaque valid triangle only when it has one queue credit and one buffer credit for each such triangle, and holds the step otherwise.
 Both credits come back when the triangle is decided as a miss or ignored.
 On a hit the buffer credit comes back when the hit leaves the buffer for the queue, and the queue credit when the queue entry is freed by a response or a dropped request.
-The queue takes one hit a cycle from the eight buffers in turn, and sends requests from pending entries.
+The queue takes one triangle a cycle from the eight buffers in turn, and a tile's buffer may give one in each cycle.
+A triangle can be taken in the two cycles before its decision, so that both hits of a step leave the buffer with their decision.
+Its queue entry is then reserved, and the decision makes it pending or frees it.
+A hit that is still in the buffer at its decision is taken later.
+The queue sends requests from pending entries.
+It keeps a registered mark for each window of 16 entries that holds pending entries, and it looks at the next marked window in every cycle, so that the windows with pending entries are served in turn.
 
 Resets
 ------

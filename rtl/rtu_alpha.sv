@@ -38,7 +38,7 @@ module rtu_alpha
   output logic                                       error,
 
   // CREDITS
-  output logic [TILES-1:0]                           buf_credit,
+  output logic [TILES-1:0][1:0]                      buf_credit,
   output logic [TILES-1:0][1:0]                      queue_credit,
 
   // SHADER
@@ -58,17 +58,26 @@ module rtu_alpha
 
   // HIT BUFFERS
   // Each tile's buffer is a pool of HIT_BUFFER entries. Every valid non-opaque triangle is written into a free
-  // entry when its result reaches the spine, three cycles ahead of its decision, and the decision keeps the
-  // entry as a hit or frees it. The buffer credit that the feeder took for the triangle keeps an entry free.
+  // entry when its result reaches the spine, three cycles ahead of its decision. The queue may take the entry in
+  // the two cycles before the decision, which then frees it. An entry that the queue has not taken by then is
+  // kept as a hit or freed. The buffer credit that the feeder took for the triangle keeps an entry free.
   localparam int STAGES = 3;                          // capture to decision
 
-  logic [TILES-1:0]                               buffer_pop;
-  logic [TILES-1:0]                               buffer_ready;
+  logic [TILES-1:0]                               buffer_write;     // the queue takes the tile's write entry
+  logic [TILES-1:0]                               buffer_ready;     // some entry the queue may take next cycle
+  logic [TILES-1:0]                               buffer_ready_two; // two of them
+  logic [TILES-1:0]                               buffer_any;       // some entry the queue may take now
   logic [TILES-1:0][HIT_BITS-1:0]                 buffer_head;
+  logic [TILES-1:0]                               buffer_decided;   // the write entry is a kept hit
+  logic [TILES-1:0]                               buffer_now;       // the write entry is decided in this cycle
+  logic [TILES-1:0]                               buffer_lane;      // lane of the write entry's triangle
+  logic [TILES-1:0]                               buffer_keep;      // its decision, when that is in this cycle
+  logic [TILES-1:0][1:0]                          buffer_freed;     // kept hits that left the buffer
 
   for (genvar f = 0; f < TILES; f++) begin : g_buffer
     logic [HIT_BUFFER-1:0]                  held;     // waiting for its decision
     logic [HIT_BUFFER-1:0]                  full;     // a hit for the queue
+    logic [HIT_BUFFER-1:0]                  queued;   // held and already in the queue
     logic [HIT_BUFFER-1:0]                  free;
     logic [HIT_BUFFER-1:0][HIT_BITS-1:0]    entry;
     logic [LANES-1:0][HIT_BITS-1:0]         lane_hit;
@@ -76,6 +85,13 @@ module rtu_alpha
     logic [1:0]                             head;
     logic [STAGES-1:0][LANES-1:0]           stage_valid;
     logic [STAGES-1:0][LANES-1:0][1:0]      stage_place;
+    logic [STAGES-1:0][HIT_BUFFER-1:0]      in_stage;
+    logic [HIT_BUFFER-1:0]                  takes;    // the queue may take it now
+    logic [HIT_BUFFER-1:0]                  will_take;
+    logic                                   lane_now;
+    logic                                   lane_next;
+    logic                                   ready_two;
+    logic [1:0]                             freed;
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
       assign lane_hit[l] = {hit_det[f][l], hit_v[f][l], hit_u[f][l], hit_tag[f][l], hit_gen[f], hit_slot[f]};
@@ -100,16 +116,53 @@ module rtu_alpha
     end
 
     always_comb begin
+      in_stage = '0;
+      for (int s = 0; s < STAGES; s++) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (stage_valid[s][l]) begin
+            in_stage[s][stage_place[s][l]] = 1'b1;
+          end
+        end
+      end
+    end
+
+    // A held entry is taken from the stage after its capture on, so that a write chosen for the next cycle
+    // still comes no later than the decision.
+    assign takes = full | (held & ~queued & ~in_stage[0]);
+    assign will_take = full | (held & ~queued & ~in_stage[STAGES-1]);
+
+    always_comb begin
       head = '0;
       for (int e = HIT_BUFFER - 1; e >= 0; e--) begin
-        if (full[e]) begin
+        if (takes[e]) begin
           head = 2'(e);
         end
       end
     end
 
-    assign buffer_ready[f] = full != '0;
+    always_comb begin
+      ready_two = 1'b0;
+      for (int e = 0; e < HIT_BUFFER; e++) begin
+        for (int d = 0; d < e; d++) begin
+          if (will_take[e] && will_take[d]) begin
+            ready_two = 1'b1;
+          end
+        end
+      end
+    end
+
+    assign buffer_ready_two[f] = ready_two;
+
+    assign lane_now = stage_valid[STAGES-1][1] && stage_place[STAGES-1][1] == head;
+    assign lane_next = stage_valid[STAGES-2][1] && stage_place[STAGES-2][1] == head;
+
+    assign buffer_ready[f] = will_take != '0;
+    assign buffer_any[f] = takes != '0;
     assign buffer_head[f] = entry[head];
+    assign buffer_decided[f] = full[head];
+    assign buffer_now[f] = in_stage[STAGES-1][head];
+    assign buffer_lane[f] = buffer_now[f] ? lane_now : lane_next;
+    assign buffer_keep[f] = hit_valid[f][lane_now];
 
     // Decision pipeline of the captured places
     always_ff @(posedge clk) begin
@@ -121,27 +174,44 @@ module rtu_alpha
       stage_place <= {stage_place[STAGES-2:0], place};
     end
 
+    // The decision comes after the write, so that it frees an entry taken in its own cycle
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         held <= '0;
         full <= '0;
+        queued <= '0;
       end else begin
         for (int e = 0; e < HIT_BUFFER; e++) begin
+          if (buffer_write[f] && head == 2'(e)) begin
+            full[e] <= 1'b0;
+            queued[e] <= !full[e];
+          end
           for (int l = 0; l < LANES; l++) begin
             if (stage_valid[STAGES-1][l] && stage_place[STAGES-1][l] == 2'(e)) begin
               held[e] <= 1'b0;
-              full[e] <= hit_valid[f][l];
+              queued[e] <= 1'b0;
+              full[e] <= hit_valid[f][l] && !queued[e] && !(buffer_write[f] && head == 2'(e));
             end
             if (hit_capture[f][l] && place[l] == 2'(e)) begin
               held[e] <= 1'b1;
             end
           end
-          if (buffer_pop[f] && head == 2'(e)) begin
-            full[e] <= 1'b0;
-          end
         end
       end
     end
+
+    // Kept hits leave the buffer by their write, or by their decision when the queue took them before it
+    always_comb begin
+      freed = 2'(buffer_write[f] && full[head]);
+      for (int l = 0; l < LANES; l++) begin
+        if (hit_valid[f][l] && (queued[stage_place[STAGES-1][l]]
+                                || (buffer_write[f] && head == stage_place[STAGES-1][l]))) begin
+          freed = freed + 2'd1;
+        end
+      end
+    end
+
+    assign buffer_freed[f] = freed;
 
     // Entries are written under their own clock gate, which saves a load mux on every bit
     for (genvar e = 0; e < HIT_BUFFER; e++) begin : g_entry
@@ -178,13 +248,15 @@ module rtu_alpha
       end
     end
 
-    // A decision only keeps an entry that was captured for it
+    // A decision only keeps an entry that was captured for it, and the queue only takes a held or kept entry
     always_ff @(posedge clk) begin
       if (rst_n) begin
         for (int l = 0; l < LANES; l++) begin
           assert (!hit_valid[f][l] || stage_valid[STAGES-1][l])
             else $error("hit of tile %0d lane %0d was not captured", f, l);
         end
+        assert (!buffer_write[f] || buffer_any[f])
+          else $error("queue write from hit buffer %0d without an entry to take", f);
       end
     end
   end
@@ -195,7 +267,7 @@ module rtu_alpha
   logic [ENTRIES-1:0] entry_sent;                     // request with the shader
 
   // QUEUE WRITE
-  // One buffer a cycle moves its oldest hit into a free entry of its own tile's 32.
+  // One buffer a cycle moves an entry into a free entry of its own tile's 32.
   logic [2:0]  merge_pointer;
   logic [2:0]  merge_tile;
   logic [4:0]  free_index;
@@ -208,21 +280,30 @@ module rtu_alpha
   logic        read_turn;
   logic        read_spacing;                          // a read went out last cycle
 
-  // The tile to write is chosen a cycle ahead. The tile written in this cycle is left out of that choice, so
-  // the registered free entry of the chosen tile is still free when it is used.
+  // The tile to write is chosen a cycle ahead, and the tile written in this cycle only stays a choice when it
+  // holds a second entry to take.
   logic [TILES-1:0]      merge_ready;
   logic [2:0]            merge_next_pointer;
   logic [2:0]            merge_choice;
   logic                  merge_valid;
   logic [TILES-1:0]      merge_hot;
   logic [HIT_BITS-1:0]   merge_head;
-  logic [TILES-1:0][4:0] tile_free;
+  logic                  merge_decided;
+  logic                  merge_now;
+  logic                  merge_lane;
+  logic                  merge_keep;
+  logic [TILES-1:0][4:0] tile_free;                   // lowest free entry
+  logic [TILES-1:0][4:0] tile_free_high;              // highest free entry
   logic [TILES-1:0]      tile_free_found;
+  logic [TILES-1:0]      tile_free_taken;             // the lowest was written in the last cycle
+  logic [TILES-1:0][4:0] tile_choice;
+  logic                  written_valid;
+  logic [7:0]            memory_address;
 
   always_comb begin
     merge_ready = buffer_ready;
     if (do_write) begin
-      merge_ready[merge_tile] = 1'b0;
+      merge_ready[merge_tile] = buffer_ready_two[merge_tile];
     end
     merge_next_pointer = do_write ? merge_tile + 3'd1 : merge_pointer;
   end
@@ -252,19 +333,30 @@ module rtu_alpha
     merge_hot <= TILES'(1) << merge_choice;
   end
 
-  // Head of the chosen buffer, selected by the one-hot copy of the choice
+  // Write entry of the chosen buffer, selected by the one-hot copy of the choice
   always_comb begin
     merge_head = '0;
+    merge_decided = 1'b0;
+    merge_now = 1'b0;
+    merge_lane = 1'b0;
+    merge_keep = 1'b0;
     for (int f = 0; f < TILES; f++) begin
       if (merge_hot[f]) begin
         merge_head = merge_head | buffer_head[f];
+        merge_decided = merge_decided | buffer_decided[f];
+        merge_now = merge_now | buffer_now[f];
+        merge_lane = merge_lane | buffer_lane[f];
+        merge_keep = merge_keep | buffer_keep[f];
       end
     end
   end
 
+  // The registered free entries do not yet show the write of the last cycle. When that write took a tile's
+  // lowest free entry, the tile's highest is used, which differs because credits leave two free entries then.
   always_ff @(posedge clk) begin
     for (int f = 0; f < TILES; f++) begin
       tile_free[f] <= '0;
+      tile_free_high[f] <= '0;
       tile_free_found[f] <= 1'b0;
       for (int i = ALPHA_ENTRIES_PER_TILE - 1; i >= 0; i--) begin
         if (!entry_busy[ALPHA_ENTRIES_PER_TILE * f + i]) begin
@@ -272,7 +364,18 @@ module rtu_alpha
           tile_free_found[f] <= 1'b1;
         end
       end
+      for (int i = 0; i < ALPHA_ENTRIES_PER_TILE; i++) begin
+        if (!entry_busy[ALPHA_ENTRIES_PER_TILE * f + i]) begin
+          tile_free_high[f] <= 5'(i);
+        end
+      end
     end
+  end
+
+  // The memory's address register names the entry written in the last cycle
+  for (genvar f = 0; f < TILES; f++) begin : g_choice
+    assign tile_free_taken[f] = written_valid && memory_address == {3'(f), tile_free[f]};
+    assign tile_choice[f] = tile_free_taken[f] ? tile_free_high[f] : tile_free[f];
   end
 
   // The entry that a write to each tile would take, as one bit of the 256
@@ -280,25 +383,33 @@ module rtu_alpha
 
   for (genvar f = 0; f < TILES; f++) begin : g_free
     for (genvar i = 0; i < ALPHA_ENTRIES_PER_TILE; i++) begin : g_entry
-      assign free_entry[ALPHA_ENTRIES_PER_TILE * f + i] = tile_free[f] == 5'(i);
+      assign free_entry[ALPHA_ENTRIES_PER_TILE * f + i] = tile_choice[f] == 5'(i);
     end
   end
 
-  assign free_index = tile_free[merge_tile];
-  assign free_found = tile_free_found[merge_tile];
+  assign free_index = tile_choice[merge_tile];
+  assign free_found = tile_free_found[merge_tile]
+                      && !(tile_free_taken[merge_tile] && tile_free_high[merge_tile] == tile_free[merge_tile]);
   assign write_index = {merge_tile, free_index};
   assign want_write = merge_valid;
 
   always_comb begin
-    buffer_pop = do_write ? merge_hot : '0;
+    buffer_write = do_write ? merge_hot : '0;
   end
 
   // PENDING PICK
-  // The pick looks at one window of 16 entries a cycle, taking the windows in turn, and the first entry looked
-  // at inside a window moves by one each time the window pointer wraps. The window is registered, rotated and
-  // with the entry read in that cycle masked out, and the pick from it is registered.
-  logic [3:0]  window_pointer;
+  // A registered summary marks the windows of 16 entries that hold pending entries, and in every cycle the pick
+  // moves to the next marked window after the one it looked at, so that marked windows are served in turn.
+  // The summary is a cycle behind the entries, which at worst costs a visit to a window that has just emptied.
+  // The first entry looked at inside a window moves by one each time the pick wraps. The window is registered,
+  // rotated and with the entry read in that cycle masked out, and the pick from it is registered.
+  logic [15:0] window_pending;                        // summary, one bit a window
   logic [15:0] window_hot;
+  logic [15:0] window_above;                          // windows after the one looked at
+  logic [15:0] window_next_hot;
+  logic [15:0] window_next_above;
+  logic        window_wrap;
+  logic [3:0]  window_pointer;
   logic [3:0]  window_offset;
   logic [15:0] window;                                // rotated by the offset
   logic [15:0] window_capture;
@@ -307,6 +418,47 @@ module rtu_alpha
   logic [3:0]  window_first;
   logic [7:0]  pick_index;
   logic        pick_found;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_pending <= '0;
+    end else begin
+      for (int g = 0; g < 16; g++) begin
+        window_pending[g] <= entry_pending[16 * g +: 16] != '0;
+      end
+    end
+  end
+
+  // Next marked window above the current one, or the lowest marked window when none is above
+  always_comb begin
+    logic [15:0] ahead;
+    logic [15:0] ahead_seen;
+    logic [15:0] marked_seen;
+    ahead = window_pending & window_above;
+    ahead_seen[0] = ahead[0];
+    marked_seen[0] = window_pending[0];
+    for (int g = 1; g < 16; g++) begin
+      ahead_seen[g] = ahead_seen[g-1] | ahead[g];
+      marked_seen[g] = marked_seen[g-1] | window_pending[g];
+    end
+    window_wrap = !ahead_seen[15];
+    if (window_wrap) begin
+      window_next_above = {marked_seen[14:0], 1'b0};
+      window_next_hot = window_pending & ~window_next_above;
+    end else begin
+      window_next_above = {ahead_seen[14:0], 1'b0};
+      window_next_hot = ahead & ~window_next_above;
+    end
+  end
+
+  always_comb begin
+    window_pointer = '0;
+    for (int g = 0; g < 16; g++) begin
+      if (window_hot[g]) begin
+        window_pointer = window_pointer | 4'(g);
+      end
+    end
+  end
 
   always_comb begin
     window_first = '0;
@@ -317,7 +469,7 @@ module rtu_alpha
     end
   end
 
-  // The window is selected by a one-hot copy of its pointer, which keeps the pointer's fanout low
+  // The window is selected by its one-hot pointer, which keeps the pointer's fanout low
   always_comb begin
     window_capture = '0;
     for (int g = 0; g < 16; g++) begin
@@ -335,15 +487,15 @@ module rtu_alpha
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_found <= 1'b0;
-      window_pointer <= '0;
-      window_hot <= 16'd1;
+      window_hot <= '0;
+      window_above <= '0;
       window_offset <= '0;
       window <= '0;
     end else begin
       pick_found <= window != '0 && !do_read;
-      window_pointer <= window_pointer + 4'd1;
-      window_hot <= {window_hot[14:0], window_hot[15]};
-      if (window_pointer == 4'd15) begin
+      window_hot <= window_next_hot;
+      window_above <= window_next_above;
+      if (window_wrap) begin
         window_offset <= window_offset + 4'd1;
       end
       window <= 16'({window_capture, window_capture} >> window_offset);
@@ -368,7 +520,6 @@ module rtu_alpha
 
   logic         memory_enable;
   logic         memory_write;
-  logic [7:0]   memory_address;
   logic [127:0] memory_write_data;
   logic [127:0] memory_read_data;
 
@@ -389,6 +540,8 @@ module rtu_alpha
     memory_write_data <= {10'd0, merge_head[HIT_BITS-1:26], write_index, merge_head[25:0]};
   end
 
+  assign written_valid = memory_enable && memory_write;
+
   rtu_sram_256x128 u_queue (
     .clk        (clk),
     .enable     (memory_enable),
@@ -397,6 +550,30 @@ module rtu_alpha
     .write_data (memory_write_data),
     .read_data  (memory_read_data)
   );
+
+  // COMMIT
+  // A written entry turns pending two cycles after its write, or is freed again when the queue took a triangle
+  // before its decision and the decision does not keep it. A triangle taken in the cycle before its decision
+  // finds it on hit_valid in the next cycle.
+  logic written_known;                                // the decision was known at the write
+  logic written_keep;
+  logic written_lane;
+  logic commit_valid;
+  logic [7:0] commit_index;
+  logic commit_keep;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_valid <= 1'b0;
+    end else begin
+      commit_valid <= written_valid;
+    end
+    written_known <= merge_decided || merge_now;
+    written_keep <= merge_decided || merge_keep;
+    written_lane <= merge_lane;
+    commit_index <= memory_address;
+    commit_keep <= written_known ? written_keep : hit_valid[memory_address[7:5]][written_lane];
+  end
 
   // READ CHECK
   logic [127:0] read_data;
@@ -532,8 +709,13 @@ module rtu_alpha
       for (int e = 0; e < ENTRIES; e++) begin
         if (do_write && merge_tile == 3'(e / ALPHA_ENTRIES_PER_TILE) && free_entry[e]) begin
           entry_busy[e] <= 1'b1;
-          entry_pending[e] <= 1'b1;
         end
+      end
+      if (commit_valid && commit_keep) begin
+        entry_pending[commit_index] <= 1'b1;
+      end
+      if (commit_valid && !commit_keep) begin
+        entry_busy[commit_index] <= 1'b0;
       end
       if (do_read) begin
         entry_pending[pick_index] <= 1'b0;
@@ -567,7 +749,7 @@ module rtu_alpha
       accept_valid <= response_known && known_accept;
       error <= known_valid && !known;
       for (int f = 0; f < TILES; f++) begin
-        buf_credit[f] <= do_write && merge_tile == 3'(f);
+        buf_credit[f] <= buffer_freed[f];
         queue_credit[f] <= 2'(drop_late && late_index[7:5] == 3'(f))
                            + 2'(response_known && known_index[7:5] == 3'(f));
       end
@@ -580,10 +762,15 @@ module rtu_alpha
     accept_gen <= known_gen;
   end
 
-  // A waiting hit always finds a free entry of its tile, because queue credits cover buffer and queue
+  // A waiting hit always finds a free entry of its tile, because queue credits cover buffer and queue, and a
+  // commit always finds its entry written and not yet pending
   always_ff @(posedge clk) begin
     if (rst_n && want_write) begin
       assert (free_found);
+    end
+    if (rst_n && commit_valid) begin
+      assert (entry_busy[commit_index] && !entry_pending[commit_index])
+        else $error("commit of alpha queue entry %0d that is free or pending", commit_index);
     end
   end
 

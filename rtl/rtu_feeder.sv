@@ -43,7 +43,7 @@ module rtu_feeder
   // CREDITS
   input  logic [1:0]                 ar_buf_credit,     // misses and ignored hits, from the arbiter
   input  logic [1:0]                 ar_queue_credit,
-  input  logic                       al_buf_credit,     // hit moved from the buffer to the queue
+  input  logic [1:0]                 al_buf_credit,     // hits that left the buffer for the queue
   input  logic [1:0]                 al_queue_credit,   // queue entries freed
 
   // EVENT BACK-PRESSURE
@@ -405,6 +405,7 @@ module rtu_feeder
   logic        credit_ok;
   logic [5:0]  queue_credits;
   logic [2:0]  buffer_credits;
+  logic [1:0]  alpha_buf_return;
   logic        step_form;
 
   assign head_item = (queue_count != 2'd0);
@@ -412,7 +413,10 @@ module rtu_feeder
   assign head_live = head_item & queue_live[0];
   assign need = {1'b0, queue_data[0][88] & ~queue_data[0][89]} + {1'b0, queue_data[0][106] & ~queue_data[0][107]};
   // A hold from the slot table stops steps like a lack of credits, so the count events in flight stay bounded.
-  assign credit_ok = ({4'd0, need} <= queue_credits) & ({1'b0, need} <= buffer_credits) & ~hold;
+  // Buffer credits that the alpha unit returned in the last cycle already count here, since their register
+  // is local, so that the register on their way across the spine costs no cycle of the credit loop.
+  assign credit_ok = ({4'd0, need} <= queue_credits) & ({1'b0, need} <= buffer_credits + {1'b0, alpha_buf_return})
+                     & ~hold;
   assign step_form = head_live & credit_ok;
   assign step_pop = head_item & (~head_live | credit_ok);
 
@@ -563,12 +567,11 @@ module rtu_feeder
   // Credits are taken as a step is formed, before the kill check, and a step that a kill then
   // stops gives them back one cycle later. This keeps the kill compare out of the credit sums.
   // Credits from the alpha unit come from across the spine, so they are registered here first.
-  logic       alpha_buf_return;
   logic [1:0] alpha_queue_return;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alpha_buf_return <= 1'b0;
+      alpha_buf_return <= 2'd0;
       alpha_queue_return <= 2'd0;
     end else begin
       alpha_buf_return <= al_buf_credit;
@@ -589,7 +592,7 @@ module rtu_feeder
       queue_credits <= queue_credits - {4'd0, spent} + {3'd0, refund}
                      + {4'd0, ar_queue_credit} + {4'd0, alpha_queue_return};
       buffer_credits <= buffer_credits - {1'b0, spent} + refund
-                      + {1'b0, ar_buf_credit} + {2'b00, alpha_buf_return};
+                      + {1'b0, ar_buf_credit} + {1'b0, alpha_buf_return};
     end
   end
 

@@ -180,7 +180,7 @@ module rtu_top
   logic [7:0]                                 al_accept_slot;
   logic [1:0]                                 al_accept_gen;
   logic                                       al_error;
-  logic [TILES-1:0]                           al_buf_credit;
+  logic [TILES-1:0][1:0]                      al_buf_credit;
   logic [TILES-1:0][1:0]                      al_queue_credit;
   logic                                       shader_req_valid_q;
   logic                                       shader_rsp_ready_q;
