@@ -97,6 +97,18 @@ A clear result needs the ray's END, which rides on its last pair, so a ray that 
 The bench still checks that every ray of the case gives its result.
 A copy of the bench whose traversal side also dropped the middle pairs of rays without a result failed the workload run at the first such ray, with ``result slot 112 gen 0 tag ea6d (ray line 112): outcome clear, allowed clear 0 opaque 1 alpha 0``.
 
+Alpha rate
+----------
+
+The ``alpha_flood`` run ends with a pass on the case set ``alpha_rate``, which measures how fast the non-opaque hits of one tile reach the shader.
+Bank 5 holds a leaf of 31 strip rows whose 60 triangles are all valid and non-opaque.
+Six rays, in slots 0 to 5, each have one pair of that leaf and hit all 60 triangles, and the other seven banks stay idle.
+In this pass ``shader_req_ready`` stays high and the shader answers every request one cycle after it, with a reject, since every tag has bits 15 and 0 clear.
+The rate is the number of requests less one over the cycles from the first request to the last.
+It must be at least 0.2 a cycle, and the pass must send one request for each of the case's 360 hits.
+The Throughput section of the derivations gives 0.21 a cycle for a leaf of non-opaque hits, and the bound leaves room for the row 0 step and the change of pair after each 30 steps.
+The pass takes about 2,000 ``clk`` cycles, and the design reaches 0.211 a cycle.
+
 Checks
 ------
 
@@ -298,7 +310,7 @@ Without the fault, the same RTL passes each of these runs.
      - ``review2``
      - ``TESTS counts 284 in phase 33, outside the case's range 16 to 272``
    * - ``TESTS`` window, kill from another tile
-     - the gen compare of kill entry 6 inverted in feeder 3's stream context 1 (top mutant 103)
+     - the gen compare of kill entry 6 inverted in feeder 3's stream context 1 (top mutant 104)
      - ``review2``
      - ``TESTS counts 38 in phase 39, outside the case's range 2 to 34``
    * - spaced error pairs
@@ -309,6 +321,14 @@ Without the fault, the same RTL passes each of these runs.
      - way 1 of feeder 6's leaf cache hits on its row while it is not valid (top mutant 23)
      - ``rewrite``
      - ``result slot 73 gen 0 tag 9001 (ray line 329): outcome clear, allowed clear 0 opaque 1 alpha 0``
+   * - alpha rate
+     - the alpha queue's pick looks at the 16 windows in a fixed turn, one a cycle, whether they hold pending entries or not
+     - ``alpha_flood``
+     - ``alpha rate: the requests of one tile reach the shader at 0.062 a cycle, below 0.2``
+   * - alpha rate
+     - with the pick above mended, the hit buffer gives a hit to the queue only after its decision and a tile's buffer at most one every other cycle, and the feeder counts the alpha unit's buffer credits a cycle after their register
+     - ``alpha_flood``
+     - ``alpha rate: the requests of one tile reach the shader at 0.168 a cycle, below 0.2``
    * - alpha request values, shear quotients of ``arith``
      - bit 6 of ``4 * r`` held at 1 in the last step of the ``sy`` division (top mutant 20)
      - ``arith``
@@ -368,10 +388,10 @@ Coverage passes with a wide margin, and both mutant draws meet their bars at bot
      - Top
      - Tile
    * - lines
-     - 99.3 %
+     - 99.4 %
      - 100 % (225 of 225)
    * - branches
-     - 97.5 %
+     - 97.7 %
      - 100 % (16 of 16)
    * - mutants caught, all (bar 26 of 30)
      - 29 of 30
@@ -386,11 +406,11 @@ The tile bench catches tile mutants 91, 92, 96, 101 and 103 in its run ``test=ti
 A mutant counts as caught when a bench run fails or does not end in its time.
 On a loaded machine a slow bench run can end that way under a mutant that changes nothing at the ports: in one such run, four of the top's survivors counted as caught, and run again alone they passed.
 In the runs of the table every mutant but one was judged by a bench run that ended.
-Top mutant 108, a queue's filled flag inverted in the reset, stops the ``rewrite`` run before it prints anything, and its time limit ends it.
+Top mutant 109, a queue's filled flag inverted in the reset, stops the ``rewrite`` run before it prints anything, and its time limit ends it.
 
 The one exclusion is the scan bypass of ``rtu_reset_sync``, because ``test_mode`` is high only in scan test.
 The other coverage misses are real.
-The slot table's three spare result entries are never used in the bench, because the port's own output register and spare take every result unless ``result_ready`` stays low, and the alpha queue's window pointer branch and two rare shifts of the zlen conversion in ``rtu_setup`` are not reached either.
+The slot table's three spare result entries are never used in the bench, because the port's own output register and spare take every result unless ``result_ready`` stays low, and two rare shifts of the zlen conversion in ``rtu_setup`` are not reached either.
 
 The mutants are drawn from the text of each expression, so an edit of a unit draws its mutants again.
 The survivors of the current draws change nothing that the block's ports show, or only a delay that the specification does not bound:
@@ -405,14 +425,14 @@ The survivors of the current draws change nothing that the block's ports show, o
 * The clamp of ``zhi`` with bit 4 of 1048575 inverted (tile mutant 22).
   A ray with ``zhi`` from 1048560 to 1048574 is allowed, and the clamp then gives 1048575 instead.
   For a hit, ``256 * T / det`` lies between 256 times the least and the greatest ``vz`` of the triangle, at most 1048320 even for the largest 13-bit ``vz`` at the tile's pins, so the far comparison gives the same answer.
-* The gen compare of the slot table's ``END`` write (top mutant 104).
+* The gen compare of the slot table's ``END`` write (top mutant 105).
   The ``END`` of a pair is written six cycles after the lookup that found its ray live.
   The next ray of the slot is set up only after that ray has ended, sent its result and passed the 10 cycles of setup, so the compare never fails.
 * The wrap of the read pointer of the slot table's queue for dropped alpha requests at 16 instead of 0 (top mutant 90).
   Mutant runs simulate the RTL as the synthesis front end reads it, and its clean-up removes the undefined inputs of the read multiplexer, which a read beyond the queue's 8 entries would select.
   We expect the read to use the pointer's low 3 bits only, so that the pointer's run from 16 to 31 reads entries 0 to 7 twice in the order of the writes and changes nothing.
   A copy of the RTL with this change fails ``random`` and ``alpha_flood`` in our simulator at the ninth drop, where the read goes past the queue.
-* Delays: the push priority of the pair queue's second macro held (top mutant 93), the alpha unit's read turn held at its reset value (92), and feeder 7's next pair started a cycle late after a one-row pair served from the leaf cache (107).
+* Delays: the push priority of the pair queue's second macro held (top mutant 94), the alpha unit's read turn held at its reset value (92), and feeder 7's next pair started a cycle late after a one-row pair served from the leaf cache (108).
   The specification states no throughput of the pair port, no order or latency of alpha requests and no gap between the pairs of a feeder, so no check of the bench can be written from it for these.
 
 A wrong bit in a feeder's copy of the kill broadcast is still caught only by the assertions, as the table above shows, and mutant runs leave the assertions out.
@@ -438,7 +458,7 @@ Run time
 --------
 
 Sign-off aims at 40 s for all bench runs together, because gate-level simulation and mutants repeat them.
-We timed each run in sign-off's bench check (``signoff run signoff/rtu_top.toml -j 4 --only lock,design,bench,coverage,mutants``), on a machine loaded by other jobs, and the runs took 36.9 s in all, against 63 s before the cuts below.
+We timed each run in sign-off's bench check (``signoff run signoff/rtu_top.toml -j 4 --only lock,design,bench,coverage,mutants``), on a machine loaded by other jobs, and the runs took 35.5 s in all, against 63 s before the cuts below.
 The simulator runs at 3,500 to 3,800 ``clk`` cycles a second on the whole block, so the time follows the cycles that each run simulates.
 The two runs of the tile bench take about 0.03 s each and are not in the table, because sign-off's bench check does not run them.
 The ``review2`` row adds the 384 cycles of its ``after_end`` part to the timed run at that rate, about 0.1 s, so the runs take about 37.0 s in all.
@@ -453,27 +473,27 @@ The ``review2`` row adds the 384 cycles of its ``after_end`` part to the timed r
    * - ``arith``
      - 8,848
      - 8,848
-     - 2.1
+     - 1.7
    * - ``random``
      - 11,824
      - 18,541
-     - 3.3
+     - 3.0
    * - ``reuse``
      - 6,376
      - 28,601
-     - 1.6
+     - 1.4
    * - ``lasthit``
      - 3,672
      - 3,672
-     - 1.1
+     - 0.8
    * - ``rewrite``
      - 3,196
      - 3,196
-     - 0.8
+     - 0.7
    * - ``alpha_flood``
-     - 10,255
+     - 11,460
      - 33,375
-     - 2.9
+     - 2.6
    * - ``nohit``
      - 3,830
      - 3,830
@@ -485,19 +505,19 @@ The ``review2`` row adds the 384 cycles of its ``after_end`` part to the timed r
    * - ``workload``
      - 18,499
      - 18,499
-     - 5.4
+     - 5.5
    * - ``workload_all_pairs``
      - 18,855
      - 18,855
-     - 5.5
+     - 5.2
    * - ``reset_traffic``
      - 12,854
      - 23,090
-     - 3.2
+     - 3.4
    * - ``reset_min``
      - 27,057
      - 35,953
-     - 6.4
+     - 6.6
 
 The cuts take out cycles that repeated what another part of the bench already tested, idle stretches and queues longer than their test needs.
 Every check stays, and every mutant of both draws at both levels is judged as before, caught by the same run.

@@ -444,7 +444,8 @@ def check_step_interface(rng):
 
 # CASE FILES
 
-CASE_NAMES = ["arith", "random", "reuse", "lasthit", "rewrite", "alpha_flood", "nohit", "workload", "review2", "after_end"]
+CASE_NAMES = ["arith", "random", "reuse", "lasthit", "rewrite", "alpha_flood", "nohit", "workload", "review2",
+              "after_end", "alpha_rate"]
 WIDTHS = {"count": 32, "fill": 160, "ray": 264, "pair": 48, "expect": 8, "hit": 120}
 
 

@@ -1345,6 +1345,37 @@ def alpha_flood(seed=606):
     return case
 
 
+# ALPHA RATE
+
+ALPHA_RATE_BANK = 5
+ALPHA_RATE_RAYS = 6
+
+
+def alpha_rate(seed=1111):
+    """One bank streams a leaf of 60 non-opaque triangles that every ray hits, with tags that the shader rejects."""
+    case = CaseSet("alpha_rate", seed)
+    rng = case.rng
+    cluster = Cluster(rng, -5)
+    footprint = [(100, 100), (3995, 100), (2048, 3995)]
+    vertices = []
+    for index in range(62):
+        x, y = footprint[index % 3]
+        vertices.append([x + rng.randrange(-60, 60), y + rng.randrange(-60, 60), rng.randrange(300, 3800)])
+    leaf = strip_leaf(cluster.header(), vertices, lambda _index: (1, 0, rng.randrange(0x8000) & ~1))
+    assert leaf.rows == 31
+    assert case.place(leaf, ALPHA_RATE_BANK)
+    jobs = []
+    while len(jobs) < ALPHA_RATE_RAYS:
+        fields = z_ray(rng, cluster, behind=3000, beyond=8000, spread=0.12,
+                       target=[rng.uniform(1800, 2300), rng.uniform(1500, 2000), 2048])
+        outcome = case.outcome(m.pack_ray(*fields, 0, 0, 0), [leaf])
+        if outcome is None or len(outcome["alpha_hits"]) != 60 or outcome["expect"] != 1:
+            continue
+        jobs.append(make_job(*fields, rng.getrandbits(16), [leaf]))
+    schedule(case, jobs, interleave="round")
+    return case
+
+
 # NOHIT
 
 def nohit(seed=707):
@@ -2108,7 +2139,7 @@ def tile(seed=1010):
     return case
 
 
-CASES = [arith, random_set, reuse, lasthit, rewrite, alpha_flood, nohit, workload, review2, after_end]
+CASES = [arith, random_set, reuse, lasthit, rewrite, alpha_flood, nohit, workload, review2, after_end, alpha_rate]
 
 
 def main():
