@@ -46,7 +46,7 @@ Faults of the plan
        ``fill_ready`` computed from the target bank has a negative budget.
      - high
      - Every ready is driven by a register.
-       The ray port has a two-entry holding buffer and the fill port a skid buffer.
+       The ray port has a three-entry holding buffer and the fill port a skid buffer.
      - signoff timing of the port paths, random at one ray and one fill a cycle
    * - The clock trunk reaches the tile pins and the spine flops at the same time.
        Spine flops then see about 250 ps and tile flops about 500 ps, a skew of 250 ps and about 130 ps of hold violation on every feeder-to-tile bit.

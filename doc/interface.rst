@@ -112,7 +112,9 @@ It may reuse a slot only after it has taken that slot's result from the result p
    * - 255:250
      - reserved, ignored
 
-The ray port has a two-entry holding buffer, and ``ray_ready`` is high while the buffer has a free entry.
+The ray port has a three-entry holding buffer, and ``ray_ready`` is high while the buffer has a free entry and no pair waits for the conversion of its ray.
+A ray's setup write and these conversions share the setup store, where the write goes first, so new rays wait while the pairs already accepted are converted.
+With no pair outstanding, the port takes one ray a cycle.
 Rays leave the buffer in order.
 The ray at the head leaves when its slot is free, which is when the ray before it in that slot (gen - 1) has sent its result, and no pair and no alpha test of the ray two generations back (gen - 2) is outstanding.
 A ray for a slot that is still busy therefore waits in the buffer and holds the rays behind it.

@@ -515,6 +515,9 @@ Signals between units
    * - conversion: ``cv_req[f]``, ``cv_slot[f]``, ``cv_header[f][103:0]``; ``cv_grant[f]``; ``cv_valid[f]``, ``cv_data[123:0]``
      - feeders, setup; back
      - one request a cycle over all feeders (setup store writes first): the setup record of the slot is read and converted with the header's bits 103:0, and the ray constants ``{degenerate, kz[1:0], s, zhi, zlo, sy, sx, oy, ox}`` come back on ``cv_data`` with ``cv_valid[f]``, ``CONVERT_LATENCY`` cycles after the grant
+   * - ``cv_req[f]``
+     - feeders, ray_in
+     - a conversion waits, so ``ray_ready`` is low two cycles later
    * - ``pq_lk_slot``; ``pq_lk_gen``, ``pq_lk_live``, ``pq_lk_incoming``
      - pair_queue, slot_table; back
      - slot lookup, answered one cycle later; ``pq_lk_live`` is low once the ray's END is accepted

@@ -24,18 +24,30 @@ module rtu_ray_in
   input  logic         tag_rd_valid,
   input  logic [7:0]   tag_rd_slot,
   output logic         tag_rd_ready,
-  output logic [15:0]  tag_rd_data
+  output logic [15:0]  tag_rd_data,
+
+  // CONVERSION REQUESTS
+  input  logic [TILES-1:0] cv_req
 );
 
   // HOLDING BUFFER
-  logic [1:0][255:0] entry;
+  // A ray stays at least two cycles (slot presented, then answered) and ray_ready is registered,
+  // so three entries are needed to take one ray a cycle.
+  localparam int ENTRIES = 3;
+
+  logic [ENTRIES-1:0][255:0] entry;
   logic [1:0]        count;
-  logic              read_pointer;
-  logic              write_pointer;
+  logic [1:0]        read_pointer;
+  logic [1:0]        write_pointer;
+  logic [1:0]        second_pointer;      // entry behind the head
+  logic [1:0]        third_pointer;
   logic              take;
   logic              leave;
   logic [1:0]        count_next;
-  logic              read_pointer_next;
+  logic [1:0]        read_pointer_next;
+  logic [255:0]      head_entry;
+  logic [ENTRIES-1:0][7:0] entry_slot;
+  logic              conversion_waiting;  // a feeder asked for a conversion in the last cycle
 
   // SLOT CHECK
   logic              present_valid;       // free_slot names an entry in this cycle
@@ -49,6 +61,11 @@ module rtu_ray_in
   logic              present_second_next;
   logic [1:0]        count_kept;
   logic              taken_new;            // a taken ray is the entry that free_slot names next
+  logic [7:0]        head_slot;
+  logic [7:0]        second_slot;
+  logic [7:0]        third_slot;
+  logic [7:0]        head_slot_next;       // after the leave, before the take
+  logic [7:0]        second_slot_next;
   logic [7:0]        free_slot_kept;
   logic [7:0]        free_slot_taken;
   logic              same_slot;
@@ -61,14 +78,30 @@ module rtu_ray_in
   logic [255:0]      store_read_data;     // only the tag is read back
   /* verilator lint_on UNUSEDSIGNAL */
 
+  function automatic logic [1:0] step(input logic [1:0] pointer);
+    step = (pointer == 2'(ENTRIES - 1)) ? 2'd0 : pointer + 2'd1;
+  endfunction
+
   assign take = ray_valid && ray_ready;
   assign leave = (count != 2'd0) && asked_valid && !asked_second && free_ok;
 
   assign count_next = count + 2'(take) - 2'(leave);
-  assign read_pointer_next = read_pointer ^ leave;
+  assign second_pointer = step(read_pointer);
+  assign third_pointer = step(second_pointer);
+  assign read_pointer_next = leave ? second_pointer : read_pointer;
+
+  // A pointer of 3 never occurs, and it reads entry 1 here so that no read falls outside the buffer
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_slot
+    assign entry_slot[e] = entry[e][231:224];
+  end
+
+  assign head_entry = (read_pointer == 2'd2) ? entry[2] : entry[read_pointer[0]];
+  assign head_slot = (read_pointer == 2'd2) ? entry_slot[2] : entry_slot[read_pointer[0]];
+  assign second_slot = (second_pointer == 2'd2) ? entry_slot[2] : entry_slot[second_pointer[0]];
+  assign third_slot = (third_pointer == 2'd2) ? entry_slot[2] : entry_slot[third_pointer[0]];
 
   // An answer follows its entry when the head leaves, except where both share a slot
-  assign same_slot = entry[!read_pointer][231:224] == entry[read_pointer][231:224];
+  assign same_slot = second_slot == head_slot;
 
   always_comb begin
     if (!leave) begin
@@ -85,25 +118,29 @@ module rtu_ray_in
   // The port's valid arrives late, so the case with a ray taken and the case without are both
   // formed from registers, and the take only selects between them.
   assign count_kept = count - 2'(leave);
-  assign present_second_kept = asked_valid_next && !asked_second_next && (count_kept == 2'd2);
-  assign present_second_taken = asked_valid_next && !asked_second_next && (count_kept == 2'd1);
+  assign present_second_kept = asked_valid_next && !asked_second_next && (count_kept >= 2'd2);
+  assign present_second_taken = asked_valid_next && !asked_second_next && (count_kept != 2'd0);
   assign present_second_next = take ? present_second_taken : present_second_kept;
 
   // next slot, taken or not
-  assign taken_new = present_second_taken ^ (write_pointer == read_pointer_next);
+  assign head_slot_next = leave ? second_slot : head_slot;
+  assign second_slot_next = leave ? third_slot : second_slot;
+  assign taken_new = present_second_taken ? (count_kept == 2'd1) : (count_kept == 2'd0);
 
-  assign free_slot_kept = present_second_kept ? entry[!read_pointer_next][231:224]
-                                              : entry[read_pointer_next][231:224];
+  assign free_slot_kept = present_second_kept ? second_slot_next : head_slot_next;
   assign free_slot_taken = taken_new ? ray_data[231:224]
-                                     : entry[read_pointer_next ^ present_second_taken][231:224];
+                                     : (present_second_taken ? second_slot_next : head_slot_next);
 
   // BUFFER CONTROL
+  // Setup writes take the setup store's port ahead of the conversions, so the port takes no ray while a
+  // conversion waits, to keep new rays from holding back the pairs of the rays already live.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 2'd0;
-      read_pointer <= 1'b0;
-      write_pointer <= 1'b0;
+      read_pointer <= 2'd0;
+      write_pointer <= 2'd0;
       ray_ready <= 1'b0;
+      conversion_waiting <= 1'b0;
       present_valid <= 1'b0;
       present_second <= 1'b0;
       asked_valid <= 1'b0;
@@ -111,8 +148,9 @@ module rtu_ray_in
     end else begin
       count <= count_next;
       read_pointer <= read_pointer_next;
-      write_pointer <= write_pointer ^ take;
-      ray_ready <= count_next != 2'd2;
+      write_pointer <= take ? step(write_pointer) : write_pointer;
+      ray_ready <= (count_next != 2'(ENTRIES)) && !conversion_waiting;
+      conversion_waiting <= cv_req != '0;
       present_valid <= count_next != 2'd0;
       present_second <= present_second_next;
       asked_valid <= asked_valid_next;
@@ -151,7 +189,7 @@ module rtu_ray_in
       ray_acc_slot <= ray_data[231:224];
     end
     if (leave) begin
-      setup_in_ray <= entry[read_pointer];
+      setup_in_ray <= head_entry;
     end
   end
 
@@ -173,6 +211,16 @@ module rtu_ray_in
   // reads it only in the cycle after a tag read's data arrives.
   always_ff @(posedge clk) begin
     tag_rd_data <= store_read_data[249:234];
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(take && count == 2'(ENTRIES)))
+        else $error("holding buffer overflow");
+      assert (!leave || $past(free_slot) == head_slot)
+        else $error("head of slot %0d left on the answer for slot %0d", head_slot, $past(free_slot));
+    end
   end
 
 endmodule

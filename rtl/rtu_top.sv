@@ -261,7 +261,8 @@ module rtu_top
     .tag_rd_valid   (tag_rd_valid),
     .tag_rd_slot    (tag_rd_slot),
     .tag_rd_ready   (tag_rd_ready),
-    .tag_rd_data    (tag_rd_data)
+    .tag_rd_data    (tag_rd_data),
+    .cv_req         (cv_req)
   );
 
   // SETUP
