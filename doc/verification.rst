@@ -120,6 +120,13 @@ Checks
 * No ready or valid output is high at a clock edge while the core reset is asserted, from the first edge on, since they must fall as soon as ``rst_n`` falls, nor at an edge that samples what was driven within two ``clk`` periods of its release.
 * ``TESTS`` counted in a phase with a window lies in the window's range.
 * ``ahb_hreadyout`` and ``ahb_hresp`` change only at rising edges of ``hclk``, from the end of the power-up reset on.
+* In ``arith``, directed rays come first, right after the power-up reset while every slot is free.
+  256 rays, one for each slot in a scattered order, are offered in every cycle with the pair port idle, and the port must take them in 256 cycles.
+  A bare END for each must then give its clear result with the ray's tag.
+  Next, a ray of slot 40 is sent while the ray before it in that slot is live and has no END, followed by rays for the free slots 41 to 43.
+  Exactly three rays, the size of the holding buffer, must be taken from the busy one on, and ``ray_ready`` must be low 48 cycles later.
+  After the END of the ray ahead, the waiting rays must be taken and, after their own ENDs, give their results.
+  The case then starts at the next gen of each slot.
 * In the runs that send protocol errors, ``STATUS``, ``PAIR_ERRORS`` and ``CONTROL`` follow the register table. The last of these tests sends 16 error pairs of two slots that hold different gens, alternately and 0 to 7 idle cycles apart, and ``PAIR_ERRORS`` must count all 16. Each pair would be dropped without an error under the other slot's gen, so a slot check that decides a pair with the lookup of the pair before it changes the count.
 
 Assertions
@@ -313,6 +320,14 @@ Without the fault, the same RTL passes each of these runs.
      - the gen compare of kill entry 6 inverted in feeder 3's stream context 1 (top mutant 104)
      - ``review2``
      - ``TESTS counts 38 in phase 39, outside the case's range 2 to 34``
+   * - one ray a cycle for free slots
+     - a holding buffer of two entries, in which each ray stays three cycles
+     - ``arith``
+     - ``ray port takes 256 rays for free slots in 383 cycles with ray_valid high in every cycle, expected one a cycle (256)``
+   * - rays held behind a busy head
+     - the head of the holding buffer leaves without waiting for ``free_ok``, in a simulation without assertions
+     - ``arith``
+     - ``ray port takes 4 rays from a busy head on, ray_ready 1 after 48 cycles, expected 3 and 0``
    * - spaced error pairs
      - the pair port decides a pair that arrives as the head leaves with the lookup of that head (top mutant 5)
      - ``arith``
