@@ -124,7 +124,7 @@ Checks
   256 rays, one for each slot in a scattered order, are offered in every cycle with the pair port idle, and the port must take them in 256 cycles.
   A bare END for each must then give its clear result with the ray's tag.
   Next, a ray of slot 40 is sent while the ray before it in that slot is live and has no END, followed by rays for the free slots 41 to 43.
-  Exactly three rays, the size of the holding buffer, must be taken from the busy one on, and ``ray_ready`` must be low 48 cycles later.
+  Exactly three rays, the waiting one and two behind it, must be taken, which fills the holding buffer, and ``ray_ready`` must be low 48 cycles later.
   After the END of the ray ahead, the waiting rays must be taken and, after their own ENDs, give their results.
   The case then starts at the next gen of each slot.
 * In the runs that send protocol errors, ``STATUS``, ``PAIR_ERRORS`` and ``CONTROL`` follow the register table. The last of these tests sends 16 error pairs of two slots that hold different gens, alternately and 0 to 7 idle cycles apart, and ``PAIR_ERRORS`` must count all 16. Each pair would be dropped without an error under the other slot's gen, so a slot check that decides a pair with the lookup of the pair before it changes the count.
@@ -327,7 +327,7 @@ Without the fault, the same RTL passes each of these runs.
    * - rays held behind a busy head
      - the head of the holding buffer leaves without waiting for ``free_ok``, in a simulation without assertions
      - ``arith``
-     - ``ray port takes 4 rays from a busy head on, ray_ready 1 after 48 cycles, expected 3 and 0``
+     - ``ray port takes 4 rays, a busy head and those behind it, and ray_ready is 1 after 48 cycles, expected 3 rays and 0``
    * - spaced error pairs
      - the pair port decides a pair that arrives as the head leaves with the lookup of that head (top mutant 5)
      - ``arith``
@@ -406,7 +406,7 @@ Coverage passes with a wide margin, and both mutant draws meet their bars at bot
      - 99.4 %
      - 100 % (225 of 225)
    * - branches
-     - 97.7 %
+     - 97.6 %
      - 100 % (16 of 16)
    * - mutants caught, all (bar 26 of 30)
      - 29 of 30
@@ -473,7 +473,9 @@ Run time
 --------
 
 Sign-off aims at 40 s for all bench runs together, because gate-level simulation and mutants repeat them.
-We timed each run in sign-off's bench check (``signoff run signoff/rtu_top.toml -j 4 --only lock,design,bench,coverage,mutants``), on a machine loaded by other jobs, and the runs took 35.5 s in all, against 63 s before the cuts below.
+We timed each run in sign-off's bench check (``signoff run signoff/rtu_top.toml -j 4 --only lock,design,bench,coverage,mutants``), on a machine loaded by other jobs, and the runs took 36.8 s in all, against 63 s before the cuts below.
+The directed rays at the start of ``arith`` take 836 of its cycles, about 0.24 s.
+The first column counts the RTL and bench as they stand, and the second the bench before the cuts on the RTL of that time, so runs that were not cut also differ, by up to 462 cycles in ``workload``.
 The simulator runs at 3,500 to 3,800 ``clk`` cycles a second on the whole block, so the time follows the cycles that each run simulates.
 The two runs of the tile bench take about 0.03 s each and are not in the table, because sign-off's bench check does not run them.
 The ``review2`` row adds the 384 cycles of its ``after_end`` part to the timed run at that rate, about 0.1 s, so the runs take about 37.0 s in all.
@@ -486,53 +488,53 @@ The ``review2`` row adds the 384 cycles of its ``after_end`` part to the timed r
      - Before the cuts
      - Seconds
    * - ``arith``
+     - 9,684
      - 8,848
-     - 8,848
-     - 1.7
+     - 2.2
    * - ``random``
-     - 11,824
+     - 11,838
      - 18,541
      - 3.0
    * - ``reuse``
-     - 6,376
+     - 6,334
      - 28,601
-     - 1.4
+     - 1.7
    * - ``lasthit``
+     - 3,725
      - 3,672
-     - 3,672
-     - 0.8
+     - 0.9
    * - ``rewrite``
-     - 3,196
+     - 3,213
      - 3,196
      - 0.7
    * - ``alpha_flood``
-     - 11,460
+     - 10,480
      - 33,375
      - 2.6
    * - ``nohit``
+     - 3,767
      - 3,830
-     - 3,830
-     - 1.0
+     - 0.9
    * - ``review2``
-     - 15,526
+     - 15,146
      - 23,305
-     - 3.8
+     - 3.9
    * - ``workload``
+     - 18,037
      - 18,499
-     - 18,499
-     - 5.5
+     - 5.3
    * - ``workload_all_pairs``
+     - 18,721
      - 18,855
-     - 18,855
-     - 5.2
+     - 5.3
    * - ``reset_traffic``
-     - 12,854
+     - 12,808
      - 23,090
-     - 3.4
+     - 3.3
    * - ``reset_min``
-     - 27,057
+     - 27,092
      - 35,953
-     - 6.6
+     - 6.8
 
 The cuts take out cycles that repeated what another part of the bench already tested, idle stretches and queues longer than their test needs.
 Every check stays, and every mutant of both draws at both levels is judged as before, caught by the same run.
