@@ -27,6 +27,12 @@ modes = ["func"]
 input_ns = [0.0, 0.071]
 output_ns = [0.0, 0.071]
 
+# hresetn is released synchronously to hclk, as on the AHB-Lite bus, so it keeps the budget of the bus inputs.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x256"
