@@ -53,7 +53,11 @@ set clock_layers M4-M7
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
-set clock_skew_limit 30              ;# ps among the top's own sinks, tile pins counted with their insertion delay
+# Paths across the spine lost up to 85 ps to the tree's skew, so the tree may spend skew where it gains slack. The
+# builder keeps 56 ps back for what legalizing and routing add to such a tree, which took up all of the former
+# limit of 30 ps, so the limit is 70 ps. Tile pins count with their insertion delay.
+set clock_useful_skew 35             ;# ps
+set clock_useful_limit 70            ;# ps
 # Input ports are timed from the register nearest the mean clock arrival, which sits behind a clock gate. The
 # registers that capture the result handshake and the fill port from their pins hang on plain leaves, up to 73 ps
 # earlier (top-signoff-3: result_data missed by 8.9 ps). Their leaves get one more buffer after the tree; their

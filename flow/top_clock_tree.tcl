@@ -26,7 +26,8 @@ puts "CLOCK [llength $sram_pins] SRAM clock pins taken off the tree"
 # The tile pins are sinks with the insertion delay of their timing model, so the tree reaches them earlier by the
 # tile's own tree and both levels end at the same flop latency.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_useful_limit \
+  -useful_skew $clock_useful_skew
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin joins the nearest leaf net that drives flops from its own clock port through buffers alone,
