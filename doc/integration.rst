@@ -7,6 +7,8 @@ The ports, formats and registers are specified in ``interface.rst`` and the cloc
 
 Figures that come from a layout name their run, as |top run| for the top and |tile run| for the tile of the hand-off build, and they will change with the next layout.
 Figures from sign-off come from the closing run, which rebuilt both levels into an empty build folder and ran ``make signoff`` (top-signoff-7 and tile-signoff-7): the rebuilt layouts are those of |top run| and |tile run|, and every sign-off figure equals that of the earlier whole runs on them.
+These are the layouts of release 1.0.
+The top of the repaired RTL (top-repair-9) reaches GDS but misses setup, so its views and figures are not given here except where a figure names that run.
 The block is not signed off, and its open misses are listed at the end.
 
 Outline
@@ -319,7 +321,7 @@ Scan and test
 -------------
 
 The block has full scan with 176 chains of at most 500 flops, shifted at 100 MHz on ``clk`` and ``hclk`` together.
-The chain lengths below are those of |top run| and |tile run|.
+The chain lengths below are those of top-repair-9 and |tile run|.
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +336,7 @@ The chain lengths below are those of |top run| and |tile run|.
      - ``clk``
    * - ``scan_in[174:96]``, ``scan_out[174:96]``
      - 79 of the top's own flops
-     - 460 or 461 (25 of 460 and 54 of 461)
+     - 465 or 466 (31 of 465 and 48 of 466)
      - ``clk``
    * - ``scan_in[175]``, ``scan_out[175]``
      - 1, the register block's fabric flops
@@ -450,8 +452,11 @@ Each open miss of ``signoff/pending`` is listed with its figure and run.
      - Figure
      - Run
    * - sustained throughput
-     - 11.237 tests a cycle against 12 (11.005 with every pair sent); a full bank queue blocks the in-order pair port, and neither an ideal pair port (11.306, workload-5) nor three feeder changes (11.417, workload-6) reach 12
-     - top-signoff-7
+     - 11.547 tests a cycle against 12 (11.108 with every pair sent); a full bank queue blocks the in-order pair port, and on release 1.0 neither an ideal pair port (11.306, workload-5) nor three feeder changes (11.417, workload-6) reached 12
+     - top-function-3
+   * - top setup at SS
+     - -26.0 ps by the router after its ECO stages, in the setup unit's divider and conversion registers, the result port's capture registers and lookups across the spine
+     - top-repair-9
 
 .. |top run| replace:: top-closure-5
 .. |tile run| replace:: tile-signoff-5

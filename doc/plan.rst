@@ -611,10 +611,10 @@ Constraints
 
 ``constraints/rtu_top.sdc`` serves the layout flow and both sign-off modes, which sign-off selects with ``SIGNOFF_MODE``.
 Case analysis holds ``scan_en`` and ``test_mode`` low in functional mode and high in scan shift.
-Sign-off counts 12 path exceptions, eight in functional mode and the four crossing commands again in scan shift, and they cover 20,662 endpoints.
-In scan shift both resets are ordinary inputs and have no exception.
-The counts below are those of top-signoff-3 (top-closure-3). On top-closure-4 sign-off counts 16,290 endpoints under the same 12 exceptions (top-signoff-4), 4,372 fewer, and again 16,290 on top-closure-5 (top-signoff-6); which groups shrank has not been traced.
-Behind the clock tree the flow's own mode also times removal from both resets, as scan shift does, so that hold repair pads the synchronizers' clear pins.
+There are 10 path exceptions, six in functional mode and the four crossing commands again in scan shift.
+``hresetn`` is timed as a bus input in every mode and has no exception, and in scan shift ``rst_n`` is an ordinary input as well.
+The counts below are those of top-signoff-3 (top-closure-3), of the design before ``hresetn`` became a bus input, when two more exceptions bounded it. On top-closure-4 sign-off counted 16,290 endpoints under the 12 exceptions of that time (top-signoff-4), 4,372 fewer, and again 16,290 on top-closure-5 (top-signoff-6); which groups shrank has not been traced. On the placed top of the repaired RTL (top-repair-9) the early sign-off counts 20,962 endpoints under the 10 exceptions, not split by group.
+Behind the clock tree the flow's own mode also times removal from ``rst_n``, as scan shift does, so that hold repair pads the synchronizers' clear pins.
 The flow's own mode leaves ``scan_en`` free for hold repair and bounds its setup paths to 10 ns, and sign-off never reads that mode.
 
 .. list-table:: Exceptions of the top and the endpoints that sign-off finds under them
@@ -631,14 +631,6 @@ The flow's own mode leaves ``scan_en`` free for hold repair and bounds its setup
    * - ``set_false_path -hold -from rst_n``
      - func
      - 9,933
-     - the same
-   * - ``set_max_delay`` 2.5 ns ``-from hresetn``
-     - func
-     - 50
-     - fabric registers and AHB outputs that the raw fabric reset reaches
-   * - ``set_false_path -hold -from hresetn``
-     - func
-     - 50
      - the same
    * - ``set_max_delay`` one ``clk`` period ``-from clk -to hclk``
      - func, shift
@@ -658,7 +650,7 @@ The flow's own mode leaves ``scan_en`` free for hold repair and bounds its setup
      - the same
    * - Total
      -
-     - 20,662
+     - 20,562
      -
 
 Each count follows from the RTL:
@@ -670,11 +662,6 @@ Each count follows from the RTL:
   The last endpoint is the bypass input that ``test_mode`` cuts, where the timer ends the path.
   By unit the 9,148 flops are the slot table's 7,127 (256 slots of 26 reset bits, 284 queue pointer, level and fill bits, and 187 valid and control bits), the alpha unit's 966 (the three 256-bit entry state vectors and 198 control bits), 74 in each feeder, 174 in the pair queue, 118 in ``rtu_regs``, 110 in the arbiter, 35 in setup, 14 in the ray port, 9 in the fill port and the 3 result valid bits of ``rtu_top``.
   The sum is 8 + 8 + 768 + 9,148 + 1 = 9,933.
-* ``hresetn`` (50).
-  The fabric synchronizer has 2 clear pins.
-  Through its bypass term the raw reset reaches the D pins of 45 flops with a reset value: the 32 read data bits, 10 bits of the bus state and the held request, both stages of the acknowledge synchronizer, and the first stage of the fabric reset's copy on ``clk``.
-  It also forces ``ahb_hreadyout`` high and ``ahb_hresp`` low through gates, which makes 2 output endpoints, and the bypass input adds 1.
-  The sum is 2 + 45 + 2 + 1 = 50.
 * ``clk`` to ``hclk`` (34).
   The fabric half takes the 32 bits of ``response_data`` into ``ahb_hrdata`` once the synchronized acknowledge is seen, and the first stages of the acknowledge synchronizer and of the core reset's copy on ``hclk`` make 2 more.
 * ``hclk`` to ``clk`` (140).
@@ -690,7 +677,7 @@ RTL freeze
 The RTL is frozen at commit ``c2d4674``.
 Both levels were laid out from ``930c970``, which differs from it only in a function that the assertions use, and sign-off's RTL check compares the layouts with the frozen RTL.
 A later RTL change needs a reason from a report, a review or a failing test, given in its commit message and in the run records.
-Three changes have been made since, each called for by a line of the top's sign-off or layout reports and each passing the bench, coverage and mutants before it was committed:
+Seven changes have been made since, each called for by a line of the top's sign-off or layout reports or by a failing bench part, and each passing the bench, coverage and mutants before it was committed:
 
 .. list-table::
    :header-rows: 1
@@ -707,6 +694,19 @@ Three changes have been made since, each called for by a line of the top's sign-
    * - ``e2b9c82``
      - ray and pair ports steer only the last mux of their lookup registers, ray tag register loaded unqualified, zlen rounding carry in the stage 4 adder
      - ``runs/top_rtl_3.rst``
+   * - ``39dbee8``
+     - fabric half reset by ``hresetn`` directly, bus outputs from its registers
+     - ``runs/repairs_1_0.rst``
+   * - ``a6d7bdf``
+     - a pair behind its ray's END dropped
+     - ``runs/repairs_1_0.rst``
+   * - ``aa38403``
+     - alpha pending pick of the next marked window, hit buffers taken before the decision, faster buffer credits
+     - ``runs/repairs_1_0.rst``
+   * - ``31fb3cf``
+     - three-entry ray holding buffer, ``ray_ready`` low while a conversion waits
+     - ``runs/repairs_1_0.rst``
 
-No latency at the ports changed.
-The top of top-closure-3 was laid out from ``35a008c``, which holds all three, and the tile from ``d836a37``, whose tile RTL is the frozen one.
+No latency at the ports changed in the first three, and the last four change only what their records give.
+The top of top-closure-3 was laid out from ``35a008c``, which holds the first three, and the tile from ``d836a37``, whose tile RTL is the frozen one.
+The last four change only the top's RTL.

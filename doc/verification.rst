@@ -392,7 +392,7 @@ Without the fault, the same RTL passes each of these runs.
 Coverage and mutants
 --------------------
 
-Coverage and mutants run with ``signoff run CONFIG --only coverage`` and ``--only mutants`` for both configurations, on the RTL and the bench as they stand.
+Coverage and mutants run with ``signoff run CONFIG --only coverage`` and ``--only mutants`` for both configurations, on the RTL and the bench as they stand (top-function-3 and tile-function-4).
 At the tile they also run the tile bench.
 Coverage passes with a wide margin, and both mutant draws meet their bars at both levels.
 
@@ -403,19 +403,19 @@ Coverage passes with a wide margin, and both mutant draws meet their bars at bot
      - Top
      - Tile
    * - lines
-     - 99.4 %
+     - 99.5 %
      - 100 % (225 of 225)
    * - branches
-     - 97.6 %
+     - 97.9 %
      - 100 % (16 of 16)
    * - mutants caught, all (bar 26 of 30)
      - 29 of 30
      - 28 of 30
    * - mutants caught, control (bar 14 of 20)
      - 15 of 20
-     - 19 of 20 (14 of 20 by the top-level testbench alone)
+     - 19 of 20 (14 of 20 by the top-level testbench alone on release 1.0, not measured again)
 
-Sign-off counts an extra bench except at a release, where the tile's control draw rests on the top-level testbench alone, which catches exactly 14 of 20.
+Sign-off counts an extra bench except at a release, where the tile's control draw rests on the top-level testbench alone, which caught exactly 14 of 20 on release 1.0.
 The tile bench catches tile mutants 91, 92, 96, 101 and 103 in its run ``test=tile``.
 
 A mutant counts as caught when a bench run fails or does not end in its time.
@@ -473,68 +473,39 @@ Run time
 --------
 
 Sign-off aims at 40 s for all bench runs together, because gate-level simulation and mutants repeat them.
-We timed each run in sign-off's bench check (``signoff run signoff/rtu_top.toml -j 4 --only lock,design,bench,coverage,mutants``), on a machine loaded by other jobs, and the runs took 36.8 s in all, against 63 s before the cuts below.
-The directed rays at the start of ``arith`` take 836 of its cycles, about 0.24 s.
-The first column counts the RTL and bench as they stand, and the second the bench before the cuts on the RTL of that time, so runs that were not cut also differ, by up to 462 cycles in ``workload``.
-The simulator runs at 3,500 to 3,800 ``clk`` cycles a second on the whole block, so the time follows the cycles that each run simulates.
+In sign-off's bench check of top-function-3 (``signoff run signoff/rtu_top.toml -j 4 --only lock,design,bench,coverage,mutants``, on a machine loaded by layout runs) the runs took 35.1 s in all, against 63 s before the cuts below.
+The simulator runs at about 3,000 to 3,800 ``clk`` cycles a second on the whole block, so the time follows the cycles that each run simulates.
 The two runs of the tile bench take about 0.03 s each and are not in the table, because sign-off's bench check does not run them.
-The ``review2`` row adds the 384 cycles of its ``after_end`` part to the timed run at that rate, about 0.1 s, so the runs take about 37.0 s in all.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - ``clk`` cycles
-     - Before the cuts
      - Seconds
    * - ``arith``
-     - 9,684
-     - 8,848
-     - 2.2
+     - 2.1
    * - ``random``
-     - 11,838
-     - 18,541
-     - 3.0
+     - 3.2
    * - ``reuse``
-     - 6,334
-     - 28,601
-     - 1.7
+     - 1.6
    * - ``lasthit``
-     - 3,725
-     - 3,672
      - 0.9
    * - ``rewrite``
-     - 3,213
-     - 3,196
      - 0.7
    * - ``alpha_flood``
-     - 10,480
-     - 33,375
-     - 2.6
+     - 2.9
    * - ``nohit``
-     - 3,767
-     - 3,830
-     - 0.9
+     - 1.0
    * - ``review2``
-     - 15,146
-     - 23,305
-     - 3.9
+     - 3.6
    * - ``workload``
-     - 18,037
-     - 18,499
-     - 5.3
+     - 4.9
    * - ``workload_all_pairs``
-     - 18,721
-     - 18,855
-     - 5.3
+     - 5.2
    * - ``reset_traffic``
-     - 12,808
-     - 23,090
-     - 3.3
+     - 3.1
    * - ``reset_min``
-     - 27,092
-     - 35,953
-     - 6.8
+     - 6.0
 
 The cuts take out cycles that repeated what another part of the bench already tested, idle stretches and queues longer than their test needs.
 Every check stays, and every mutant of both draws at both levels is judged as before, caught by the same run.

@@ -377,6 +377,126 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      -
      -
      - ``workload.rst``
+   * - top-function-3
+     - rtu_top
+     - function checks on ``4e47566``
+     - bench 35.1 s, mutants 29 of 30 and 15 of 20, coverage 99.5% and 97.9%, workload 11.547
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``repairs_1_0.rst``
+   * - tile-function-4
+     - rtu_tile
+     - function checks on ``4e47566``, with the tile bench
+     - bench 33.6 s, mutants 28 of 30 and 19 of 20, coverage 100%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``repairs_1_0.rst``
+   * - top-repair-1
+     - rtu_top
+     - ECO stages, RTL of ``39dbee8``
+     - +7.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 
+     - ``repairs_1_0.rst``
+   * - top-repair-2
+     - rtu_top
+     - detailed route stopped, RTL of ``b347547``
+     - -39.2 at global route
+     - -4,732
+     - 
+     - 
+     - 
+     - 
+     - ``repairs_1_0.rst``
+   * - top-repair-3
+     - rtu_top
+     - ECO stages, RTL of ``9784ae6``
+     - +1.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 
+     - ``repairs_1_0.rst``
+   * - top-repair-4
+     - rtu_top
+     - ECO stages, RTL of ``b56f991``
+     - -63.1
+     - -5,396
+     - +10.2
+     - 0
+     - 0
+     - 
+     - ``repairs_1_0.rst``
+   * - top-repair-5
+     - rtu_top
+     - ECO stages, RTL of ``4e47566``, later leaves for every result capture register
+     - -51.5
+     - -6,529
+     - +9.7
+     - 0
+     - 0
+     - 213,740 routed
+     - ``repairs_1_0.rst``
+   * - top-repair-6
+     - rtu_top
+     - ECO stages, as top-repair-5 with synthesis at high effort
+     - -66.0
+     - -17,802
+     - +9.4
+     - 0
+     - 0
+     - 156,823 synthesized
+     - ``repairs_1_0.rst``
+   * - top-repair-7
+     - rtu_top
+     - detailed route stopped, as top-repair-5 with threshold swaps in two more repairs
+     - -95.0
+     - -33,962
+     - 
+     - 
+     - 
+     - 
+     - ``repairs_1_0.rst``
+   * - top-repair-8
+     - rtu_top
+     - ECO stages, as top-repair-5 with skew on purpose in the clock tree
+     - -77.5
+     - -2,739
+     - +8.2
+     - 0
+     - 0
+     - 
+     - ``repairs_1_0.rst``
+   * - top-repair-9
+     - rtu_top
+     - GDS and views, ``2b83726``: skew on purpose, later leaves for result_data alone
+     - -26.0
+     - -3,939
+     - +8.3
+     - 0
+     - 0
+     - 
+     - ``repairs_1_0.rst``
+   * - top-repair-10
+     - rtu_top
+     - ECO stages, top-repair-9 with synthesis at high effort, fanout check failed
+     - -35.0
+     - -1,170
+     - +9.5
+     - 0
+     - 0
+     - 156,823 synthesized
+     - ``repairs_1_0.rst``
    * - top-rtl-1
      - rtu_top
      - synthesis and function checks
