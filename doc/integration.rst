@@ -455,8 +455,8 @@ Each open miss of ``signoff/pending`` is listed with its figure and run.
      - 11.547 tests a cycle against 12 (11.108 with every pair sent); a full bank queue blocks the in-order pair port, and on release 1.0 neither an ideal pair port (11.306, workload-5) nor three feeder changes (11.417, workload-6) reached 12
      - top-function-3
    * - top setup at SS
-     - -26.0 ps by the router after its ECO stages, in the setup unit's divider and conversion registers, the result port's capture registers and lookups across the spine
-     - top-repair-9
+     - -23.9 ps by sign-off's slack check (-26.0 ps by the router), in the setup unit's divider and conversion registers, the result port's capture registers and lookups across the spine, and -3.5 ps on the output ``result_data[31]``
+     - top-signoff-8, top-repair-9
 
 .. |top run| replace:: top-closure-5
 .. |tile run| replace:: tile-signoff-5

@@ -1,5 +1,5 @@
-Repairs of release 1.0 (top-function-3, tile-function-4, top-repair-1 to top-repair-10)
-=======================================================================================
+Repairs of release 1.0 (top-function-3, tile-function-4, top-repair-1 to top-repair-10, top-signoff-8)
+======================================================================================================
 
 Release 1.0 had four faults of the top's RTL and one check that was weaker than its description.
 Each fault got a bench part that fails on the RTL of release 1.0 (``dbc4845``) and passes after the repair, and every earlier check of the bench stays.
@@ -248,6 +248,15 @@ Not run or not met
 ------------------
 
 * The top is not closed: -26.0 ps of setup at SS on the router's extraction, listed in ``signoff/pending``.
+  Sign-off's slack and crossings checks on top-repair-9 (top-signoff-8, ``signoff run signoff/rtu_top.toml -j 6 --only slack,crossings``, 66 minutes) read::
+
+     FAIL  slack        43 of 46 items passed, 3954 s
+             fail setup/func/SS: -0.023925 ns (at least 0), result_ready to result_spare[19]$_DFFE_PP_/D; 252 of 78556 endpoints miss, by 2.361 ns in all
+             fail output_setup/func/SS: -0.003461 ns (at least 0), result_data[31]$_DFFE_PP_/QN to result_data[31]; 1 of 376 endpoints miss, by 0.003461 ns in all
+     PASS  crossings    8 of 8 items passed, 3416 s
+     figures: period_ns=0.709 setup_slack_ns=-0.023925 hold_slack_ns=0.008096
+
+  Hold holds at every corner (+8.1 ps at FF), and both failing items stand in ``signoff/pending``.
 * No whole sign-off, gate-level run, deck DRC, LVS, power or IR check was run on the repaired top.
   Its early sign-off on the placed top passed, and the CI's own checks passed on it: routed utilization, SLVT share, fanout, test nets, scan shift, the proof of the last ECO stage against the RTL and the failing proof on a changed gate.
 * The skew on purpose may move port registers away from the mean clock arrival, which sign-off's port skew check bounds to 35.45 ps; that check was not run.

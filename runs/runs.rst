@@ -497,6 +497,16 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      - 0
      - 156,823 synthesized
      - ``repairs_1_0.rst``
+   * - top-signoff-8
+     - rtu_top
+     - sign-off's slack and crossings checks on top-repair-9
+     - -23.9
+     - -2,361
+     - +8.1
+     - 0
+     - 0
+     -
+     - ``repairs_1_0.rst``
    * - top-rtl-1
      - rtu_top
      - synthesis and function checks
