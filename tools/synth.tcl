@@ -42,6 +42,13 @@ read_rtl -top $top {*}$boxes {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 # Port budgets count from the registers' mean clock arrival, so the tree's own delay is left out of port paths.
 set_clock_latency 0 [all_clocks]
+# Case analysis cuts only the pin that it names, so a select held by it still passes the paths of its data
+# input. The reset pins named by SYNTH_ASYNC_INPUTS reach registers beyond their synchronizers only through the
+# scan bypass that test_mode holds off, and timed there at the core period they set the aim of the whole clock
+# (FLOW-042). Synthesis takes them as asynchronous; layout and sign-off time them as the constraints say.
+if {[info exists ::env(SYNTH_ASYNC_INPUTS)]} {
+  set_false_path -from [get_ports $::env(SYNTH_ASYNC_INPUTS)]
+}
 # Synthesis aims a further late derate over the constraints' one, as room for what placement and routing lose.
 if {[info exists ::env(SYNTH_LATE_DERATE)]} {
   set_timing_derate -late $::env(SYNTH_LATE_DERATE) -cell_delay
