@@ -149,7 +149,7 @@ top-synth: $(TOP)/1_synth.v
 $(TOP)/1_synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk
 	mkdir -p $(TOP)/logs
 	start=$$(date +%s); \
-	SYNTH_BLACKBOXES=rtu_tile SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
+	SYNTH_BLACKBOXES=rtu_tile SYNTH_MACRO_LIBS="$(SRAM_LIBS)" SYNTH_ASYNC_INPUTS=rst_n \
 	$(SYNTHESIZE) rtu_top $@ $(TOP_SDC) $(TOP_RTL) > $(TOP)/logs/1_synth.log 2>&1 \
 	|| { tail -n 40 $(TOP)/logs/1_synth.log; exit 1; }; \
 	echo "1_synth $$(( $$(date +%s) - start )) s" > $(TOP)/logs/1_synth.time
