@@ -6,9 +6,8 @@ It is a hard block on ASAP7 at 1.41 GHz with eight ``rtu_tile`` instances and 13
 The ports, formats and registers are specified in ``interface.rst`` and the clocking and floorplan in ``plan.rst``.
 
 Figures that come from a layout name their run, as |top run| for the top and |tile run| for the tile of the hand-off build, and they will change with the next layout.
-Figures from sign-off come from the closing run, which rebuilt both levels into an empty build folder and ran ``make signoff`` (top-signoff-7 and tile-signoff-7): the rebuilt layouts are those of |top run| and |tile run|, and every sign-off figure equals that of the earlier whole runs on them.
-These are the layouts of release 1.0.
-The top of the repaired RTL (top-repair-9) reaches GDS but misses setup, so its views and figures are not given here except where a figure names that run.
+Figures from sign-off come from the whole sign-off of the repaired design (top-signoff-9 and tile-signoff-8, ``make signoff``), whose layouts are those of |top run| and |tile run|.
+The tile's layout is that of release 1.0, and the top's is that of the repaired RTL.
 The block is not signed off, and its open misses are listed at the end.
 
 Outline
@@ -133,9 +132,9 @@ Every drop figure below is therefore an estimate.
      - tile-signoff-5
    * - top
      - 1.7%
-     - 1.68% (11.8 mV at the pair queue SRAM of the west spine)
-     - 1.67% (11.7 mV at the same SRAM)
-     - top-signoff-3, 1.68% again in top-signoff-4 to top-signoff-7
+     - 1.69% (11.8 mV at the pair queue SRAM of the west spine)
+     - 1.68% (11.7 mV at the same SRAM)
+     - top-signoff-9 (1.68% and 1.67% on release 1.0, top-signoff-3 to top-signoff-7)
 
 .. list-table:: SRAM power assumed
    :header-rows: 1
@@ -157,7 +156,7 @@ Every drop figure below is therefore an estimate.
      - 1.5 mW
      - 3 mW
 
-The whole block drew 411.8 mW at TT on the sustained workload in top-signoff-4, with the SRAMs at these figures and each tile at its own run's 26.2 mW.
+The whole block drew 421.1 mW at TT on the sustained workload in top-signoff-9, with the SRAMs at these figures and each tile at its own run's 26.9 mW (an estimate, since the SRAMs have only typical views).
 The top's drop is inside its share, with little to spare.
 Sign-off fed each supply along the whole length of every M9 strap, so a chip grid that feeds the straps at fewer points adds a drop of its own.
 
@@ -200,18 +199,23 @@ Skew is measured across the whole block, with a limit of 120 ps.
      - 598.6 ps (a fill capture flop)
      - 536.9 ps (a tile flop)
      - 61.6 ps
-   * - |top run|
+   * - top-closure-5 (release 1.0)
      - sign-off's extraction (top-signoff-5 to -7, tile-signoff-6 and -7)
      - 590.8 ps (a slot table flop)
      - 536.8 ps (a tile flop)
      - 54.1 ps
+   * - |top run|
+     - sign-off's extraction (top-signoff-9, tile-signoff-8)
+     - 500.4 ps (a feeder flop)
+     - 431.6 ps (a tile flop)
+     - 68.8 ps
 
-In |top run| the tiles' flops arrive at 536.8 to 558.4 ps and the top's own flops at 540.5 to 590.8 ps (``make check-clock-tree``).
-The ``result_data`` registers hang behind one more buffer on their leaves, so that the path from ``result_ready`` through their enables meets its input budget; at SS they stand 23.2 to 27.4 ps after the mean arrival of the registers, from which the port budgets count.
-Sign-off holds port registers within 35.45 ps of that mean, and in top-signoff-6 and top-signoff-7 they lie within 27.4 ps of it at SS (``result_data[3]``, 583.8 ps against the mean 556.5 ps), 19.7 ps at TT and 15.8 ps at FF.
-The timing models carry the tree as their clock tree paths without the driving cell of the ``clk`` port, which this check counts, and their latest figure at SS reads 548.0 ps against the check's 590.8 ps (table under Views); how much of that gap the driving cell makes was not measured on this layout.
+In |top run| the tiles' flops arrive at 431.6 to 483.0 ps and the top's own flops at 437.0 to 500.4 ps (``make check-clock-tree``).
+The top's tree may spend up to 35 ps of skew on data paths within a skew limit of 70 ps, and the ``result_data`` registers hang behind one more buffer on their leaves, so that the path from ``result_ready`` through their enables meets its input budget.
+Sign-off holds port registers within 35.45 ps of the mean arrival of the registers, from which the port budgets count, and in top-signoff-9 they lie within 30.7 ps of it at SS (``u_fill.capture_addr[4]``, 490.3 ps against the mean 459.6 ps), 25.7 ps at TT and 22.9 ps at FF.
+The timing models carry the tree as their clock tree paths without the driving cell of the ``clk`` port, which this check counts, and their latest figure at SS reads 470.3 ps against the check's 500.4 ps (table under Views); how much of that gap the driving cell makes was not measured on this layout.
 
-``hclk`` is asynchronous to ``clk`` and has a small tree of its own in the register block, with an insertion delay of 82 to 86 ps at SS in the model of |top run|.
+``hclk`` is asynchronous to ``clk`` and has a small tree of its own in the register block, with an insertion delay of 80 to 85 ps at SS in the model of |top run|.
 Every signal between the two domains passes a two-flop synchronizer or is held under a synchronized four-phase handshake, so the chip need not relate the two clocks in phase or frequency.
 
 Port budgets
@@ -321,7 +325,7 @@ Scan and test
 -------------
 
 The block has full scan with 176 chains of at most 500 flops, shifted at 100 MHz on ``clk`` and ``hclk`` together.
-The chain lengths below are those of top-repair-9 and |tile run|.
+The chain lengths below are those of |top run| and |tile run|.
 
 .. list-table::
    :header-rows: 1
@@ -421,22 +425,22 @@ Port delays in the mode files refer to a register whose clock arrival is nearest
      - 646
      - 644
      - 376
-     - 481.1 to 548.0 ps
-     - 81.8 to 85.6 ps
+     - 387.8 to 470.3 ps
+     - 80.2 to 84.6 ps
    * - TT
      - 1,075
      - 646
      - 644
      - 376
-     - 360.0 to 412.4 ps
-     - 62.0 to 65.2 ps
+     - 288.0 to 349.6 ps
+     - 61.6 to 64.7 ps
    * - FF
      - 1,075
      - 646
      - 644
      - 376
-     - 290.5 to 334.1 ps
-     - 50.6 to 53.4 ps
+     - 229.5 to 281.6 ps
+     - 50.8 to 53.1 ps
 
 ``VIEW_RUN`` names the run in the stage report, for example ``make views VIEW_RUN=tile-signoff-5``.
 
@@ -454,9 +458,6 @@ Each open miss of ``signoff/pending`` is listed with its figure and run.
    * - sustained throughput
      - 11.547 tests a cycle against 12 (11.108 with every pair sent); a full bank queue blocks the in-order pair port, and on release 1.0 neither an ideal pair port (11.306, workload-5) nor three feeder changes (11.417, workload-6) reached 12
      - top-function-3
-   * - top setup at SS
-     - -23.9 ps by sign-off's slack check (-26.0 ps by the router), in the setup unit's divider and conversion registers, the result port's capture registers and lookups across the spine, and -3.5 ps on the output ``result_data[31]``
-     - top-signoff-8, top-repair-9
 
-.. |top run| replace:: top-closure-5
+.. |top run| replace:: top-repair-11
 .. |tile run| replace:: tile-signoff-5

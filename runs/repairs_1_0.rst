@@ -1,5 +1,5 @@
-Repairs of release 1.0 (top-function-3, tile-function-4, top-repair-1 to top-repair-10, top-signoff-8)
-======================================================================================================
+Repairs of release 1.0 (top-function-3, tile-function-4, top-repair-1 to top-repair-11, top-signoff-8, tile-signoff-8, top-signoff-9)
+==========================================================================================================================================
 
 Release 1.0 had four faults of the top's RTL and one check that was weaker than its description.
 Each fault got a bench part that fails on the RTL of release 1.0 (``dbc4845``) and passes after the repair, and every earlier check of the bench stays.
@@ -219,15 +219,21 @@ Slacks are the router's at SS after the two ECO stages, from ``build/rtu_top/rep
      - -17.9 ps
      - -35.0 ps, -1.2 ns, 135 failing ends, fanout check failed
      - +9.5 ps
+   * - top-repair-11
+     - as top-repair-9, ``rst_n`` a false path in synthesis alone (``cb08412``)
+     - -16.5 ps
+     - +5.8 ps, 0
+     - +8.9 ps
 
-top-repair-9 is the layout that ``make`` builds from the repaired RTL.
+top-repair-11 is the layout that ``make`` builds from the repaired RTL; a clean checkout of ``cb08412`` built the same final database in CI's own run (+5.8 ps and +8.9 ps after the ECO stages).
 top-repair-10 failed the fanout check: its netlist drives the 72 cache multiplexers of each feeder from one ``landing_way`` register (74 to 77 sinks), where the netlist at medium effort keeps the selects behind the five copies of ``landing_from_cache``, so synthesis stays at medium effort.
 
-Three causes stood out on top-repair-4 and top-repair-5, read with ``report_failing_paths``:
+Up to top-repair-10, three causes stood out on top-repair-4 and top-repair-5, read with ``report_failing_paths``:
 
 * The setup unit's divider took 584 to 590 ps of logic from ``divide_divisor`` to ``divide_rem_y``, against 520 ps in release 1.0, although its RTL is unchanged.
   Synthesis estimated the clock to be missed by 531 ps, against 460 ps in release 1.0, and lets other paths miss by as much (FLOW-042 in ``build/rtu_top/logs/1_synth.log``), so the larger spine came out with a slower divider.
   At high effort the estimate is 442 ps and the placed WNS -17.9 ps, but that netlist breaks the fanout limit.
+  The path behind the estimate, and the cure, came with top-repair-11 (below).
 * The port capture registers of the result and fill ports and many paths across the spine lost 40 to 100 ps to the skew of the clock tree.
   With its limit of 30 ps the tree builder kept all of it back for legalizing and routing (CTS-0911), so it could not spend any skew on the paths.
   With 35 ps of skew on purpose within 70 ps, global routing of top-repair-9 read -57.2 ps instead of -72.2 ps, and the fill port paths pass.
@@ -244,10 +250,28 @@ On top-repair-9 the 382 failing ends are the setup unit's divider, product and c
 
 These trials changed nothing and were not kept: routability-driven global placement gave the same placement as top-repair-5, the router's routed repair (``repair_routed_timing``, on top-repair-4) and its clock tree tuning (``repair_clock_tree``, on the tree of top-repair-6) made no change, high effort in the ECO stages gave the same result as top-repair-5, and skew on purpose under the limit of 30 ps gave the same tree.
 
-Not run or not met
-------------------
+Synthesis aim of the top (top-repair-11)
+----------------------------------------
 
-* The top is not closed: -26.0 ps of setup at SS on the router's extraction, listed in ``signoff/pending``.
+The setup unit's divider came out slower from unchanged RTL because synthesis aimed the whole core clock at a longer period.
+Its estimate (``report_estimate``, run beside the flow's synthesis script on both RTLs) put the latest paths on ``rst_n``: the core reset synchronizer's scan bypass passes the pin to every register that the core reset clears, and synthesis's case analysis cuts only the ``test_mode`` select pin that it names, so the held bypass still timed those paths at the 709 ps bound of ``rst_n``.
+Through the whole reset tree they missed by 274 ps on the RTL of release 1.0 and by 312 ps on the repaired RTL, whose alpha queue clears more registers from that reset.
+Synthesis then aimed at 760 ps and 803 ps instead of 709 ps and let the other paths miss by as much (FLOW-042), and the divider's estimated arrival was 935 ps and 966 ps.
+Layout and sign-off hold ``test_mode`` off by case analysis that blocks the bypass, and time ``rst_n`` only into its synchronizers in functional mode and at the shift period in scan shift, so these paths never bound the layout.
+
+The top's synthesis now takes ``rst_n`` as a false path (``SYNTH_ASYNC_INPUTS``, ``tools/synth.tcl``), and layout and sign-off time it as before.
+On the repaired RTL the estimate then misses the clock by 19 ps, within the 3% by which layouts part from it (FLOW-044), on the path from ``hresetn`` to the first stage of ``u_acknowledge_sync``, which the estimate holds to the crossing bound of that pin's other input.
+The divider's estimated arrival fell to 651 ps.
+The synthesized netlist has 161,636 cells (162,485 before), 36,840 of them registers, and 42,365 um2 of cell area (42,362 um2 before).
+
+Laid out with the flow of top-repair-9, this netlist placed at -16.5 ps (357 ps in all, against -57.8 ps and 17.8 ns), and its setup at SS read -50.5 ps after global routing (5.4 ns in all, against 14.0 ns), -26.2 ps after detailed routing (0.6 ns in all), +2.6 ps after the ECO stage and +5.8 ps after the port ECO stage, with hold at +8.9 ps and no overflow or DRC.
+The routed top has 222,455 cells, 62.8% routed utilization and an SLVT share of 3.8% (CI's checks on the routed stage), and the fanout check reads 32 sinks at most over the feeders' 12,480 datapath registers.
+The result port's capture registers, which top-repair-9 failed by up to 26.3 ps, pass on the router's extraction after the port ECO stage: ``result_spare[19]`` by 59.1 ps and ``result_data[31]`` by 46.3 ps, although the clock of ``result_spare[19]`` still comes 62.6 ps before the reference register, because the path from ``result_ready`` takes 220 ps through seven cells, against about 300 ps on top-repair-9.
+
+Slack of top-repair-9 (top-signoff-8)
+-------------------------------------
+
+* top-repair-9 was not closed: -26.0 ps of setup at SS on the router's extraction.
   Sign-off's slack and crossings checks on top-repair-9 (top-signoff-8, ``signoff run signoff/rtu_top.toml -j 6 --only slack,crossings``, 66 minutes) read::
 
      FAIL  slack        43 of 46 items passed, 3954 s
@@ -256,8 +280,38 @@ Not run or not met
      PASS  crossings    8 of 8 items passed, 3416 s
      figures: period_ns=0.709 setup_slack_ns=-0.023925 hold_slack_ns=0.008096
 
-  Hold holds at every corner (+8.1 ps at FF), and both failing items stand in ``signoff/pending``.
-* No whole sign-off, gate-level run, deck DRC, LVS, power or IR check was run on the repaired top.
-  Its early sign-off on the placed top passed, and the CI's own checks passed on it: routed utilization, SLVT share, fanout, test nets, scan shift, the proof of the last ECO stage against the RTL and the failing proof on a changed gate.
-* The skew on purpose may move port registers away from the mean clock arrival, which sign-off's port skew check bounds to 35.45 ps; that check was not run.
-* The workload figure rose, so the throughput goal stays open at 11.547 against 12.
+  Hold held at every corner (+8.1 ps at FF), and both failing items were listed in ``signoff/pending`` until top-repair-11 passed them.
+
+Whole sign-off of the repaired design (tile-signoff-8, top-signoff-9, top-signoff-10)
+-------------------------------------------------------------------------------------
+
+``make`` rebuilt the top from commit ``cb08412`` into the build folder (the tile's stages were up to date, final database ``d82c215d5905527c``), and the top's final database had the same SHA-256 as that of top-repair-11 (``d65c5664ee4a733a``).
+``make signoff SIGNOFF_JOBS=8`` then built the hand-off views and ran both whole sign-offs with ``--record`` and the project's checks, from 10:53 to 15:18 UTC.
+The tile ended SIGNOFF PASS (tile-signoff-8) with 27 checks passed, and the same figures as tile-signoff-7 but those that the bench gives (workload 11.547 tests a cycle, 16,195 cycles, and the tile's power from its activity, 26.87 mW against 26.24 mW).
+
+The top's run (top-signoff-9) took 14,092 s and ended SIGNOFF FAIL with one failed check, slack, whose two failing items were the pending rows of setup themselves, and the throughput goal open::
+
+   FAIL  slack        45 of 47 items passed, 6868 s
+           fail pending/setup/func/SS: nothing fails under the pending row rtu_top:slack:setup/func/SS: remove the row
+           fail pending/output_setup/func/SS: nothing fails under the pending row rtu_top:slack:output_setup/func/SS: remove the row
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_tests_per_cycle: 11.547 (at least 12) [open: ...]
+   figures: ... power_mw=421.13 period_ns=0.709 setup_slack_ns=0.005971 hold_slack_ns=0.008835
+   SIGNOFF FAIL rtu_top (not signed off): 27 passed; failed: slack; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup held at every corner, at least +6.0 ps at SS (``fill_data[126]`` to ``u_fill.capture_data[126]``), and hold at least +8.8 ps at FF; scan shift held with at least 6.61 ns of setup at SS.
+Every other check passed, among them gatesim (24 of 24), rtl, equiv, lvs, the deck's DRC on 385 of the die's 1,922 windows, crossings (8 of 8), power, ir (VDD 1.69%, VSS 1.68%, both at the west pair queue SRAM, against 1.7%), electrical, clocks and routing.
+Its mutant draws caught 29 of 30 mutants of the whole design (one equivalent) and 15 of 20 of the control logic (14 caught and mutant 109, which hung the bench), with the survivors 25, 90, 92, 94, 105 and 108 as in top-function-3.
+
+Both setup rows were then removed from ``signoff/pending``, and sign-off's slack check alone (top-signoff-10, ``signoff run signoff/rtu_top.toml -j 5 --only slack``, 61 minutes, on a copy of the tree with that pending list) passed 45 of 45 items with ``setup_slack_ns=0.005971`` and ``hold_slack_ns=0.008835``.
+No whole sign-off has been run with the pending list as it now stands, so the top's last whole run is SIGNOFF FAIL, and the throughput goal is its one open item.
+
+The project's checks on the final layouts passed: flat timing across both netlists with sign-off's extractions (setup +2.7 ps at SS on ``u_fill.capture_data[126]``, hold +8.2 ps at FF), the clock tree (insertion 500.4 ps against 640 ps, earliest flop 431.6 ps, skew 68.8 ps against 120 ps, over 78,919 flops), and the floorplan, SLVT, fanout, stage balance, scan shift and test net checks of both levels; ``make signoff`` ended with exit code 2, from the top's SIGNOFF FAIL alone, and both levels' final netlists were proved EQUIVALENT to their RTL and the four-state reset check passed.
+
+Not run or not met
+------------------
+
+* The throughput goal stays open at 11.547 tests a cycle against 12.
+* No whole sign-off was run with the pending list without the setup rows.
+* The skew on purpose moved no port register beyond sign-off's port skew bound of 35.45 ps (the clocks check passed): the farthest, ``u_fill.capture_addr[4]``, stands 30.7 ps after the mean at SS, 25.7 ps at TT and 22.9 ps at FF.
+* The power, 421.1 mW at TT on the sustained workload, and the drop rest on the SRAMs' typical-only views and assumed power, so they are estimates.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made on this machine at 4 to 8 threads, except workload-4 at 3. The tile runs and top-place-1 and top-place-2 use the RTL of commit ``aba794b``, and the later top runs the commit that their record names; tile-route-3, tile-signoff-3, top-place-4, top-route-2, top-eco-3, top-signoff-2 and workload-3 use ``930c970``. tile-signoff-5 uses ``d836a37``, whose tile is that of ``930c970``, workload-4 ``f9be69a``, top-closure-3 and top-signoff-3 ``35a008c``, top-closure-4 and top-signoff-4 ``83e3cbb``, top-closure-5 and top-signoff-5 ``579e864``, tile-signoff-6 ``cd1dbc1``, and workload-5 the RTL of ``cd1dbc1``. Workload-4 uses the frozen RTL of ``c2d4674``.
+Every run below was made on this machine at 4 to 8 threads, except workload-4 at 3. The tile runs and top-place-1 and top-place-2 use the RTL of commit ``aba794b``, and the later top runs the commit that their record names; tile-route-3, tile-signoff-3, top-place-4, top-route-2, top-eco-3, top-signoff-2 and workload-3 use ``930c970``. tile-signoff-5 uses ``d836a37``, whose tile is that of ``930c970``, workload-4 ``f9be69a``, top-closure-3 and top-signoff-3 ``35a008c``, top-closure-4 and top-signoff-4 ``83e3cbb``, top-closure-5 and top-signoff-5 ``579e864``, tile-signoff-6 ``cd1dbc1``, and workload-5 the RTL of ``cd1dbc1``. Workload-4 uses the frozen RTL of ``c2d4674``. top-repair-11, tile-signoff-8, top-signoff-9 and top-signoff-10 use ``cb08412``.
 Slacks are the flow's own at SS for setup and FF for hold, except for sign-off runs.
 
 .. list-table::
@@ -497,6 +497,16 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      - 0
      - 156,823 synthesized
      - ``repairs_1_0.rst``
+   * - top-repair-11
+     - rtu_top
+     - GDS and views, ``cb08412``: ``rst_n`` asynchronous in synthesis
+     - +5.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 222,455 routed
+     - ``repairs_1_0.rst``
    * - top-signoff-8
      - rtu_top
      - sign-off's slack and crossings checks on top-repair-9
@@ -506,6 +516,36 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      - 0
      - 0
      -
+     - ``repairs_1_0.rst``
+   * - tile-signoff-8
+     - rtu_tile
+     - ``make signoff`` on ``cb08412``, recorded; SIGNOFF PASS
+     - +20.4
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 37,917
+     - ``repairs_1_0.rst``
+   * - top-signoff-9
+     - rtu_top
+     - ``make signoff`` on ``cb08412`` (top-repair-11), recorded; SIGNOFF FAIL, only on the two setup rows of the pending list, which nothing failed
+     - +6.0
+     - 0
+     - +8.8
+     - 0
+     - 0 router, 0 deck on 385 of 1,922 windows
+     - 222,455
+     - ``repairs_1_0.rst``
+   * - top-signoff-10
+     - rtu_top
+     - sign-off's slack check alone on top-repair-11 with those rows removed; PASS
+     - +6.0
+     - 0
+     - +8.8
+     - 
+     - 
+     - 
      - ``repairs_1_0.rst``
    * - top-rtl-1
      - rtu_top
