@@ -342,8 +342,9 @@ Registers
 The registers are on the AHB-Lite port, on ``hclk``.
 Accesses are 32 bits wide at word addresses, and transfers of other sizes are treated as word transfers.
 ``ID`` is in the fabric domain, and the rest are in the core domain and are reached through a handshake crossing.
-A core-domain access has at most ``3 + n`` wait states, where ``n`` is 3 ``clk`` cycles rounded up to whole ``hclk`` cycles, and up to ``n`` more when it directly follows another core-domain access, because the crossing must first return to idle.
-At the nominal clocks ``n`` is 1, so such an access has 4 wait states, or 5 directly after another core-domain access.
+A core-domain access has at most ``4 + n`` wait states, where ``n`` is 4 ``clk`` cycles rounded up to whole ``hclk`` cycles, and up to ``n + 1`` more when it starts within ``n`` ``hclk`` cycles after another core-domain access has ended, because the crossing must first return to idle.
+These bounds allow each synchronizer flop of the crossing to resolve a cycle late.
+At the nominal clocks ``n`` is 2, so such an access has at most 6 wait states, or 9 right after another, and 4 or 5 when no flop resolves late.
 While the core is in reset, every access to a core-domain register ends at once with an ERROR response.
 Unmapped addresses read as zero and ignore writes, with an OKAY response.
 
