@@ -442,7 +442,7 @@ On the routed top of the frozen scripts (top-closure-0) it fails on the eight lo
 Final layouts
 -------------
 
-The checks were run again on the final layouts (the tile of tile-signoff-5 and the top of top-closure-3), with sign-off's parasitics of both levels (tile-signoff-5, top-signoff-3).
+The checks were run again on the final layouts (the tile of release 1.0 and the top of top-repair-11), with sign-off's parasitics of both levels (tile-signoff-9, top-signoff-11), by ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -450,25 +450,27 @@ The checks were run again on the final layouts (the tile of tile-signoff-5 and t
    * - Check
      - Result
    * - scan shift
-     - 12 of 12 tile chains and 176 of 176 top chains shift correctly, the longest with 461 flops
+     - pass: 12 of 12 tile chains and 176 of 176 top chains shift correctly, the longest with 466 flops
    * - flat timing
-     - fails: setup -6.6 ps at SS with 22 failing ends (TNS -33.6 ps), worst at ``scan_out[99]`` and at ``result_data`` from ``result_ready``; hold +23.7 ps at SS and +3.6 ps at FF
+     - pass: setup +2.7 ps at SS (``u_fill.capture_data[126]``), hold +23.7 ps at SS and +8.2 ps at FF
    * - clock tree
-     - insertion delay 586.5 ps and skew 53.9 ps across both levels
+     - pass: insertion delay 500.4 ps and skew 68.8 ps across both levels (78,919 flops); in the tile alone 214.9 ps and 10.8 ps
    * - floorplan, top
-     - pass: routed utilization 63.3% against 62% to 65%
+     - pass: routed utilization 62.8% against 62% to 65%
    * - floorplan, SLVT, fanout and stage balance, tile
-     - pass: 70.2% utilization, 9.5% SLVT, at most 32 sinks, stage spread 7.4 ps
+     - pass: 70.2% utilization, 9.5% SLVT, at most 32 sinks over 5,255 datapath registers, stage spread 7.4 ps
    * - SLVT, top
-     - 4.9%
+     - pass: 3.8%
    * - fanout, top
-     - pass: 11,248 feeder datapath registers, at most 32 sinks
+     - pass: 12,480 feeder datapath registers, at most 32 sinks
    * - test nets, both levels
      - pass
    * - four-state reset
      - pass
+   * - final netlists against the RTL
+     - EQUIVALENT at both levels
 
-The failures stand in ``signoff/pending``.
+Every check passed.
 
 Not covered
 -----------

@@ -6,19 +6,19 @@ It is a hard block on ASAP7 at 1.41 GHz with eight ``rtu_tile`` instances and 13
 The ports, formats and registers are specified in ``interface.rst`` and the clocking and floorplan in ``plan.rst``.
 
 Figures that come from a layout name their run, as |top run| for the top and |tile run| for the tile of the hand-off build, and they will change with the next layout.
-Figures from sign-off come from the whole sign-off of the repaired design (top-signoff-9 and tile-signoff-8, ``make signoff``), whose layouts are those of |top run| and |tile run|.
+Figures from sign-off come from the whole sign-off of the repaired design (top-signoff-11 and tile-signoff-9, ``make signoff``), whose layouts are those of |top run| and |tile run|.
 The tile's layout is that of release 1.0, and the top's is that of the repaired RTL.
 The block is not signed off, and its open misses are listed at the end.
 
 Outline
 -------
 
-The block is a rectangle of 611.280 x 305.640 um (186,832 um2) with its origin in the lower left corner and the core 1.08 um inside the die on every side.
+The block is a rectangle of 612.900 x 306.450 um (187,823 um2) with its origin in the lower left corner and the core 1.08 um inside the die on every side.
 The abstract is written for orientation R0, in which the L1 fill port faces north and the clock enters from the south.
 A mirrored copy (MX, MY or R180) keeps every pin on the mirrored edge, and the chip's supply straps must then meet the mirrored strap positions given below.
 
 Inside, four tiles stand along each long edge, R0 in the north row and MX in the south row, so that every tile faces the central spine.
-The spine (173.88 um high) holds the 13 SRAMs in one row, with the two pair queues stacked, and the feeders, slot table, arbiter, alpha queue and register block above and below them.
+The spine (174.69 um high) holds the 13 SRAMs in one row, with the two pair queues stacked, and the feeders, slot table, arbiter, alpha queue and register block above and below them.
 The chip must not route over the block on M1 to M9, because the abstract obstructs every one of these layers over the whole outline.
 
 Pins
@@ -38,23 +38,23 @@ The pin order within each edge is chosen by the pin placer and comes from the ro
      - Ports
    * - west
      - 292
-     - M4 (176), M6 (116)
-     - 134.416 to 206.700
+     - M4 (178), M6 (114)
+     - 107.532 to 214.672
      - ``ray_*``, ``pair_*``
    * - east
      - 198
-     - M4 (128), M6 (70)
-     - 65.936 to 238.864
+     - M4 (121), M6 (77)
+     - 65.936 to 216.464
      - ``shader_*``, ``result_*``
    * - north
      - 141
      - M7
-     - 224.912 to 316.944
+     - 226.576 to 333.200
      - ``fill_*``
    * - south
      - 444
      - M7
-     - 1.040 to 608.528
+     - 1.040 to 611.856
      - ``ahb_*``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
 Positions are measured along the edge from the lower left corner, in y on the west and east edges and in x on the north and south edges.
@@ -67,17 +67,17 @@ The pin placer interleaves the bits of a bus to shorten the wires inside, so the
      - Ports, in order of their first pin
      - Span (um)
    * - west
-     - ``ray_data``, ``pair_data``, ``pair_valid``, ``pair_ready``, ``ray_ready``, ``ray_valid``
-     - ``ray_data`` 134.416 to 206.700 around ``pair_data`` 141.584 to 146.960, the handshakes 143.9 to 185.6
+     - ``pair_data``, ``pair_valid``, ``pair_ready``, ``ray_data``, ``ray_ready``, ``ray_valid``
+     - ``pair_data`` 107.532 to 115.884 with its two handshakes at 114.3 and 115.1, ``ray_data`` 130.192 to 214.672 with its handshakes at 169.2 and 179.2
    * - east
-     - ``shader_rsp_data``, ``shader_req_data``, the six handshakes, ``result_data``
-     - ``shader_req_data`` 114.960 to 187.664, the handshakes 139.2 to 152.3, ``result_data`` 152.336 to 160.656, ``shader_rsp_data[18:0]`` 137.868 to 178.860, and the unread bits 31:19 at both ends of the edge (65.9 to 66.4 and 238.7 to 238.9)
+     - ``shader_rsp_data``, ``shader_req_data``, ``result_data``, the six handshakes
+     - ``shader_rsp_data`` 65.936 to 216.464 around the rest, ``shader_req_data`` 115.216 to 194.796, ``result_data`` 143.632 to 149.484, the handshakes 149.9 to 158.4
    * - north
-     - ``fill_data``, ``fill_addr``, ``fill_ready``, ``fill_valid``
-     - ``fill_data`` 224.912 to 276.112, ``fill_addr`` 227.088 to 316.944, handshakes at 315.3 and 315.5
+     - ``fill_data``, ``fill_valid``, ``fill_ready``, ``fill_addr``
+     - ``fill_data`` 226.576 to 308.368, handshakes at 272.8 and 273.2, ``fill_addr`` 314.768 to 333.200
    * - south
-     - ``scan_in``, ``scan_out``, the AHB ports, ``rst_n``, ``test_mode``, ``scan_en``, ``clk``, ``hresetn``, ``hclk``
-     - ``clk`` at 304.848 (the middle of the edge), AHB 244.880 to 364.816 with ``rst_n``, ``hresetn``, ``hclk``, ``test_mode`` and ``scan_en`` among them, ``scan_in`` 1.040 to 608.528 and ``scan_out`` 142.480 to 542.480 on both sides
+     - ``scan_in``, ``scan_out``, the AHB ports, ``scan_en``, ``rst_n``, ``test_mode``, ``clk``, ``hclk``, ``hresetn``
+     - ``clk`` at 306.448 (the middle of the edge), AHB 246.544 to 366.224 with ``scan_en``, ``rst_n``, ``test_mode``, ``hclk`` and ``hresetn`` among them, ``scan_in`` 1.040 to 611.856 and ``scan_out`` 145.936 to 545.936 on both sides
 
 Supply
 ------
@@ -96,16 +96,16 @@ Their pins are the straps of the top mesh:
      - Extent (um)
    * - M9
      - vertical
-     - 28
+     - 29 ``VSS``, 28 ``VDD``
      - 1.6, 21.6
      - x = 5.68 and 8.88
-     - y = 1.071 to 303.759
+     - y = 1.071 to 305.379
    * - M8
      - horizontal
      - 14
      - 1.6, 21.6
      - y = 5.68 and 8.88
-     - x = 5.68 to 608.491 (``VSS``), 7.296 to 601.840 (``VDD``)
+     - x = 5.68 to 612.080 (``VSS``), 7.296 to 601.840 (``VDD``)
 
 Every strap of a net follows the first at the pitch, and the chip's grid lands on the M9 straps from above.
 Below the mesh, M7 straps at a 10.8 um pitch reach the tiles' M6 supply pins and the spine's M6 straps (10.8 um) and M5 straps (5.4 um), and M5 straps at 2.16 um cover each SRAM's M4 supply stripes.
@@ -127,14 +127,14 @@ Every drop figure below is therefore an estimate.
      - Run
    * - tile
      - 0.8%
-     - 0.36% (2.5 mV)
-     - 0.45% (3.1 mV)
-     - tile-signoff-5
+     - 0.37% (2.6 mV)
+     - 0.46% (3.2 mV)
+     - tile-signoff-9 (0.36% and 0.45% on release 1.0, tile-signoff-5)
    * - top
      - 1.7%
      - 1.69% (11.8 mV at the pair queue SRAM of the west spine)
      - 1.68% (11.7 mV at the same SRAM)
-     - top-signoff-9 (1.68% and 1.67% on release 1.0, top-signoff-3 to top-signoff-7)
+     - top-signoff-11 (1.68% and 1.67% on release 1.0, top-signoff-3 to top-signoff-7)
 
 .. list-table:: SRAM power assumed
    :header-rows: 1
@@ -156,7 +156,7 @@ Every drop figure below is therefore an estimate.
      - 1.5 mW
      - 3 mW
 
-The whole block drew 421.1 mW at TT on the sustained workload in top-signoff-9, with the SRAMs at these figures and each tile at its own run's 26.9 mW (an estimate, since the SRAMs have only typical views).
+The whole block drew 421.1 mW at TT on the sustained workload in top-signoff-11, with the SRAMs at these figures and each tile at its own run's 26.9 mW (an estimate, since the SRAMs have only typical views).
 The top's drop is inside its share, with little to spare.
 Sign-off fed each supply along the whole length of every M9 strap, so a chip grid that feeds the straps at fewer points adds a drop of its own.
 
@@ -205,14 +205,14 @@ Skew is measured across the whole block, with a limit of 120 ps.
      - 536.8 ps (a tile flop)
      - 54.1 ps
    * - |top run|
-     - sign-off's extraction (top-signoff-9, tile-signoff-8)
+     - sign-off's extraction (top-signoff-11, tile-signoff-9)
      - 500.4 ps (a feeder flop)
      - 431.6 ps (a tile flop)
      - 68.8 ps
 
 In |top run| the tiles' flops arrive at 431.6 to 483.0 ps and the top's own flops at 437.0 to 500.4 ps (``make check-clock-tree``).
 The top's tree may spend up to 35 ps of skew on data paths within a skew limit of 70 ps, and the ``result_data`` registers hang behind one more buffer on their leaves, so that the path from ``result_ready`` through their enables meets its input budget.
-Sign-off holds port registers within 35.45 ps of the mean arrival of the registers, from which the port budgets count, and in top-signoff-9 they lie within 30.7 ps of it at SS (``u_fill.capture_addr[4]``, 490.3 ps against the mean 459.6 ps), 25.7 ps at TT and 22.9 ps at FF.
+Sign-off holds port registers within 35.45 ps of the mean arrival of the registers, from which the port budgets count, and in top-signoff-11 they lie within 30.7 ps of it at SS (``u_fill.capture_addr[4]``, 490.3 ps against the mean 459.6 ps), 25.7 ps at TT and 22.9 ps at FF.
 The timing models carry the tree as their clock tree paths without the driving cell of the ``clk`` port, which this check counts, and their latest figure at SS reads 470.3 ps against the check's 500.4 ps (table under Views); how much of that gap the driving cell makes was not measured on this layout.
 
 ``hclk`` is asynchronous to ``clk`` and has a small tree of its own in the register block, with an insertion delay of 80 to 85 ps at SS in the model of |top run|.

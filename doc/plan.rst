@@ -613,7 +613,7 @@ Constraints
 Case analysis holds ``scan_en`` and ``test_mode`` low in functional mode and high in scan shift.
 There are 10 path exceptions, six in functional mode and the four crossing commands again in scan shift.
 ``hresetn`` is timed as a bus input in every mode and has no exception, and in scan shift ``rst_n`` is an ordinary input as well.
-The counts below are those of top-signoff-3 (top-closure-3), of the design before ``hresetn`` became a bus input, when two more exceptions bounded it. On top-closure-4 sign-off counted 16,290 endpoints under the 12 exceptions of that time (top-signoff-4), 4,372 fewer, and again 16,290 on top-closure-5 (top-signoff-6); which groups shrank has not been traced. On the placed top of the repaired RTL (top-repair-9) the early sign-off counts 20,962 endpoints under the 10 exceptions, not split by group.
+The counts below are those of top-signoff-3 (top-closure-3), of the design before ``hresetn`` became a bus input, when two more exceptions bounded it. On top-closure-4 sign-off counted 16,290 endpoints under the 12 exceptions of that time (top-signoff-4), 4,372 fewer, and again 16,290 on top-closure-5 (top-signoff-6); which groups shrank has not been traced. On the placed top of the repaired RTL (top-repair-9) the early sign-off counted 20,962 endpoints under the 10 exceptions, and on the final top (top-repair-11, whose synthesis takes ``rst_n`` as asynchronous) sign-off counts 5,494 (top-signoff-9, top-signoff-11), not split by group; the cause of the fall has not been traced.
 Behind the clock tree the flow's own mode also times removal from ``rst_n``, as scan shift does, so that hold repair pads the synchronizers' clear pins.
 The flow's own mode leaves ``scan_en`` free for hold repair and bounds its setup paths to 10 ns, and sign-off never reads that mode.
 

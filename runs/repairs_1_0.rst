@@ -1,5 +1,5 @@
-Repairs of release 1.0 (top-function-3, tile-function-4, top-repair-1 to top-repair-11, top-signoff-8, tile-signoff-8, top-signoff-9)
-==========================================================================================================================================
+Repairs of release 1.0 (top-function-3, tile-function-4, top-repair-1 to top-repair-11, top-signoff-8, tile-signoff-8, top-signoff-9 to top-signoff-11, tile-signoff-9)
+=======================================================================================================================================================================
 
 Release 1.0 had four faults of the top's RTL and one check that was weaker than its description.
 Each fault got a bench part that fails on the RTL of release 1.0 (``dbc4845``) and passes after the repair, and every earlier check of the bench stays.
@@ -304,14 +304,34 @@ Every other check passed, among them gatesim (24 of 24), rtl, equiv, lvs, the de
 Its mutant draws caught 29 of 30 mutants of the whole design (one equivalent) and 15 of 20 of the control logic (14 caught and mutant 109, which hung the bench), with the survivors 25, 90, 92, 94, 105 and 108 as in top-function-3.
 
 Both setup rows were then removed from ``signoff/pending``, and sign-off's slack check alone (top-signoff-10, ``signoff run signoff/rtu_top.toml -j 5 --only slack``, 61 minutes, on a copy of the tree with that pending list) passed 45 of 45 items with ``setup_slack_ns=0.005971`` and ``hold_slack_ns=0.008835``.
-No whole sign-off has been run with the pending list as it now stands, so the top's last whole run is SIGNOFF FAIL, and the throughput goal is its one open item.
 
 The project's checks on the final layouts passed: flat timing across both netlists with sign-off's extractions (setup +2.7 ps at SS on ``u_fill.capture_data[126]``, hold +8.2 ps at FF), the clock tree (insertion 500.4 ps against 640 ps, earliest flop 431.6 ps, skew 68.8 ps against 120 ps, over 78,919 flops), and the floorplan, SLVT, fanout, stage balance, scan shift and test net checks of both levels; ``make signoff`` ended with exit code 2, from the top's SIGNOFF FAIL alone, and both levels' final netlists were proved EQUIVALENT to their RTL and the four-state reset check passed.
+The whole sign-off was then run again with that pending list (top-signoff-11, next section).
+
+Whole sign-off with the current pending list (tile-signoff-9, top-signoff-11)
+-----------------------------------------------------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` ran on commit ``3fabea1``, whose RTL, constraints, scripts and layouts are those of ``cb08412``, from 17:13 to 21:15 UTC.
+``make`` found the layouts and hand-off views of top-repair-11 up to date and went straight to sign-off, with ``--record`` and the project's checks.
+The tile ended SIGNOFF PASS (tile-signoff-9) with 27 checks passed.
+The top's run (top-signoff-11) took 13,580 s and ended SIGNOFF OPEN, with every check passed and the throughput goal as its one open item::
+
+   PASS  slack        45 of 45 items passed, 6000 s
+   PASS  drc          3 of 3 items passed, 4338 s
+   PASS  ir           2 of 2 items passed, 12803 s
+   PASS  routing      6 of 6 items passed, 13567 s
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_tests_per_cycle: 11.547 (at least 12) [open: ...]
+   figures: ... power_mw=421.13 period_ns=0.709 setup_slack_ns=0.005971 hold_slack_ns=0.008835 ... exceptions=10 excepted_endpoints=5494
+   SIGNOFF OPEN rtu_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both runs wrote to ``runs/signoff.csv`` the same figures as tile-signoff-8 and top-signoff-9, so the file did not change.
+The top's checks gave the figures of top-signoff-9: setup +6.0 ps at SS on ``u_fill.capture_data[126]``, hold +8.8 ps at FF, drop 1.688% on VDD and 1.677% on VSS at the west pair queue SRAM against 1.7%, 421.1 mW at TT, the deck's DRC clean on 385 of the die's 1,922 windows, gatesim 24 of 24, crossings 8 of 8, and the same mutant survivors (25 of the whole design; 90, 92, 94, 105 and 108 of the control logic).
+The project's checks on the final layouts passed with the figures of the section above (flat timing +2.7 ps of setup at SS and +8.2 ps of hold at FF, clock tree insertion 500.4 ps and skew 68.8 ps, both final netlists EQUIVALENT to their RTL, the four-state reset check), and ``make signoff`` ended with exit code 0.
 
 Not run or not met
 ------------------
 
 * The throughput goal stays open at 11.547 tests a cycle against 12.
-* No whole sign-off was run with the pending list without the setup rows.
 * The skew on purpose moved no port register beyond sign-off's port skew bound of 35.45 ps (the clocks check passed): the farthest, ``u_fill.capture_addr[4]``, stands 30.7 ps after the mean at SS, 25.7 ps at TT and 22.9 ps at FF.
 * The power, 421.1 mW at TT on the sustained workload, and the drop rest on the SRAMs' typical-only views and assumed power, so they are estimates.

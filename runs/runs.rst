@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made on this machine at 4 to 8 threads, except workload-4 at 3. The tile runs and top-place-1 and top-place-2 use the RTL of commit ``aba794b``, and the later top runs the commit that their record names; tile-route-3, tile-signoff-3, top-place-4, top-route-2, top-eco-3, top-signoff-2 and workload-3 use ``930c970``. tile-signoff-5 uses ``d836a37``, whose tile is that of ``930c970``, workload-4 ``f9be69a``, top-closure-3 and top-signoff-3 ``35a008c``, top-closure-4 and top-signoff-4 ``83e3cbb``, top-closure-5 and top-signoff-5 ``579e864``, tile-signoff-6 ``cd1dbc1``, and workload-5 the RTL of ``cd1dbc1``. Workload-4 uses the frozen RTL of ``c2d4674``. top-repair-11, tile-signoff-8, top-signoff-9 and top-signoff-10 use ``cb08412``.
+Every run below was made on this machine at 4 to 8 threads, except workload-4 at 3. The tile runs and top-place-1 and top-place-2 use the RTL of commit ``aba794b``, and the later top runs the commit that their record names; tile-route-3, tile-signoff-3, top-place-4, top-route-2, top-eco-3, top-signoff-2 and workload-3 use ``930c970``. tile-signoff-5 uses ``d836a37``, whose tile is that of ``930c970``, workload-4 ``f9be69a``, top-closure-3 and top-signoff-3 ``35a008c``, top-closure-4 and top-signoff-4 ``83e3cbb``, top-closure-5 and top-signoff-5 ``579e864``, tile-signoff-6 ``cd1dbc1``, and workload-5 the RTL of ``cd1dbc1``. Workload-4 uses the frozen RTL of ``c2d4674``. top-repair-11, tile-signoff-8, top-signoff-9 and top-signoff-10 use ``cb08412``, and tile-signoff-9 and top-signoff-11 ``3fabea1``, whose RTL, constraints, scripts and layouts are those of ``cb08412``.
 Slacks are the flow's own at SS for setup and FF for hold, except for sign-off runs.
 
 .. list-table::
@@ -546,6 +546,26 @@ Slacks are the flow's own at SS for setup and FF for hold, except for sign-off r
      - 
      - 
      - 
+     - ``repairs_1_0.rst``
+   * - tile-signoff-9
+     - rtu_tile
+     - ``make signoff`` on ``3fabea1``, recorded; SIGNOFF PASS
+     - +20.4
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 37,917
+     - ``repairs_1_0.rst``
+   * - top-signoff-11
+     - rtu_top
+     - ``make signoff`` on ``3fabea1`` (top-repair-11) with the current pending list, recorded; SIGNOFF OPEN, the throughput goal alone open
+     - +6.0
+     - 0
+     - +8.8
+     - 0
+     - 0 router, 0 deck on 385 of 1,922 windows
+     - 222,455
      - ``repairs_1_0.rst``
    * - top-rtl-1
      - rtu_top
